@@ -24,7 +24,7 @@ module apb_slave (
   input  logic        acknowledge,
   input  logic [31:0] response_rdata,
   input  logic        response_error,
-  input  logic        core_reset
+  input  logic        core_reset_n
 );
 
   typedef enum logic [1:0] {
@@ -41,6 +41,7 @@ module apb_slave (
   logic [31:0] wdata_q;
   logic        setup_seen;
   logic        acknowledge_synced;
+  logic        core_reset_n_synced;
   logic        core_reset_synced;
   logic        hold_clk;
   logic        load_request;
@@ -75,9 +76,11 @@ module apb_slave (
 
   sync_2ff core_reset_sync (
     .clk      (pclk),
-    .data_in  (core_reset),
-    .data_out (core_reset_synced)
+    .data_in  (core_reset_n),
+    .data_out (core_reset_n_synced)
   );
+
+  assign core_reset_synced = ~core_reset_n_synced;
 
   // Held request fields, stable while the request is open
   assign load_request = (state == IDLE) & setup_seen;
