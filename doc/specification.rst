@@ -1,0 +1,651 @@
+..
+   ===========================================================================
+   specification.rst
+   Dargaville-INT block specification
+   ===========================================================================
+
+===============================
+Dargaville-INT Specification
+===============================
+
+1 Design
+========
+
+Dargaville-INT terminates in-band telemetry for the four ingress pipes of the
+switch. Each pipe's parser delivers a telemetry stack as one or two 512-bit
+beats. The block extracts the egress-link utilization, queue occupancy and hop
+latency of every hop, reduces them to one record per stack, sends the record
+to the partition that owns its destination, folds it into a moving average
+kept for each destination and path, scores the path and reports the
+destination's best path to the load balancer.
+
+The block is four instances of one hardened partition, ``telemetry_pipe``
+(``u_pipe0`` to ``u_pipe3``), under the top level ``dargaville``. Partition
+*p* extracts and reduces the stacks of pipe *p* and owns destinations
+``128*p`` to ``128*p+127`` for the metric bank. The top holds the record
+crossbar, one score shard for each partition, the APB slave, the clock-domain
+bridge and the register file. The kit is ASAP7 with the LVT, RVT and SLVT
+libraries.
+
+The data flow is listed below in order, with the unit and level of each step.
+
+====  ==============================================  ===================  =========
+Step  Function                                        Unit                 Level
+====  ==============================================  ===================  =========
+1     Beat capture, byte alignment, hop field select  ``stack_extractor``  partition
+2     Bottleneck and latency reduction to a record    ``hop_reducer``      partition
+3     Routing on ``dest[8:7]`` into source queues     ``record_crossbar``  top
+4     Moving average, sweep and score                 ``metric_bank``      partition
+5     Score row update, best path and path report     ``score_shard``      top
+6     Registers and counters over APB                 ``register_file``    top
+====  ==============================================  ===================  =========
+
+The planned size is 25,000 cells in each partition and 16,000 at the top,
+about 116,000 cells in all, with 20 SRAMs: sixteen ``fakeram_256x64`` in the
+banks and four ``fakeram7_128x64`` in the shards. The maximum hop depth
+``MAX_HOPS`` sets the number of hop lanes and reducer inputs. It is planned at
+8 and may be set from 6 to 8 as a default parameter of the partition, never at
+an instance.
+
+The block sustains one record per cycle in total, and each bank takes one
+update every two cycles.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks. The table gives their periods in each mode.
+
+========  ======================================  ==========  =======================================
+Clock     func mode                               shift mode  Domain
+========  ======================================  ==========  =======================================
+``clk``   925.9 ps (1.08 GHz, A0), 888.9 ps (B0)  10 ns       partitions, crossbar, shards, registers
+``pclk``  10 ns, asynchronous to ``clk``          10 ns       APB slave and the bridge's APB half
+========  ======================================  ==========  =======================================
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV for setup, and at SS
+and FF for hold. Clock uncertainty is 25 ps for setup and 8 ps for hold in
+every mode. The only signals that cross between the clocks are the bridge's
+request and acknowledge, the synchronized core-reset level and the qualified
+data that the handshake holds stable.
+
+2.2 Modes
+---------
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0. In ``shift``
+mode both are 1 and both clocks run at 100 MHz. Section 10 describes scan and
+clock gating.
+
+2.3 Resets
+----------
+
+The core reset ``rst_n`` and the APB reset ``presetn`` are active low and may
+be asserted at any time, asynchronously to both clocks. Each passes a
+two-flop synchronizer in its own domain, with the reset level as the data
+input, since every flip-flop uses synchronous reset. In ``test_mode`` the
+synchronizer outputs are forced inactive.
+
+The synchronized core reset passes two register stages at the top. The second
+stage is one register for each partition and one for the top's own core
+logic, and every partition registers its copy once more. The top's own core
+logic uses an equally deep copy, so every core register enters and leaves
+reset on the same cycle. The slot phase of every bank (section 7.2) is set on
+that cycle, so all banks share one phase.
+
+The effect of each reset alone is given below.
+
+===========  ==============================================================  ================================================
+Reset        Logic reset                                                     Other domain
+===========  ==============================================================  ================================================
+``rst_n``    Partitions, crossbar queues, shards, register file, counters,   APB transfers end with ``pslverr`` while the
+             configuration and the bridge's core half. On release the banks  synchronized core-reset level is 1. The APB half
+             clear their SRAMs in 256 cycles and the shards in 128 cycles.   drops its request and resumes afterwards.
+``presetn``  APB slave and the bridge's APB half. The request is dropped.    The core half completes an access already
+                                                                             performed, then drops its acknowledge. No
+                                                                             access is performed twice or lost silently.
+===========  ==============================================================  ================================================
+
+No port accepts a transfer while the logic behind it is in reset. Stacks that
+arrive during a core reset are ignored and not counted. Stacks whose first
+beat arrives while a bank clears its SRAMs are discarded and counted.
+Configuration writes and counter accesses work normally during the clear.
+
+2.4 Minimum reset length
+------------------------
+
+Each reset must be held for at least 8 ``pclk`` cycles (80 ns). The length
+must cover the longest chain of events that the reset has to complete before
+the reset domain resumes, so that both halves of the bridge are idle when it
+does. The chains are listed below at the A0 period of 925.9 ps, the longer
+core period. Each synchronizer is counted as three cycles of its capturing
+clock, two flops plus one cycle of sampling uncertainty.
+
+==================================================================  =============  =======
+Step in the chain                                                   Cycles         Time
+==================================================================  =============  =======
+**Core reset**
+``rst_n`` captured by the ``clk`` synchronizer                      3 clk          2.8 ns
+Reset pipeline, two top stages and one partition stage              3 clk          2.8 ns
+Core-reset level captured by the ``pclk`` synchronizer              3 pclk         30.0 ns
+APB half ends the open transfer with ``pslverr`` and drops request  1 pclk         10.0 ns
+Request 0 captured by the core half's ``clk`` synchronizer          3 clk          2.8 ns
+Total                                                               9 clk, 4 pclk  48.3 ns
+**APB reset**
+``presetn`` captured by the ``pclk`` synchronizer, request dropped  3 pclk         30.0 ns
+Request 0 captured by the core half's ``clk`` synchronizer          3 clk          2.8 ns
+Core half completes a performed access and drops acknowledge        1 clk          0.9 ns
+Acknowledge 0 captured by the ``pclk`` synchronizer                 3 pclk         30.0 ns
+Total                                                               4 clk, 6 pclk  63.7 ns
+==================================================================  =============  =======
+
+The longer chain is 63.7 ns. One more ``pclk`` cycle is allowed because the
+release itself is sampled with one cycle of uncertainty, which gives 73.7 ns,
+and the minimum is rounded up to 8 ``pclk`` cycles (80 ns). The same minimum
+applies to ``rst_n``, whose chain (48.3 ns) is shorter. A core reset of this
+length also lasts more than 86 ``clk`` cycles at A0, far longer than the
+six-stage reset path and the deepest pipeline that it clears.
+
+3 Pipeline and latency
+======================
+
+A stack's first beat is presented at the west edge in cycle 0, and its path
+report must leave the east edge by cycle 18 with the bank idle. The table
+gives the edge at which each stage's output register is loaded.
+
+====  =======================================================  =========
+Edge  Stage                                                    Level
+====  =======================================================  =========
+1     Beat 0 captured at the partition input                   partition
+2     Beat 1 captured (or empty)                               partition
+3, 4  Byte aligner over the 128-byte window, two stages        partition
+5, 6  Hop lanes, record select then field select               partition
+7, 8  Reducer tree, ``record_out`` register at edge 8          partition
+9     Crossbar queue written                                   top
+10    Bank SRAM read, address from the queue head              partition
+11    Read data registered                                     partition
+12    Stage 1: elapsed time, weight, differences, forwarding   partition
+13    Stage 2: products and new averages, SRAM write and copy  partition
+14    Score output register                                    partition
+15    Shard SRAM read                                          top
+16    Shard SRAM write and report register                     top
+====  =======================================================  =========
+
+The report leaves in cycle 16. A record whose edge 10 is not a bank read edge
+waits one cycle in its queue and reports in cycle 17. The bound of 18 leaves
+one cycle, which layout may use for one further register in the crossbar
+flight if the planned timing is not met. The bank's read address comes from
+the queue head through the round-robin select in the cycle after the queue is
+written, so an idle bank adds no queue cycle. An age-out notice never takes
+the slot of a record that meets an idle bank (section 7.7).
+
+4 Stack extraction
+==================
+
+4.1 Beats
+---------
+
+A stack is one beat (``pipe_last`` on beat 0) or two beats (``pipe_last`` on
+beat 1) on consecutive cycles. The offset, hop count, bitmap, destination,
+path and time are taken from beat 0. Byte *i* of a beat is
+``data[511-8*i -: 8]``, so byte 0 is the most significant byte. The stack's
+bytes lie in a 128-byte window in which beat 0 supplies bytes 0 to 63 and
+beat 1 bytes 64 to 127. The stack starts at window byte ``offset``, which
+need not be a multiple of four.
+
+A valid beat while no stack is open starts a stack. A beat 0 with ``last`` 0
+opens a two-beat stack, and the valid beat of the next cycle is its beat 1.
+If the next cycle has no valid beat, or beat 1 has ``last`` 0, the stack is
+malformed. Such a beat 1 is consumed, and the following beat starts a new
+stack.
+
+4.2 Hop records
+---------------
+
+Every set bit of the bitmap adds one 32-bit word to every hop record, in the
+order from bit 15 down to bit 0, so a hop record is ``L = 4*popcount(bitmap)``
+bytes long. Hop *h* starts at stack byte ``h*L``, and the stack ends at window
+byte ``E = offset + hops*L``. Words are big-endian. The word index of field
+*f* inside a hop record is the number of set bitmap bits above bit *f*.
+
+The fields used are listed below. Each sample saturates at 16'hFFFE, because
+16'hFFFF marks a field that has not been measured (``NO_SAMPLE``).
+
+==========  ==================================  =============================  ========
+Bitmap bit  Word                                Sample                         Mask bit
+==========  ==================================  =============================  ========
+8           Egress-link tx utilization          ``min(word, 16'hFFFE)``        0
+12          Queue id [31:24], occupancy [23:0]  ``min(word[23:0], 16'hFFFE)``  1
+13          Hop latency                         ``min(word, 16'hFFFE)``        2
+==========  ==================================  =============================  ========
+
+A record carries a mask bit of 1 for each of these bitmap bits that is set.
+A bitmap with none of them still forms a record, with mask 0. Such a record
+refreshes the entry's time and leaves its averages unchanged.
+
+4.3 Malformed stacks
+--------------------
+
+A stack is dropped without a record and counted in MALFORMED in each of the
+following cases:
+
+* the hop count is 0, or greater than ``MAX_HOPS``;
+* the bitmap is 0;
+* a one-beat stack ends beyond the first beat (``E > 64``);
+* a two-beat stack ends within the first beat (``E <= 64``), since the header
+  disagrees with the beat count;
+* any stack ends beyond the second beat (``E > 128``);
+* the beat protocol is broken (section 4.1).
+
+Every stack whose beat 0 arrives outside reset adds 1 to STACKS on that beat.
+It then adds 1 to exactly one of RECORDS, MALFORMED or DISCARDED, so that
+STACKS equals their sum.
+
+5 Record and reduction
+======================
+
+The reducer takes the maximum utilization and the maximum occupancy over hops
+0 to ``hops-1`` and sums their latencies, saturating at 16'hFFFE. An absent
+field (mask bit 0) is sent as 16'hFFFF. The record has the fields below,
+78 bits and a valid.
+
+========  ====  ===================================================
+Field     Bits  Contents
+========  ====  ===================================================
+``dest``  9     destination, from beat 0
+``path``  3     path tag, from beat 0
+``mask``  3     [0] utilization, [1] occupancy, [2] latency present
+``util``  16    maximum utilization
+``occ``   16    maximum occupancy
+``lat``   16    summed latency
+``time``  15    ``pipe_time[24:10]`` of beat 0, in ticks
+========  ====  ===================================================
+
+6 Crossbar and queues
+=====================
+
+The record of partition *p* enters ``queue[d][p]``, where ``d = dest[8:7]``
+is the owning partition. Each of the sixteen queues is ``QUEUE_DEPTH`` = 4
+records deep, a depth at which a queue model of uniform random destinations at
+one record per cycle dropped nothing. A queue is written at edge 9 and its
+head is visible in the next cycle. Fullness is judged from the occupancy at
+the start of the cycle, so a record that meets a full queue is dropped even
+when the same edge pops that queue. Each drop adds 1 to ``DROPS[d]``, and up
+to four drops can reach one counter in a cycle.
+
+For each partition *d* a round-robin select offers the head of one non-empty
+source queue on ``record_in``. The pointer moves past the source served. A
+record is popped at a bank read edge when ``record_in_valid`` and
+``record_in_ready`` are both 1. Records from one pipe to one destination
+partition therefore stay in order. Only the four record buses of 79 wires run
+the height of the partition column.
+
+7 Metric bank
+=============
+
+7.1 Entries
+-----------
+
+Each bank holds 128 destinations by 8 paths, 1,024 entries, in four 256x64
+macros addressed as one memory. The entry index is ``{dest[6:0], path[2:0]}``.
+Its low two bits (``path[1:0]``) select the macro and the upper eight bits the
+row. The entry format is given below.
+
+=====  =======================
+Bits   Field
+=====  =======================
+63     valid
+62:48  last-update time, ticks
+47:32  latency average
+31:16  occupancy average
+15:0   utilization average
+=====  =======================
+
+7.2 Slots and forwarding
+------------------------
+
+A slot is two ``clk`` cycles of a bank, a read edge followed by a write edge.
+The slot phase is a free-running toggle, set on the cycle that reset ends so
+that the next edge is a read edge. An operation read at edge R has its read
+data registered at R+1, its stage 1 registered at R+2 and its write at R+3,
+where the SRAM takes stage 2's output as write data. A copy of the new entry
+is registered at R+3 for forwarding.
+
+The next operation reads at R+2, before that write lands. When its 10-bit
+entry index matches, its stage 1 (loaded at R+4) uses the forwarded copy in
+place of the registered SRAM data. Both the update and the sweep operation of
+a slot are forwarding sources. Two updates to one entry two cycles apart
+therefore see each other's result, exactly as if they had been applied one
+after the other. The loop from the forwarded copy through stage 1 and stage 2
+is the moving average's two cycles, and no path in it is a multicycle path.
+
+``record_in_ready`` is a register. It is 1 in the cycle before a read edge
+when the bank is out of reset, not clearing, and the slot is not forced idle
+(sections 7.6 and 7.7).
+
+7.3 Time unit
+-------------
+
+Ingress time and ``timestamp`` count nanoseconds. One tick is 1,024 ns, and
+the stored time is ``time[24:10]`` (``TIME_SHIFT`` = 10). The 15-bit field
+wraps every 2^15 ticks (33.55 ms), and half the wrap is 2^14 ticks
+(16.78 ms). The top registers ``timestamp[24:10]`` for the partitions.
+
+7.4 Update arithmetic
+---------------------
+
+Stage 1 and stage 2 compute the new entry from the old entry (forwarded or
+read) and the record as follows.
+
+* ``diff = (sample_time - old.time) mod 2^15``. If ``diff >= 2^14`` the
+  records arrived out of time order, the elapsed time is 0 and the stored time
+  is kept. Otherwise the elapsed time is ``diff`` and the stored time becomes
+  ``sample_time``.
+* The weight index is ``k = 0`` for an elapsed time of 0 and
+  ``floor(log2(elapsed)) + 1`` otherwise, from parallel compares against
+  powers of two. It lies in 0 to 14, so ``WEIGHT[15]`` is never used. The
+  weight ``w = WEIGHT[k]`` is 8 bits, unsigned, in units of 1/256.
+* For each field with mask bit 1 and sample *s*: if the old entry is not
+  valid or ``old.f`` is 16'hFFFF, then ``new.f = s``. Otherwise
+  ``new.f = old.f + ((w * (s - old.f)) >>> 8)``, where ``s - old.f`` is a
+  17-bit signed difference and the shift is arithmetic (floor). Since
+  ``w <= 255``, the result lies between ``old.f`` and *s* and never reaches
+  16'hFFFF.
+* For each field with mask bit 0: ``new.f = old.f`` if the old entry is
+  valid, else 16'hFFFF.
+* If the old entry is not valid the stored time becomes ``sample_time``,
+  without the out-of-order rule.
+* The new entry is valid, and UPDATES adds 1.
+
+7.5 Score
+---------
+
+The score is formed from the new averages and registered at edge R+4:
+
+* ``penalty = (util >> SHIFT_U) + (occ >> SHIFT_O) + (lat >> SHIFT_L)``,
+  an 18-bit sum, where each shift is 0 to 31 and a shift of 16 or more gives 0;
+* ``raw = 255 - min(255, penalty >> 8)``;
+* ``score = max(1, raw)``.
+
+Score 0 is kept for a path that is not valid. A missing average (16'hFFFF)
+counts at its worst value, so an unmeasured path never scores better than a
+measured one.
+
+7.6 Sweep, age-out and time clamp
+---------------------------------
+
+The sweep visits every entry in turn and never takes an update slot. It has
+one 8-bit row pointer for each macro. One cycle ahead of a read edge it picks a
+macro round-robin from a registered pointer, so that its choice is not on the
+path from ``record_in`` to the SRAM pins. If the update at that read edge
+takes the same macro, the update wins. The sweep operation is then cancelled
+for that slot, the round-robin moves on and the macro's skip count rises. A
+cancelled operation is not an issue for the spacing rule below. A macro
+skipped ``SWEEP_WAIT`` = 16 times in a row forces a later slot idle
+(``record_in_ready`` 0) and is swept in it, and its skip count clears.
+
+A sweep operation is issued at most once every two slots, a read edge with a
+sweep operation being followed by one without. No sweep operation is issued
+while the bank clears, while an age-out notice is pending, or while an
+earlier operation that could still raise one is in flight. The sweep runs
+whether or not age-out is enabled.
+
+The sweep operation reads the entry under the macro's pointer and goes
+through the read-data register, forwarding and stage 1 like an update. Its
+age is ``(timestamp - time) mod 2^15``, with ``timestamp`` registered in
+stage 1, and an age of 2^14 or more counts as 0. In stage 2 it decides as
+follows:
+
+* valid, ``AGEOUT_EN`` 1 and age greater than ``AGE_LIMIT``: the entry is
+  written back with valid 0 and every other bit unchanged, an age-out notice
+  is raised for its destination and path, and AGEOUTS adds 1;
+* otherwise valid and age at least ``AGE_CLAMP`` (8,192 ticks): the time is
+  written back as ``timestamp - AGE_CLAMP`` (mod 2^15), so that a later
+  update sees its elapsed time saturate instead of wrap;
+* otherwise nothing is written.
+
+The pointer then advances. Since ``AGE_LIMIT`` is at most 8,191 ticks, an
+enabled age-out always fires before the clamp, and the clamp acts only while
+age-out is disabled.
+
+An update and the sweep on one entry never meet in one slot, because they
+would use the same macro. At other distances the update wins:
+
+* update read one slot before the sweep operation: the sweep sees the
+  forwarded new entry, which is young, and does nothing;
+* update read one slot after the sweep operation: the sweep's write and notice
+  are cancelled, and the update blends with the old entry as usual;
+* update read while the entry's notice is pending: the notice is cancelled,
+  and the update takes its samples as they are, since the entry is not valid.
+
+7.7 Age-out notice
+------------------
+
+The bank has one notice register. A notice is sent as ``score_value`` 0 in a
+score slot whose update slot was idle. After it has waited ``NOTICE_WAIT`` =
+16 slots, the bank forces the next slot idle to send it. A notice can wait 16
+slots only while updates fill every slot, so it never delays a record that
+meets an idle bank, and the latency bound holds.
+
+7.8 Sweep pass length
+---------------------
+
+The stored time must not alias. The age limit plus the longest sweep pass
+must stay below half the wrap, 2^14 ticks. The worst pass is bounded per entry
+by the contributions below, in slots of two cycles. Skips are charged to the
+next operation of their macro, so no entry carries more than 16.
+
+==============================================================  =====
+Contribution per entry                                          Slots
+==============================================================  =====
+Issue slot and the following slot without a sweep operation     2
+Skips by updates on the sweep's macro (``SWEEP_WAIT``)          16
+Forced slot reached through the registered ``record_in_ready``  1
+Notice waiting for an idle slot (``NOTICE_WAIT``)               16
+Forced slot that sends the notice                               1
+Total                                                           36
+==============================================================  =====
+
+The worst pass is therefore 1,024 x 36 slots = 73,728 cycles. The table
+converts it to ticks at both periods.
+
+========  ========  ==========  =====  ==================
+Revision  Period    Worst pass  Ticks  Limit + pass
+========  ========  ==========  =====  ==================
+B0        888.9 ps  65.5 us     64.0   8,191 + 64 = 8,255
+A0        925.9 ps  68.3 us     66.7   8,191 + 67 = 8,258
+========  ========  ==========  =====  ==================
+
+Both lie far below 16,384 ticks. The clamp keeps every valid entry's age
+below ``AGE_CLAMP`` plus one pass by the same margin. The typical pass is
+shorter. With no updates it is 1,024 x 2 slots = 4,096 cycles. At full
+uniform load half of the slots carry an update, one sweep attempt in eight is
+cancelled and retried in the next slot, and a pass takes about 4,400 cycles
+(a slot-level model of these rules gave 4,423 cycles).
+
+7.9 Clear
+---------
+
+On leaving reset the bank writes zeros to every row of all four macros, one
+row of each macro per cycle for 256 cycles, and holds ``busy`` at 1. Meanwhile
+``record_in_ready`` is 0 and the sweep is stopped.
+
+8 Score shard
+=============
+
+Each shard holds one row of eight 8-bit scores for each of its partition's 128
+destinations in one 128x64 macro. Byte *j* of a row (bits ``8*j+7:8*j``) is
+path *j*. A shard receives at most one score every two cycles. It reads the
+row ``score_dest`` at the next edge, replaces byte ``score_path`` with
+``score_value``, picks the best path and, at the following edge, writes the
+row and registers the report. A following read always sees the write, so no
+forwarding is needed.
+
+The pick is a flat comparison of all 28 pairs of scores. The highest score
+wins and the lowest path number wins a tie. A row with every score 0 reports
+path 0 with score 0. The report gives ``{d[1:0], score_dest}`` as the
+destination, and REPORTS[d] adds 1 for each report. After a core reset each
+shard clears its 128 rows in 128 cycles, within the banks' longer clear, so a
+score never reaches a clearing shard.
+
+9 Configuration and counters
+============================
+
+APB is 32 bits wide with a 12-bit byte address. The APB slave and one half of
+a four-phase request and acknowledge handshake run on ``pclk``. The other half,
+the register file and the configuration bus to the partitions run on ``clk``.
+Address, write data and read data are held stable while the handshake is open,
+so they cross as qualified data. An access to a core register takes at least
+three ``pclk`` wait cycles.
+
+Configuration holds the weight table (16 weights of 8 bits), the age limit
+(13 bits, ticks), the age-out enable and the three score shifts. A write goes
+to all four partitions at once. Counters are 32 bits, wrap and are loaded by a
+write. The partition counts stacks, records, malformed and discarded stacks,
+updates and age-outs, and its counters are read over the configuration bus.
+The top counts drops by destination partition and reports by shard. The
+interface specification gives the register map, the bus timing and the outcome
+of every access that meets another event.
+
+10 Scan and clock gating
+========================
+
+The design is full scan, and every flip-flop is on a chain. A chain never
+mixes ``clk`` and ``pclk``, so no lockup latch is needed. Each partition has 4
+chains. The top has 4 ``clk`` chains and 1 ``pclk`` chain. The 21 chains use
+``scan_in`` and ``scan_out`` as follows: bits ``[4p+3:4p]`` for partition *p*,
+bits ``[19:16]`` for the top's ``clk`` chains and bit 20 for its ``pclk``
+chain. Chains are stitched in layout, and the RTL ties the ``scan_out`` bits
+low. Scan shift runs at 100 MHz. The SRAM macros are not on chains.
+
+Clock gating uses the kit's integrated clock gate behind the ``clock_gate``
+wrapper. Its test enable comes from ``scan_en``, so every gated flip-flop
+shifts in ``shift`` mode. ``test_mode`` forces the reset synchronizer outputs
+inactive and has no other use.
+
+11 Floorplan
+============
+
+The top outline is a rectangle about 155 um wide and 510 um tall, fixed at RTL
+freeze. The four partitions stand in one column with ``u_pipe0`` at the north,
+each about 115 by 115 um at 54% utilization. Their west edges lie one channel
+from the die's west edge, so each pipe's pins run straight from the top's west
+edge to the partition's pin field through one top buffer. Channels between
+partitions, and between partitions and the die edges, are at most 12 um wide
+and hold only top wiring, repeaters and port buffers.
+
+The top's own logic stands in a region about 28 um wide along the east edge.
+Each partition's crossbar queues, select, score shard and shard SRAM sit
+beside that partition, so score traffic and path reports are local. The APB
+slave, bridge, register file and timestamp register sit at the north end of
+the region, near the APB and time pins.
+
+The outline is built up as follows.
+
+=========  ======================================================  ======
+Direction  Parts                                                   Size
+=========  ======================================================  ======
+Width      west channel 12 um, partition 115 um, top region 28 um  155 um
+Height     four partitions of 115 um, five channels of 10 um       510 um
+=========  ======================================================  ======
+
+Inside a partition the byte aligner sits under the west pin field, the hop
+lanes and reducer in the middle, and the metric bank in the east half. The
+four bank SRAMs (16.72 by 42.0 um each) stand in the east half in two pairs,
+flush with the north and south core edges and with their pins facing the bank
+logic. They leave about 31 um in the middle of the east edge for the record,
+score, configuration and time pins. The shard SRAM (16.72 by 21.6 um) fits the
+top region's width.
+
+The pins of each level are placed on the sides given below.
+
+=====  =======================================  ==================================================
+Side   Top                                      Partition
+=====  =======================================  ==================================================
+West   pipe inputs, 2,336 pins                  ``pipe_*``, 584 pins
+East   path reports                             ``record_*``, ``score_*``, ``config_*``, ``busy``,
+                                                ``timestamp``
+North  APB, ``timestamp``, clocks, resets       ``clk``, ``rst_n``
+South  ``scan_en``, ``test_mode``, scan chains  ``scan_en``, ``test_mode``, scan chains
+=====  =======================================  ==================================================
+
+Partitions route signals on M1 to M6 and carry their supply straps on M5 and
+M6, with supply pins on M6. The top routes signals up to M7 and carries its
+power mesh on M7, M8 and M9. The static IR-drop limit of 3% per rail is shared
+as 1.0% inside a partition and 2.0% at the top, because the drops of the two
+levels add. For IR analysis each 256x64 macro is taken at 1.5 mW and each
+128x64 macro at 1.0 mW, 28 mW for the 20 macros.
+
+12 Sizes and margins
+====================
+
+12.1 Pins and buses
+-------------------
+
+A pipe has 584 inputs: valid 1, last 1, data 512, offset 6, hops 4, bitmap
+16, destination 9, path 3 and time 32. The four pipes give 2,336 west pins
+along the partitions' west edges, 4 x 115 um = 460 um, a pitch of 0.197 um.
+That is more than four tracks of the 0.048 um horizontal M4 pitch for every
+pin. The record bus is 78 bits and a valid, 79 wires out of each partition and
+79 into it with ``record_in_ready`` beside them. The four source buses that
+run the column, 316 wires, use about a third of the vertical M5 and M7 tracks
+across the 28 um top region (583 and 437 tracks).
+
+12.2 Port budgets
+-----------------
+
+The top's budgets are fixed by the requirements and stay in ps when the clock
+rises: 440 ps input delay on the pipe inputs, 360 ps on ``timestamp``, 340 ps
+output delay on the path reports and 4 ns each way on APB.
+
+The partition's budgets are derived from them. A pipe input reaches the
+partition through one top buffer and the west channel, planned at 40 ps, so
+the partition's input delay on ``pipe_*`` is 440 + 40 = 480 ps. The rest of
+the cycle, less the setup uncertainty, is left to the partition, which is
+384 ps at B0 and 421 ps at A0 to the beat capture register at the pin field.
+
+Every other port between the partition and the top is registered at one end
+or both, and the cycle is shared between the two levels. The table gives the
+partition's share of the cycle and the resulting port delay, which is the
+top's part (the period times one minus the share).
+
+====================  =========  ========  ========  ==================================
+Partition port        Partition  B0 delay  A0 delay  Top side of the path
+                      share      (ps)      (ps)
+====================  =========  ========  ========  ==================================
+``pipe_*`` in         rest       480       480       top port, buffer, west channel
+``record_out_*`` out  30%        622       648       column flight, queue full, write
+``record_in_*`` in    60%        356       370       queue head, round-robin select
+``record_in_ready``   40%        533       556       pop and pointer update
+``score_*`` out       40%        533       556       shard SRAM address and data setup
+``config_*`` in       40%        533       556       register file, north to south run
+``config_rdata`` out  40%        533       556       read mux in the register file
+``timestamp`` in      40%        533       556       timestamp register, north to south
+``busy`` out          40%        533       556       status register
+====================  =========  ========  ========  ==================================
+
+The ``record_in_*`` inputs get the largest share because the bank address
+multiplexer and the SRAM setup follow them in the same cycle, while
+``record_out_*`` gets the smallest because its flight spans the column.
+
+13 Planned and measured figures
+===============================
+
+Every figure in this specification is planned. The figures below are measured
+by the runs and will be added here from their records, with the run that gave
+each.
+
+========================================  ==========  ===================
+Figure                                    Planned     Measured
+========================================  ==========  ===================
+Cells per partition                       25,000      pending (runs)
+Cells at the top                          16,000      pending (runs)
+Partition utilization                     54%         pending (runs)
+Latency, first beat to report, bank idle  16 or 17    pending (testbench)
+Records per cycle, sustained workload     1.0         pending (testbench)
+Dropped records, sustained workload       0           pending (testbench)
+West channel buffer and wire              40 ps       pending (runs)
+Static IR drop, partition and top         1.0%, 2.0%  pending (runs)
+WNS at 925.9 ps and 888.9 ps              0 ps        pending (runs)
+========================================  ==========  ===================
