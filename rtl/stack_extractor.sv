@@ -40,10 +40,7 @@ module stack_extractor #(
 );
 
   localparam int WORDS = 32;
-  localparam int FIELDS = 3;
-  localparam int FIELD_UTIL = 0;
-  localparam int FIELD_OCC = 1;
-  localparam int FIELD_LAT = 2;
+  localparam logic [15:0] SAMPLE_LIMIT = 16'hFFFE;
 
   // ==========================================================================
   // Beat framing
@@ -191,8 +188,6 @@ module stack_extractor #(
   logic                decode_two_beat;
   logic                decode_hops_bad;
   logic                decode_bitmap_empty;
-  logic [7:0]          decode_coarse_select;
-  logic [2:0]          decode_fine_offset;
   logic [5:0]          decode_offset;
   logic [3:0]          decode_hops;
   logic [4:0]          decode_count;
@@ -209,8 +204,6 @@ module stack_extractor #(
     decode_two_beat <= capture_two_beat;
     decode_hops_bad <= (capture_hops == 4'd0) | (capture_hops > 4'(MAX_HOPS));
     decode_bitmap_empty <= capture_bitmap == 16'd0;
-    decode_coarse_select <= 8'd1 << capture_offset[5:3];
-    decode_fine_offset <= capture_offset[2:0];
     decode_offset <= capture_offset;
     decode_hops <= capture_hops;
     decode_count <= bitmap_count;
@@ -231,15 +224,9 @@ module stack_extractor #(
   logic [1023:0] window;
   logic [1023:0] coarse_next;
 
-  assign window = {beat0_data, beat1_data};
-
   // Shift left by 0, 8, ... 56 bytes
-  always_comb begin
-    coarse_next = '0;
-    for (int s = 0; s < 8; s++) begin
-      coarse_next = coarse_next | ({1024{decode_coarse_select[s]}} & (window << (64 * s)));
-    end
-  end
+  assign window = {beat0_data, beat1_data};
+  assign coarse_next = window << {decode_offset[5:3], 6'd0};
 
   logic [7:0] stack_words;
   logic [9:0] stack_end_next;
@@ -272,7 +259,7 @@ module stack_extractor #(
   );
 
   logic [1023:0]       coarse_window;
-  logic [7:0]          shift_fine_select;
+  logic [2:0]          shift_fine_offset;
   logic [9:0]          shift_stack_end;
   logic                shift_two_beat;
   logic [4:0]          shift_count;
@@ -287,7 +274,7 @@ module stack_extractor #(
 
   always_ff @(posedge shift_clk) begin
     coarse_window <= coarse_next;
-    shift_fine_select <= 8'd1 << decode_fine_offset;
+    shift_fine_offset <= decode_offset[2:0];
     shift_stack_end <= stack_end_next;
     shift_two_beat <= decode_two_beat;
     shift_count <= decode_count;
@@ -302,20 +289,15 @@ module stack_extractor #(
   end
 
   // ==========================================================================
-  // Edge 4: fine byte shift, word samples, verdict and lane indices
+  // Edge 4: fine byte shift, word samples and verdict
   // ==========================================================================
 
   logic [1023:0] fine_next;
 
   // Shift left by 0 to 7 bytes
-  always_comb begin
-    fine_next = '0;
-    for (int s = 0; s < 8; s++) begin
-      fine_next = fine_next | ({1024{shift_fine_select[s]}} & (coarse_window << (8 * s)));
-    end
-  end
+  assign fine_next = coarse_window << {shift_fine_offset, 3'd0};
 
-  // Saturated samples of every stack word
+  // Saturated samples of every stack word, word 0 in the low bits
   logic [WORDS-1:0][15:0] full_sample_next;
   logic [WORDS-1:0][15:0] occ_sample_next;
 
@@ -327,8 +309,8 @@ module stack_extractor #(
       word = fine_next[1023 - 32 * w -: 32];
       full_over = (|word[31:16]) | (&word[15:0]);
       occ_over = (|word[23:16]) | (&word[15:0]);
-      full_sample_next[w] = full_over ? 16'hFFFE : word[15:0];
-      occ_sample_next[w] = occ_over ? 16'hFFFE : word[15:0];
+      full_sample_next[w] = full_over ? SAMPLE_LIMIT : word[15:0];
+      occ_sample_next[w] = occ_over ? SAMPLE_LIMIT : word[15:0];
     end
   end
 
@@ -345,19 +327,6 @@ module stack_extractor #(
   end
 
   assign malformed = shift_early_malformed | size_malformed;
-
-  // Word index of each field in each hop
-  logic [MAX_HOPS-1:0][FIELDS-1:0][4:0] lane_index_next;
-
-  always_comb begin
-    for (int h = 0; h < MAX_HOPS; h++) begin
-      logic [4:0] hop_base;
-      hop_base = 5'(h) * shift_count;
-      lane_index_next[h][FIELD_UTIL] = hop_base + 5'(shift_util_position);
-      lane_index_next[h][FIELD_OCC] = hop_base + 5'(shift_occ_position);
-      lane_index_next[h][FIELD_LAT] = hop_base + 5'(shift_lat_position);
-    end
-  end
 
   // Control
   logic select_valid;
@@ -383,19 +352,26 @@ module stack_extractor #(
     .gated_clk   (sample_clk)
   );
 
-  logic [WORDS-1:0][15:0]               full_sample;
-  logic [WORDS-1:0][15:0]               occ_sample;
-  logic [MAX_HOPS-1:0][FIELDS-1:0][4:0] lane_index;
-  logic [2:0]                           select_mask;
-  logic [MAX_HOPS-1:0]                  select_hop_enable;
-  logic [8:0]                           select_dest;
-  logic [2:0]                           select_path;
-  logic [14:0]                          select_time;
+  logic [WORDS-1:0][15:0] full_sample;
+  logic [WORDS-1:0][15:0] occ_sample;
+  logic [3:0]             select_stride;
+  logic [2:0]             select_util_position;
+  logic [1:0]             select_occ_position;
+  logic [1:0]             select_lat_position;
+  logic [2:0]             select_mask;
+  logic [MAX_HOPS-1:0]    select_hop_enable;
+  logic [8:0]             select_dest;
+  logic [2:0]             select_path;
+  logic [14:0]            select_time;
 
+  // The stride is kept as record words minus one, so 16 words fit in four bits
   always_ff @(posedge sample_clk) begin
     full_sample <= full_sample_next;
     occ_sample <= occ_sample_next;
-    lane_index <= lane_index_next;
+    select_stride <= 4'(shift_count - 5'd1);
+    select_util_position <= shift_util_position;
+    select_occ_position <= shift_occ_position;
+    select_lat_position <= shift_lat_position;
     select_mask <= shift_mask;
     select_hop_enable <= shift_hop_enable;
     select_dest <= shift_dest;
@@ -404,30 +380,55 @@ module stack_extractor #(
   end
 
   // ==========================================================================
-  // Edge 5: lane select, low four index bits
+  // Edge 5: field and hop record select
   // ==========================================================================
 
-  // Two candidates per field, from words 0..15 and 16..31
-  logic [MAX_HOPS-1:0][FIELDS-1:0][1:0][15:0] candidate_next;
+  // Field word of hop 0 moved to word 0
+  logic [WORDS-1:0][15:0] util_field;
+  logic [WORDS-1:0][15:0] occ_field;
+  logic [WORDS-1:0][15:0] lat_field;
 
-  always_comb begin
-    for (int h = 0; h < MAX_HOPS; h++) begin
-      for (int c = 0; c < 2; c++) begin
-        candidate_next[h][FIELD_UTIL][c] = full_sample[{1'(c), lane_index[h][FIELD_UTIL][3:0]}];
-        candidate_next[h][FIELD_OCC][c] = occ_sample[{1'(c), lane_index[h][FIELD_OCC][3:0]}];
-        candidate_next[h][FIELD_LAT][c] = full_sample[{1'(c), lane_index[h][FIELD_LAT][3:0]}];
+  assign util_field = full_sample >> {select_util_position, 4'd0};
+  assign occ_field = occ_sample >> {select_occ_position, 4'd0};
+  assign lat_field = full_sample >> {select_lat_position, 4'd0};
+
+  // Hop h takes word h * stride. A well-formed stack has (h + 1) * stride <= 32,
+  // so a lane only needs the strides that fit, and other strides select a
+  // don't-care word for a lane that is disabled or a stack that is malformed.
+  logic [MAX_HOPS-1:0][15:0] util_select;
+  logic [MAX_HOPS-1:0][15:0] occ_select;
+  logic [MAX_HOPS-1:0][15:0] lat_select;
+
+  assign util_select[0] = util_field[0];
+  assign occ_select[0] = occ_field[0];
+  assign lat_select[0] = lat_field[0];
+
+  for (genvar h = 1; h < MAX_HOPS; h++) begin : gen_lane
+    localparam int STRIDES = (WORDS / (h + 1) < 16) ? WORDS / (h + 1) : 16;
+    localparam int STRIDE_BITS = $clog2(STRIDES);
+    localparam int CHOICES = 2 ** STRIDE_BITS;
+
+    logic [CHOICES-1:0][15:0] util_choice;
+    logic [CHOICES-1:0][15:0] occ_choice;
+    logic [CHOICES-1:0][15:0] lat_choice;
+
+    always_comb begin
+      for (int k = 0; k < CHOICES; k++) begin
+        if (k < STRIDES) begin
+          util_choice[k] = util_field[((k + 1) * h) % WORDS];
+          occ_choice[k] = occ_field[((k + 1) * h) % WORDS];
+          lat_choice[k] = lat_field[((k + 1) * h) % WORDS];
+        end else begin
+          util_choice[k] = 16'd0;
+          occ_choice[k] = 16'd0;
+          lat_choice[k] = 16'd0;
+        end
       end
     end
-  end
 
-  logic [MAX_HOPS-1:0][FIELDS-1:0] upper_half_next;
-
-  always_comb begin
-    for (int h = 0; h < MAX_HOPS; h++) begin
-      for (int f = 0; f < FIELDS; f++) begin
-        upper_half_next[h][f] = lane_index[h][f][4];
-      end
-    end
+    assign util_select[h] = util_choice[select_stride[STRIDE_BITS-1:0]];
+    assign occ_select[h] = occ_choice[select_stride[STRIDE_BITS-1:0]];
+    assign lat_select[h] = lat_choice[select_stride[STRIDE_BITS-1:0]];
   end
 
   // Control
@@ -451,17 +452,19 @@ module stack_extractor #(
     .gated_clk   (lane_clk)
   );
 
-  logic [MAX_HOPS-1:0][FIELDS-1:0][1:0][15:0] candidate;
-  logic [MAX_HOPS-1:0][FIELDS-1:0]            upper_half;
-  logic [2:0]                                 lane_mask;
-  logic [MAX_HOPS-1:0]                        lane_hop_enable;
-  logic [8:0]                                 lane_dest;
-  logic [2:0]                                 lane_path;
-  logic [14:0]                                lane_time;
+  logic [MAX_HOPS-1:0][15:0] lane_util;
+  logic [MAX_HOPS-1:0][15:0] lane_occ;
+  logic [MAX_HOPS-1:0][15:0] lane_lat;
+  logic [2:0]                lane_mask;
+  logic [MAX_HOPS-1:0]       lane_hop_enable;
+  logic [8:0]                lane_dest;
+  logic [2:0]                lane_path;
+  logic [14:0]               lane_time;
 
   always_ff @(posedge lane_clk) begin
-    candidate <= candidate_next;
-    upper_half <= upper_half_next;
+    lane_util <= util_select;
+    lane_occ <= occ_select;
+    lane_lat <= lat_select;
     lane_mask <= select_mask;
     lane_hop_enable <= select_hop_enable;
     lane_dest <= select_dest;
@@ -470,22 +473,11 @@ module stack_extractor #(
   end
 
   // ==========================================================================
-  // Edge 6: lane select, top index bit, and lane outputs
+  // Edge 6: lane outputs
   // ==========================================================================
 
-  logic [MAX_HOPS*16-1:0] util_next;
-  logic [MAX_HOPS*16-1:0] occ_next;
-  logic [MAX_HOPS*16-1:0] lat_next;
-
-  always_comb begin
-    for (int h = 0; h < MAX_HOPS; h++) begin
-      util_next[16 * h +: 16] = candidate[h][FIELD_UTIL][upper_half[h][FIELD_UTIL]];
-      occ_next[16 * h +: 16] = candidate[h][FIELD_OCC][upper_half[h][FIELD_OCC]];
-      lat_next[16 * h +: 16] = candidate[h][FIELD_LAT][upper_half[h][FIELD_LAT]];
-    end
-  end
-
-  // Control
+  // The lanes are registered a second time to carry them from the select
+  // logic beside the aligner to the reducer in the middle of the partition.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lanes_valid <= 1'b0;
@@ -494,7 +486,6 @@ module stack_extractor #(
     end
   end
 
-  // Datapath
   logic output_clk;
 
   clock_gate output_gate (
@@ -505,15 +496,16 @@ module stack_extractor #(
   );
 
   always_ff @(posedge output_clk) begin
-    hop_util <= util_next;
-    hop_occ <= occ_next;
-    hop_lat <= lat_next;
+    hop_util <= lane_util;
+    hop_occ <= lane_occ;
+    hop_lat <= lane_lat;
     hop_enable <= lane_hop_enable;
     field_mask <= lane_mask;
     dest <= lane_dest;
     path <= lane_path;
     sample_time <= lane_time;
   end
+
 
   // ==========================================================================
   // Counter events
