@@ -276,24 +276,24 @@ Every other word reads 0 and ignores writes. The top never sends them.
 The effects of the resets on the ports are listed below. Each reset must be
 held low for at least 8 ``pclk`` cycles (80 ns).
 
-================================================================  ===============================================================
-Condition                                                         Outcome at the ports
-================================================================  ===============================================================
-``rst_n`` low                                                     Pipe beats are ignored and not counted. ``reportN_valid`` is 0.
-Every APB access ends with ``pslverr`` 1 and no effect.
-``rst_n`` high, SRAMs clearing                                    Stacks are discarded and counted in DISCARDED. Registers and
-counters work normally, and STATUS reads 1.
-First APB access after ``rst_n`` rises                            It either ends with ``pslverr`` and no effect, or completes
-normally. An access answered with ``pslverr`` has no effect.
-Accesses whose setup phase begins 4 or more ``pclk`` cycles
-after ``rst_n`` rises complete normally.
-``presetn`` low                                                   ``pready`` and ``pslverr`` are 0 and no access is taken. The
-data path and the registers are unaffected.
-First APB access after ``presetn`` rises                          It completes normally (section 4), with extra wait cycles while
-the synchronized reset and the bridge's acknowledge clear.
-``rst_n`` and ``presetn`` together                                Both domains reset. The first access after both rise completes
-normally or, while the core is still in reset, with ``pslverr``.
-================================================================  ===============================================================
+========================================  ================================================================
+Condition                                 Outcome at the ports
+========================================  ================================================================
+``rst_n`` low                             Pipe beats are ignored and not counted. ``reportN_valid`` is 0.
+                                          Every APB access ends with ``pslverr`` 1 and no effect.
+``rst_n`` high, SRAMs clearing            Stacks are discarded and counted in DISCARDED. Registers and
+                                          counters work normally, and STATUS reads 1.
+First APB access after ``rst_n`` rises    It either ends with ``pslverr`` and no effect, or completes
+                                          normally. An access answered with ``pslverr`` has no effect.
+                                          Accesses whose setup phase begins 4 or more ``pclk`` cycles
+                                          after ``rst_n`` rises complete normally.
+``presetn`` low                           ``pready`` and ``pslverr`` are 0 and no access is taken. The
+                                          data path and the registers are unaffected.
+First APB access after ``presetn`` rises  It completes normally (section 4), with extra wait cycles while
+                                          the synchronized reset and the bridge's acknowledge clear.
+``rst_n`` and ``presetn`` together        Both domains reset. The first access after both rise completes
+                                          normally or, while the core is still in reset, with ``pslverr``.
+========================================  ================================================================
 
 A core reset in the middle of an APB transfer ends that transfer with
 ``pslverr``. A write ended this way may have been performed, but the core
