@@ -491,15 +491,16 @@ module metric_bank (
   // Stage 2: new averages, written at the write edge
   // ==========================================================================
 
-  logic signed [25:0] product [3];
-  logic        [17:0] field_sum [3];
+  // The base is added below the binary point, before the shift, so that the
+  // product and the sum share one adder tree. The floor is unchanged because
+  // the base has no fraction bits.
+  logic signed [25:0] accumulate [3];
   logic        [15:0] new_field [3];
 
   always_comb begin
     for (int f = 0; f < 3; f++) begin
-      product[f]   = $signed({1'b0, s1_weight}) * $signed(s1_diff[f]);
-      field_sum[f] = {2'b00, s1_base[f]} + 18'(product[f] >>> 8);
-      new_field[f] = field_sum[f][15:0];
+      accumulate[f] = $signed({1'b0, s1_weight}) * $signed(s1_diff[f]) + $signed({2'b00, s1_base[f], 8'd0});
+      new_field[f]  = accumulate[f][23:8];
     end
   end
 
