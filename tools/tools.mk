@@ -1,0 +1,58 @@
+# ============================================================================
+# tools.mk
+# Tool commands and the synthesis rules of every level
+# ============================================================================
+
+SYNTH   := gatesyn
+PNR     := laypnr
+EQUIV   := eqcheck
+SIM     := poppy
+
+# Runs are pinned, so results do not move with the machine's load
+SYNTH_THREADS ?= 4
+PNR_THREADS   ?= 4
+EQUIV_THREADS ?= 4
+
+PNR_RUN   = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+SYNTH_RUN = $(SYNTH)
+
+# Helper scripts of the signoff SDC
+SDC_HELPER_DIR := /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Synthesis of one level
+# ----------------------------------------------------------------------------
+
+# $(1) level name, $(2) design description (design.json or designs/NAME.json),
+# $(3) SDC file, $(4) modules kept apart for the cell report (may be empty). Results land in $(BUILD)/$(1)/: synth.v, synth.log,
+# synth_cells.txt and the stages that guide the equivalence check.
+define synthesis_rules
+$(1)_TOP        := $$(shell python3 flow/common/design_files.py $(2) top)
+$(1)_RTL        := $$(shell python3 flow/common/design_files.py $(2) files)
+$(1)_MACROS     := $$(shell python3 flow/common/design_files.py $(2) macros)
+$(1)_MACRO_LIBS := $$(call macro_liberty,$$($(1)_MACROS))
+$(1)_MACRO_LEFS := $$(call macro_lef,$$($(1)_MACROS))
+$(1)_SDC        := $(3)
+$(1)_KEEP       := $(4)
+
+$(BUILD)/$(1)/synth.stamp: FORCE
+	@python3 flow/common/stamp.py $$@ $(2) $$($(1)_RTL) $$($(1)_SDC) \
+	  tools/synthesize.tcl tools/tools.mk flow/common/asap7.mk \
+	  -- $$($(1)_TOP) $$($(1)_KEEP) $(SLOW_LIBS) $$($(1)_MACRO_LIBS) $(DONT_USE_CELLS)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
+	@mkdir -p $$(@D)
+	rm -rf $(BUILD)/$(1)/stages
+	SYNTH_TOP='$$($(1)_TOP)' SYNTH_OUT='$(BUILD)/$(1)' SYNTH_SDC='$$($(1)_SDC)' \
+	SYNTH_RTL='$$($(1)_RTL)' SYNTH_LIBS='$(SLOW_LIBS)' \
+	SYNTH_MACRO_LIBS='$$($(1)_MACRO_LIBS)' SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)' \
+	SYNTH_DONT_USE='$(DONT_USE_CELLS)' SYNTH_THREADS='$(SYNTH_THREADS)' SYNTH_KEEP='$$($(1)_KEEP)' \
+	SDC_HELPER_DIR='$(SDC_HELPER_DIR)' \
+	  $(SYNTH_RUN) tools/synthesize.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
+	python3 flow/common/cell_report.py $$@ $$($(1)_TOP) > $(BUILD)/$(1)/synth_cells.txt
+	@cat $(BUILD)/$(1)/synth_cells.txt
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+.PHONY: synth-$(1)
+endef
