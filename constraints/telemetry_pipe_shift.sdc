@@ -1,0 +1,14 @@
+# ============================================================================
+# telemetry_pipe_shift.sdc
+# Scan shift mode of the partition
+# ============================================================================
+
+# Shift runs at 100 MHz
+set clk_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# Every flop is on a chain and every clock gate is open while shifting
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/telemetry_pipe_common.sdc
