@@ -39,7 +39,8 @@ module apb_slave (
   logic        write_q;
   logic [9:0]  address_q;
   logic [31:0] wdata_q;
-  logic        setup_seen;
+  logic        transfer_open;
+  logic        transfer_served;
   logic        acknowledge_synced;
   logic        core_reset_n_synced;
   logic        core_reset_synced;
@@ -63,9 +64,20 @@ module apb_slave (
     wdata_q <= pwdata;
   end
 
-  // A transfer is taken at its setup phase, so the registered copy of a
-  // finished access phase never starts a second one
-  assign setup_seen = select_q & ~enable_q;
+  // The registered copy of an access phase outlives its pready by one cycle,
+  // so a served transfer is marked until the bus leaves it. A transfer whose
+  // setup phase fell in the APB reset is still taken in its access phase.
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      transfer_served <= 1'b0;
+    end else if (pready) begin
+      transfer_served <= 1'b1;
+    end else if (!select_q || !enable_q) begin
+      transfer_served <= 1'b0;
+    end
+  end
+
+  assign transfer_open = select_q & ~pready & (~enable_q | ~transfer_served);
 
   // Crossing controls
   sync_2ff acknowledge_sync (
@@ -83,7 +95,7 @@ module apb_slave (
   assign core_reset_synced = ~core_reset_n_synced;
 
   // Held request fields, stable while the request is open
-  assign load_request = (state == IDLE) & setup_seen;
+  assign load_request = (state == IDLE) & transfer_open;
 
   clock_gate hold_gate (
     .clk         (pclk),
@@ -111,11 +123,11 @@ module apb_slave (
       pslverr <= 1'b0;
       case (state)
         IDLE: begin
-          if (setup_seen && core_reset_synced) begin
+          if (transfer_open && core_reset_synced) begin
             pready <= 1'b1;
             pslverr <= 1'b1;
             prdata <= 32'd0;
-          end else if (setup_seen) begin
+          end else if (transfer_open) begin
             state <= START;
           end
         end
