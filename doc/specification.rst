@@ -459,10 +459,11 @@ A0        925.9 ps  68.3 us     66.7   8,191 + 67 = 8,258
 
 Both lie far below 16,384 ticks. The clamp keeps every valid entry's age
 below ``AGE_CLAMP`` plus one pass by the same margin. The typical pass is
-shorter. With no updates it is 1,024 x 2 slots = 4,096 cycles. At full
+shorter. With no updates it is 1,024 x 2 slots, about 4,096 cycles. At full
 uniform load half of the slots carry an update, one sweep attempt in eight is
-cancelled and retried in the next slot, and a pass takes about 4,400 cycles
-(a slot-level model of these rules gave 4,423 cycles).
+cancelled and retried in the next slot, and a pass takes about 4,400 cycles.
+The reference model's slot-level estimate of these rules gives 4,423 cycles at
+half load and 4,830 cycles with an update in every slot (mean of 20 runs).
 
 7.9 Clear
 ---------

@@ -15,6 +15,7 @@ from model.bank import (AGE_CLAMP, Entry, blend, entry_index, macro_of, row_of, 
                         sweep_decision, update_entry, weight_index)
 from model.run import main as run_main
 from model.run import run_case
+from model.sweep_pass import pass_cycles
 from model.stack import (Header, Record, build_window, extract, hop_length, split_beats,
                          stored_time, word_index)
 from model.top import Shard, best_path, owner
@@ -192,6 +193,11 @@ def test_sweep_decision(entry_time, now, enable, limit, action, new_time, valid)
 
 def test_sweep_ignores_invalid_entry():
     assert sweep_decision(Entry(0, 0, 0, 0, 0), 20000 - AGE_CLAMP, True, 0)[0] == "none"
+
+
+def test_idle_sweep_pass():
+    # 1,024 issues two slots apart: 2 * 1023 + 1 slots of 2 cycles
+    assert pass_cycles(0.0, 0) == 4094
 
 
 # Addressing and top
