@@ -228,15 +228,15 @@ refreshes the entry's time and leaves its averages unchanged.
 --------------------
 
 A stack is dropped without a record and counted in MALFORMED in each of the
-following cases:
+following cases.
 
-* the hop count is 0, or greater than ``MAX_HOPS``;
-* the bitmap is 0;
-* a one-beat stack ends beyond the first beat (``E > 64``);
-* a two-beat stack ends within the first beat (``E <= 64``), since the header
-  disagrees with the beat count;
-* any stack ends beyond the second beat (``E > 128``);
-* the beat protocol is broken (section 4.1).
+* The hop count is 0, or greater than ``MAX_HOPS``.
+* The bitmap is 0.
+* A one-beat stack ends beyond the first beat (``E > 64``).
+* A two-beat stack ends within the first beat (``E <= 64``), since the header
+  disagrees with the beat count.
+* Any stack ends beyond the second beat (``E > 128``).
+* The beat protocol is broken (section 4.1).
 
 Every stack whose beat 0 arrives outside reset adds 1 to STACKS on that beat.
 It then adds 1 to exactly one of RECORDS, MALFORMED or DISCARDED, so that
@@ -364,8 +364,8 @@ read) and the record as follows.
 The score is formed from the new averages and registered at edge R+4:
 
 * ``penalty = (util >> SHIFT_U) + (occ >> SHIFT_O) + (lat >> SHIFT_L)``,
-  an 18-bit sum, where each shift is 0 to 31 and a shift of 16 or more gives 0;
-* ``raw = 255 - min(255, penalty >> 8)``;
+  an 18-bit sum, where each shift is 0 to 31 and a shift of 16 or more gives 0.
+* ``raw = 255 - min(255, penalty >> 8)``.
 * ``score = max(1, raw)``.
 
 Score 0 is kept for a path that is not valid. A missing average (16'hFFFF)
@@ -397,13 +397,13 @@ age is ``(timestamp - time) mod 2^15``, with ``timestamp`` registered in
 stage 1, and an age of 2^14 or more counts as 0. In stage 2 it decides as
 follows:
 
-* valid, ``AGEOUT_EN`` 1 and age greater than ``AGE_LIMIT``: the entry is
+* Valid, ``AGEOUT_EN`` 1 and age greater than ``AGE_LIMIT``: the entry is
   written back with valid 0 and every other bit unchanged, an age-out notice
-  is raised for its destination and path, and AGEOUTS adds 1;
-* otherwise valid and age at least ``AGE_CLAMP`` (8,192 ticks): the time is
+  is raised for its destination and path, and AGEOUTS adds 1.
+* Otherwise valid and age at least ``AGE_CLAMP`` (8,192 ticks): the time is
   written back as ``timestamp - AGE_CLAMP`` (mod 2^15), so that a later
-  update sees its elapsed time saturate instead of wrap;
-* otherwise nothing is written.
+  update sees its elapsed time saturate instead of wrap.
+* Otherwise nothing is written.
 
 The pointer then advances. Since ``AGE_LIMIT`` is at most 8,191 ticks, an
 enabled age-out always fires before the clamp, and the clamp acts only while
@@ -412,11 +412,11 @@ age-out is disabled.
 An update and the sweep on one entry never meet in one slot, because they
 would use the same macro. At other distances the update wins:
 
-* update read one slot before the sweep operation: the sweep sees the
-  forwarded new entry, which is young, and does nothing;
-* update read one slot after the sweep operation: the sweep's write and notice
-  are cancelled, and the update blends with the old entry as usual;
-* update read while the entry's notice is pending: the notice is cancelled,
+* Update read one slot before the sweep operation: the sweep sees the
+  forwarded new entry, which is young, and does nothing.
+* Update read one slot after the sweep operation: the sweep's write and notice
+  are cancelled, and the update blends with the old entry as usual.
+* Update read while the entry's notice is pending: the notice is cancelled,
   and the update takes its samples as they are, since the entry is not valid.
 
 7.7 Age-out notice

@@ -15,9 +15,9 @@ from model.bank import (AGE_CLAMP, Entry, blend, entry_index, macro_of, row_of, 
                         sweep_decision, update_entry, weight_index)
 from model.run import main as run_main
 from model.run import run_case
-from model.sweep_pass import pass_cycles
 from model.stack import (Header, Record, build_window, extract, hop_length, split_beats,
                          stored_time, word_index)
+from model.sweep_pass import pass_cycles
 from model.top import Shard, best_path, owner
 
 CASES = sorted((Path(__file__).parent / "cases").glob("*.json"))
