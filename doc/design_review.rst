@@ -17,16 +17,16 @@ before the specification was written. Bench runs are named by their
 ``+test=NAME`` argument to the top-level testbench. Runs not yet written are
 marked as planned.
 
-===  ============================================================================  ========  ===================================================================  ============================================================================
+===  ============================================================================  ========  ===================================================================  ===========================================================================
 No.  Failing case                                                                  Severity  Fix                                                                  Covered by
-===  ============================================================================  ========  ===================================================================  ============================================================================
+===  ============================================================================  ========  ===================================================================  ===========================================================================
 1    A sweep slot reserved one time in 64 cut a bank below 0.5 updates per cycle,  high      The sweep works in a macro that the update does not use, on the      ``+test=workload``, and planned: two banks at exactly 0.5 updates per
      so two pipes into one bank dropped 1.6% of records at any queue depth.                  same edges. Only an age-out notice takes a score slot.               cycle with zero drops and age-outs seen
 2    A starved sweep took 131,072 cycles a pass, four wraps of the stored time,    high      Bounded sweep pass and a stated time unit. Age limit plus the        planned: bank held at full load while one path goes stale, aged out
      so an idle entry aliased to a young age and was never aged out.                         worst pass stays below half the wrap (specification, section 7.8).   within the bound
 3    Records from two pipes out of time order (0x1000 then 0x0FFE) gave an         medium    A difference of half the wrap or more counts as 0 and the stored     model case ``out_of_order``, and planned: reversed times on two pipes
      elapsed time of 0x7FFE and stepped the stored time back.                                time is kept.
-4    A bitmap without utilization and occupancy, or hop count 0, fed zeros into    medium    A 3-bit field mask in the record. Absent fields keep their average.  model cases ``mask_*`` and ``malformed_*``, and planned: each mask value and
+4    A bitmap without utilization and occupancy, or hop count 0, fed zeros into    medium    A 3-bit field mask in the record. Absent fields keep their average.  model cases ``mask_*`` and ``malformed``, and planned: each mask value and
      the averages and made an unmeasured path the best.                                      Hop count 0 is malformed.                                            hop count 0 at the ports
 5    A core reset during an APB write: the core performed the write twice and      medium    The core half accepts a request only after seeing it low since its   message model of the bridge with each reset alone, and planned: core
      the APB side returned ``pslverr`` for a write that took effect.                         reset. The APB half ends open transfers on the synchronized core     reset in each cycle of a transfer
@@ -46,7 +46,7 @@ No.  Failing case                                                               
      ECO can then fix only 150 to 190 paths.                                                 a margin and keeps SLVT below 20%.
 13   A three-level compare-and-select tree for the shard's best path took          medium    A flat comparison of all 28 pairs.                                   model case ``shard_ties``, and planned: placed timing of the shard stage
      735 ps after the SRAM, even in SLVT.
-===  ============================================================================  ========  ===================================================================  ============================================================================
+===  ============================================================================  ========  ===================================================================  ===========================================================================
 
 The review also found these sound: the bank's read, forward and write slots
 two cycles apart, the shard's two-cycle loop, routing on ``dest[8:7]``, the
@@ -73,7 +73,7 @@ No.  Case                                                                   Held
      macro, so its entries alias again. At full load an age-out notice            after 16 skips (``SWEEP_WAIT``) or 16 slots of notice wait            within 17 slots; ``+test=latency`` for the idle-bank bound
      finds no free score slot, and taking one ahead of a record that meets        (``NOTICE_WAIT``). Worst pass 73,728 cycles (sections 7.6 to 7.8).
      an idle bank gives a report in cycle 19.
-3    With age-out disabled, its reset state, an entry left idle for 2^14    yes   The sweep always runs and clamps every valid entry's age at           model cases ``clamp_*``, and planned: an idle entry with age-out
+3    With age-out disabled, its reset state, an entry left idle for 2^14    yes   The sweep always runs and clamps every valid entry's age at           model case ``clamp``, and planned: an idle entry with age-out
      ticks (16.8 ms) aliases. A later update sees a small elapsed time or         ``AGE_CLAMP`` (8,192 ticks), so the elapsed time saturates            disabled, updated after 20 ms
      counts as out of order, and a stale average keeps a high weight.             (section 7.6).
 4    The first record of an entry lacks occupancy. The cleared entry gives  yes   An absent field of a new entry is 16'hFFFF (``NO_SAMPLE``), real      model case ``no_sample_first``, and planned: the same case at the ports
