@@ -105,7 +105,7 @@ module score_shard #(
     end
   end
 
-  // Best path, flat compare of all pairs; the lower path wins a tie
+  // Best path by flat compare of all pairs, lower path on a tie
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       wins[i] = 1'b1;
