@@ -611,8 +611,20 @@ module metric_bank (
   // Assertions
   // ==========================================================================
 
+  // Checks start after the first reset, because a random start state can
+  // hold any combination before reset has acted.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       // one op per macro and edge, and reads never meet writes
       assert (!(op0_update_valid && op0_sweep_valid && op0_update_index[1:0] == op0_sweep_macro));
       assert ((update_select & sram_write) == 4'h0);
