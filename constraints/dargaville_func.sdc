@@ -1,0 +1,38 @@
+# ============================================================================
+# dargaville_func.sdc
+# Top level, functional mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# A0 period; the B0 speed bin reads this file with clk_period set to 888.9
+if {![info exists ::clk_period]} {
+  set ::clk_period 925.9
+}
+set pclk_period 10000.0
+
+create_clock -name clk  -period $::clk_period [get_ports clk]
+create_clock -name pclk -period $pclk_period  [get_ports pclk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Test inputs
+# ----------------------------------------------------------------------------
+
+# Functional mode holds the test inputs low. The layout flow sets scan_free
+# to leave them open, so that shift paths get hold repair in the same run.
+if {![info exists ::scan_free] || !$::scan_free} {
+  # scan_en and test_mode are held low in functional operation
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# ----------------------------------------------------------------------------
+# Ports, derates and crossings
+# ----------------------------------------------------------------------------
+
+set scan_port_delay 250
+source constraints/dargaville_common.sdc
