@@ -1,0 +1,132 @@
+# ============================================================================
+# floorplan.tcl
+# Top outline, partitions, SRAMs, regions, taps, grid and pins
+# ============================================================================
+
+source flow/top/setup.tcl
+read_layout_views
+read_verilog $::env(TOP_NETLIST)
+link_design dargaville
+read_top_constraints $::env(CLK_PERIOD)
+
+source $::env(TOP_PLAN)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+initialize_floorplan -die_area $die_area -core_area $die_area -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Partitions and score SRAMs
+# ----------------------------------------------------------------------------
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort $found]
+}
+
+set partitions [instances_of telemetry_pipe]
+if {[llength $partitions] != 4} {
+  error "expected four partitions, found [llength $partitions]"
+}
+foreach name $partitions {
+  regexp {u_pipe(\d)} $name -> index
+  place_macro -macro_name $name -location $partition_origin($index) -orientation R0 -exact
+}
+
+# Each shard's SRAM stands flush with the east edge, pins to the west
+set srams [instances_of fakeram7_128x64]
+if {[llength $srams] != 4} {
+  error "expected four score SRAMs, found [llength $srams]"
+}
+foreach name $srams {
+  regexp {u_shard(\d)} $name -> index
+  place_macro -macro_name $name -location $sram_origin($index) -orientation R0 -exact
+}
+
+foreach name [concat $partitions $srams] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Regions of the top logic
+# ----------------------------------------------------------------------------
+
+proc box_dbu {box} {
+  lmap value $box { expr {round($value * [$::block getDbUnitsPerMicron])} }
+}
+
+proc fence {name box patterns} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[box_dbu $box]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    # The database keeps the netlist's escapes before brackets
+    set plain [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "region $name matches no instance"
+  }
+  puts "region $name: $count instances"
+}
+
+# Queues, shard and reset stage of each destination beside its partition
+for {set index 0} {$index < 4} {incr index} {
+  fence destination$index $segment_box($index) [list \
+    "u_crossbar.g_destination\\\[$index\\\].*" \
+    "u_shard$index.*" \
+    "u_reset_pipeline.partition_stage\\\[$index\\\]*"]
+}
+
+# Register access, resets and time at the north end
+fence control $control_box {
+  u_apb_slave.* u_bridge.* u_registers.* u_core_reset_sync.* u_apb_reset_sync.*
+  u_reset_pipeline.first_stage* u_reset_pipeline.core_* timestamp_ticks*
+}
+
+# Channels take only buffers and repeaters
+foreach box $channel_boxes {
+  set blockage [odb::dbBlockage_create $block {*}[box_dbu $box]]
+  $blockage setSoft
+}
+
+# ----------------------------------------------------------------------------
+# Pins, taps and grid
+# ----------------------------------------------------------------------------
+
+# Pins go first, so the grid's vias keep clear of them
+source $::env(TOP_PINS)
+
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.08 -halo_width_y 1.08
+
+source flow/top/power_grid.tcl
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+puts "outline: [lrange $die_area 2 3] um; channels: $channel_widths um"
+report_design_area
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def
