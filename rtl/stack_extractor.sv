@@ -218,15 +218,32 @@ module stack_extractor #(
   end
 
   // ==========================================================================
-  // Edge 3: coarse byte shift and stack end
+  // Edge 3: byte shift and word flags
   // ==========================================================================
 
   logic [1023:0] window;
-  logic [1023:0] coarse_next;
+  logic [1023:0] byte_shifted;
 
-  // Shift left by 0, 8, ... 56 bytes
+  // Shift left by 0 to 3 bytes, so that every stack word is word aligned
   assign window = {beat0_data, beat1_data};
-  assign coarse_next = window << {decode_offset[5:3], 6'd0};
+  assign byte_shifted = window << {decode_offset[1:0], 3'd0};
+
+  // Each word is kept as its low half and two overflow flags, word 0 in the
+  // low bits. A 32-bit sample saturates when the word is 16'hFFFF or more, and
+  // an occupancy sample when its 24-bit field is.
+  logic [WORDS-1:0][17:0] flagged_next;
+
+  always_comb begin
+    for (int w = 0; w < WORDS; w++) begin
+      logic [31:0] word;
+      logic        full_over;
+      logic        occ_over;
+      word = byte_shifted[1023 - 32 * w -: 32];
+      full_over = (|word[31:16]) | (&word[15:0]);
+      occ_over = (|word[23:16]) | (&word[15:0]);
+      flagged_next[w] = {occ_over, full_over, word[15:0]};
+    end
+  end
 
   logic [7:0] stack_words;
   logic [9:0] stack_end_next;
@@ -258,23 +275,23 @@ module stack_extractor #(
     .gated_clk   (shift_clk)
   );
 
-  logic [1023:0]       coarse_window;
-  logic [2:0]          shift_fine_offset;
-  logic [9:0]          shift_stack_end;
-  logic                shift_two_beat;
-  logic [4:0]          shift_count;
-  logic [2:0]          shift_util_position;
-  logic [1:0]          shift_occ_position;
-  logic [1:0]          shift_lat_position;
-  logic [2:0]          shift_mask;
-  logic [MAX_HOPS-1:0] shift_hop_enable;
-  logic [8:0]          shift_dest;
-  logic [2:0]          shift_path;
-  logic [14:0]         shift_time;
+  logic [WORDS-1:0][17:0] flagged_word;
+  logic [3:0]             shift_word_offset;
+  logic [9:0]             shift_stack_end;
+  logic                   shift_two_beat;
+  logic [4:0]             shift_count;
+  logic [2:0]             shift_util_position;
+  logic [1:0]             shift_occ_position;
+  logic [1:0]             shift_lat_position;
+  logic [2:0]             shift_mask;
+  logic [MAX_HOPS-1:0]    shift_hop_enable;
+  logic [8:0]             shift_dest;
+  logic [2:0]             shift_path;
+  logic [14:0]            shift_time;
 
   always_ff @(posedge shift_clk) begin
-    coarse_window <= coarse_next;
-    shift_fine_offset <= decode_offset[2:0];
+    flagged_word <= flagged_next;
+    shift_word_offset <= decode_offset[5:2];
     shift_stack_end <= stack_end_next;
     shift_two_beat <= decode_two_beat;
     shift_count <= decode_count;
@@ -289,30 +306,13 @@ module stack_extractor #(
   end
 
   // ==========================================================================
-  // Edge 4: fine byte shift, word samples and verdict
+  // Edge 4: word shift and verdict
   // ==========================================================================
 
-  logic [1023:0] fine_next;
+  // Stack word 0 moved to word 0
+  logic [WORDS-1:0][17:0] stack_word_next;
 
-  // Shift left by 0 to 7 bytes
-  assign fine_next = coarse_window << {shift_fine_offset, 3'd0};
-
-  // Saturated samples of every stack word, word 0 in the low bits
-  logic [WORDS-1:0][15:0] full_sample_next;
-  logic [WORDS-1:0][15:0] occ_sample_next;
-
-  always_comb begin
-    for (int w = 0; w < WORDS; w++) begin
-      logic [31:0] word;
-      logic        full_over;
-      logic        occ_over;
-      word = fine_next[1023 - 32 * w -: 32];
-      full_over = (|word[31:16]) | (&word[15:0]);
-      occ_over = (|word[23:16]) | (&word[15:0]);
-      full_sample_next[w] = full_over ? SAMPLE_LIMIT : word[15:0];
-      occ_sample_next[w] = occ_over ? SAMPLE_LIMIT : word[15:0];
-    end
-  end
+  assign stack_word_next = flagged_word >> (18 * shift_word_offset);
 
   // Header checks
   logic size_malformed;
@@ -343,17 +343,16 @@ module stack_extractor #(
   end
 
   // Datapath
-  logic sample_clk;
+  logic stack_clk;
 
-  clock_gate sample_gate (
+  clock_gate stack_gate (
     .clk         (clk),
     .enable      (shift_valid),
     .test_enable (scan_en),
-    .gated_clk   (sample_clk)
+    .gated_clk   (stack_clk)
   );
 
-  logic [WORDS-1:0][15:0] full_sample;
-  logic [WORDS-1:0][15:0] occ_sample;
+  logic [WORDS-1:0][17:0] stack_word;
   logic [3:0]             select_stride;
   logic [2:0]             select_util_position;
   logic [1:0]             select_occ_position;
@@ -365,9 +364,8 @@ module stack_extractor #(
   logic [14:0]            select_time;
 
   // The stride is kept as record words minus one, so 16 words fit in four bits
-  always_ff @(posedge sample_clk) begin
-    full_sample <= full_sample_next;
-    occ_sample <= occ_sample_next;
+  always_ff @(posedge stack_clk) begin
+    stack_word <= stack_word_next;
     select_stride <= 4'(shift_count - 5'd1);
     select_util_position <= shift_util_position;
     select_occ_position <= shift_occ_position;
@@ -383,21 +381,32 @@ module stack_extractor #(
   // Edge 5: field and hop record select
   // ==========================================================================
 
-  // Field word of hop 0 moved to word 0
-  logic [WORDS-1:0][15:0] util_field;
-  logic [WORDS-1:0][15:0] occ_field;
-  logic [WORDS-1:0][15:0] lat_field;
+  // Low half with the overflow flag of its field
+  logic [WORDS-1:0][16:0] full_word;
+  logic [WORDS-1:0][16:0] occ_word;
 
-  assign util_field = full_sample >> {select_util_position, 4'd0};
-  assign occ_field = occ_sample >> {select_occ_position, 4'd0};
-  assign lat_field = full_sample >> {select_lat_position, 4'd0};
+  always_comb begin
+    for (int w = 0; w < WORDS; w++) begin
+      full_word[w] = stack_word[w][16:0];
+      occ_word[w] = {stack_word[w][17], stack_word[w][15:0]};
+    end
+  end
+
+  // Field word of hop 0 moved to word 0
+  logic [WORDS-1:0][16:0] util_field;
+  logic [WORDS-1:0][16:0] occ_field;
+  logic [WORDS-1:0][16:0] lat_field;
+
+  assign util_field = full_word >> (17 * select_util_position);
+  assign occ_field = occ_word >> (17 * select_occ_position);
+  assign lat_field = full_word >> (17 * select_lat_position);
 
   // Hop h takes word h * stride. A well-formed stack has (h + 1) * stride <= 32,
   // so a lane only needs the strides that fit, and other strides select a
   // don't-care word for a lane that is disabled or a stack that is malformed.
-  logic [MAX_HOPS-1:0][15:0] util_select;
-  logic [MAX_HOPS-1:0][15:0] occ_select;
-  logic [MAX_HOPS-1:0][15:0] lat_select;
+  logic [MAX_HOPS-1:0][16:0] util_select;
+  logic [MAX_HOPS-1:0][16:0] occ_select;
+  logic [MAX_HOPS-1:0][16:0] lat_select;
 
   assign util_select[0] = util_field[0];
   assign occ_select[0] = occ_field[0];
@@ -408,9 +417,9 @@ module stack_extractor #(
     localparam int STRIDE_BITS = $clog2(STRIDES);
     localparam int CHOICES = 2 ** STRIDE_BITS;
 
-    logic [CHOICES-1:0][15:0] util_choice;
-    logic [CHOICES-1:0][15:0] occ_choice;
-    logic [CHOICES-1:0][15:0] lat_choice;
+    logic [CHOICES-1:0][16:0] util_choice;
+    logic [CHOICES-1:0][16:0] occ_choice;
+    logic [CHOICES-1:0][16:0] lat_choice;
 
     always_comb begin
       for (int k = 0; k < CHOICES; k++) begin
@@ -419,9 +428,9 @@ module stack_extractor #(
           occ_choice[k] = occ_field[((k + 1) * h) % WORDS];
           lat_choice[k] = lat_field[((k + 1) * h) % WORDS];
         end else begin
-          util_choice[k] = 16'd0;
-          occ_choice[k] = 16'd0;
-          lat_choice[k] = 16'd0;
+          util_choice[k] = 17'd0;
+          occ_choice[k] = 17'd0;
+          lat_choice[k] = 17'd0;
         end
       end
     end
@@ -452,9 +461,9 @@ module stack_extractor #(
     .gated_clk   (lane_clk)
   );
 
-  logic [MAX_HOPS-1:0][15:0] lane_util;
-  logic [MAX_HOPS-1:0][15:0] lane_occ;
-  logic [MAX_HOPS-1:0][15:0] lane_lat;
+  logic [MAX_HOPS-1:0][16:0] lane_util;
+  logic [MAX_HOPS-1:0][16:0] lane_occ;
+  logic [MAX_HOPS-1:0][16:0] lane_lat;
   logic [2:0]                lane_mask;
   logic [MAX_HOPS-1:0]       lane_hop_enable;
   logic [8:0]                lane_dest;
@@ -473,11 +482,22 @@ module stack_extractor #(
   end
 
   // ==========================================================================
-  // Edge 6: lane outputs
+  // Edge 6: saturation and lane outputs
   // ==========================================================================
 
-  // The lanes are registered a second time to carry them from the select
-  // logic beside the aligner to the reducer in the middle of the partition.
+  logic [MAX_HOPS*16-1:0] util_next;
+  logic [MAX_HOPS*16-1:0] occ_next;
+  logic [MAX_HOPS*16-1:0] lat_next;
+
+  always_comb begin
+    for (int h = 0; h < MAX_HOPS; h++) begin
+      util_next[16 * h +: 16] = lane_util[h][16] ? SAMPLE_LIMIT : lane_util[h][15:0];
+      occ_next[16 * h +: 16] = lane_occ[h][16] ? SAMPLE_LIMIT : lane_occ[h][15:0];
+      lat_next[16 * h +: 16] = lane_lat[h][16] ? SAMPLE_LIMIT : lane_lat[h][15:0];
+    end
+  end
+
+  // Control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lanes_valid <= 1'b0;
@@ -486,6 +506,7 @@ module stack_extractor #(
     end
   end
 
+  // Datapath
   logic output_clk;
 
   clock_gate output_gate (
@@ -496,16 +517,15 @@ module stack_extractor #(
   );
 
   always_ff @(posedge output_clk) begin
-    hop_util <= lane_util;
-    hop_occ <= lane_occ;
-    hop_lat <= lane_lat;
+    hop_util <= util_next;
+    hop_occ <= occ_next;
+    hop_lat <= lat_next;
     hop_enable <= lane_hop_enable;
     field_mask <= lane_mask;
     dest <= lane_dest;
     path <= lane_path;
     sample_time <= lane_time;
   end
-
 
   // ==========================================================================
   // Counter events
