@@ -42,17 +42,39 @@ $(BUILD)/$(1)/synth.stamp: FORCE
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@mkdir -p $$(@D)
-	rm -rf $(BUILD)/$(1)/stages
-	SYNTH_TOP='$$($(1)_TOP)' SYNTH_OUT='$(BUILD)/$(1)' SYNTH_SDC='$$($(1)_SDC)' \
+	@rm -rf $(BUILD)/$(1)/stages
+	@echo "synthesis: $(BUILD)/$(1)/synth.log"
+	@SYNTH_TOP='$$($(1)_TOP)' SYNTH_OUT='$(BUILD)/$(1)' SYNTH_SDC='$$($(1)_SDC)' \
 	SYNTH_RTL='$$($(1)_RTL)' SYNTH_LIBS='$(SLOW_LIBS)' \
 	SYNTH_MACRO_LIBS='$$($(1)_MACRO_LIBS)' SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)' \
 	SYNTH_DONT_USE='$(DONT_USE_CELLS)' SYNTH_THREADS='$(SYNTH_THREADS)' SYNTH_KEEP='$$($(1)_KEEP)' \
 	SDC_HELPER_DIR='$(SDC_HELPER_DIR)' \
 	  $(SYNTH_RUN) tools/synthesize.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
-	python3 flow/common/cell_report.py $$@ $$($(1)_TOP) > $(BUILD)/$(1)/synth_cells.txt
+	@python3 flow/common/cell_report.py $$@ $$($(1)_TOP) > $(BUILD)/$(1)/synth_cells.txt
 	@cat $(BUILD)/$(1)/synth_cells.txt
 
 synth-$(1): $(BUILD)/$(1)/synth.v
 .PHONY: synth-$(1)
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence of a layout netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# $(1) level name (after its synthesis_rules), $(2) netlist, $(3) output
+# ports that the layout rewires (scan outputs), left out on both sides.
+# Synthesis stages guide the proof; scan_en is held at 0.
+define equivalence_rules
+$(BUILD)/$(1)/equiv.stamp: $(2) FORCE
+	@python3 flow/common/stamp.py $$@ $(2) $$($(1)_RTL) tools/equivalence.sh \
+	  flow/common/strip_ports.py -- $(3) $(EQUIV_THREADS)
+
+$(BUILD)/$(1)/equiv/report.json: $(BUILD)/$(1)/equiv.stamp
+	@echo "equivalence: $(BUILD)/$(1)/equiv/equiv.log"
+	@EQUIV_THREADS=$(EQUIV_THREADS) tools/equivalence.sh $(BUILD)/$(1)/equiv $$($(1)_TOP) $(2) \
+	  $(BUILD)/$(1)/stages '$(3)' -- $(SLOW_LIBS) $$($(1)_MACRO_LIBS) -- $$($(1)_RTL)
+
+equiv-$(1): $(BUILD)/$(1)/equiv/report.json
+.PHONY: equiv-$(1)
 endef
