@@ -4,6 +4,7 @@
 # ============================================================================
 
 BUILD := build
+SIGNOFF_CORES ?= 2
 FORCE:
 .PHONY: FORCE
 
@@ -15,6 +16,32 @@ include flow/pipe/pipe.mk
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# .ci/run calls these one by one and counts them; make ci runs them all.
 
-ci: ci-pipe
-.PHONY: ci
+# The top's early check reads its synthesized netlist unless top.mk names a
+# placed DEF
+TOP_EARLY_INPUT ?= $(BUILD)/dargaville/synth.v
+
+ci-signoff-top:
+	signoff run signoff/dargaville.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff-ci-top
+
+ci-signoff-pipe:
+	signoff run signoff/telemetry_pipe.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff-ci-pipe
+
+ci-top-early: $(TOP_EARLY_INPUT)
+	signoff run signoff/dargaville.toml --early $(TOP_EARLY_INPUT) -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff-early-top
+
+ci-pipe-place: pipe-place
+ci-pipe-equiv: equiv-telemetry_pipe
+ci-pipe-early: pipe-early
+ci-pipe-floorplan: pipe-check-floorplan
+
+CI_STEPS := ci-signoff-top ci-signoff-pipe ci-pipe-place ci-pipe-equiv \
+            ci-pipe-early ci-pipe-floorplan ci-top-early
+
+ci: $(CI_STEPS)
+
+.PHONY: ci $(CI_STEPS)

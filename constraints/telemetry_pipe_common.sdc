@@ -29,10 +29,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-# Every input is driven by a top-level buffer or register beside the edge
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports clk]
+# Every input, the clock too, is driven by a top-level buffer or register
+# beside the edge
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 # A top buffer input and a few um of channel wire
 set_load 3.0 [all_outputs]

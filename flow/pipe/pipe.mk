@@ -7,3 +7,75 @@ PIPE     := telemetry_pipe
 PIPE_DIR := $(BUILD)/$(PIPE)
 
 $(eval $(call synthesis_rules,$(PIPE),designs/$(PIPE).json,constraints/$(PIPE)_func.sdc,stack_extractor hop_reducer metric_bank pipe_config))
+
+# ----------------------------------------------------------------------------
+# Layout sessions
+# ----------------------------------------------------------------------------
+
+PIPE_ENV = PIPE_DIR='$(PIPE_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' \
+           TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
+           MACRO_LEFS='$($(PIPE)_MACRO_LEFS)' SLOW_LIBS='$(SLOW_LIBS)' \
+           MACRO_LIBS='$($(PIPE)_MACRO_LIBS)'
+
+PIPE_UTILIZATION := 0.54
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, SRAMs, pins, taps, grid, scan swap
+# ----------------------------------------------------------------------------
+
+PIPE_FLOORPLAN_SCRIPTS := flow/pipe/floorplan.tcl flow/pipe/pins.tcl flow/pipe/pdn.tcl \
+                          flow/pipe/plan.py flow/common/read_views.tcl flow/common/scan_swap.tcl
+
+$(PIPE_DIR)/floorplan.stamp: $(PIPE_DIR)/synth.v FORCE
+	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/synth.v $(PIPE_FLOORPLAN_SCRIPTS) \
+	  constraints/$(PIPE)_func.sdc constraints/$(PIPE)_common.sdc \
+	  -- $(PIPE_UTILIZATION) $(PNR_THREADS)
+
+$(PIPE_DIR)/floorplan.odb: $(PIPE_DIR)/floorplan.stamp
+	@python3 flow/pipe/plan.py $(PIPE_DIR)/synth.v $(PIPE) $(PIPE_UTILIZATION) \
+	  $(PIPE_DIR)/plan.tcl $(CELL_LEFS) $($(PIPE)_MACRO_LEFS) | tee $(PIPE_DIR)/plan.txt
+	@echo "floorplan: $(PIPE_DIR)/floorplan.log"
+	@$(PIPE_ENV) $(PNR_RUN) -log $(PIPE_DIR)/floorplan.log flow/pipe/floorplan.tcl > /dev/null \
+	  || { tail -30 $(PIPE_DIR)/floorplan.log; exit 1; }
+
+pipe-floorplan: $(PIPE_DIR)/floorplan.odb
+.PHONY: pipe-floorplan
+
+# ----------------------------------------------------------------------------
+# Placement: global placement, scan stitch, repair, legalization
+# ----------------------------------------------------------------------------
+
+PIPE_PLACE_SCRIPTS := flow/pipe/place.tcl flow/pipe/place_checks.tcl flow/pipe/place_reports.tcl \
+                      flow/common/scan_stitch.tcl flow/common/report_paths.tcl \
+                      constraints/$(PIPE)_shift.sdc
+
+$(PIPE_DIR)/place.stamp: $(PIPE_DIR)/floorplan.odb FORCE
+	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/floorplan.def $(PIPE_PLACE_SCRIPTS) \
+	  constraints/$(PIPE)_func.sdc constraints/$(PIPE)_common.sdc \
+	  -- $(PNR_THREADS) $(DONT_USE_CELLS)
+
+$(PIPE_DIR)/placed.odb: $(PIPE_DIR)/place.stamp
+	@echo "placement: $(PIPE_DIR)/place.log"
+	@$(PIPE_ENV) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  $(PNR_RUN) -log $(PIPE_DIR)/place.log flow/pipe/place.tcl > /dev/null \
+	  || { tail -40 $(PIPE_DIR)/place.log; exit 1; }
+	@cat $(PIPE_DIR)/placed_metrics.txt
+
+pipe-place: $(PIPE_DIR)/placed.odb
+.PHONY: pipe-place
+
+# ----------------------------------------------------------------------------
+# Checks of the placed partition
+# ----------------------------------------------------------------------------
+
+$(eval $(call equivalence_rules,$(PIPE),$(PIPE_DIR)/placed.v,scan_out))
+
+pipe-check-floorplan: $(PIPE_DIR)/placed.odb
+	python3 flow/check_floorplan.py $(PIPE_DIR)/placed.def $(PIPE_DIR)/plan.tcl \
+	  $(CELL_LEFS) $($(PIPE)_MACRO_LEFS)
+
+pipe-early: $(PIPE_DIR)/placed.odb
+	signoff run signoff/$(PIPE).toml --early $(PIPE_DIR)/placed.def -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff-early-pipe
+
+.PHONY: pipe-check-floorplan pipe-early

@@ -1,0 +1,82 @@
+# ============================================================================
+# place.tcl
+# Global placement, scan stitch, repair and legal placement
+# ============================================================================
+
+set out $::env(PIPE_DIR)
+source flow/common/read_views.tcl
+source flow/common/report_paths.tcl
+read_db $out/floorplan.odb
+
+# Reads an SDC and fails on any warning, such as a name that matches nothing.
+# A clock defined anew (STA-9735) is expected when a mode is read again.
+proc read_checked_sdc {file} {
+  sta::redirect_string_begin
+  read_sdc $file
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  regsub -all -line {^.*STA-9735.*$} $messages {} messages
+  if {[regexp {WARNING|ERROR} $messages]} {
+    error "$file: constraints that the design does not match"
+  }
+}
+
+read_checked_sdc constraints/telemetry_pipe_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# M1 carries the cells' own pins and the rails; M6 is the partition's top.
+
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# ----------------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------------
+
+set density 0.65
+global_placement -timing_driven -density $density
+
+set scan_chains 4
+source flow/common/scan_stitch.tcl
+
+# scan_en reaches every flop and clock gate, and its port is held by case
+# analysis: a fanout bound gives it a buffer tree, as it does every net
+set_max_fanout 24 [current_design]
+estimate_parasitics -placement
+repair_design -case_ports
+
+# ----------------------------------------------------------------------------
+# Placement with the chains, repair and legalization
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -incremental -density $density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+source flow/pipe/place_checks.tcl
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+source flow/pipe/place_reports.tcl
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db $out/placed.odb
+write_def $out/placed.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $out/placed.v
+write_abstract_lef $out/telemetry_pipe_placed.lef

@@ -1,0 +1,101 @@
+# ============================================================================
+# telemetry_pipe.toml
+# Sign-off configuration of the hardened partition
+# ============================================================================
+
+include = "signoff/telemetry_pipe.limits.toml"
+design = "designs/telemetry_pipe.json"
+
+[files]
+synth = "build/telemetry_pipe/synth.v"
+def = "build/telemetry_pipe/final.def"
+gds = "build/telemetry_pipe/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/telemetry_pipe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/telemetry_pipe_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Shares of the cycle between the partition's registers and the top's, as
+# derived in the partition's SDC. The pipe inputs stay in ns.
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name = "pipe_*"
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "timestamp*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "record_out_*"
+output_pct = [0, 65]
+
+[[timing.port]]
+name = "record_in_ready"
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "record_in_*"
+input_pct = [0, 45]
+
+[[timing.port]]
+name = "score_*"
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "config_rdata*"
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "config_*"
+input_pct = [0, 35]
+
+[[timing.port]]
+name = "busy"
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 40]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into four chains in layout"
