@@ -309,10 +309,17 @@ module stack_extractor #(
   // Edge 4: word shift and verdict
   // ==========================================================================
 
-  // Stack word 0 moved to word 0
+  // Stack word 0 moved to word 0, one shift stage per offset bit
   logic [WORDS-1:0][17:0] stack_word_next;
 
-  assign stack_word_next = flagged_word >> (18 * shift_word_offset);
+  always_comb begin
+    stack_word_next = flagged_word;
+    for (int b = 0; b < 4; b++) begin
+      if (shift_word_offset[b]) begin
+        stack_word_next = stack_word_next >> (18 * (2 ** b));
+      end
+    end
+  end
 
   // Header checks
   logic size_malformed;
@@ -397,9 +404,27 @@ module stack_extractor #(
   logic [WORDS-1:0][16:0] occ_field;
   logic [WORDS-1:0][16:0] lat_field;
 
-  assign util_field = full_word >> (17 * select_util_position);
-  assign occ_field = occ_word >> (17 * select_occ_position);
-  assign lat_field = full_word >> (17 * select_lat_position);
+  always_comb begin
+    util_field = full_word;
+    for (int b = 0; b < 3; b++) begin
+      if (select_util_position[b]) begin
+        util_field = util_field >> (17 * (2 ** b));
+      end
+    end
+  end
+
+  always_comb begin
+    occ_field = occ_word;
+    lat_field = full_word;
+    for (int b = 0; b < 2; b++) begin
+      if (select_occ_position[b]) begin
+        occ_field = occ_field >> (17 * (2 ** b));
+      end
+      if (select_lat_position[b]) begin
+        lat_field = lat_field >> (17 * (2 ** b));
+      end
+    end
+  end
 
   // Hop h takes word h * stride. A well-formed stack has (h + 1) * stride <= 32,
   // so a lane only needs the strides that fit, and other strides select a
