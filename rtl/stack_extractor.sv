@@ -224,7 +224,7 @@ module stack_extractor #(
   logic [1023:0] window;
   logic [1023:0] byte_shifted;
 
-  // Shift left by 0 to 3 bytes, so that every stack word is word aligned
+  // Shift left by 0 to 3 bytes to align the stack words
   assign window = {beat0_data, beat1_data};
   assign byte_shifted = window << {decode_offset[1:0], 3'd0};
 
@@ -245,6 +245,7 @@ module stack_extractor #(
     end
   end
 
+  // Stack end in bytes
   logic [7:0] stack_words;
   logic [9:0] stack_end_next;
 
