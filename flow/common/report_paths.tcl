@@ -3,15 +3,28 @@
 # Worst paths by register family, with logic depth
 # ============================================================================
 
-# Cells on a path: every output pin of a cell that the path passes
-proc path_depth {path_end} {
+# Start point and logic depth of a path. The start is the clock pin of the
+# launching register or macro (the last clock pin, behind any clock gate), or
+# the input port; the depth counts the cells after the launching one.
+proc path_start_depth {path_end} {
+  set pins [lreverse [[$path_end path] pins]]
+  set start_index 0
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    if {[regexp {/(CLK|clk)$} [get_full_name [lindex $pins $index]]]} {
+      set start_index $index
+    }
+  }
+  set start [lindex $pins $start_index]
   set depth 0
-  foreach pin [[$path_end path] pins] {
+  foreach pin [lrange $pins [expr {$start_index + 1}] end] {
     if {[get_property $pin direction] eq "output" && [string first / [get_full_name $pin]] >= 0} {
       incr depth
     }
   }
-  return [expr {$depth - 1}]
+  if {[string first / [get_full_name $start]] >= 0} {
+    incr depth -1
+  }
+  return [list [get_full_name $start] $depth]
 }
 
 # Register or macro pin family of an end or start point: bit indexes,
@@ -33,8 +46,8 @@ proc report_path_families {count} {
     if {[dict exists $worst $family]} {
       continue
     }
-    set start [get_full_name [lindex [[$path_end path] pins] end]]
-    dict set worst $family [list [expr {[$path_end slack] * 1e12}] $start [get_full_name $end_pin] [path_depth $path_end]]
+    lassign [path_start_depth $path_end] start depth
+    dict set worst $family [list [expr {[$path_end slack] * 1e12}] $start [get_full_name $end_pin] $depth]
   }
   puts [format "%-44s %9s %6s  %s" "Endpoint family" "Slack ps" "Depth" "Worst path"]
   set shown 0
@@ -59,7 +72,7 @@ proc report_stage {label pins} {
     puts [format "%-28s no timed path" $label]
     return
   }
-  set start [get_full_name [lindex [[$path_end path] pins] end]]
-  puts [format "%-28s %9.1f %6d  %s -> %s" $label [expr {[$path_end slack] * 1e12}] [path_depth $path_end] \
+  lassign [path_start_depth $path_end] start depth
+  puts [format "%-28s %9.1f %6d  %s -> %s" $label [expr {[$path_end slack] * 1e12}] $depth \
     $start [get_full_name [$path_end pin]]]
 }
