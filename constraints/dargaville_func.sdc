@@ -23,12 +23,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Test inputs
 # ----------------------------------------------------------------------------
 
-# Functional mode holds the test inputs low. The layout flow sets scan_free
-# to leave them open, so that shift paths get hold repair in the same run.
-if {![info exists ::scan_free] || !$::scan_free} {
-  # scan_en and test_mode are held low in functional operation
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-}
+# Functional mode: scan enable and test mode are both held low
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # ----------------------------------------------------------------------------
 # Ports, derates and crossings

@@ -4,13 +4,15 @@
 # ============================================================================
 
 source flow/top/setup.tcl
-read_layout_views
 read_verilog $::env(TOP_NETLIST)
 link_design dargaville
-read_top_constraints $::env(CLK_PERIOD)
 
 source $::env(TOP_PLAN)
 set block [ord::get_db_block]
+
+# Scan flops replace the plain ones before anything is placed
+source flow/common/scan_swap.tcl
+read_top_constraints $::env(CLK_PERIOD)
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -101,6 +103,50 @@ fence control $control_box {
   u_apb_slave.* u_bridge.* u_registers.* u_core_reset_sync.* u_apb_reset_sync.*
   u_reset_pipeline.first_stage* u_reset_pipeline.core_* timestamp_ticks*
 }
+
+# Cells that no pattern names, such as the crossbar's round-robin and drop
+# counters and the APB slave's logic, join the region of the cells that they
+# connect to most; the placer keeps no room outside the regions. Wide nets
+# (clock, reset, scan enable, time) carry no vote.
+proc join_neighbours {} {
+  set left {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+      lappend left $inst
+    }
+  }
+  while {[llength $left] > 0} {
+    set still {}
+    foreach inst $left {
+      set votes {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 40} continue
+        foreach other [$net getITerms] {
+          set group [[$other getInst] getGroup]
+          if {$group ne "NULL"} {
+            dict incr votes [$group getName]
+          }
+        }
+      }
+      if {[dict size $votes] == 0} {
+        lappend still $inst
+        continue
+      }
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      [$::block findGroup $best] addInst $inst
+    }
+    if {[llength $still] == [llength $left]} {
+      break
+    }
+    set left $still
+  }
+  foreach inst $left {
+    [$::block findGroup control] addInst $inst
+  }
+  puts "joined by connection: [llength $left] left to the control region"
+}
+join_neighbours
 
 # Channels take only buffers and repeaters
 foreach box $channel_boxes {

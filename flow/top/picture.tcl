@@ -9,9 +9,9 @@ foreach lef $::env(TOP_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only, so the partitions and the regions stay readable
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  gui::set_display_controls "Layers/$layer" visible false
+# Cell and macro outlines only: the supply mesh would cover everything
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
 }
-gui::set_display_controls "Shape Types/Pins" visible false
-save_image -resolution 0.6 $::env(PICTURE_PNG)
+save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)

@@ -7,31 +7,28 @@ set platform_dir $::env(PLATFORM_DIR)
 set build_dir    $::env(TOP_BUILD)
 
 # ----------------------------------------------------------------------------
-# Libraries, slow corner
+# Views, slow corner
 # ----------------------------------------------------------------------------
 
-foreach lib $::env(TOP_LIBS) {
-  read_liberty $lib
-}
-
-proc read_layout_views {} {
-  read_lef $::env(TECH_LEF)
-  foreach lef $::env(TOP_LEFS) {
-    read_lef $lef
-  }
-}
+source flow/common/read_views.tcl
 
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 
-# Test inputs stay open in the flow, so shift paths are timed and repaired
-# alongside the functional ones
+# Any warning, such as a name that matches nothing, stops the run; a clock
+# defined anew is expected on a second read
 proc read_top_constraints {period} {
   set ::clk_period $period
-  set ::scan_free 1
+  sta::redirect_string_begin
   read_sdc $::env(TOP_SDC)
-  source $::platform_dir/setRC.tcl
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  regsub -all -line {^.*STA-9735.*$} $messages {} messages
+  if {[regexp {WARNING|ERROR} $messages]} {
+    error "$::env(TOP_SDC): constraints that the design does not match"
+  }
 }
 
+source $platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

@@ -1,0 +1,63 @@
+# ============================================================================
+# place.tcl
+# Top global placement, port buffers, repair and legal placement
+# ============================================================================
+
+source flow/top/setup.tcl
+source flow/common/report_paths.tcl
+read_db $build_dir/floorplan.odb
+read_top_constraints $::env(CLK_PERIOD)
+
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# The first pass leaves the netlist alone: buffers it would add join no
+# region and find no rows outside them
+set density 0.60
+global_placement -timing_driven -density $density -keep_resize_below_overflow 0
+
+# The regions have steered the cells beside their partitions. They are lifted
+# now, because repair buffers join no region and legalization would push
+# them out of every region's rows.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers and repair
+# ----------------------------------------------------------------------------
+
+# One buffer on each port: the pipe inputs' buffers stand in the west
+# channel, between the pin and the partition's pin at the same height
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+
+# scan_en reaches every flop and clock gate, and its port is held by case
+# analysis: a fanout bound gives it a buffer tree all the same
+set_max_fanout 24 [current_design]
+repair_design -case_ports
+
+global_placement -timing_driven -incremental -density $density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports and results
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+source flow/top/place_reports.tcl
+
+write_db $build_dir/placed.odb
+write_def $build_dir/placed.def

@@ -1,0 +1,112 @@
+# ============================================================================
+# place_reports.tcl
+# Top slack at both periods, Vt share, channels and worst paths
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set metrics [dict create]
+
+# ----------------------------------------------------------------------------
+# Cells and Vt
+# ----------------------------------------------------------------------------
+
+set counts [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master - flavour] && ![string match TAPCELL* $master]} {
+    dict incr counts $flavour
+  }
+}
+set logic_cells [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+dict set metrics cells $logic_cells
+foreach {flavour label} {L lvt R rvt SL slvt} {
+  dict set metrics ${label}_pct [format %.2f [expr {100.0 * [dict get $counts $flavour] / $logic_cells}]]
+}
+
+# ----------------------------------------------------------------------------
+# Channels, measured between the placed partitions
+# ----------------------------------------------------------------------------
+
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "telemetry_pipe"} {
+    set box [$inst getBBox]
+    lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+  }
+}
+set boxes [lsort -real -index 1 $boxes]
+set die [$block getDieArea]
+set die_top [expr {double([$die yMax]) / $dbu}]
+set channels [list [lindex $boxes 0 1]]
+for {set index 1} {$index < [llength $boxes]} {incr index} {
+  lappend channels [expr {[lindex $boxes $index 1] - [lindex $boxes [expr {$index - 1}] 3]}]
+}
+lappend channels [expr {$die_top - [lindex $boxes end 3]}]
+set west [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 0 }]]
+dict set metrics channel_west_um [format %.3f $west]
+dict set metrics channels_south_to_north_um [lmap width $channels { format %.3f $width }]
+dict set metrics channel_max_um [format %.3f [tcl::mathfunc::max $west {*}$channels]]
+dict set metrics die_um [format "%.3f x %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+
+# Cells in the channels other than buffers, inverters, taps and ties
+set east_edge [lindex $boxes 0 2]
+set strays 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[$inst isBlock] || [regexp {^(BUF|INV|HB|TAPCELL|TIE)} $master]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] / double($dbu) <= $east_edge + 0.01} {
+    incr strays
+  }
+}
+dict set metrics channel_logic_cells $strays
+
+# ----------------------------------------------------------------------------
+# Slack at the A0 and B0 periods
+# ----------------------------------------------------------------------------
+
+foreach {label period} {a0 925.9 b0 888.9} {
+  read_top_constraints $period
+  dict set metrics wns_${label}_ps [format %.1f [expr {min(0.0, [sta::worst_slack_cmd max]) * 1e12}]]
+  dict set metrics tns_${label}_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+  set failing 0
+  foreach path_end [find_timing_paths -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    incr failing
+  }
+  dict set metrics failing_endpoints_${label} $failing
+  puts "\nWorst endpoint families at $period ps"
+  report_path_families 25
+}
+read_top_constraints $::env(CLK_PERIOD)
+
+# ----------------------------------------------------------------------------
+# Stages at the A0 period
+# ----------------------------------------------------------------------------
+
+puts "\nWorst path of each stage at $::clk_period ps"
+puts [format "%-28s %9s %6s  %s" Stage "Slack ps" Depth Path]
+report_stage "crossbar flight"     {u_crossbar.g_destination*queue*/D}
+report_stage "record into partition" {u_pipe*/record_in_*}
+report_stage "shard after SRAM"    {u_shard*.report_*/D}
+report_stage "shard SRAM write"    {u_shard*.score_memory.macro/wd_in*}
+report_stage "configuration bus"   {u_pipe*/config_*}
+report_stage "register read"       {u_registers.read_*/D}
+report_stage "pipe inputs"         {u_pipe*/pipe_*}
+set report_ports [get_ports {report0_* report1_* report2_* report3_*}]
+set path_end [lindex [find_timing_paths -to $report_ports -group_path_count 1] 0]
+lassign [path_start_depth $path_end] start depth
+puts [format "%-28s %9.1f %6d  %s -> %s" "report outputs" [expr {[$path_end slack] * 1e12}] \
+  $depth $start [get_full_name [$path_end pin]]]
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+
+# ----------------------------------------------------------------------------
+# Metrics
+# ----------------------------------------------------------------------------
+
+set handle [open $build_dir/placed_metrics.txt w]
+dict for {name value} $metrics {
+  puts $handle [format "%-28s %s" $name $value]
+}
+close $handle
