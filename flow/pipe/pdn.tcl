@@ -5,7 +5,10 @@
 # Rails on M1 and M2 follow the rows; straps run on M5 (vertical) and M6
 # (horizontal), and the M6 straps are the partition's supply pins, which the
 # top reaches from M7. The SRAMs bring VDD and VSS out on M4 across their
-# whole width, so a macro grid puts M5 straps over them.
+# whole width, so a macro grid puts M5 straps over them. The grid stops at
+# M6, so none of pdngen's M6-to-M7 via arrays, which break the deck's via
+# spacing without a -cut_pitch, is made here; the top's connects to these
+# pins need that pitch.
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

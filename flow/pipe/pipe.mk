@@ -23,7 +23,7 @@ PIPE_UTILIZATION := 0.54
 # Floorplan: outline, SRAMs, pins, taps, grid, scan swap
 # ----------------------------------------------------------------------------
 
-PIPE_FLOORPLAN_SCRIPTS := flow/pipe/floorplan.tcl flow/pipe/pins.tcl flow/pipe/pdn.tcl \
+PIPE_FLOORPLAN_SCRIPTS := flow/pipe/pipe.mk flow/pipe/floorplan.tcl flow/pipe/pins.tcl flow/pipe/pdn.tcl \
                           flow/pipe/plan.py flow/common/read_views.tcl flow/common/scan_swap.tcl
 
 $(PIPE_DIR)/floorplan.stamp: $(PIPE_DIR)/synth.v FORCE
@@ -45,7 +45,7 @@ pipe-floorplan: $(PIPE_DIR)/floorplan.odb
 # Placement: global placement, scan stitch, repair, legalization
 # ----------------------------------------------------------------------------
 
-PIPE_PLACE_SCRIPTS := flow/pipe/place.tcl flow/pipe/place_checks.tcl flow/pipe/place_reports.tcl \
+PIPE_PLACE_SCRIPTS := flow/pipe/pipe.mk flow/pipe/place.tcl flow/pipe/place_checks.tcl flow/pipe/place_reports.tcl \
                       flow/common/scan_stitch.tcl flow/common/report_paths.tcl \
                       constraints/$(PIPE)_shift.sdc
 
@@ -59,7 +59,8 @@ $(PIPE_DIR)/placed.odb: $(PIPE_DIR)/place.stamp
 	@$(PIPE_ENV) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	  $(PNR_RUN) -log $(PIPE_DIR)/place.log flow/pipe/place.tcl > /dev/null \
 	  || { tail -40 $(PIPE_DIR)/place.log; exit 1; }
-	@cat $(PIPE_DIR)/placed_metrics.txt
+	@python3 flow/common/cell_report.py $(PIPE_DIR)/placed.v $(PIPE) > $(PIPE_DIR)/placed_cells.txt
+	@cat $(PIPE_DIR)/placed_cells.txt $(PIPE_DIR)/placed_metrics.txt
 
 pipe-place: $(PIPE_DIR)/placed.odb
 .PHONY: pipe-place

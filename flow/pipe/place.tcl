@@ -55,6 +55,10 @@ repair_design -case_ports
 global_placement -timing_driven -incremental -density $density
 estimate_parasitics -placement
 repair_design
+
+# Setup is repaired to 20 ps over the A0 period, so that what misses at the
+# B0 period stays within the ECO's share of cells
+repair_timing -setup -setup_margin 20
 detailed_placement
 check_placement
 global_connect
