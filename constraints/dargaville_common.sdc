@@ -20,9 +20,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_load 4.0 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 3.0 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Core clock interfaces
