@@ -31,6 +31,12 @@ foreach region [$block getRegions] {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains of the top's own flops
+# ----------------------------------------------------------------------------
+
+source flow/top/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
 # Port buffers and repair
 # ----------------------------------------------------------------------------
 
@@ -47,7 +53,9 @@ repair_design -case_ports
 global_placement -timing_driven -incremental -density $density
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+# Setup is repaired 20 ps past the A0 period, so that the B0 period leaves
+# the ECO few cells to change
+repair_timing -setup -setup_margin 20
 detailed_placement
 check_placement
 global_connect

@@ -68,6 +68,7 @@ dict set metrics channel_logic_cells $strays
 
 foreach {label period} {a0 925.9 b0 888.9} {
   read_top_constraints $period
+  dict set metrics worst_slack_${label}_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
   dict set metrics wns_${label}_ps [format %.1f [expr {min(0.0, [sta::worst_slack_cmd max]) * 1e12}]]
   dict set metrics tns_${label}_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
   set failing 0

@@ -104,7 +104,7 @@ top-floorplan: $(TOP_DIR)/floorplan.odb
 # ----------------------------------------------------------------------------
 
 TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/place_reports.tcl flow/top/setup.tcl \
-                     flow/common/report_paths.tcl
+                     flow/top/scan_stitch.tcl flow/common/report_paths.tcl
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb FORCE
 	@python3 flow/common/stamp.py $@ $(TOP_DIR)/floorplan.def $(TOP_PLACE_SCRIPTS) $(TOP_SDC_FILES) \
