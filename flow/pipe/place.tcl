@@ -9,13 +9,15 @@ source flow/common/report_paths.tcl
 read_db $out/floorplan.odb
 
 # Reads an SDC and fails on any warning, such as a name that matches nothing.
-# A clock defined anew (STA-9735) is expected when a mode is read again.
+# The clocks of a mode read before go first, so that none is defined anew.
 proc read_checked_sdc {file} {
   sta::redirect_string_begin
+  if {[all_clocks] ne {}} {
+    delete_clock [all_clocks]
+  }
   read_sdc $file
   set messages [sta::redirect_string_end]
   puts -nonewline $messages
-  regsub -all -line {^.*STA-9735.*$} $messages {} messages
   if {[regexp {WARNING|ERROR} $messages]} {
     error "$file: constraints that the design does not match"
   }
@@ -47,6 +49,10 @@ source flow/common/scan_stitch.tcl
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Every switching port gets its own LVT buffer, so the top sees one known
+# load and driver at each pin
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Placement with the chains, repair and legalization
