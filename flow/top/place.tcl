@@ -50,7 +50,8 @@ buffer_ports -inputs -outputs
 set_max_fanout 24 [current_design]
 repair_design -case_ports
 
-global_placement -timing_driven -incremental -density $density
+# No second global placement: it would spread the port buffers out of the
+# soft-blocked channels that hold them
 estimate_parasitics -placement
 repair_design
 # Setup is repaired 20 ps past the A0 period, so that the B0 period leaves
@@ -69,3 +70,4 @@ source flow/top/place_reports.tcl
 
 write_db $build_dir/placed.odb
 write_def $build_dir/placed.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build_dir/placed.v

@@ -62,6 +62,31 @@ foreach inst [$block getInsts] {
 }
 dict set metrics channel_logic_cells $strays
 
+# Port buffers in the channels, and pipe pins against the partition pins
+# that they feed
+set channel_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match input* [$inst getName]] || [string match output* [$inst getName]]} {
+    set box [$inst getBBox]
+    if {[$box xMax] / double($dbu) <= $west + 0.01} {
+      incr channel_buffers
+    }
+  }
+}
+dict set metrics west_channel_port_buffers $channel_buffers
+
+set worst_offset 0.0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^pipe([0-3])_(.*)$} [$bterm getName] - index field]} continue
+  set inst [$block findInst u_pipe$index]
+  set inner [[$inst getMaster] findMTerm "pipe_$field"]
+  set inner_y [expr {([[$inner getBBox] yMin] + [[$inner getBBox] yMax]) / 2 + [[$inst getBBox] yMin]}]
+  set outer [[lindex [$bterm getBPins] 0] getBBox]
+  set outer_y [expr {([$outer yMin] + [$outer yMax]) / 2}]
+  set worst_offset [expr {max($worst_offset, abs($outer_y - $inner_y) / double($dbu))}]
+}
+dict set metrics pipe_pin_offset_max_um [format %.3f $worst_offset]
+
 # ----------------------------------------------------------------------------
 # Slack at the A0 and B0 periods
 # ----------------------------------------------------------------------------

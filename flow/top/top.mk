@@ -114,9 +114,10 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
 	@echo "placement: $(TOP_DIR)/place.log"
 	@$(TOP_ENV) $(TOP_PIN) $(PNR_RUN) -log $(TOP_DIR)/place.log flow/top/place.tcl > /dev/null \
 	  || { tail -40 $(TOP_DIR)/place.log; exit 1; }
+	@python3 flow/common/cell_report.py $(TOP_DIR)/placed.v $(TOP) > $(TOP_DIR)/placed_cells.txt
 	@cat $(TOP_DIR)/placed_metrics.txt
 
-$(TOP_DIR)/placed.def: $(TOP_DIR)/placed.odb
+$(TOP_DIR)/placed.def $(TOP_DIR)/placed.v: $(TOP_DIR)/placed.odb
 
 # Picture of the placed top, drawn by the open tool
 $(TOP_DIR)/dargaville_placed.png: $(TOP_DIR)/placed.odb flow/top/picture.tcl
