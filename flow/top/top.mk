@@ -16,8 +16,8 @@ TOP_PIN   = taskset -c $(TOP_CPUS)
 
 # Abstract and placeholder timing views, from the placed partition until a
 # routed one exists. Each corner's view is written in a session of its own.
-# The partition's own flow builds its database (make pipe-place); the stamp
-# follows its content and fails while it is missing.
+# The partition's own flow builds its database first; the stamp follows its
+# content.
 PIPE_ABSTRACT := $(BUILD)/telemetry_pipe/telemetry_pipe_placed.lef
 PIPE_VIEW_DB  := $(BUILD)/telemetry_pipe/placed.odb
 PIPE_VIEW_DIR := $(TOP_DIR)/partition
@@ -25,7 +25,7 @@ PIPE_VIEWS    := $(foreach corner,slow typical fast,$(PIPE_VIEW_DIR)/telemetry_p
 
 view_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYP_LIBS)))
 
-$(PIPE_VIEW_DIR)/views.stamp: FORCE
+$(PIPE_VIEW_DIR)/views.stamp: FORCE | $(PIPE_VIEW_DB)
 	@python3 flow/common/stamp.py $@ $(PIPE_VIEW_DB) flow/top/partition_view.tcl \
 	  constraints/telemetry_pipe_func.sdc constraints/telemetry_pipe_common.sdc
 
