@@ -23,6 +23,13 @@ global_placement -timing_driven -density $density -keep_resize_below_overflow 0
 # now, because repair buffers join no region and legalization would push
 # them out of every region's rows.
 set block [ord::get_db_block]
+set region_of {}
+foreach group [$block getGroups] {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  foreach inst [$group getInsts] {
+    dict set region_of [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }

@@ -62,6 +62,22 @@ foreach inst [$block getInsts] {
 }
 dict set metrics channel_logic_cells $strays
 
+# Cells that legalization left outside the region that steered them
+set strays 0
+dict for {name box} $region_of {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  lassign $box x0 y0 x1 y1
+  set cell [$inst getBBox]
+  set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+  set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+  if {$x < $x0 - $dbu || $x > $x1 + $dbu || $y < $y0 - $dbu || $y > $y1 + $dbu} {
+    incr strays
+  }
+}
+dict set metrics region_cells [dict size $region_of]
+dict set metrics region_strays $strays
+
 # Port buffers in the channels, and pipe pins against the partition pins
 # that they feed
 set channel_buffers 0
