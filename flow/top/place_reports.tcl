@@ -123,23 +123,36 @@ foreach {label period} {a0 925.9 b0 888.9} {
 read_top_constraints $::env(CLK_PERIOD)
 
 # ----------------------------------------------------------------------------
-# Stages at the A0 period
+# Stages at both periods
 # ----------------------------------------------------------------------------
 
-puts "\nWorst path of each stage at $::clk_period ps"
-puts [format "%-28s %9s %6s  %s" Stage "Slack ps" Depth Path]
-report_stage "crossbar flight"     {u_crossbar.g_destination*queue*/D}
-report_stage "record into partition" {u_pipe*/record_in_*}
-report_stage "shard after SRAM"    {u_shard*.report_*/D}
-report_stage "shard SRAM write"    {u_shard*.score_memory.macro/wd_in*}
-report_stage "configuration bus"   {u_pipe*/config_*}
-report_stage "register read"       {u_registers.read_*/D}
-report_stage "pipe inputs"         {u_pipe*/pipe_*}
-set report_ports [get_ports {report0_* report1_* report2_* report3_*}]
-set path_end [lindex [find_timing_paths -to $report_ports -group_path_count 1] 0]
-lassign [path_start_depth $path_end] start depth
-puts [format "%-28s %9.1f %6d  %s -> %s" "report outputs" [expr {[$path_end slack] * 1e12}] \
-  $depth $start [get_full_name [$path_end pin]]]
+# The worst path that leaves through the pins named by through and ends at
+# the pins named by to
+proc report_through {label through to} {
+  set path_end [lindex [find_timing_paths -through [get_pins $through] -to $to -group_path_count 1] 0]
+  if {$path_end eq {}} {
+    error "no timed path for $label"
+  }
+  lassign [path_start_depth $path_end] start depth
+  puts [format "%-28s %9.1f %6d  %s -> %s" $label [expr {[$path_end slack] * 1e12}] \
+    $depth $start [get_full_name [$path_end pin]]]
+}
+
+foreach period {925.9 888.9} {
+  read_top_constraints $period
+  puts "\nWorst path of each stage at $period ps"
+  puts [format "%-28s %9s %6s  %s" Stage "Slack ps" Depth Path]
+  report_stage   "crossbar flight"       {u_crossbar.g_destination*queue*/D}
+  report_stage   "record into partition" {u_pipe*/record_in_*}
+  report_through "shard after SRAM"      {u_shard*.score_memory.macro/rd_out*} [get_pins {u_shard*.report_*/D}]
+  report_stage   "shard read to report"  {u_shard*.report_*/D}
+  report_stage   "shard SRAM write"      {u_shard*.score_memory.macro/wd_in*}
+  report_stage   "configuration bus"     {u_pipe*/config_*}
+  report_stage   "register read"         {u_registers.read_*/D}
+  report_stage   "pipe inputs"           {u_pipe*/pipe_*}
+  report_through "report outputs"        {u_shard*.report_*/QN} [get_ports {report0_* report1_* report2_* report3_*}]
+}
+read_top_constraints $::env(CLK_PERIOD)
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 
