@@ -47,7 +47,24 @@ add_pdn_connect -grid partition_grid -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells fakeram7_128x64 -halo 1.0
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 
+# The partitions use M5 and M6 inside, so the top's straps on those layers
+# stop at their edges: obstructions over the partitions while pdngen runs
+set tech [[ord::get_db] getTech]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "telemetry_pipe"} continue
+  set box [$inst getBBox]
+  foreach layer {M5 M6} {
+    lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 pdngen
+
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 # ----------------------------------------------------------------------------
 # Supply resistance above M7
