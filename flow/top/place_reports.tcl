@@ -142,7 +142,8 @@ foreach period {925.9 888.9} {
   read_top_constraints $period
   puts "\nWorst path of each stage at $period ps"
   puts [format "%-28s %9s %6s  %s" Stage "Slack ps" Depth Path]
-  report_stage   "crossbar flight"       {u_crossbar.g_destination*queue*/D}
+  report_through "crossbar flight"       {u_pipe*/record_out_*} [get_pins {u_crossbar.g_destination*queue*/D}]
+  report_stage   "crossbar queues"       {u_crossbar.g_destination*queue*/D}
   report_stage   "record into partition" {u_pipe*/record_in_*}
   report_through "shard after SRAM"      {u_shard*.score_memory.macro/rd_out*} [get_pins {u_shard*.report_*/D}]
   report_stage   "shard read to report"  {u_shard*.report_*/D}
