@@ -18,15 +18,18 @@ source flow/common/read_views.tcl
 
 # Any warning, such as a name that matches nothing, stops the run; a clock
 # defined anew is expected on a second read
-proc read_top_constraints {period} {
+proc read_top_constraints {period {sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(TOP_SDC)
+  }
   set ::clk_period $period
   sta::redirect_string_begin
-  read_sdc $::env(TOP_SDC)
+  read_sdc $sdc
   set messages [sta::redirect_string_end]
   puts -nonewline $messages
   regsub -all -line {^.*STA-9735.*$} $messages {} messages
   if {[regexp {WARNING|ERROR} $messages]} {
-    error "$::env(TOP_SDC): constraints that the design does not match"
+    error "$sdc: constraints that the design does not match"
   }
 }
 

@@ -76,7 +76,7 @@ TOP_ENV = TOP_BUILD='$(TOP_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' \
           TOP_NETLIST='$(TOP_DIR)/synth.v' TOP_PLAN='$(TOP_DIR)/plan.tcl' \
           TOP_PINS='$(TOP_DIR)/pins.tcl' CLK_PERIOD='$(TOP_PERIOD)'
 
-TOP_SDC_FILES := constraints/$(TOP)_func.sdc constraints/$(TOP)_common.sdc
+TOP_SDC_FILES := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_common.sdc
 
 # ----------------------------------------------------------------------------
 # Floorplan: outline, partitions, SRAMs, regions, pins, taps, grid, scan swap
