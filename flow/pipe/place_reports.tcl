@@ -46,6 +46,7 @@ dict set metrics utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macr
 foreach {label period} {a0 925.9 b0 888.9} {
   set clk_period $period
   read_checked_sdc constraints/telemetry_pipe_func.sdc
+  dict set metrics slack_${label}_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
   dict set metrics wns_${label}_ps [format %.1f [expr {min(0.0, [sta::worst_slack_cmd max]) * 1e12}]]
   dict set metrics tns_${label}_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
   set failing 0
@@ -57,6 +58,13 @@ foreach {label period} {a0 925.9 b0 888.9} {
   report_path_families 25
 }
 set clk_period 925.9
+read_checked_sdc constraints/telemetry_pipe_func.sdc
+dict set metrics hold_func_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# Shift mode: setup at 10 ns and hold, both with ideal clocks
+read_checked_sdc constraints/telemetry_pipe_shift.sdc
+dict set metrics setup_shift_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
+dict set metrics hold_shift_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
 read_checked_sdc constraints/telemetry_pipe_func.sdc
 
 # ----------------------------------------------------------------------------
