@@ -44,7 +44,7 @@ set_load 3.0 [all_outputs]
 # budgets are shares of the period.
 #
 #   Port group          Top level path                           Top share   Delay (ps)
-#   pipe_*              440 parser budget + 25 port buffer            470        470
+#   pipe_*              440 parser budget + 25 port buffer          fixed        470
 #                       (BUFx4, SS) + 5 west channel (12 um M4)
 #   timestamp           north register, flight down the stack         60%        556
 #   record_out_*        flight up to three partitions, queue write    65%        602
@@ -61,7 +61,7 @@ set_load 3.0 [all_outputs]
 # steers the bank's SRAM address, and config_*, which is decoded into the
 # configuration and counter registers in the same cycle. Those two keep the
 # larger inside share, so the top must register its configuration bus beside
-# each partition.
+# each partition. In shift mode the shares apply to the 10 ns period.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
