@@ -12,6 +12,10 @@ include flow/common/asap7.mk
 include tools/tools.mk
 include flow/pipe/pipe.mk
 -include flow/top/top.mk
+-include flow/pipe/backend.mk
+-include flow/top/backend.mk
+-include checks/checks.mk
+include model/murphi/model.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
