@@ -23,7 +23,8 @@ include model/murphi/model.mk
 # .ci/run calls these one by one and counts them; make ci runs them all.
 
 # The top's early check reads its synthesized netlist unless top.mk names a
-# placed DEF
+# placed DEF. Whatever else the check reads (the partition's views at every
+# corner) top.mk adds as prerequisites of ci-top-early.
 TOP_EARLY_INPUT ?= $(BUILD)/dargaville/synth.v
 
 ci-signoff-top:
