@@ -78,3 +78,10 @@ $(BUILD)/$(1)/equiv/report.json: $(BUILD)/$(1)/equiv.stamp
 equiv-$(1): $(BUILD)/$(1)/equiv/report.json
 .PHONY: equiv-$(1)
 endef
+
+# ----------------------------------------------------------------------------
+# Four-state simulation of the project's own checks
+# ----------------------------------------------------------------------------
+
+# tools/simulate.sh [--netlist] [--seed N] [--timeout SECONDS] TOP LIST LOG [+PLUSARG...]
+SIM_RUN := tools/simulate.sh
