@@ -1,0 +1,44 @@
+# ============================================================================
+# checks.mk
+# The project's own checks beside sign-off
+# ============================================================================
+
+CHECKS_DIR := $(BUILD)/checks
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+
+# Each level is checked on its final netlist once layout writes one, and on
+# the placed netlist until then
+level_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/placed.v)
+PIPE_NETLIST := $(call level_netlist,telemetry_pipe)
+TOP_NETLIST  := $(call level_netlist,dargaville)
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+SCAN_DIR := $(CHECKS_DIR)/scan
+
+check-scan:
+	@mkdir -p $(SCAN_DIR)
+	@test -f $(PIPE_NETLIST) || { echo "FAIL check-scan: no netlist $(PIPE_NETLIST)"; exit 1; }
+	@test -f $(TOP_NETLIST) || { echo "FAIL check-scan: no netlist $(TOP_NETLIST)"; exit 1; }
+	@python3 checks/scan_chains.py trace telemetry_pipe $(SCAN_DIR)/telemetry_pipe.json \
+	  $(PIPE_NETLIST) > $(SCAN_DIR)/telemetry_pipe_chains.txt
+	@python3 checks/scan_chains.py trace dargaville $(SCAN_DIR)/dargaville.json $(TOP_NETLIST) \
+	  --partition telemetry_pipe=$(SCAN_DIR)/telemetry_pipe.json > $(SCAN_DIR)/dargaville_chains.txt
+	@cat $(SCAN_DIR)/telemetry_pipe_chains.txt $(SCAN_DIR)/dargaville_chains.txt
+	@python3 checks/scan_chains.py bench $(SCAN_DIR)/telemetry_pipe.json $(SCAN_DIR)/telemetry_pipe_tb.sv
+	@python3 checks/scan_chains.py bench $(SCAN_DIR)/dargaville.json $(SCAN_DIR)/dargaville_tb.sv
+	@python3 checks/kit_netlist.py $(SCAN_DIR)/pipe $(SCAN_DIR)/telemetry_pipe.f $(CELL_MODELS) \
+	  -- $(PIPE_NETLIST) -- tb/models/fakeram_256x64.sv $(SCAN_DIR)/telemetry_pipe_tb.sv > /dev/null
+	@python3 checks/kit_netlist.py $(SCAN_DIR)/top $(SCAN_DIR)/dargaville.f $(CELL_MODELS) \
+	  -- $(PIPE_NETLIST) $(TOP_NETLIST) -- tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv \
+	  $(SCAN_DIR)/dargaville_tb.sv > /dev/null
+	@$(SIM_RUN) --netlist --timeout 1800 scan_tb $(SCAN_DIR)/telemetry_pipe.f $(SCAN_DIR)/telemetry_pipe_sim.log \
+	  || { tail -5 $(SCAN_DIR)/telemetry_pipe_sim.log; echo "FAIL check-scan: telemetry_pipe shift run"; exit 1; }
+	@$(SIM_RUN) --netlist --timeout 1800 scan_tb $(SCAN_DIR)/dargaville.f $(SCAN_DIR)/dargaville_sim.log \
+	  || { tail -5 $(SCAN_DIR)/dargaville_sim.log; echo "FAIL check-scan: dargaville shift run"; exit 1; }
+	@python3 checks/scan_chains.py judge $(SCAN_DIR)/telemetry_pipe.json $(SCAN_DIR)/telemetry_pipe_sim.log \
+	  $(SCAN_DIR)/dargaville.json $(SCAN_DIR)/dargaville_sim.log
+
+.PHONY: check-scan
