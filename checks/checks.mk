@@ -42,3 +42,24 @@ check-scan:
 	  $(SCAN_DIR)/dargaville.json $(SCAN_DIR)/dargaville_sim.log
 
 .PHONY: check-scan
+
+# ----------------------------------------------------------------------------
+# Four-state run of the top's RTL from an unknown start
+# ----------------------------------------------------------------------------
+
+XPROP_DIR := $(CHECKS_DIR)/xprop
+XPROP_SEED ?= 1
+
+# The clock gate wrapper instantiates the kit's gate cell
+XPROP_SOURCES = $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v) \
+                $(shell python3 flow/common/design_files.py design.json files) \
+                tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv checks/xprop_tb.sv
+
+check-xprop:
+	@mkdir -p $(XPROP_DIR)
+	@printf '%s\n' $(XPROP_SOURCES) > $(XPROP_DIR)/sources.f
+	@$(SIM_RUN) --seed $(XPROP_SEED) --timeout 600 xprop_tb $(XPROP_DIR)/sources.f $(XPROP_DIR)/sim.log \
+	  || { tail -5 $(XPROP_DIR)/sim.log; echo "FAIL check-xprop: the run stopped"; exit 1; }
+	@python3 checks/xprop_verdict.py $(XPROP_DIR)/sim.log
+
+.PHONY: check-xprop
