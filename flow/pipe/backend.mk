@@ -1,0 +1,124 @@
+# ============================================================================
+# backend.mk
+# Clock tree, routing, GDS, views and sign-off of telemetry_pipe
+# ============================================================================
+
+BACKEND_THREADS := 6
+
+# Every back-end session loads the slow and fast corners unless it names one
+PIPE_BACKEND_ENV = $(PIPE_ENV) TYP_LIBS='$(TYP_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
+                   BACKEND_CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)'
+PIPE_BACKEND_RUN = $(PNR) -exit -no_splash -threads $(BACKEND_THREADS)
+
+PIPE_BACKEND_COMMON := flow/pipe/backend.mk flow/pipe/corners.tcl flow/pipe/backend_reports.tcl \
+                       constraints/$(PIPE)_func.sdc constraints/$(PIPE)_common.sdc
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+$(PIPE_DIR)/cts.stamp: $(PIPE_DIR)/placed.odb FORCE
+	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/placed.def flow/pipe/cts.tcl $(PIPE_BACKEND_COMMON) \
+	  -- $(BACKEND_THREADS) $(DONT_USE_CELLS)
+
+$(PIPE_DIR)/cts.odb: $(PIPE_DIR)/cts.stamp
+	@echo "clock tree: $(PIPE_DIR)/cts.log"
+	@$(PIPE_BACKEND_ENV) $(PIPE_BACKEND_RUN) -log $(PIPE_DIR)/cts.log flow/pipe/cts.tcl > /dev/null \
+	  || { tail -40 $(PIPE_DIR)/cts.log; exit 1; }
+	@cat $(PIPE_DIR)/cts_metrics.txt
+
+pipe-cts: $(PIPE_DIR)/cts.odb
+.PHONY: pipe-cts
+
+# ----------------------------------------------------------------------------
+# Routing: global route and repair, then detailed route
+# ----------------------------------------------------------------------------
+
+$(PIPE_DIR)/groute.stamp: $(PIPE_DIR)/cts.odb FORCE
+	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/cts.def flow/pipe/route.tcl $(PIPE_BACKEND_COMMON) \
+	  -- $(BACKEND_THREADS)
+
+$(PIPE_DIR)/groute.odb: $(PIPE_DIR)/groute.stamp
+	@echo "global route: $(PIPE_DIR)/groute.log"
+	@$(PIPE_BACKEND_ENV) ROUTE_STEP=global \
+	  $(PIPE_BACKEND_RUN) -log $(PIPE_DIR)/groute.log flow/pipe/route.tcl > /dev/null \
+	  || { tail -40 $(PIPE_DIR)/groute.log; exit 1; }
+	@cat $(PIPE_DIR)/groute_metrics.txt
+
+$(PIPE_DIR)/route.stamp: $(PIPE_DIR)/groute.odb FORCE
+	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/groute.def flow/pipe/route.tcl $(PIPE_BACKEND_COMMON) \
+	  -- $(BACKEND_THREADS)
+
+$(PIPE_DIR)/routed.odb: $(PIPE_DIR)/route.stamp
+	@echo "detailed route: $(PIPE_DIR)/route.log"
+	@$(PIPE_BACKEND_ENV) ROUTE_STEP=detailed \
+	  $(PIPE_BACKEND_RUN) -log $(PIPE_DIR)/route.log flow/pipe/route.tcl > /dev/null \
+	  || { tail -40 $(PIPE_DIR)/route.log; exit 1; }
+	@cat $(PIPE_DIR)/route_metrics.txt
+
+pipe-groute: $(PIPE_DIR)/groute.odb
+pipe-route: $(PIPE_DIR)/routed.odb
+.PHONY: pipe-groute pipe-route
+
+# ----------------------------------------------------------------------------
+# Fill, final checks, netlist and GDS
+# ----------------------------------------------------------------------------
+
+PIPE_CELL_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+PIPE_LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE     ?= /opt/eda/bin/python
+
+$(PIPE_DIR)/final.stamp: $(PIPE_DIR)/routed.odb FORCE
+	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/routed.def flow/pipe/finish.tcl flow/pipe/merge_gds.py \
+	  $(PIPE_BACKEND_COMMON) -- $(BACKEND_THREADS)
+
+$(PIPE_DIR)/final.odb: $(PIPE_DIR)/final.stamp
+	@echo "finish: $(PIPE_DIR)/final.log"
+	@$(PIPE_BACKEND_ENV) $(PIPE_BACKEND_RUN) -log $(PIPE_DIR)/final.log flow/pipe/finish.tcl > /dev/null \
+	  || { tail -40 $(PIPE_DIR)/final.log; exit 1; }
+	@echo "GDS merge: $(PIPE_DIR)/gds.log"
+	@$(PYTHON_EXE) flow/pipe/merge_gds.py --tech $(PIPE_LAYER_TECH) --top $(PIPE) \
+	  --def $(PIPE_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $($(PIPE)_MACRO_LEFS) \
+	  --gds $(PIPE_CELL_GDS) --black-box fakeram_256x64 \
+	  --out $(PIPE_DIR)/$(PIPE).gds > $(PIPE_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(PIPE_DIR)/gds.log; exit 1; }
+	@cp $(PIPE_DIR)/$(PIPE).gds $(PIPE_DIR)/final.gds
+	@cat $(PIPE_DIR)/final_metrics.txt
+
+pipe-final: $(PIPE_DIR)/final.odb
+.PHONY: pipe-final
+
+# ----------------------------------------------------------------------------
+# Views for the top: abstract, one Liberty view a corner
+# ----------------------------------------------------------------------------
+# Each corner is written in a session of its own, since a session with
+# several corners gives every view the slow clock-to-output.
+
+PIPE_VIEW_CORNERS := slow typical fast
+
+$(PIPE_DIR)/views.stamp: $(PIPE_DIR)/final.odb FORCE
+	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/final.def flow/pipe/views.tcl $(PIPE_BACKEND_COMMON) \
+	  -- $(PIPE_VIEW_CORNERS)
+
+$(PIPE_DIR)/$(PIPE).lef: $(PIPE_DIR)/views.stamp
+	@for corner in $(PIPE_VIEW_CORNERS); do \
+	  echo "timing view $$corner: $(PIPE_DIR)/views_$$corner.log"; \
+	  $(PIPE_BACKEND_ENV) BACKEND_CORNERS=$$corner \
+	    $(PIPE_BACKEND_RUN) -log $(PIPE_DIR)/views_$$corner.log flow/pipe/views.tcl > /dev/null \
+	    || { tail -30 $(PIPE_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+pipe-views: $(PIPE_DIR)/$(PIPE).lef
+.PHONY: pipe-views
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+PIPE_SIGNOFF_CORES ?= 6
+
+pipe-signoff: $(PIPE_DIR)/final.odb $(PIPE_DIR)/$(PIPE).lef
+	signoff run signoff/$(PIPE).toml -j $(PIPE_SIGNOFF_CORES) --out $(BUILD)/signoff/$(PIPE)
+.PHONY: pipe-signoff

@@ -1,0 +1,218 @@
+# ============================================================================
+# cts.tcl
+# Clock tree, post-tree repair and legal placement
+# ============================================================================
+
+set out $::env(PIPE_DIR)
+source flow/pipe/corners.tcl
+source flow/pipe/backend_reports.tcl
+read_db $out/placed.odb
+
+set clk_period 925.9
+read_checked_sdc constraints/telemetry_pipe_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# ----------------------------------------------------------------------------
+# SRAM pins onto the M4 tracks
+# ----------------------------------------------------------------------------
+# The SRAM pins lie 0.024 um off the M4 tracks when a macro stands on a row
+# boundary, and the router then finds no access to any of them (DRT-0073).
+# Each such macro is moved by that offset towards the core's middle, and the
+# supply grid is rebuilt so that its vias land on the moved supply pins.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_tracks [$m4_grid getGridY]
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set box [[$inst findITerm clk] getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set offset {}
+  foreach track $m4_tracks {
+    if {$offset eq {} || abs($track - $pin_y) < abs($offset)} {
+      set offset [expr {$track - $pin_y}]
+    }
+  }
+  if {$offset == 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {($y < $core_middle) != ($offset > 0)} {
+    set pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+    set offset [expr {$offset > 0 ? $offset - $pitch : $offset + $pitch}]
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + $offset}]
+  $inst setPlacementStatus FIRM
+  puts [format "SRAM %s moved by %.3f um onto the M4 tracks" [$inst getName] [expr {double($offset) / $dbu}]]
+  incr moved
+}
+if {$moved > 0} {
+  pdngen -ripup
+  pdngen -reset
+  source flow/pipe/pdn.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Clock wires
+# ----------------------------------------------------------------------------
+# The platform's clock estimate (51 ohm/um) is far above M5, where the
+# router takes the tree's long wires (19 ohm/um)
+
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The tree builder puts macros on a tree of their own, which clocks them
+# well before the flops around them. Their clock pins are taken off the
+# clock net here and joined to the register tree once it is built.
+
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend sram_clocks $iterm
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -max_skew 30
+
+# ----------------------------------------------------------------------------
+# SRAMs onto the register tree
+# ----------------------------------------------------------------------------
+# Each SRAM takes the leaf net whose driving buffer is nearest its clock pin,
+# so it is clocked with the flops that it talks to. Only nets that the clock
+# port reaches through buffers alone qualify: a net behind a clock gate
+# would stop the SRAM with that gate.
+
+set free_nets [list [[$block findBTerm clk] getNet]]
+set leaf_drivers {}
+for {set index 0} {$index < [llength $free_nets]} {incr index} {
+  set net [lindex $free_nets $index]
+  set drives_register 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend free_nets [$output getNet]
+        }
+      }
+    } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set drives_register 1
+    }
+  }
+  if {!$drives_register} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend leaf_drivers [list $net [$iterm getInst]]
+    }
+  }
+}
+if {$leaf_drivers eq {}} {
+  error "clock tree: no ungated leaf buffer drives registers"
+}
+
+foreach iterm $sram_clocks {
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set best {}
+  set best_distance 1e30
+  foreach item $leaf_drivers {
+    lassign $item net driver
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  $iterm connect $best
+  puts [format "SRAM %s clock on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets after the tree
+# ----------------------------------------------------------------------------
+# Port delays count from the mean clock arrival, which exists only now, so
+# the constraints are read again with the tree built.
+
+set ::clock_tree_built 1
+read_checked_sdc constraints/telemetry_pipe_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set metrics [dict create]
+record_slack metrics tree
+report_clock_skew
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Setup is repaired 20 ps past the A0 period, so that what misses at the B0
+# period stays within the ECO's share of cells. Hold gets a few ps at the
+# fast corner, which flat timing at the top takes back.
+
+repair_design
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 6
+repair_timing -setup -setup_margin 20
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+record_slack metrics a0
+record_port_clocks metrics $clk_period
+record_cells metrics
+
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match *clkbuf* [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+dict set metrics clock_buffers $clock_buffers
+
+set scan_fanout 0
+foreach net [get_nets -hierarchical *scan_en*] {
+  set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+  set scan_fanout [expr {max($scan_fanout, $loads)}]
+}
+dict set metrics scan_en_max_fanout $scan_fanout
+
+report_clock_skew
+report_checks -path_delay max -scenes slow -group_path_count 5
+report_checks -path_delay min -scenes fast -group_path_count 5
+write_metrics $metrics $out/cts_metrics.txt
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db $out/cts.odb
+write_def $out/cts.def

@@ -1,0 +1,125 @@
+# ============================================================================
+# route.tcl
+# Global route with repair, then detailed route
+# ============================================================================
+# ROUTE_STEP is global (from the clock tree) or detailed (from the global
+# route), so each step restarts from the database that the other saved.
+
+set out $::env(PIPE_DIR)
+set step $::env(ROUTE_STEP)
+source flow/pipe/corners.tcl
+source flow/pipe/backend_reports.tcl
+if {$step eq "global"} {
+  read_db $out/cts.odb
+} else {
+  read_db $out/groute.odb
+}
+
+set clk_period 925.9
+set ::clock_tree_built 1
+read_checked_sdc constraints/telemetry_pipe_func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# Signals and clocks on M2 to M6; M1 holds the cells' pins and rails.
+
+set_routing_layers -signal M2-M6 -clock M2-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+set metrics [dict create]
+set block [ord::get_db_block]
+
+# Reads the router's overflow from its own messages, so that a congested
+# result stops the flow before detailed routing
+proc route_globally {log_name args} {
+  sta::redirect_string_begin
+  set failed [catch {global_route {*}$args} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  set handle [open $log_name w]
+  puts -nonewline $handle $text
+  close $handle
+  if {$failed} {
+    error $message
+  }
+  set overflow 0
+  foreach {- count} [regexp -all -inline -line {^\s*Total\s.*\s(\d+)\s*$} $text] {
+    set overflow $count
+  }
+  return $overflow
+}
+
+if {$step eq "global"} {
+
+  # --------------------------------------------------------------------------
+  # Global route
+  # --------------------------------------------------------------------------
+
+  set overflow [route_globally $out/groute_first.rpt -allow_congestion \
+                  -congestion_report_file $out/congestion.rpt -verbose]
+  dict set metrics overflow_first $overflow
+  estimate_parasitics -global_routing
+  record_slack metrics global
+
+  # --------------------------------------------------------------------------
+  # Repair on global routes
+  # --------------------------------------------------------------------------
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 20
+  repair_timing -hold -hold_margin 6
+  repair_timing -setup -setup_margin 20
+  detailed_placement
+  check_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+
+  set overflow [route_globally $out/groute_final.rpt -allow_congestion \
+                  -congestion_report_file $out/congestion.rpt -verbose]
+  dict set metrics overflow $overflow
+  estimate_parasitics -global_routing
+  record_slack metrics repaired
+  record_port_clocks metrics $clk_period
+  record_cells metrics
+  report_checks -path_delay max -scenes slow -group_path_count 5
+  report_checks -path_delay min -scenes fast -group_path_count 5
+  write_metrics $metrics $out/groute_metrics.txt
+
+  write_db $out/groute.odb
+  write_def $out/groute.def
+  write_guides $out/groute.guide
+  if {$overflow > 0} {
+    error "global route: $overflow overflow left; see $out/congestion.rpt"
+  }
+
+} else {
+
+  # --------------------------------------------------------------------------
+  # Detailed route
+  # --------------------------------------------------------------------------
+
+  read_guides $out/groute.guide
+  detailed_route -output_drc $out/route_drc.rpt -verbose 1
+  set antenna_violations [check_antennas -report_file $out/antenna.rpt]
+  dict set metrics antenna_violations $antenna_violations
+
+  # --------------------------------------------------------------------------
+  # Timing on extracted wires
+  # --------------------------------------------------------------------------
+
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  record_slack metrics routed
+  record_port_clocks metrics $clk_period
+  record_cells metrics
+  report_checks -path_delay max -scenes slow -group_path_count 5
+  report_checks -path_delay min -scenes fast -group_path_count 5
+  write_metrics $metrics $out/route_metrics.txt
+
+  write_db $out/routed.odb
+  write_def $out/routed.def
+}
