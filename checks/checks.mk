@@ -63,3 +63,24 @@ check-xprop:
 	@python3 checks/xprop_verdict.py $(XPROP_DIR)/sim.log
 
 .PHONY: check-xprop
+
+# ----------------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+
+level_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/placed.def)
+PIPE_DEF ?= $(call level_def,telemetry_pipe)
+TOP_DEF  ?= $(call level_def,dargaville)
+PIPE_LEF ?= $(BUILD)/telemetry_pipe/telemetry_pipe_placed.lef
+
+# Partition utilization band around the planned 54%, derived in checks/README.rst
+UTILIZATION_BELOW := 1.0
+UTILIZATION_ABOVE := 3.5
+
+check-targets:
+	@python3 checks/targets.py --pipe-def $(PIPE_DEF) --top-def $(TOP_DEF) \
+	  --lef $(CELL_LEFS) $(call macro_lef,fakeram_256x64 fakeram7_128x64) $(PIPE_LEF) \
+	  --sdc $(wildcard constraints/*.sdc) --utilization 54 \
+	  --below $(UTILIZATION_BELOW) --above $(UTILIZATION_ABOVE) --slvt-max 32 --slvt-a0 20 --channel-max 12
+
+.PHONY: check-targets
