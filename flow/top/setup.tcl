@@ -7,10 +7,27 @@ set platform_dir $::env(PLATFORM_DIR)
 set build_dir    $::env(TOP_BUILD)
 
 # ----------------------------------------------------------------------------
-# Views, slow corner
+# Views
 # ----------------------------------------------------------------------------
 
-source flow/common/read_views.tcl
+# Placement reads the slow corner alone. From the clock tree on, the fast
+# corner is loaded beside it, so that hold is repaired where it binds; the
+# SRAM's one typical view serves both corners.
+if {[info exists ::env(FAST_LIBS)]} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  source flow/common/read_views.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -28,6 +45,9 @@ proc read_top_constraints {period {sdc ""}} {
   set messages [sta::redirect_string_end]
   puts -nonewline $messages
   regsub -all -line {^.*STA-9735.*$} $messages {} messages
+  # The fast RVT library lacks a few arcs of the slow one; the timer passes
+  # them by while the constraints are applied
+  regsub -all -line {^.*STA-1122.*$} $messages {} messages
   if {[regexp {WARNING|ERROR} $messages]} {
     error "$sdc: constraints that the design does not match"
   }

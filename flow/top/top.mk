@@ -18,13 +18,23 @@ TOP_PIN   = taskset -c $(TOP_CPUS)
 # routed one exists. Each corner's view is written in a session of its own.
 # The partition's own flow builds its database first; the stamp follows its
 # content.
+# PIPE_STAGE=routed takes the routed partition's own abstract, views and GDS,
+# which its back end writes.
+PIPE_STAGE    ?= placed
+ifeq ($(PIPE_STAGE),routed)
+PIPE_ABSTRACT := $(BUILD)/telemetry_pipe/telemetry_pipe.lef
+PIPE_VIEW_DIR := $(BUILD)/telemetry_pipe
+else
 PIPE_ABSTRACT := $(BUILD)/telemetry_pipe/telemetry_pipe_placed.lef
-PIPE_VIEW_DB  := $(BUILD)/telemetry_pipe/placed.odb
 PIPE_VIEW_DIR := $(TOP_DIR)/partition
+endif
+PIPE_GDS      := $(BUILD)/telemetry_pipe/telemetry_pipe.gds
+PIPE_VIEW_DB  := $(BUILD)/telemetry_pipe/placed.odb
 PIPE_VIEWS    := $(foreach corner,slow typical fast,$(PIPE_VIEW_DIR)/telemetry_pipe_$(corner).lib)
 
 view_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYP_LIBS)))
 
+ifneq ($(PIPE_STAGE),routed)
 $(PIPE_VIEW_DIR)/views.stamp: FORCE | $(PIPE_VIEW_DB)
 	@python3 flow/common/stamp.py $@ $(PIPE_VIEW_DB) flow/top/partition_view.tcl \
 	  constraints/telemetry_pipe_func.sdc constraints/telemetry_pipe_common.sdc
@@ -38,6 +48,7 @@ $(PIPE_VIEW_DIR)/telemetry_pipe_%.lib: $(PIPE_VIEW_DIR)/views.stamp
 	  VIEW_CORNER='$*' VIEW_LIB='$@' \
 	  $(TOP_PIN) $(PNR_RUN) -log $(PIPE_VIEW_DIR)/view_$*.log flow/top/partition_view.tcl > /dev/null \
 	  || { tail -30 $(PIPE_VIEW_DIR)/view_$*.log; exit 1; }
+endif
 
 top-views: $(PIPE_VIEWS)
 .PHONY: top-views

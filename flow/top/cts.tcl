@@ -1,0 +1,181 @@
+# ============================================================================
+# cts.tcl
+# Top clock trees, post-tree repair and legal placement
+# ============================================================================
+
+source flow/top/setup.tcl
+source flow/common/report_paths.tcl
+read_db $build_dir/placed.odb
+read_top_constraints $::env(CLK_PERIOD)
+
+set_routing_layers -signal M2-M7 -clock M2-M7
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Score SRAMs off the macro tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on one macro tree with the partitions
+# and clock them far from the shard flops that they talk to. Their clock pins
+# are lifted now and hung on the register tree beside them afterwards.
+set sram_clock_net {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
+  set iterm [$inst findITerm clk]
+  dict set sram_clock_net [$inst getName] [[$iterm getNet] getName]
+  $iterm disconnect
+}
+if {[dict size $sram_clock_net] != 4} {
+  error "expected four score SRAMs, found [dict size $sram_clock_net]"
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, where most of the tree runs; the platform's
+# figure is more than twice its resistance
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# The partitions' clock pins are sinks whose latency their timing views give,
+# so their tree starts early by that much. The skew bound keeps the builder
+# from spending skew on data paths.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 25
+
+# pclk clocks about 200 flops and gets a tree of its own. Where the builder
+# leaves it without one, a single buffer drives it from its port.
+set pclk_net [[$block findBTerm pclk] getNet]
+set pclk_buffered 0
+foreach iterm [$pclk_net getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set pclk_buffered 1
+  }
+}
+if {!$pclk_buffered} {
+  insert_buffer -net [$pclk_net getName] -buffer_cell BUFx8_ASAP7_75t_L \
+    -buffer_name pclk_root_buffer -net_name pclk_tree
+  puts "pclk: root buffer added"
+}
+
+# ----------------------------------------------------------------------------
+# SRAMs back on the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM is clocked beside the nearest leaf driver of the tree of the net
+# it was on (the ungated clk), so it is clocked with the shard flops
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc tree_root {net} {
+  while {1} {
+    set driver [driver_inst $net]
+    if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc leaf_nets {root} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      }
+    }
+    if {$flops > 0 && [tree_root $net] eq $root} {
+      lappend found [list $net $inst]
+    }
+  }
+  return $found
+}
+
+# The SRAM's clock pin would slow the leaf down for every flop on it, so the
+# SRAM gets a buffer of its own beside it, driven from the leaf driver's input
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+dict for {name old_net} $sram_clock_net {
+  set leaves [leaf_nets $old_net]
+  if {[llength $leaves] == 0} {
+    error "no leaf of the $old_net tree for $name"
+  }
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm clk]
+  set pin_box [$iterm getBBox]
+  set best {}
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    set box [$driver getBBox]
+    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $driver
+    }
+  }
+  set parent [[$best findITerm A] getNet]
+  set label [string map {. _} $name]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$label]
+  set net [odb::dbNet_create $block clknet_sram_$label]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {[$pin_box xMin] - 2 * [$block getDbUnitsPerMicron]}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clock from %s of the %s tree, beside %s" $name [$parent getName] $old_net [$best getName]]
+}
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Constraints with the built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets now count from the mean arrival at the registers
+set ::clock_tree_built 1
+read_top_constraints $::env(CLK_PERIOD)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "\nAfter the tree, before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Setup 20 ps past the A0 period, as at placement; hold at both corners
+repair_design
+repair_timing -setup -setup_margin 20
+# Scan links between flops on different leaves take most of the hold
+# buffers: the 5% derates on a tree of about 370 ps outweigh a short Q to SI
+# path. The buffer cap is raised so that repair runs to the end.
+repair_timing -hold -hold_margin 3 -max_buffer_percent 50
+detailed_placement
+check_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports and results
+# ----------------------------------------------------------------------------
+
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def
+
+estimate_parasitics -placement
+source flow/top/stage_report.tcl
+report_stage_figures $build_dir/cts_metrics.txt
