@@ -84,3 +84,55 @@ check-targets:
 	  --below $(UTILIZATION_BELOW) --above $(UTILIZATION_ABOVE) --slvt-max 32 --slvt-a0 20 --channel-max 12
 
 .PHONY: check-targets
+
+# ----------------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------------
+
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_MACRO_LIBS := $(call macro_liberty,fakeram_256x64 fakeram7_128x64)
+FLAT_MACRO_LEFS := $(call macro_lef,fakeram_256x64 fakeram7_128x64)
+PIPE_VIEW_PREFIX ?= $(BUILD)/dargaville/partition/telemetry_pipe
+
+corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+
+# Final netlists need their extracted parasitics. Placed netlists get an
+# estimate from placement, with ideal clocks.
+final_spef = $(firstword $(wildcard $(BUILD)/$(1)/final_$(2).spef $(BUILD)/$(1)/final.spef))
+flat_spef  = $(if $(filter %/final.v,$(3)),$(call final_spef,$(1),$(2)),$(FLAT_DIR)/$(1)_placed.spef)
+FLAT_CLOCKS = $(if $(filter %/final.v,$(TOP_NETLIST)),propagated,ideal)
+
+# The kit has one set of layer RC values, so one estimate serves both corners
+$(FLAT_DIR)/%_placed.spef: FORCE
+	@mkdir -p $(FLAT_DIR)
+	@TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(FLAT_MACRO_LEFS) $(PIPE_LEF)' \
+	  CORNER_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(FLAT_MACRO_LIBS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
+	  LEVEL_DEF='$(BUILD)/$*/placed.def' LEVEL_SPEF='$@' \
+	    $(PNR_RUN) -log $(FLAT_DIR)/$*_spef.log checks/estimate_spef.tcl > /dev/null \
+	  || { tail -5 $(FLAT_DIR)/$*_spef.log; echo "FAIL check-flat-timing: parasitic estimate of $*"; exit 1; }
+
+# $(1) corner, $(2) view: netlist (flat) or liberty (the top's own figures)
+define flat_session
+$(FLAT_DIR)/$(1)_$(2).log: FORCE $(call flat_spef,telemetry_pipe,$(1),$(PIPE_NETLIST)) $(call flat_spef,dargaville,$(1),$(TOP_NETLIST))
+	@test -n '$(call flat_spef,telemetry_pipe,$(1),$(PIPE_NETLIST))' -a -n '$(call flat_spef,dargaville,$(1),$(TOP_NETLIST))' \
+	  || { echo "FAIL check-flat-timing: a final netlist without its $(1) parasitics"; exit 1; }
+	@echo "flat timing, $(1) $(2): $$@"
+	@FLAT_CORNER=$(1) FLAT_VIEW=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	  CORNER_LIBS='$(call corner_libs,$(1))' MACRO_LIBS='$(FLAT_MACRO_LIBS)' \
+	  PIPE_NETLIST='$(PIPE_NETLIST)' TOP_NETLIST='$(TOP_NETLIST)' \
+	  PIPE_VIEW='$(PIPE_VIEW_PREFIX)_$(1).lib' \
+	  PIPE_SPEF='$(call flat_spef,telemetry_pipe,$(1),$(PIPE_NETLIST))' \
+	  TOP_SPEF='$(call flat_spef,dargaville,$(1),$(TOP_NETLIST))' \
+	    timeout 3600 $(PNR_RUN) -log $$@ checks/flat_timing.tcl > /dev/null \
+	  || { tail -5 $$@; echo "FAIL check-flat-timing: the $(1) $(2) session stopped"; exit 1; }
+endef
+$(foreach corner,slow fast,$(foreach view,netlist liberty,$(eval $(call flat_session,$(corner),$(view)))))
+
+FLAT_LOGS := $(foreach corner,slow fast,$(foreach view,netlist liberty,$(FLAT_DIR)/$(corner)_$(view).log))
+
+check-flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@for log in $(FLAT_LOGS); do $(MAKE) -s $$log || exit 1; done
+	@python3 checks/flat_verdict.py $(FLAT_CLOCKS) $(FLAT_LOGS)
+
+.PHONY: check-flat-timing
