@@ -9,7 +9,7 @@ design = "designs/telemetry_pipe.json"
 [files]
 synth = "build/telemetry_pipe/synth.v"
 def = "build/telemetry_pipe/final.def"
-gds = "build/telemetry_pipe/final.gds"
+gds = "build/telemetry_pipe/telemetry_pipe.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

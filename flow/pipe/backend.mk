@@ -84,7 +84,6 @@ $(PIPE_DIR)/final.odb: $(PIPE_DIR)/final.stamp
 	  --gds $(PIPE_CELL_GDS) --black-box fakeram_256x64 \
 	  --out $(PIPE_DIR)/$(PIPE).gds > $(PIPE_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(PIPE_DIR)/gds.log; exit 1; }
-	@cp $(PIPE_DIR)/$(PIPE).gds $(PIPE_DIR)/final.gds
 	@cat $(PIPE_DIR)/final_metrics.txt
 
 pipe-final: $(PIPE_DIR)/final.odb

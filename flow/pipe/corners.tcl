@@ -29,11 +29,15 @@ if {[llength $corners] > 1} {
 }
 
 # Reads an SDC and fails on any warning, such as a name that matches nothing.
-# The fast XOR and XNOR cells lack one timing group (STA-1122), which the
-# timer reports when the SDC first builds its graph; that warning is about
-# the library and passes.
+# The clocks of an earlier read go first, so that none is defined anew. The
+# fast XOR and XNOR cells lack one timing group (STA-1122), which the timer
+# reports when the SDC first builds its graph; that warning is about the
+# library and passes.
 proc read_checked_sdc {file} {
   sta::redirect_string_begin
+  if {[all_clocks] ne {}} {
+    delete_clock [all_clocks]
+  }
   read_sdc $file
   set messages [sta::redirect_string_end]
   puts -nonewline $messages

@@ -1,0 +1,50 @@
+# ============================================================================
+# views.tcl
+# Abstract and one-corner Liberty view of the routed partition
+# ============================================================================
+# BACKEND_CORNERS names the one corner of this session.
+
+set out $::env(PIPE_DIR)
+set corner $::env(BACKEND_CORNERS)
+source flow/pipe/corners.tcl
+read_db $out/final.odb
+
+# ----------------------------------------------------------------------------
+# Constraints without the port drivers
+# ----------------------------------------------------------------------------
+# The timing model would count the driving cell of the clock port into every
+# arc (about 25 ps), which the top's own tree and port buffers already have.
+# The constraints are copied with the set_driving_cell lines left out.
+
+set handle [open constraints/telemetry_pipe_common.sdc]
+set common [read $handle]
+close $handle
+regsub -all -line {^set_driving_cell .*$} $common {} common
+set handle [open $out/views_common.sdc w]
+puts -nonewline $handle $common
+close $handle
+
+set handle [open constraints/telemetry_pipe_func.sdc]
+set func [read $handle]
+close $handle
+set func [string map [list constraints/telemetry_pipe_common.sdc $out/views_common.sdc] $func]
+set handle [open $out/views_func.sdc w]
+puts -nonewline $handle $func
+close $handle
+
+set clk_period 925.9
+set ::clock_tree_built 1
+read_checked_sdc $out/views_func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+write_timing_model -library_name telemetry_pipe_$corner -cell_name telemetry_pipe \
+  $out/telemetry_pipe_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef $out/telemetry_pipe.lef
+}
