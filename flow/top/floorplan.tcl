@@ -21,6 +21,15 @@ read_top_constraints $::env(CLK_PERIOD)
 initialize_floorplan -die_area $die_area -core_area $die_area -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
+# The partitions' east pins lie on their own M6 tracks, which the top's grid
+# misses by 48 nm at the partitions' origins; the top's M6 tracks are moved
+# onto them. The partitions stand a multiple of the M6 pitch apart.
+set tech [[ord::get_db] getTech]
+set origin_y [expr {round([lindex $partition_origin(0) 1] * 1000)}]
+set m6_offset [expr {(($origin_y + 16) % 64) / 1000.0}]
+odb::dbTrackGrid_destroy [$block findTrackGrid [$tech findLayer M6]]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset $m6_offset -y_pitch 0.064
+
 # ----------------------------------------------------------------------------
 # Partitions and score SRAMs
 # ----------------------------------------------------------------------------

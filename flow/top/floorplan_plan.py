@@ -137,7 +137,9 @@ def main(argv):
     control = (round(east_x, 3), round(die_height - CONTROL_HEIGHT, 3), die_width, die_height)
 
     # Score SRAMs flush with the east edge, pins (west side) towards the
-    # shard logic, centred on the partition's score pins
+    # shard logic, centred on the partition's score pins. Their M4 pins lie on
+    # multiples of the M4 pitch above the origin, so the partitions' grid puts
+    # them on tracks too.
     score_y = [v[2] for k, v in part_pins.items() if k.startswith("score_")]
     score_mid = (min(score_y) + max(score_y)) / 2 if score_y else part_height / 2
     sram_x = snap_down(die_width - sram_width, SITE_WIDTH)
@@ -145,7 +147,7 @@ def main(argv):
     for n in range(PARTITIONS):
         low, high = segments[n][1] + 2.0, segments[n][3] - sram_height - 8.0
         centre = origins[n] + score_mid - sram_height / 2
-        srams.append((sram_x, snap_down(min(max(centre, low), high), ROW_HEIGHT)))
+        srams.append((sram_x, snap_down(min(max(centre, low), high), MACRO_Y_GRID)))
 
     # Soft blockages: the channels hold only buffers and repeaters
     blockages = [(0.0, 0.0, part_x, die_height)]
