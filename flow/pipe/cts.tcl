@@ -98,10 +98,11 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 # SRAMs onto the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM takes the leaf net whose driving buffer is nearest its clock pin,
-# so it is clocked with the flops that it talks to. Only nets that the clock
-# port reaches through buffers alone qualify: a net behind a clock gate
-# would stop the SRAM with that gate.
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the
+# net that feeds the nearest leaf buffer of registers, so it is clocked with
+# the flops that it talks to and adds no load to their leaf. Only leaves that
+# the clock port reaches through buffers alone qualify: a net behind a clock
+# gate would stop the SRAM with that gate.
 
 set free_nets [list [[$block findBTerm clk] getNet]]
 set leaf_drivers {}
@@ -126,7 +127,7 @@ for {set index 0} {$index < [llength $free_nets]} {incr index} {
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lappend leaf_drivers [list $net [$iterm getInst]]
+      lappend leaf_drivers [$iterm getInst]
     }
   }
 }
@@ -134,22 +135,34 @@ if {$leaf_drivers eq {}} {
   error "clock tree: no ungated leaf buffer drives registers"
 }
 
+set dbu [$block getDbUnitsPerMicron]
+set sram_index 0
 foreach iterm $sram_clocks {
   lassign [$iterm getAvgXY] - pin_x pin_y
   set best {}
   set best_distance 1e30
-  foreach item $leaf_drivers {
-    lassign $item net driver
+  foreach driver $leaf_drivers {
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $net
+      set best $driver
     }
   }
-  $iterm connect $best
-  puts [format "SRAM %s clock on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  foreach input [$best getITerms] {
+    if {[$input isInputSignal]} {
+      set feed [$input getNet]
+    }
+  }
+  $iterm connect $feed
+  set sram [[$iterm getInst] getName]
+  set location [list [expr {double($pin_x) / $dbu - 3.0}] [expr {double($pin_y) / $dbu}]]
+  insert_buffer -buffer_cell [[$best getMaster] getName] \
+    -load_pins [get_pins $sram/clk] -location $location \
+    -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index
+  puts [format "SRAM %s clock fed from %s, whose leaf buffer %s is %.1f um away" $sram \
+    [$feed getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  incr sram_index
 }
 
 # ----------------------------------------------------------------------------

@@ -48,3 +48,23 @@ write_timing_model -library_name telemetry_pipe_$corner -cell_name telemetry_pip
 if {$corner eq "slow"} {
   write_abstract_lef $out/telemetry_pipe.lef
 }
+
+# ----------------------------------------------------------------------------
+# Clock slew at the registers
+# ----------------------------------------------------------------------------
+# Sign-off holds the register clock pins to 60 ps at the typical corner.
+
+set worst_slew 0.0
+set worst_pin {}
+foreach pin [all_registers -clock_pins] {
+  foreach property {slew_max_rise slew_max_fall} {
+    set slew [get_property $pin $property]
+    if {$slew ne {} && $slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+set handle [open $out/clock_slew_$corner.txt w]
+puts $handle [format "clock_pin_slew_%s_ps %.1f %s" $corner $worst_slew $worst_pin]
+close $handle
