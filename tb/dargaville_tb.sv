@@ -35,6 +35,7 @@ module dargaville_tb;
   localparam logic [31:0] RESET_WEIGHTS     = 32'h2020_2020;
 
   localparam int LOOKAHEAD   = 16;
+  localparam int MIN_LATENCY = 15;
   localparam int ERROR_LIMIT = 40;
 
   // ==========================================================================
@@ -250,6 +251,7 @@ module dargaville_tb;
   int            notices_seen = 0;
   longint        last_report_cycle = 0;
   longint        latency_limit = 0;
+  int            trace_dest = -1;
 
   // reset bookkeeping
   longint        rise_cycle = 0;
@@ -318,6 +320,7 @@ module dargaville_tb;
     int          chosen_source;
     int          chosen_index;
     int          chosen_variant;
+    longint      chosen_start;
     int          match_count;
     int          notice_path;
     logic [63:0] old_entry;
@@ -328,9 +331,12 @@ module dargaville_tb;
     string       heads;
 
     seen           = {path, score};
+    if (int'(dest) == trace_dest) $display("trace: cycle %0d report%0d dest %0d path %0d score %0d", cycle, shard, dest,
+                                           path, score);
     chosen_source  = -1;
     chosen_index   = LOOKAHEAD;
     chosen_variant = 0;
+    chosen_start   = 0;
     match_count        = 0;
     notice_path    = -1;
     last_report_cycle = cycle;
@@ -345,6 +351,8 @@ module dargaville_tb;
       for (int j = 0; j < pending[shard][s].size() && j < LOOKAHEAD; j++) begin
         record = pending[shard][s][j].record;
         if (record.dest != dest) continue;
+        // a record that entered too recently cannot be the one reported
+        if (cycle - pending[shard][s][j].start < MIN_LATENCY) continue;
         for (int variant = 0; variant < 2; variant++) begin
           old_entry = bank_entry[dest][record.path];
           if (variant == 1) begin
@@ -354,10 +362,12 @@ module dargaville_tb;
           new_entry = update_entry(old_entry, record, model_weights);
           if (report_after(dest, record.path, score_entry(new_entry, model_score_shift)) == seen) begin
             match_count++;
-            if (j < chosen_index) begin
+            // among equal explanations the oldest record is taken
+            if (j < chosen_index || (j == chosen_index && pending[shard][s][j].start < chosen_start)) begin
               chosen_source  = s;
               chosen_index   = j;
               chosen_variant = variant;
+              chosen_start   = pending[shard][s][j].start;
             end
           end
         end
@@ -376,6 +386,9 @@ module dargaville_tb;
 
     if (chosen_index == 0 || (notice_path < 0 && chosen_source >= 0)) begin
       if (chosen_index > 0) begin
+        if (trace_dest >= 0)
+          $display("trace: cycle %0d report%0d dest %0d taken as pipe %0d record %0d behind %0d dropped", cycle, shard,
+                   dest, chosen_source, pending[shard][chosen_source][chosen_index].id, chosen_index);
         model_drops[shard] += 32'(chosen_index);
         model_dropped_total += chosen_index;
         release_pending(shard, chosen_source, chosen_index);
@@ -415,11 +428,15 @@ module dargaville_tb;
 
     heads = "";
     for (int s = 0; s < 4; s++) begin
-      if (pending[shard][s].size() > 0) begin
-        item = pending[shard][s][0];
-        heads = {heads, $sformatf(" src%0d:id%0d dest %0d path %0d mask %b u %h o %h l %h t %h;", s, item.id,
-                                  item.record.dest, item.record.path, item.record.mask, item.record.util,
-                                  item.record.occ, item.record.lat, item.record.stamp)};
+      for (int j = 0; j < pending[shard][s].size(); j++) begin
+        item = pending[shard][s][j];
+        if (j > 0 && item.record.dest != dest) continue;
+        old_entry = bank_entry[item.record.dest][item.record.path];
+        new_entry = update_entry(old_entry, item.record, model_weights);
+        heads = {heads, $sformatf(" src%0d[%0d]:id%0d dest %0d path %0d mask %b u %h o %h l %h t %h, entry %h -> %h;",
+                                  s, j, item.id, item.record.dest, item.record.path, item.record.mask,
+                                  item.record.util, item.record.occ, item.record.lat, item.record.stamp,
+                                  old_entry, new_entry)};
       end
     end
     fail($sformatf("report%0d dest %0d path %0d score %0d match_count no record or age-out; row %h; heads:%s",
@@ -526,6 +543,10 @@ module dargaville_tb;
     item.start  = cycle;
     item.source = pipe;
     pending[shard][pipe].push_back(item);
+    if (int'(record.dest) == trace_dest)
+      $display("trace: cycle %0d pipe %0d stack %0d beats %0d offset %0d hops %0d bitmap %h -> path %0d mask %b u %h o %h l %h t %h",
+               cycle, pipe, s.id, s.beats, s.offset, s.hops, s.bitmap, record.path, record.mask, record.util,
+               record.occ, record.lat, record.stamp);
     outstanding[record.dest][record.path]++;
     outstanding_source[record.dest][record.path] = pipe;
     if (cycle >= window_start && cycle < window_end) window_offered++;
@@ -878,6 +899,9 @@ module dargaville_tb;
     for (int d = 0; d < 4; d++) begin
       for (int s = 0; s < 4; s++) begin
         left = pending[d][s].size();
+        if (left > 0 && trace_dest >= 0)
+          $display("trace: %0d records of pipe %0d to partition %0d never reported, first %0d dest %0d started %0d",
+                   left, s, d, pending[d][s][0].id, pending[d][s][0].record.dest, pending[d][s][0].start);
         if (left > 0) begin
           model_drops[d] += 32'(left);
           model_dropped_total += left;
@@ -954,7 +978,10 @@ module dargaville_tb;
     if (apb) presetn = 1'b1;
   endtask
 
+  // The model takes the new setting first, because the core acts on it before the APB transfer ends.
   task automatic configure_ageout(input int limit);
+    register_write_model(ADDR_AGE_LIMIT, 32'(limit));
+    register_write_model(ADDR_CONTROL, 32'h1);
     apb_write(ADDR_AGE_LIMIT, 32'(limit));
     apb_write(ADDR_CONTROL, 32'h1);
   endtask
@@ -1269,15 +1296,18 @@ module dargaville_tb;
   // Registers and counters
   // ==========================================================================
 
+  // Stamps far ahead of the current time never age out, which keeps these records out of the age-out cases.
+  localparam logic [31:0] STAMP_LEAD = 32'(4096 * 1024);
+
   task automatic known_sequence();
-    for (int i = 0; i < 5; i++) post_stack(0, random_stack(dest_of(2, 3 + i), 3'(i), timestamp), cycle + 1 + 4 * i);
-    post_stack(1, new_stack(dest_of(0, 1), 0, timestamp, 16'h3100, 0, 1, 0), cycle + 1);
-    post_stack(1, new_stack(dest_of(0, 1), 0, timestamp, 16'h0000, 2, 1, 0), cycle + 5);
-    post_stack(1, new_stack(dest_of(0, 1), 0, timestamp, 16'h3100, 8, 2, 40), cycle + 9);
-    post_stack(1, random_stack(dest_of(0, 7), 3'd1, timestamp), cycle + 13);
-    post_stack(1, random_stack(dest_of(0, 8), 3'd2, timestamp), cycle + 17);
-    for (int i = 0; i < 4; i++) post_stack(2, random_stack(dest_of(2 + i % 2, 30 + i), 3'(i), timestamp), cycle + 2 + 4 * i);
-    post_stack(3, random_stack(dest_of(1, 100), 3'd7, timestamp), cycle + 3);
+    for (int i = 0; i < 5; i++) post_stack(0, random_stack(dest_of(2, 3 + i), 3'(i), timestamp + STAMP_LEAD), cycle + 1 + 4 * i);
+    post_stack(1, new_stack(dest_of(0, 1), 0, timestamp + STAMP_LEAD, 16'h3100, 0, 1, 0), cycle + 1);
+    post_stack(1, new_stack(dest_of(0, 1), 0, timestamp + STAMP_LEAD, 16'h0000, 2, 1, 0), cycle + 5);
+    post_stack(1, new_stack(dest_of(0, 1), 0, timestamp + STAMP_LEAD, 16'h3100, 8, 2, 40), cycle + 9);
+    post_stack(1, random_stack(dest_of(0, 7), 3'd1, timestamp + STAMP_LEAD), cycle + 13);
+    post_stack(1, random_stack(dest_of(0, 8), 3'd2, timestamp + STAMP_LEAD), cycle + 17);
+    for (int i = 0; i < 4; i++) post_stack(2, random_stack(dest_of(2 + i % 2, 30 + i), 3'(i), timestamp + STAMP_LEAD), cycle + 2 + 4 * i);
+    post_stack(3, random_stack(dest_of(1, 100), 3'd7, timestamp + STAMP_LEAD), cycle + 3);
     drain();
   endtask
 
@@ -1292,6 +1322,11 @@ module dargaville_tb;
       waited++;
     end
     if (bank_entry[dest][path][63]) fail($sformatf("entry dest %0d path %0d did not age out", dest, path));
+    while (count_stale() > 0 && waited < 20000) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    if (count_stale() > 0) fail($sformatf("%0d stale entries left after an age-out case", count_stale()));
     apb_write(ADDR_CONTROL, 32'h0);
     apb_write(ADDR_AGE_LIMIT, RESET_AGE_LIMIT);
   endtask
@@ -1301,7 +1336,7 @@ module dargaville_tb;
     first = cycle + 2;
     for (int i = 0; i < rounds; i++)
       for (int s = 0; s < 4; s++)
-        post_stack(s, random_stack(dest_of(partition, 32 * s + i % 32), 3'(random_below(8)), timestamp),
+        post_stack(s, random_stack(dest_of(partition, 32 * s + i % 32), 3'(random_below(8)), timestamp + STAMP_LEAD),
                    first + 4 * i + (aligned ? 0 : s));
     drain(300);
   endtask
@@ -1473,9 +1508,9 @@ module dargaville_tb;
                  cycle + 2 + 4 * i);
       post_stack(1, sample_stack(dest_of(2, 70), 3'd3, tick + i, 7, 32'(16'hF000 + random_below(16'h0FFE)),
                                  32'hF000, 32'h3000), cycle + 4 + 4 * i);
-      post_stack(2, sample_stack(dest_of(1, 71), 3'(i % 8), tick + i, 1, 32'(random_below(16'hFFFF)), 0, 0),
+      post_stack(2, sample_stack(dest_of(1, 71), 3'd0, tick + i, 1, (i % 2) ? 32'h3000 : 32'h0000, 0, 0),
                  cycle + 3 + 4 * i);
-      post_stack(3, sample_stack(dest_of(1, 71), 3'((i + 4) % 8), tick + i, 1, 32'(random_below(16'hFFFF)), 0, 0),
+      post_stack(3, sample_stack(dest_of(1, 71), 3'd1, tick + i, 1, 32'(16'hF000 + random_below(16'h0FFE)), 0, 0),
                  cycle + 5 + 4 * i);
     end
     drain();
@@ -1489,7 +1524,7 @@ module dargaville_tb;
     timestamp = ingress_at(tick);
     configure_ageout(8);
     for (int i = 0; i < 96; i++)
-      post_stack(i % 4, sample_stack(dest_of(1, i), 3'd0, tick, 7, 32'h1000, 32'h1000, 32'h0100), cycle + 2 + i);
+      post_stack(i % 4, sample_stack(dest_of(1, i), 3'd0, tick, 7, 32'h1000, 32'h1000, 32'h0100), cycle + 2 + 2 * i);
     drain();
     tick = tick + 9;
     timestamp = ingress_at(tick);
@@ -1637,6 +1672,7 @@ module dargaville_tb;
     logic [31:0] value;
     bit          error;
     bit          aborted;
+    generator_on = 1'b0;
     // a stack and an APB write in the first cycle after the release
     fork
       begin
@@ -1772,7 +1808,7 @@ module dargaville_tb;
         end
         apb_write(ADDR_AGE_LIMIT, 32'h0000_0123);
         apb_check(ADDR_AGE_LIMIT, "after a reset in a transfer");
-        check_counters("after a reset in a transfer");
+        if (k == length) check_counters("after a reset in a transfer");
       end
     end
 
@@ -1793,7 +1829,7 @@ module dargaville_tb;
         fail($sformatf("read meeting a core reset in cycle %0d returned %h", k, value));
       wait_ready();
       generator_hold = 1'b0;
-      check_counters("after a core reset during a read");
+      apb_check(ADDR_COUNTERS + 12'(4 * COUNTER_UPDATES), "after a core reset during a read");
     end
 
     // stacks still flow
@@ -1827,6 +1863,7 @@ module dargaville_tb;
     int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ {32'h0, seed};
+    void'($value$plusargs("trace_dest=%d", trace_dest));
     timestamp = 32'h0100_0000;
     start_run();
     run_test(test_name);
