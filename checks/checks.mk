@@ -136,3 +136,60 @@ check-flat-timing:
 	@python3 checks/flat_verdict.py $(FLAT_CLOCKS) $(FLAT_LOGS)
 
 .PHONY: check-flat-timing
+
+# ----------------------------------------------------------------------------
+# Sustained workload on the netlists of both levels
+# ----------------------------------------------------------------------------
+
+VERILATOR      ?= verilator
+VERILATOR_JOBS ?= 3
+WORKLOAD_DIR   := $(CHECKS_DIR)/workload
+
+# Final netlists once both levels have one, synthesized ones until then
+WORKLOAD_STAGE ?= $(if $(and $(wildcard $(BUILD)/telemetry_pipe/final.v),$(wildcard $(BUILD)/dargaville/final.v)),final,synth)
+WORKLOAD_NETLISTS := $(BUILD)/telemetry_pipe/$(WORKLOAD_STAGE).v $(BUILD)/dargaville/$(WORKLOAD_STAGE).v
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_SOURCES := $(filter-out $(BENCH_FILES),$(wildcard tb/*_pkg.sv)) $(BENCH_FILES)
+WORKLOAD_BIN := $(WORKLOAD_DIR)/$(WORKLOAD_STAGE)/bench
+
+# The bench follows the content of the netlists and sources and never asks
+# for a netlist to be rebuilt
+$(WORKLOAD_BIN).stamp: FORCE
+	@mkdir -p $(@D)
+	@python3 flow/common/stamp.py $@ $(WORKLOAD_NETLISTS) $(BENCH_SOURCES) \
+	  tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv checks/kit_netlist.py \
+	  || { echo "FAIL check-netlist-workload: missing input for the $(WORKLOAD_STAGE) netlists"; exit 1; }
+
+$(WORKLOAD_BIN): $(WORKLOAD_BIN).stamp
+	@python3 checks/kit_netlist.py $(@D)/netlists $(@D)/sources.f $(CELL_MODELS) -- $(WORKLOAD_NETLISTS) \
+	  -- tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv $(BENCH_SOURCES) > /dev/null
+	@echo "netlist bench build: $(@D)/build.log"
+	@start=$$(date +%s); \
+	timeout 3600 $(VERILATOR) --binary --timing --top-module dargaville_tb -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(VERILATOR_JOBS) --Mdir $(@D)/obj -f $(@D)/sources.f \
+	  -o $(abspath $@) > $(@D)/build.log 2>&1 \
+	  || { tail -5 $(@D)/build.log; echo "FAIL check-netlist-workload: the $(WORKLOAD_STAGE) netlist bench did not build"; exit 1; }; \
+	echo "netlist bench built in $$(( $$(date +%s) - start )) s"
+
+check-netlist-workload: $(WORKLOAD_BIN)
+	@for test in workload latency; do \
+	  start=$$(date +%s); \
+	  timeout 3600 $(WORKLOAD_BIN) +test=$$test +verilator+rand+reset+2 > $(WORKLOAD_DIR)/$(WORKLOAD_STAGE)/$$test.log 2>&1; \
+	  echo "$$test run: $$(( $$(date +%s) - start )) s, exit $$?"; \
+	done
+	@python3 checks/workload_verdict.py "$(WORKLOAD_STAGE) netlists" \
+	  $(WORKLOAD_DIR)/$(WORKLOAD_STAGE)/workload.log $(WORKLOAD_DIR)/$(WORKLOAD_STAGE)/latency.log
+
+.PHONY: check-netlist-workload
+
+# ----------------------------------------------------------------------------
+# All of them
+# ----------------------------------------------------------------------------
+
+CHECK_TARGETS := check-scan check-xprop check-targets check-flat-timing check-netlist-workload
+
+# Every check runs, and the target fails if any failed
+checks:
+	@failed=0; for target in $(CHECK_TARGETS); do $(MAKE) -s $$target || failed=1; done; exit $$failed
+
+.PHONY: checks
