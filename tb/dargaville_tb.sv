@@ -457,8 +457,19 @@ module dargaville_tb;
     model_reports[shard]++;
   endfunction
 
+  // Report fields are taken to hold between reports, so that a stray load shows at the port.
+  logic [19:0] last_fields [4];
+  bit          fields_known [4];
+
   always @(negedge clk) begin
     for (int n = 0; n < 4; n++) begin
+      if (ignore_reports || $isunknown(report_valid[n])) fields_known[n] = 1'b0;
+      else begin
+        if (!report_valid[n] && fields_known[n] && {report_dest[n], report_path[n], report_score[n]} !== last_fields[n])
+          fail($sformatf("report%0d fields changed while valid was low", n));
+        last_fields[n]  = {report_dest[n], report_path[n], report_score[n]};
+        fields_known[n] = 1'b1;
+      end
       if (!ignore_reports) begin
         if ($isunknown(report_valid[n])) fail($sformatf("report%0d_valid is unknown", n));
         else if (report_valid[n]) begin
