@@ -96,10 +96,16 @@ PIPE_VIEW_PREFIX ?= $(BUILD)/dargaville/partition/telemetry_pipe
 
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 
-# Final netlists need their extracted parasitics. Placed netlists get an
-# estimate from placement, with ideal clocks.
-final_spef = $(firstword $(wildcard $(BUILD)/$(1)/final_$(2).spef $(BUILD)/$(1)/final.spef))
+# Final netlists need the parasitics that sign-off extracts for each corner,
+# or a SPEF that layout writes. Placed netlists get an estimate from
+# placement, with ideal clocks.
+final_spef = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef \
+                                    $(BUILD)/$(1)/final_$(2).spef $(BUILD)/$(1)/final.spef))
 flat_spef  = $(if $(filter %/final.v,$(3)),$(call final_spef,$(1),$(2)),$(FLAT_DIR)/$(1)_placed.spef)
+
+# PIPE_SPEF and TOP_SPEF, when given, replace both corners' parasitics
+pipe_spef = $(or $(PIPE_SPEF),$(call flat_spef,telemetry_pipe,$(1),$(PIPE_NETLIST)))
+top_spef  = $(or $(TOP_SPEF),$(call flat_spef,dargaville,$(1),$(TOP_NETLIST)))
 FLAT_CLOCKS = $(if $(filter %/final.v,$(TOP_NETLIST)),propagated,ideal)
 
 # The kit has one set of layer RC values, so one estimate serves both corners
@@ -113,16 +119,15 @@ $(FLAT_DIR)/%_placed.spef: FORCE
 
 # $(1) corner, $(2) view: netlist (flat) or liberty (the top's own figures)
 define flat_session
-$(FLAT_DIR)/$(1)_$(2).log: FORCE $(call flat_spef,telemetry_pipe,$(1),$(PIPE_NETLIST)) $(call flat_spef,dargaville,$(1),$(TOP_NETLIST))
-	@test -n '$(call flat_spef,telemetry_pipe,$(1),$(PIPE_NETLIST))' -a -n '$(call flat_spef,dargaville,$(1),$(TOP_NETLIST))' \
+$(FLAT_DIR)/$(1)_$(2).log: FORCE $(call pipe_spef,$(1)) $(call top_spef,$(1))
+	@test -n '$(call pipe_spef,$(1))' -a -n '$(call top_spef,$(1))' \
 	  || { echo "FAIL check-flat-timing: a final netlist without its $(1) parasitics"; exit 1; }
 	@echo "flat timing, $(1) $(2): $$@"
 	@FLAT_CORNER=$(1) FLAT_VIEW=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	  CORNER_LIBS='$(call corner_libs,$(1))' MACRO_LIBS='$(FLAT_MACRO_LIBS)' \
 	  PIPE_NETLIST='$(PIPE_NETLIST)' TOP_NETLIST='$(TOP_NETLIST)' \
 	  PIPE_VIEW='$(PIPE_VIEW_PREFIX)_$(1).lib' \
-	  PIPE_SPEF='$(call flat_spef,telemetry_pipe,$(1),$(PIPE_NETLIST))' \
-	  TOP_SPEF='$(call flat_spef,dargaville,$(1),$(TOP_NETLIST))' \
+	  PIPE_SPEF='$(call pipe_spef,$(1))' TOP_SPEF='$(call top_spef,$(1))' \
 	    timeout 3600 $(PNR_RUN) -log $$@ checks/flat_timing.tcl > /dev/null \
 	  || { tail -5 $$@; echo "FAIL check-flat-timing: the $(1) $(2) session stopped"; exit 1; }
 endef
