@@ -180,7 +180,7 @@ check-netlist-workload: $(WORKLOAD_BIN)
 	@for test in workload latency; do \
 	  start=$$(date +%s); \
 	  timeout 3600 $(WORKLOAD_BIN) +test=$$test +verilator+rand+reset+2 > $(WORKLOAD_DIR)/$(WORKLOAD_STAGE)/$$test.log 2>&1; \
-	  echo "$$test run: $$(( $$(date +%s) - start )) s, exit $$?"; \
+	  status=$$?; echo "$$test run: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	done
 	@python3 checks/workload_verdict.py "$(WORKLOAD_STAGE) netlists" \
 	  $(WORKLOAD_DIR)/$(WORKLOAD_STAGE)/workload.log $(WORKLOAD_DIR)/$(WORKLOAD_STAGE)/latency.log
