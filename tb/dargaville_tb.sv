@@ -249,6 +249,8 @@ module dargaville_tb;
   int            model_dropped_total = 0;
   int            ambiguous_matches = 0;
   int            notices_seen = 0;
+  int            stale_blends = 0;
+  int            silent_ageouts = 0;
   longint        last_report_cycle = 0;
   longint        latency_limit = 0;
   int            trace_dest = -1;
@@ -399,7 +401,8 @@ module dargaville_tb;
       if (chosen_variant == 1) begin
         old_entry[63] = 1'b0;
         model_counter[shard][COUNTER_AGEOUTS]++;
-      end
+        silent_ageouts++;
+      end else if (stale_possible(old_entry)) stale_blends++;
       new_entry = update_entry(old_entry, record, model_weights);
       bank_entry[dest][record.path] = new_entry;
       score_row[dest][8 * record.path +: 8] = score_entry(new_entry, model_score_shift);
@@ -885,8 +888,9 @@ module dargaville_tb;
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
-    $display("matched reports with more than one explanation: %0d, age-out notices: %0d", ambiguous_matches,
-             notices_seen);
+    $display("reports with more than one explanation: %0d, age-out notices: %0d", ambiguous_matches, notices_seen);
+    $display("updates of stale entries: %0d blended, %0d after an age-out without notice", stale_blends,
+             silent_ageouts);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -1459,6 +1463,62 @@ module dargaville_tb;
   // Forwarding between updates, and between an update and the sweep
   // ==========================================================================
 
+  task automatic race_batch(input int tick, input bit loaded);
+    notice_t notice;
+    int      handled;
+    longint  limit;
+    int      stale_left;
+
+    timestamp_step = 0;
+    timestamp = ingress_at(tick);
+    configure_ageout(8);
+    for (int i = 0; i < 96; i++)
+      post_stack(i % 4, sample_stack(dest_of(1, i), 3'd0, tick, 7, 32'h1000, 32'h1000, 32'h0100), cycle + 2 + 2 * i);
+    drain();
+    tick = tick + 9;
+    timestamp = ingress_at(tick);
+
+    // other destinations keep the bank busy, so that notices wait for a slot
+    if (loaded) begin
+      for (int p = 0; p < 4; p++) begin
+        generator_interval[p] = (p < 2) ? 4 : 0;
+        generator_phase[p]    = 2 * p;
+        generator_percent[p]  = 80;
+        generator_entries[p].delete();
+        for (int i = 0; i < 16; i++)
+          for (int q = 0; q < 8; q++) generator_entries[p].push_back(8 * int'(dest_of(1, 96 + 16 * p + i)) + q);
+      end
+      ingress_jitter = 0;
+      generator_on = 1'b1;
+    end
+
+    notice_log.delete();
+    handled = 0;
+    limit = cycle + 16000;
+    stale_left = 96;
+    while (cycle < limit && stale_left > 0) begin
+      @(negedge clk);
+      while (notice_log.size() > 0) begin
+        notice = notice_log.pop_front();
+        if (notice.shard == 1 && notice.path == 0 && notice.dest[6:0] < 95 &&
+            stale_possible(bank_entry[notice.dest + 1][0])) begin
+          post_stack(loaded ? 2 + handled % 2 : handled % 4,
+                     sample_stack(notice.dest + 1, 3'd0, tick, 7, 32'hF000, 32'hF000, 32'h3000),
+                     cycle + 1 + handled % 26);
+          handled++;
+        end
+      end
+      stale_left = 0;
+      for (int i = 0; i < 96; i++) if (stale_possible(bank_entry[dest_of(1, i)][0])) stale_left++;
+    end
+    drain();
+    if (stale_left > 0) fail($sformatf("%0d stale entries were neither aged out nor updated", stale_left));
+    $display("sweep race: %0d updates sent behind age-outs", handled);
+    expect_no_drops("sweep race");
+    apb_write(ADDR_CONTROL, 32'h0);
+    check_counters(loaded ? "after the sweep race under load" : "after the sweep race");
+  endtask
+
   task automatic test_forwarding();
     logic [31:0] samples [4] = '{32'h0000, 32'hFFF0, 32'h5500, 32'hAA00};
     logic [8:0]  dest;
@@ -1466,10 +1526,6 @@ module dargaville_tb;
     int          tick;
     int          count;
     int          paths [4] = '{1, 5, 2, 7};
-    notice_t     notice;
-    int          handled;
-    longint      limit;
-    int          stale_left;
 
     timestamp_step = 0;
     tick = 16'h0400;
@@ -1529,38 +1585,10 @@ module dargaville_tb;
 
     check_counters("after forwarding between updates");
 
-    // updates racing the sweep on entries that are about to age out
+    // updates racing the sweep on entries that are about to age out, first in an idle bank, then under load
     restart_core();
-    tick = tick + 100;
-    timestamp = ingress_at(tick);
-    configure_ageout(8);
-    for (int i = 0; i < 96; i++)
-      post_stack(i % 4, sample_stack(dest_of(1, i), 3'd0, tick, 7, 32'h1000, 32'h1000, 32'h0100), cycle + 2 + 2 * i);
-    drain();
-    tick = tick + 9;
-    timestamp = ingress_at(tick);
-    notice_log.delete();
-    handled = 0;
-    limit = cycle + 16000;
-    stale_left = 96;
-    while (cycle < limit && stale_left > 0) begin
-      @(negedge clk);
-      while (notice_log.size() > 0) begin
-        notice = notice_log.pop_front();
-        if (notice.shard == 1 && notice.path == 0 && notice.dest[6:0] < 95 &&
-            stale_possible(bank_entry[notice.dest + 1][0])) begin
-          post_stack(handled % 4, sample_stack(notice.dest + 1, 3'd0, tick, 7, 32'hF000, 32'hF000, 32'h3000),
-                     cycle + 1 + handled % 26);
-          handled++;
-        end
-      end
-      stale_left = 0;
-      for (int i = 0; i < 96; i++) if (stale_possible(bank_entry[dest_of(1, i)][0])) stale_left++;
-    end
-    drain();
-    if (stale_left > 0) fail($sformatf("%0d stale entries were neither aged out nor updated", stale_left));
-    $display("sweep race: %0d updates sent behind age-outs", handled);
-    expect_no_drops("sweep race");
+    race_batch(tick + 100, 1'b0);
+    race_batch(tick + 200, 1'b1);
     check_counters("after the forwarding cases");
   endtask
 
