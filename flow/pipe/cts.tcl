@@ -184,12 +184,13 @@ report_clock_skew
 # Repair
 # ----------------------------------------------------------------------------
 # Setup is repaired 20 ps past the A0 period, so that what misses at the B0
-# period stays within the ECO's share of cells. Hold gets a few ps at the
-# fast corner, which flat timing at the top takes back.
+# period stays within the ECO's share of cells. Hold gets 10 ps, because
+# sign-off's extraction reads hold about 2 ps worse than this flow's and flat
+# timing at the top reads it 4 to 6 ps worse again.
 
 repair_design
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 10
 repair_timing -setup -setup_margin 20
 detailed_placement
 check_placement

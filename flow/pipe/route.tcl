@@ -73,7 +73,7 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 20
-  repair_timing -hold -hold_margin 6
+  repair_timing -hold -hold_margin 10
   repair_timing -setup -setup_margin 20
   detailed_placement
   check_placement
