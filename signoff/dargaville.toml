@@ -6,10 +6,13 @@
 include = "signoff/dargaville.limits.toml"
 design = "design.json"
 
-# The partition's timing views: placeholders written from its placed
-# database until the routed partition writes its own
+# The routed partition's abstract, timing views and GDS. make top-signoff
+# passes the placeholder views of the placed partition with -D while no
+# routed partition exists.
 [vars]
-partition_views = "build/dargaville/partition"
+partition_views = "build/telemetry_pipe"
+partition_lef   = "build/telemetry_pipe/telemetry_pipe.lef"
+partition_gds   = "build/telemetry_pipe/telemetry_pipe.gds"
 
 [files]
 synth = "build/dargaville/synth.v"
@@ -127,9 +130,68 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "telemetry_pipe"
-lef = "build/telemetry_pipe/telemetry_pipe_placed.lef"
-gds = "build/telemetry_pipe/final.gds"
+lef = "$partition_lef"
+gds = "$partition_gds"
 lib = { slow = "$partition_views/telemetry_pipe_slow.lib", typical = "$partition_views/telemetry_pipe_typical.lib", fast = "$partition_views/telemetry_pipe_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The supply enters at the chip's bumps, not over every strap: a checkerboard
+# of bumps on a 43.2 um pitch (every second M9 strap pair), VDD and VSS
+# alternating, so each rail has a bump every 86.4 um along a column. Each
+# bump's 16 um pad lands on its own rail's strap, taken as three points 7 um
+# apart under the pad.
+[power]
+sources.VDD = [
+  ["M9", 7.2, 14.6], ["M9", 7.2, 21.6], ["M9", 7.2, 28.6],
+  ["M9", 93.6, 14.6], ["M9", 93.6, 21.6], ["M9", 93.6, 28.6],
+  ["M9", 50.4, 57.8], ["M9", 50.4, 64.8], ["M9", 50.4, 71.8],
+  ["M9", 136.8, 57.8], ["M9", 136.8, 64.8], ["M9", 136.8, 71.8],
+  ["M9", 7.2, 101.0], ["M9", 7.2, 108.0], ["M9", 7.2, 115.0],
+  ["M9", 93.6, 101.0], ["M9", 93.6, 108.0], ["M9", 93.6, 115.0],
+  ["M9", 50.4, 144.2], ["M9", 50.4, 151.2], ["M9", 50.4, 158.2],
+  ["M9", 136.8, 144.2], ["M9", 136.8, 151.2], ["M9", 136.8, 158.2],
+  ["M9", 7.2, 187.4], ["M9", 7.2, 194.4], ["M9", 7.2, 201.4],
+  ["M9", 93.6, 187.4], ["M9", 93.6, 194.4], ["M9", 93.6, 201.4],
+  ["M9", 50.4, 230.6], ["M9", 50.4, 237.6], ["M9", 50.4, 244.6],
+  ["M9", 136.8, 230.6], ["M9", 136.8, 237.6], ["M9", 136.8, 244.6],
+  ["M9", 7.2, 273.8], ["M9", 7.2, 280.8], ["M9", 7.2, 287.8],
+  ["M9", 93.6, 273.8], ["M9", 93.6, 280.8], ["M9", 93.6, 287.8],
+  ["M9", 50.4, 317.0], ["M9", 50.4, 324.0], ["M9", 50.4, 331.0],
+  ["M9", 136.8, 317.0], ["M9", 136.8, 324.0], ["M9", 136.8, 331.0],
+  ["M9", 7.2, 360.2], ["M9", 7.2, 367.2], ["M9", 7.2, 374.2],
+  ["M9", 93.6, 360.2], ["M9", 93.6, 367.2], ["M9", 93.6, 374.2],
+  ["M9", 50.4, 403.4], ["M9", 50.4, 410.4], ["M9", 50.4, 417.4],
+  ["M9", 136.8, 403.4], ["M9", 136.8, 410.4], ["M9", 136.8, 417.4],
+  ["M9", 7.2, 446.6], ["M9", 7.2, 453.6], ["M9", 7.2, 460.6],
+  ["M9", 93.6, 446.6], ["M9", 93.6, 453.6], ["M9", 93.6, 460.6],
+]
+sources.VSS = [
+  ["M9", 47.2, 14.6], ["M9", 47.2, 21.6], ["M9", 47.2, 28.6],
+  ["M9", 133.6, 14.6], ["M9", 133.6, 21.6], ["M9", 133.6, 28.6],
+  ["M9", 4.0, 57.8], ["M9", 4.0, 64.8], ["M9", 4.0, 71.8],
+  ["M9", 90.4, 57.8], ["M9", 90.4, 64.8], ["M9", 90.4, 71.8],
+  ["M9", 47.2, 101.0], ["M9", 47.2, 108.0], ["M9", 47.2, 115.0],
+  ["M9", 133.6, 101.0], ["M9", 133.6, 108.0], ["M9", 133.6, 115.0],
+  ["M9", 4.0, 144.2], ["M9", 4.0, 151.2], ["M9", 4.0, 158.2],
+  ["M9", 90.4, 144.2], ["M9", 90.4, 151.2], ["M9", 90.4, 158.2],
+  ["M9", 47.2, 187.4], ["M9", 47.2, 194.4], ["M9", 47.2, 201.4],
+  ["M9", 133.6, 187.4], ["M9", 133.6, 194.4], ["M9", 133.6, 201.4],
+  ["M9", 4.0, 230.6], ["M9", 4.0, 237.6], ["M9", 4.0, 244.6],
+  ["M9", 90.4, 230.6], ["M9", 90.4, 237.6], ["M9", 90.4, 244.6],
+  ["M9", 47.2, 273.8], ["M9", 47.2, 280.8], ["M9", 47.2, 287.8],
+  ["M9", 133.6, 273.8], ["M9", 133.6, 280.8], ["M9", 133.6, 287.8],
+  ["M9", 4.0, 317.0], ["M9", 4.0, 324.0], ["M9", 4.0, 331.0],
+  ["M9", 90.4, 317.0], ["M9", 90.4, 324.0], ["M9", 90.4, 331.0],
+  ["M9", 47.2, 360.2], ["M9", 47.2, 367.2], ["M9", 47.2, 374.2],
+  ["M9", 133.6, 360.2], ["M9", 133.6, 367.2], ["M9", 133.6, 374.2],
+  ["M9", 4.0, 403.4], ["M9", 4.0, 410.4], ["M9", 4.0, 417.4],
+  ["M9", 90.4, 403.4], ["M9", 90.4, 410.4], ["M9", 90.4, 417.4],
+  ["M9", 47.2, 446.6], ["M9", 47.2, 453.6], ["M9", 47.2, 460.6],
+  ["M9", 133.6, 446.6], ["M9", 133.6, 453.6], ["M9", 133.6, 460.6],
+]
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings

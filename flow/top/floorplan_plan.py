@@ -33,8 +33,14 @@ MACRO_X_GRID = 0.432
 MACRO_Y_GRID = 2.16
 
 PIN_DEPTH    = 0.2
-EDGE_PITCH   = 0.192      # four M4 or M5 tracks
+EDGE_PITCH   = 0.192      # four M4 tracks
+NORTH_PITCH  = 0.108      # three M3 tracks
+SOUTH_PITCH  = 0.216      # six M3 tracks
 LAYER_WIDTH  = {"M3": 0.018, "M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
+
+# Offset and pitch of the top's tracks on the pin layers; a pin off its
+# track can only be reached by an off-grid wire
+TRACKS = {"M3": (0.009, 0.036), "M4": (0.012, 0.048)}
 
 
 def snap_up(value, grid):
@@ -47,6 +53,11 @@ def snap_down(value, grid):
 
 def snap(value, grid):
     return round(round(value / grid) * grid, 4)
+
+
+def on_track(value, layer):
+    offset, pitch = TRACKS[layer]
+    return round(snap_up(value - offset, pitch) + offset, 4)
 
 
 # ----------------------------------------------------------------------------
@@ -206,7 +217,7 @@ def main(argv):
     # Path reports on the east edge, just above the shard's SRAM
     for n in range(PARTITIONS):
         group = [name for name in names if name.startswith(f"report{n}_")]
-        y = srams[n][1] + sram_height + 1.0
+        y = on_track(srams[n][1] + sram_height + 1.0, "M4")
         for name in group:
             pin(name, "M4", 0.0, y, "east")
             y += EDGE_PITCH
@@ -215,19 +226,19 @@ def main(argv):
     # North and south pins take M3, because the supply straps hold M5 and M7.
     north = [name for name in names
              if re.match(r"(clk|rst_n|pclk|presetn|psel|penable|pwrite|paddr|pwdata|prdata|pready|pslverr|timestamp)\b", name)]
-    x = die_width - 1.0 - (len(north) - 1) * EDGE_PITCH / 2
+    x = on_track(die_width - 1.0 - (len(north) - 1) * NORTH_PITCH, "M3")
     if x < east_x - 30.0:
         sys.exit("floorplan_plan.py: the north pins do not fit")
     for name in north:
         pin(name, "M3", x, 0.0, "north")
-        x += EDGE_PITCH / 2
+        x += NORTH_PITCH
 
     # Scan on the south edge
     south = [name for name in names if re.match(r"(scan_en|test_mode|scan_in|scan_out)\b", name)]
-    x = east_x
+    x = on_track(east_x, "M3")
     for name in south:
         pin(name, "M3", x, 0.0, "south")
-        x += EDGE_PITCH
+        x += SOUTH_PITCH
 
     left = set(names) - {line.split("{")[1].split("}")[0] for line in placed}
     if left:

@@ -48,15 +48,19 @@ define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells fakeram7_128
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 
 # The partitions use M5 and M6 inside, so the top's straps on those layers
-# stop at their edges: obstructions over the partitions while pdngen runs
+# stop short of their edges: obstructions over the partitions while pdngen
+# runs. The margin keeps a strap end from meeting the partitions' M6 pins at
+# the edge, which left shorts and end-of-line faults at every pin field.
 set tech [[ord::get_db] getTech]
+set margin [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
 set keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "telemetry_pipe"} continue
   set box [$inst getBBox]
   foreach layer {M5 M6} {
     lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
 }
 

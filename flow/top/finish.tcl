@@ -1,0 +1,47 @@
+# ============================================================================
+# finish.tcl
+# Top fill, final checks, extraction and hand-off views
+# ============================================================================
+
+source flow/top/setup.tcl
+source flow/common/report_paths.tcl
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_top_constraints $::env(CLK_PERIOD)
+set_propagated_clock [all_clocks]
+source flow/top/stage_report.tcl
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Every row gap is filled, decaps first; fill cells carry only the rails
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+                  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+                  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_antennas
+detailed_route -check_only -output_drc $build_dir/final_drc.rpt
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+# The database and DEF are written before extraction, which drops the
+# router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $build_dir/final.v
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage_figures $build_dir/final_metrics.txt
+
+puts "\nWorst paths at the A0 period"
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded -digits 1
