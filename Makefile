@@ -23,9 +23,9 @@ include model/murphi/model.mk
 # .ci/run calls these one by one and counts them; make ci runs them all.
 
 # The top's early check reads its synthesized netlist unless top.mk names a
-# placed DEF. Whatever else the check reads (the partition's views at every
-# corner) top.mk adds as prerequisites of ci-top-early.
+# placed DEF, and the partition's views at every corner
 TOP_EARLY_INPUT ?= $(BUILD)/dargaville/synth.v
+TOP_EARLY_DEPS  ?= $(PIPE_VIEWS)
 
 ci-signoff-top:
 	signoff run signoff/dargaville.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
@@ -35,7 +35,7 @@ ci-signoff-pipe:
 	signoff run signoff/telemetry_pipe.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff-ci-pipe
 
-ci-top-early: $(TOP_EARLY_INPUT)
+ci-top-early: $(TOP_EARLY_INPUT) $(TOP_EARLY_DEPS)
 	signoff run signoff/dargaville.toml --early $(TOP_EARLY_INPUT) -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff-early-top
 
