@@ -31,6 +31,10 @@ if {$text ne ""} {
 if {[catch {read_checked_sdc constraints/telemetry_pipe_shift.sdc} message]} {
   lappend failures $message
 }
+
+# The shift file sets the period to 10 ns: drop it, so the functional file
+# takes its own
+unset clk_period
 read_checked_sdc constraints/telemetry_pipe_func.sdc
 
 # ----------------------------------------------------------------------------

@@ -65,6 +65,7 @@ dict set metrics hold_func_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1
 read_checked_sdc constraints/telemetry_pipe_shift.sdc
 dict set metrics setup_shift_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
 dict set metrics hold_shift_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
+set clk_period 925.9
 read_checked_sdc constraints/telemetry_pipe_func.sdc
 
 # ----------------------------------------------------------------------------
