@@ -48,6 +48,7 @@
   "bench": {
     "top": "dargaville_tb",
     "files": [
+      "tb/dargaville_pkg.sv",
       "tb/dargaville_tb.sv"
     ],
     "inc": [],
@@ -55,11 +56,19 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=rate",
+      "+test=fields",
+      "+test=malformed",
+      "+test=registers",
+      "+test=forwarding",
+      "+test=expiry",
+      "+test=resets",
+      "+test=transfer_resets"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/reference.py",
+  "model": "model/run.py",
   "macros": [
     {
       "name": "fakeram_256x64",
@@ -68,11 +77,15 @@
     {
       "name": "fakeram7_128x64",
       "model": "tb/models/fakeram7_128x64.sv"
+    },
+    {
+      "name": "telemetry_pipe",
+      "model": "rtl/telemetry_pipe.sv"
     }
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/dargaville.mk",
+    "config": "flow/top/top.mk",
     "sdc": [
       "constraints/dargaville_func.sdc"
     ]

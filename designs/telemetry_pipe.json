@@ -37,6 +37,7 @@
       "rtl/register_file.sv",
       "rtl/reset_pipeline.sv",
       "rtl/dargaville.sv",
+      "tb/dargaville_pkg.sv",
       "tb/dargaville_tb.sv"
     ],
     "inc": [],
@@ -45,11 +46,19 @@
     "instance": "dut.u_pipe0",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=rate",
+      "+test=fields",
+      "+test=malformed",
+      "+test=registers",
+      "+test=forwarding",
+      "+test=expiry",
+      "+test=resets",
+      "+test=transfer_resets"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/reference.py",
+  "model": "model/run.py",
   "macros": [
     {
       "name": "fakeram_256x64",
@@ -58,7 +67,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/telemetry_pipe.mk",
+    "config": "flow/pipe/pipe.mk",
     "sdc": [
       "constraints/telemetry_pipe_func.sdc"
     ]
