@@ -6,12 +6,12 @@
 include = "signoff/dargaville.limits.toml"
 design = "design.json"
 
-# The routed partition's abstract, timing views and GDS. make top-signoff
-# passes the placeholder views of the placed partition with -D while no
-# routed partition exists.
+# The partition's abstract and timing views default to the placeholders
+# written from its placed database, which the early checks read. make
+# top-signoff PIPE_STAGE=routed passes the routed partition's own with -D.
 [vars]
-partition_views = "build/telemetry_pipe"
-partition_lef   = "build/telemetry_pipe/telemetry_pipe.lef"
+partition_views = "build/dargaville/partition"
+partition_lef   = "build/telemetry_pipe/telemetry_pipe_placed.lef"
 partition_gds   = "build/telemetry_pipe/telemetry_pipe.gds"
 
 [files]

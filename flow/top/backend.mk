@@ -91,6 +91,8 @@ TOP_SIGNOFF_CORES ?= 6
 TOP_SIGNOFF_ONLY  ?=
 
 top-signoff: $(TOP_DIR)/final.gds
+	@test "$(PIPE_STAGE)" = routed \
+	  || { echo "top-signoff: sign-off reads the routed partition, so PIPE_STAGE=routed"; exit 1; }
 	signoff run signoff/$(TOP).toml $(TOP_SIGNOFF_VARS) -j $(TOP_SIGNOFF_CORES) \
 	  $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY)) --out $(BUILD)/signoff/$(TOP)
 .PHONY: top-signoff

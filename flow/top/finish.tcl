@@ -15,10 +15,15 @@ source flow/top/stage_report.tcl
 # Fill
 # ----------------------------------------------------------------------------
 
-# Every row gap is filled, decaps first; fill cells carry only the rails
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-                  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-                  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Every row gap is filled, decaps first, in each Vt flavour so that a gap
+# takes the implant of its neighbours; fill cells carry only the rails
+set fillers {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 check_placement
 global_connect
 
