@@ -95,7 +95,7 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $out/final.v
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/telemetry_pipe.spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+read_spef $out/telemetry_pipe.spef
 
 set metrics [dict create]
 record_slack metrics a0

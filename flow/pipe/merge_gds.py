@@ -64,7 +64,10 @@ def main():
     if missing or orphans:
         sys.exit(1)
 
-    result.write(args.out)
+    # No time stamps, so an unchanged layout streams to the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    result.write(args.out, save_options)
     print(f"merge_gds: wrote {args.out} with {result.cells()} cells")
 
 

@@ -112,7 +112,9 @@ if {$step eq "global"} {
   # Timing on extracted wires
   # --------------------------------------------------------------------------
 
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out/routed.spef
+  read_spef $out/routed.spef
   record_slack metrics routed
   record_port_clocks metrics $clk_period
   record_cells metrics

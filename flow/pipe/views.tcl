@@ -37,7 +37,7 @@ set ::clock_tree_built 1
 read_checked_sdc $out/views_func.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+read_spef $out/telemetry_pipe.spef
 
 # ----------------------------------------------------------------------------
 # Views
