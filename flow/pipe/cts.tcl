@@ -212,12 +212,37 @@ foreach inst [$block getInsts] {
 }
 dict set metrics clock_buffers $clock_buffers
 
+# scan_en tree, built of buffers and inverter pairs by the placement's
+# fanout bound: its cells, largest fanout and the pins it reaches
+set scan_nets [list [[$block findBTerm scan_en] getNet]]
+set scan_buffers 0
 set scan_fanout 0
-foreach net [get_nets -hierarchical *scan_en*] {
-  set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
-  set scan_fanout [expr {max($scan_fanout, $loads)}]
+set scan_loads 0
+for {set index 0} {$index < [llength $scan_nets]} {incr index} {
+  set net [lindex $scan_nets $index]
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr fanout
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      incr scan_buffers
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend scan_nets [$output getNet]
+        }
+      }
+    } else {
+      incr scan_loads
+    }
+  }
+  set scan_fanout [expr {max($scan_fanout, $fanout)}]
 }
+dict set metrics scan_en_buffers $scan_buffers
 dict set metrics scan_en_max_fanout $scan_fanout
+dict set metrics scan_en_loads $scan_loads
 
 report_clock_skew
 report_checks -path_delay max -scenes slow -group_path_count 5
