@@ -234,6 +234,20 @@ from = ["u_bridge.response_rdata*", "u_bridge.response_error*"]
 reason = "read data and error, held from before the acknowledge rises until the next access"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what = "unread_input"
+names = [
+          "paddr[0]", "paddr[1]", "timestamp[0]", "timestamp[1]", "timestamp[2]", "timestamp[3]",
+          "timestamp[4]", "timestamp[5]", "timestamp[6]", "timestamp[7]", "timestamp[8]", "timestamp[9]",
+          "timestamp[25]", "timestamp[26]", "timestamp[27]", "timestamp[28]", "timestamp[29]", "timestamp[30]",
+          "timestamp[31]",
+]
+reason = "APB transfers are word-aligned, so paddr[1:0] is not decoded. The time is kept as 15-bit ticks of 1,024 counts (timestamp[24:10]), so its lower ten and upper seven bits are not read."
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
