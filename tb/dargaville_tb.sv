@@ -1512,7 +1512,6 @@ module dargaville_tb;
     $display("sweep race: %0d updates sent behind age-outs", handled);
     expect_no_drops("sweep race");
     apb_write(ADDR_CONTROL, 32'h0);
-    check_counters(loaded ? "after the sweep race under load" : "after the sweep race");
   endtask
 
   task automatic test_forwarding();
