@@ -69,7 +69,9 @@ Timing is signed off at SS (0.63 V, 100 C) with 5% OCV for setup, and at SS
 and FF for hold. Clock uncertainty is 25 ps for setup and 8 ps for hold in
 every mode. The only signals that cross between the clocks are the bridge's
 request and acknowledge, the synchronized core-reset level and the qualified
-data that the handshake holds stable.
+data that the handshake holds stable. The bridge needs at least two ``clk``
+edges in every ``pclk`` cycle. In ``func`` mode there are about 10.8, and in
+``shift`` mode the bridge is not used.
 
 2.2 Modes
 ---------
@@ -90,8 +92,9 @@ synchronizer outputs are forced inactive.
 The synchronized core reset passes two register stages at the top. The second
 stage is one register for each partition and one for the top's own core
 logic, and every partition registers its copy once more. The top's own core
-logic uses an equally deep copy, so every core register enters and leaves
-reset on the same cycle. The slot phase of every bank (section 7.2) is set on
+logic passes a third register of its own to match, so every core register
+enters and leaves reset on the same cycle. The core-in-reset level sent to
+the ``pclk`` domain is taken from that third register. The slot phase of every bank (section 7.2) is set on
 that cycle, so all banks share one phase.
 
 The effect of each reset alone is given below.
@@ -118,8 +121,12 @@ Configuration writes and counter accesses work normally during the clear.
 Each reset must be held for at least 8 ``pclk`` cycles (80 ns). The length
 must cover the longest chain of events that the reset has to complete before
 the reset domain resumes, so that both halves of the bridge are idle when it
-does. The chains are listed below at the A0 period of 925.9 ps, the longer
-core period. Each synchronizer is counted as three cycles of its capturing
+does. A core reset must last until the ``pclk`` half has seen it and the
+``clk`` synchronizer of the request has settled. An APB reset must last until
+the core half has finished an access already taken and dropped its
+acknowledge, and the ``pclk`` synchronizer of the acknowledge shows it low.
+The chains are listed below at the A0 period of 925.9 ps, the longer core
+period. Each synchronizer is counted as three cycles of its capturing
 clock, two flops plus one cycle of sampling uncertainty.
 
 ==================================================================  =============  =======
@@ -135,13 +142,15 @@ Total                                                               9 clk, 4 pcl
 **APB reset**
 ``presetn`` captured by the ``pclk`` synchronizer, request dropped  3 pclk         30.0 ns
 Request 0 captured by the core half's ``clk`` synchronizer          3 clk          2.8 ns
-Core half completes a performed access and drops acknowledge        1 clk          0.9 ns
+Core half completes an access in flight and drops acknowledge       3 clk          2.8 ns
 Acknowledge 0 captured by the ``pclk`` synchronizer                 3 pclk         30.0 ns
-Total                                                               4 clk, 6 pclk  63.7 ns
+Total                                                               6 clk, 6 pclk  65.6 ns
 ==================================================================  =============  =======
 
-The longer chain is 63.7 ns. One more ``pclk`` cycle is allowed because the
-release itself is sampled with one cycle of uncertainty, which gives 73.7 ns,
+A core register access completes 2 ``clk`` cycles after it is taken, and
+with the request already low the acknowledge falls one cycle later. The
+longer chain is 65.6 ns. One more ``pclk`` cycle is allowed because the
+release itself is sampled with one cycle of uncertainty, which gives 75.6 ns,
 and the minimum is rounded up to 8 ``pclk`` cycles (80 ns). The same minimum
 applies to ``rst_n``, whose chain (48.3 ns) is shorter. A core reset of this
 length also lasts more than 86 ``clk`` cycles at A0, far longer than the
@@ -271,8 +280,11 @@ records deep, a depth at which a queue model of uniform random destinations at
 one record per cycle dropped nothing. A queue is written at edge 9 and its
 head is visible in the next cycle. Fullness is judged from the occupancy at
 the start of the cycle, so a record that meets a full queue is dropped even
-when the same edge pops that queue. Each drop adds 1 to ``DROPS[d]``, and up
-to four drops can reach one counter in a cycle.
+when the same edge pops that queue. Each drop adds 1 to ``DROPS[d]``, and the
+counter takes up to four drops in one cycle. Within the pipe rate four drops
+never meet, because a bank pops a record every two cycles and a pipe sends a
+stack at most every four, so at most two queues of one destination are full
+when four records arrive together.
 
 For each partition *d* a round-robin select offers the head of one non-empty
 source queue on ``record_in``. The pointer moves past the source served. A
@@ -314,11 +326,15 @@ is registered at R+3 for forwarding.
 
 The next operation reads at R+2, before that write lands. When its 10-bit
 entry index matches, its stage 1 (loaded at R+4) uses the forwarded copy in
-place of the registered SRAM data. Both the update and the sweep operation of
-a slot are forwarding sources. Two updates to one entry two cycles apart
-therefore see each other's result, exactly as if they had been applied one
-after the other. The loop from the forwarded copy through stage 1 and stage 2
-is the moving average's two cycles, and no path in it is a multicycle path.
+place of the registered SRAM data. Only the update of a slot is a forwarding
+source. Two updates to one entry two cycles apart therefore see each other's
+result, exactly as if they had been applied one after the other. Sweep
+operations are two slots apart, and an update read one slot after a sweep
+operation on the same entry cancels the sweep's write (section 7.6), so no
+later operation needs the sweep's result. The sweep's stage 1 does take the
+copy of the previous slot's update. The loop from the forwarded copy through
+stage 1 and stage 2 is the moving average's two cycles, and no path in it is a
+multicycle path.
 
 ``record_in_ready`` is a register. It is 1 in the cycle before a read edge
 when the bank is out of reset, not clearing, and the slot is not forced idle
@@ -383,19 +399,25 @@ takes the same macro, the update wins. The sweep operation is then cancelled
 for that slot, the round-robin moves on and the macro's skip count rises. A
 cancelled operation is not an issue for the spacing rule below. A macro
 skipped ``SWEEP_WAIT`` = 16 times in a row forces a later slot idle
-(``record_in_ready`` 0) and is swept in it, and its skip count clears.
+(``record_in_ready`` 0) and is swept in it, and its skip count clears. The
+forced slot falls on the macro's next round-robin turn, up to three further
+sweep attempts later.
 
 A sweep operation is issued at most once every two slots, a read edge with a
 sweep operation being followed by one without. No sweep operation is issued
 while the bank clears, while an age-out notice is pending, or while an
-earlier operation that could still raise one is in flight. The sweep runs
+earlier operation that could still raise one is in flight. In a slot for
+which no sweep is planned, because a notice is pending or a sweep operation
+was read at the previous read edge, the round-robin pointer stays. A skip
+count rises only when an update takes the planned macro. The sweep runs
 whether or not age-out is enabled.
 
-The sweep operation reads the entry under the macro's pointer and goes
-through the read-data register, forwarding and stage 1 like an update. Its
-age is ``(timestamp - time) mod 2^15``, with ``timestamp`` registered in
-stage 1, and an age of 2^14 or more counts as 0. In stage 2 it decides as
-follows:
+The sweep operation reads the entry under the macro's pointer, and the
+pointer advances at that read edge. The operation goes through the read-data
+register, forwarding and stage 1 like an update. Its age is
+``(timestamp - time) mod 2^15``, and an age of 2^14 or more counts as 0. For a
+sweep operation read at edge R, ``timestamp`` is the partition's input sampled
+at R+1 and used in stage 1. In stage 2 it decides as follows:
 
 * Valid, ``AGEOUT_EN`` 1 and age greater than ``AGE_LIMIT``: the entry is
   written back with valid 0 and every other bit unchanged, an age-out notice
@@ -405,9 +427,8 @@ follows:
   update sees its elapsed time saturate instead of wrap.
 * Otherwise nothing is written.
 
-The pointer then advances. Since ``AGE_LIMIT`` is at most 8,191 ticks, an
-enabled age-out always fires before the clamp, and the clamp acts only while
-age-out is disabled.
+Since ``AGE_LIMIT`` is at most 8,191 ticks, an enabled age-out always fires
+before the clamp, and the clamp acts only while age-out is disabled.
 
 An update and the sweep on one entry never meet in one slot, because they
 would use the same macro. At other distances the update wins:
@@ -415,18 +436,29 @@ would use the same macro. At other distances the update wins:
 * Update read one slot before the sweep operation: the sweep sees the
   forwarded new entry, which is young, and does nothing.
 * Update read one slot after the sweep operation: the sweep's write and notice
-  are cancelled, and the update blends with the old entry as usual.
+  are cancelled, and the update blends with the old entry as usual. The SRAM
+  still holds that entry, since the update reads before the sweep's write
+  edge.
 * Update read while the entry's notice is pending: the notice is cancelled,
   and the update takes its samples as they are, since the entry is not valid.
 
 7.7 Age-out notice
 ------------------
 
-The bank has one notice register. A notice is sent as ``score_value`` 0 in a
-score slot whose update slot was idle. After it has waited ``NOTICE_WAIT`` =
-16 slots, the bank forces the next slot idle to send it. A notice can wait 16
-slots only while updates fill every slot, so it never delays a record that
-meets an idle bank, and the latency bound holds.
+The bank has one notice register. A notice is sent as ``score_value`` 0 at
+edge R+4 of a slot whose read edge R took no update, the sweep's own slot
+included. After it has waited ``NOTICE_WAIT`` = 16 slots, the bank forces
+exactly one slot idle, and the notice leaves at that slot's edge R+4, two
+slots later. A notice therefore waits at most ``NOTICE_WAIT`` + 2 = 18 slots.
+It can wait that long only while updates fill every slot, so it never delays
+a record that meets an idle bank, and the latency bound holds. A queued record
+waits at most one slot in a row.
+
+An update to the notice's entry cancels the pending notice at the write edge
+after its read. A notice already sent at that update's read edge still goes
+out, and the update's score follows it, so the shard ends with the update's
+score. If a notice and an update to the same entry meet at one read edge, the
+notice is sent first.
 
 7.8 Sweep pass length
 ---------------------
@@ -443,18 +475,18 @@ Issue slot and the following slot without a sweep operation     2
 Skips by updates on the sweep's macro (``SWEEP_WAIT``)          16
 Forced slot reached through the registered ``record_in_ready``  1
 Notice waiting for an idle slot (``NOTICE_WAIT``)               16
-Forced slot that sends the notice                               1
-Total                                                           36
+Forced idle slot and the slot whose score sends the notice      2
+Total                                                           37
 ==============================================================  =====
 
-The worst pass is therefore 1,024 x 36 slots = 73,728 cycles. The table
+The worst pass is therefore 1,024 x 37 slots = 75,776 cycles. The table
 converts it to ticks at both periods.
 
 ========  ========  ==========  =====  ==================
 Revision  Period    Worst pass  Ticks  Limit + pass
 ========  ========  ==========  =====  ==================
-B0        888.9 ps  65.5 us     64.0   8,191 + 64 = 8,255
-A0        925.9 ps  68.3 us     66.7   8,191 + 67 = 8,258
+B0        888.9 ps  67.4 us     65.8   8,191 + 66 = 8,257
+A0        925.9 ps  70.2 us     68.5   8,191 + 69 = 8,260
 ========  ========  ==========  =====  ==================
 
 Both lie far below 16,384 ticks. The clamp keeps every valid entry's age
@@ -469,8 +501,11 @@ half load and 4,830 cycles with an update in every slot (mean of 20 runs).
 ---------
 
 On leaving reset the bank writes zeros to every row of all four macros, one
-row of each macro per cycle for 256 cycles, and holds ``busy`` at 1. Meanwhile
-``record_in_ready`` is 0 and the sweep is stopped.
+row of each macro per cycle, and holds ``busy`` at 1. Row 0 is already written
+while reset is held, and rows 0 to 255 are written in the 256 cycles after the
+partition's reset register releases. Meanwhile ``record_in_ready`` is 0 and
+the sweep is stopped. ``record_in_ready`` can first be 1 in cycle 256 after
+the release.
 
 8 Score shard
 =============
@@ -490,6 +525,11 @@ destination, and REPORTS[d] adds 1 for each report. After a core reset each
 shard clears its 128 rows in 128 cycles, within the banks' longer clear, so a
 score never reaches a clearing shard.
 
+Bits [8:7] of the report destination come from registers that are loaded
+from the shard's ``SHARD_INDEX`` parameter. It is set on each ``score_shard``
+instance and never on ``telemetry_pipe``, which stays one design for all four
+instances.
+
 9 Configuration and counters
 ============================
 
@@ -498,7 +538,8 @@ a four-phase request and acknowledge handshake run on ``pclk``. The other half,
 the register file and the configuration bus to the partitions run on ``clk``.
 Address, write data and read data are held stable while the handshake is open,
 so they cross as qualified data. An access to a core register takes at least
-three ``pclk`` wait cycles.
+three ``pclk`` wait cycles. The core half's held read data and error flag have
+no reset, because the handshake qualifies them.
 
 Configuration holds the weight table (16 weights of 8 bits), the age limit
 (13 bits, ticks), the age-out enable and the three score shifts. A write goes
@@ -630,12 +671,74 @@ The ``record_in_*`` inputs get the largest share because the bank address
 multiplexer and the SRAM setup follow them in the same cycle, while
 ``record_out_*`` gets the smallest because its flight spans the column.
 
-13 Planned and measured figures
+13 Protocol models
+==================
+
+Two explicit-state models, written in the Murphi language, check the bridge
+handshake and the bank pipeline ahead of the RTL. ``make model`` runs both,
+then runs each model's planted faults, which must fail. It runs outside CI.
+The results of the last run are given below.
+
+=============  =========  ===========  =====  ========
+Model          States     Rules fired  Time   Result
+=============  =========  ===========  =====  ========
+Bridge            52,750      363,278  < 1 s  no error
+Bank pipeline  5,695,146   19,329,713  30 s   no error
+=============  =========  ===========  =====  ========
+
+13.1 Bridge
+-----------
+
+The bridge model holds the APB master, both halves of the bridge and the
+synchronizers of the request, the acknowledge and the core-reset level. Each
+synchronizer passes a change after one or two edges of its receiving clock.
+The clocks interleave freely, with at least two ``clk`` edges in every
+``pclk`` cycle. Either reset can be asserted at any time, alone or with the
+other, and ends only once the condition of section 2.4 is met.
+
+The model checks that no access is performed twice, that ``pready`` without
+``pslverr`` answers only a performed access with its own response, and that
+``pslverr`` answers only an access that was not performed or whose effect a
+core reset has cleared. It also checks that the held address and data never
+change while the core half can take a request, that no state deadlocks after
+the last reset, and that both halves can always return to idle.
+
+The register file is reduced to an access of any length, and address and data
+to a tag for each transfer. Errors for unmapped addresses, clock ratios below
+two and resets shorter than section 2.4 allows are not modelled.
+
+13.2 Bank pipeline
+------------------
+
+The bank model runs cycle by cycle with two macros of two rows, four entries.
+It holds the queue head, ``record_in_ready``, both operations through the
+read-data register, stage 1, stage 2 and forwarding, the score register, the
+sweep with its pointers, skip counts and forced slot, the cancellation of a
+sweep write, and the notice register with its cancellation and forcing. The
+stored time has two bits, ``AGE_LIMIT`` is 0, and ``NOTICE_WAIT`` and
+``SWEEP_WAIT`` are 2.
+
+The model checks that no macro is read or written twice at one edge, that no
+sweep write lands on an entry an update has already read, and that every
+update starts from the entry as committed by all earlier operations. A notice
+is never sent for a valid entry or while an update to it is in flight, the
+scores of one entry reach the shard in update order, the queue head waits at
+most one slot in a row, and a notice waits at most ``NOTICE_WAIT`` + 2 slots.
+
+To finish within five minutes the model leaves out the averages and the
+weight and score arithmetic, records to the fourth entry (which is still
+swept), sample times older than the current time, age-out disabled and so the
+clamp, the SRAM clear, configuration changes, the round-robin over the source
+queues and the shard.
+
+14 Planned and measured figures
 ===============================
 
 Every figure in this specification is planned. The figures below are measured
-by the runs and will be added here from their records, with the run that gave
-each.
+by the runs and the testbench.
+
+Status. The measured values are kept in the project README with the run that
+gave each, and remain pending in this table.
 
 ========================================  ==========  ===================
 Figure                                    Planned     Measured
