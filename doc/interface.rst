@@ -18,9 +18,9 @@ before any logic, and every output comes straight from a register.
 =================  ===  =====  =====  ===========================  ======================================
 Port               Dir  Width  Clock  Side                         Description
 =================  ===  =====  =====  ===========================  ======================================
-``clk``            in   1      north  core clock
+``clk``            in   1             north                        core clock
 ``rst_n``          in   1      async  north                        core reset, active low
-``pclk``           in   1      north  APB clock
+``pclk``           in   1             north                        APB clock
 ``presetn``        in   1      async  north                        APB reset, active low
 ``pipeN_valid``    in   1      clk    west                         beat present
 ``pipeN_last``     in   1      clk    west                         final beat of the stack
@@ -44,10 +44,10 @@ Port               Dir  Width  Clock  Side                         Description
 ``prdata``         out  32     pclk   north                        read data
 ``pready``         out  1      pclk   north                        transfer done
 ``pslverr``        out  1      pclk   north                        transfer error
-``scan_en``        in   1      south  scan enable, 0 in func mode
-``test_mode``      in   1      south  test mode, 0 in func mode
-``scan_in``        in   21     south  chain inputs
-``scan_out``       out  21     south  chain outputs
+``scan_en``        in   1             south                        scan enable, 0 in func mode
+``test_mode``      in   1             south                        test mode, 0 in func mode
+``scan_in``        in   21            south                        chain inputs
+``scan_out``       out  21            south                        chain outputs
 =================  ===  =====  =====  ===========================  ======================================
 
 The scan bits are assigned as follows: ``[4p+3:4p]`` are the chains of
@@ -108,6 +108,11 @@ Port                  Dir  Width  Side   Description
 ``busy``              out  1      east   registered, 1 in reset and while the SRAMs clear
 ====================  ===  =====  =====  ===================================================================
 
+The ``pipe_*`` data and header pins go straight into flip-flops.
+``pipe_valid`` and ``pipe_last`` pass one or two gates into the enable of the
+capture clock gate and into the framing flip-flops, which the partition's
+input budget must allow for. The score outputs reset to 0.
+
 3 Data interfaces
 =================
 
@@ -121,11 +126,17 @@ most one stack every four cycles, and the block is not specified for closer
 stacks. Stacks are dropped as malformed by the rules of the specification,
 section 4.3, and a beat 1 with ``last`` 0 is consumed as beat 1.
 
+The extractor itself can start a stack two cycles after the previous stack's
+first beat. A stack that starts in the cycle right after a one-beat stack
+corrupts the earlier stack's record. The core reset and the bank's clear are
+sampled in beat 0's cycle. Framing runs through reset, so the second beat of a
+stack begun in reset is consumed and never starts a stack of its own.
+
 3.2 Path report
 ---------------
 
-``reportN_valid`` is 1 for one cycle for each report, and the other report
-fields are meaningful only in that cycle. Each report port carries the
+``reportN_valid`` is 1 for one cycle for each report. The other report
+fields are loaded with the report and hold their values until the next one. Each report port carries the
 destinations of partition N and gives at most one report every two cycles.
 Every score that reaches shard N gives one report, including the score 0 of an
 age-out notice. With the bank idle, a report leaves in cycle 16 or 17 after
@@ -141,7 +152,8 @@ a bank read edge. A record is transferred at the read edge when
 ``record_in_valid`` and ``record_in_ready`` are both 1, and the top pops it at
 that edge. At other edges the offer may change freely, since the bank samples
 it only at a read edge. ``record_in_ready`` is 0 during reset, during the SRAM
-clear and in a slot forced idle for the sweep or a notice.
+clear and in a slot forced idle for the sweep or a notice. It can first be 1
+in cycle 256 after the partition's own reset register releases.
 
 3.4 Score
 ---------
@@ -160,14 +172,18 @@ access phase (``penable`` 1) held until ``pready`` is 1. ``prdata`` and
 behind the clock-domain bridge, so an access takes at least three wait cycles
 while it crosses to ``clk`` and back.
 
-The APB half takes a transfer when ``psel`` is 1 while it is idle, even if it
-did not see the setup phase, and performs it once. This lets an access whose
+The APB inputs are registered before the slave uses them. The APB half takes
+a transfer when ``psel`` is 1 while it is idle, even if it did not see the
+setup phase, and performs it once. This lets an access whose
 setup phase falls while the synchronized ``presetn`` still holds the slave in
 reset complete normally, with extra wait cycles.
 
-Through the bridge the core half performs each access exactly once. A write
-takes effect in the core at the edge that ends its request cycle, before
-``pready`` rises. A read returns the value at that edge.
+Through the bridge the core half performs each access exactly once. Every
+access completes 2 ``clk`` cycles after its access pulse in the core, before
+``pready`` rises. A write to DROPS or REPORTS takes effect at the first of
+these edges, and a write to a configuration register or a partition counter
+at the second, the edge that ends its request on the configuration bus
+(section 6). A read returns the value at the same edge.
 
 5 Registers
 ===========
@@ -238,10 +254,12 @@ k   Name       Counts
 5   AGEOUTS    entries aged out by the sweep
 ==  =========  ============================================
 
-STACKS equals RECORDS + MALFORMED + DISCARDED once no stack is in flight.
+STACKS equals RECORDS + MALFORMED + DISCARDED once no stack is in flight. A
+malformed stack whose beat 0 arrives during the clear counts as DISCARDED.
 ``DROPS[d]`` adds 1 for each record dropped at a full queue towards partition
 d, up to 4 in one cycle. ``REPORTS[s]`` adds 1 for each report on
-``reportS``. The sum of RECORDS over the partitions equals the sum of UPDATES
+``reportS``. Drops and reports are registered once before these counters, so
+each counts one cycle after the event. The sum of RECORDS over the partitions equals the sum of UPDATES
 plus the sum of DROPS once no record is in flight.
 
 5.4 Status
@@ -256,7 +274,8 @@ during the core reset itself, since every access then ends with ``pslverr``.
 The top's register file reaches each partition over ``config_*``. A request
 is ``config_valid`` 1 for one cycle. A write takes effect at the edge that
 ends the request cycle. Read data is loaded into ``config_rdata`` at that edge
-and is valid in the following cycle. The words are listed below.
+and is valid in the following cycle. ``config_rdata`` is loaded only by a read
+and holds its value otherwise. The words are listed below.
 
 =========  =======================================================
 Word       Register
@@ -280,7 +299,8 @@ held low for at least 8 ``pclk`` cycles (80 ns).
 Condition                                 Outcome at the ports
 ========================================  ================================================================
 ``rst_n`` low                             Pipe beats are ignored and not counted. ``reportN_valid`` is 0.
-                                          Every APB access ends with ``pslverr`` 1 and no effect.
+                                          Every APB access ends with ``pslverr`` 1 and no effect, in its
+                                          second access-phase cycle.
 ``rst_n`` high, SRAMs clearing            Stacks are discarded and counted in DISCARDED. Registers and
                                           counters work normally, and STATUS reads 1.
 First APB access after ``rst_n`` rises    It either ends with ``pslverr`` and no effect, or completes
@@ -296,11 +316,13 @@ First APB access after ``presetn`` rises  It completes normally (section 4), wit
 ========================================  ================================================================
 
 A core reset in the middle of an APB transfer ends that transfer with
-``pslverr``. A write ended this way may have been performed, but the core
-reset then returns its register to the reset value, so no effect remains. An
-APB reset in the middle of a transfer abandons it on the APB side. The core
-half completes an access that it has already performed, and never performs it
-a second time.
+``pslverr``. This includes a transfer whose acknowledge reaches ``pclk`` in
+the same cycle as the core reset, so ``pslverr`` after a core reset means
+that a write may have been performed. The core reset then returns its
+register to the reset value, so no effect remains. An APB reset in the middle
+of a transfer abandons it on the APB side. The core half completes an access
+that it has already performed, and an abandoned write can still take effect
+once after the APB reset. No access is ever performed twice.
 
 8 Requests that meet
 ====================
@@ -309,33 +331,39 @@ The table gives the outcome wherever two requests can meet on one address or
 resource. Where it says the order is free, the testbench must accept every
 order listed.
 
-======================================================================  =====================================================================
-Case                                                                    Outcome
-======================================================================  =====================================================================
-Two updates to one entry 2 cycles apart                                 The second sees the first's result through forwarding. The result
-is exactly that of applying the two in the order of their reads.
-Update and sweep on one entry                                           The update wins. Sweep one slot before the update: its write and
-notice are cancelled. Update one slot before the sweep: the sweep
-sees a young entry. Update while the notice is pending: the notice
-is cancelled and the update takes its samples as they are.
-Update and sweep in one macro, one slot                                 The update is performed. The sweep operation is cancelled for
-that slot and retried later (at most 16 times in a row).
-Age-out notice and an update                                            A notice uses an idle slot, or forces one after waiting 16 slots.
-It never delays a record that meets an idle bank.
-Four queue drops in one cycle                                           ``DROPS[d]`` adds 4 when all four sources drop towards partition d.
-Record at a full queue being popped                                     The record is dropped. Fullness is judged at the start of the cycle.
-Records of several pipes, one partition                                 Served round-robin. The pointer moves past the source served. Records
-from one pipe stay in order. Across pipes the order is otherwise free.
-Counter increment and a write, one cycle                                The write wins and the increment is lost.
-Configuration write during traffic                                      An update whose stage 1 falls at least 3 ``clk`` cycles after the
-write reaches the partition uses the new value. At the ports: a stack
-whose beat 0 arrives after the write's ``pready`` uses the new value,
-one whose report left before the write's setup phase used the old
-value, and any other may use either.
-Configuration write and read, one cycle                                 The bridge performs one access at a time, so they never meet.
-APB access during a core reset                                          Ends with ``pslverr`` 1 and ``prdata`` 0, with no effect.
-APB access during an APB reset                                          Not taken. ``pready`` stays 0 until the slave leaves reset.
-Unmapped address                                                        ``pslverr`` 1, ``prdata`` 0, no effect.
-Reports of several shards                                               Each shard has its own port, so reports of different ports have no
-mutual order. Within one port, reports follow the shard's scores.
-======================================================================  =====================================================================
+========================================  ======================================================================
+Case                                      Outcome
+========================================  ======================================================================
+Two updates to one entry 2 cycles apart   The second sees the first's result through forwarding. The result is
+                                          exactly that of applying the two in the order of their reads.
+Update and sweep on one entry             The update wins. Sweep one slot before the update: its write and
+                                          notice are cancelled. Update one slot before the sweep: the sweep
+                                          sees a young entry. Update while the notice is pending: the notice
+                                          is cancelled and the update takes its samples as they are.
+Update and sweep in one macro, one slot   The update is performed. The sweep operation is cancelled for that
+                                          slot and retried later (at most 16 times in a row).
+Age-out notice and an update              A notice uses an idle slot, or forces one after waiting 16 slots, and
+                                          leaves within 18 slots. It never delays a record that meets an idle
+                                          bank. A notice sent at or before the read of an update to its entry
+                                          goes out first, and the update's score follows it.
+Four queue drops in one cycle             ``DROPS[d]`` adds 4 when all four sources drop towards partition d.
+                                          Within the pipe rate (section 3.1) at most two drops meet in a cycle.
+Record at a full queue being popped       The record is dropped. Fullness is judged at the start of the cycle.
+Records of several pipes, one partition   Served round-robin. The pointer moves past the source served. Records
+                                          from one pipe stay in order. Across pipes the order is otherwise free.
+Counter increment and a write, one cycle  The write wins and the increment is lost. For DROPS and REPORTS this
+                                          applies at the counter's own edge, one cycle after the drop or report.
+Configuration write during traffic        An update whose stage 1 falls at least 3 ``clk`` cycles after the
+                                          write reaches the partition uses the new value. At the ports: a stack
+                                          whose beat 0 arrives after the write's ``pready`` uses the new value,
+                                          one whose report left before the write's setup phase used the old
+                                          value, and any other may use either.
+Configuration write and read, one cycle   The bridge performs one access at a time, so they never meet.
+APB access during a core reset            Ends with ``pslverr`` 1 and ``prdata`` 0, with no effect.
+Core reset and acknowledge, one cycle     The reset wins and the transfer ends with ``pslverr``. A write may
+                                          have been performed, and the core reset clears it (section 7).
+APB access during an APB reset            Not taken. ``pready`` stays 0 until the slave leaves reset.
+Unmapped address                          ``pslverr`` 1, ``prdata`` 0, no effect.
+Reports of several shards                 Each shard has its own port, so reports of different ports have no
+                                          mutual order. Within one port, reports follow the shard's scores.
+========================================  ======================================================================
