@@ -14,39 +14,58 @@ Dargaville-INT Design Review
 The plan was reviewed before design work by working concrete cases through
 it. Each finding below was shown with a failing case and fixed in the plan
 before the specification was written. Bench runs are named by their
-``+test=NAME`` argument to the top-level testbench. Runs not yet written are
-marked as planned.
+``+test=NAME`` argument to the top-level testbench, and model cases by their
+name in the reference model's case set. Sections cited are those of the
+Dargaville-INT Specification.
 
-===  ============================================================================  ========  ===================================================================  ===========================================================================
-No.  Failing case                                                                  Severity  Fix                                                                  Covered by
-===  ============================================================================  ========  ===================================================================  ===========================================================================
-1    A sweep slot reserved one time in 64 cut a bank below 0.5 updates per cycle,  high      The sweep works in a macro that the update does not use, on the      ``+test=workload``, and planned: two banks at exactly 0.5 updates per
-     so two pipes into one bank dropped 1.6% of records at any queue depth.                  same edges. Only an age-out notice takes a score slot.               cycle with zero drops and age-outs seen
-2    A starved sweep took 131,072 cycles a pass, four wraps of the stored time,    high      Bounded sweep pass and a stated time unit. Age limit plus the        planned: bank held at full load while one path goes stale, aged out
-     so an idle entry aliased to a young age and was never aged out.                         worst pass stays below half the wrap (specification, section 7.8).   within the bound
-3    Records from two pipes out of time order (0x1000 then 0x0FFE) gave an         medium    A difference of half the wrap or more counts as 0 and the stored     model case ``out_of_order``, and planned: reversed times on two pipes
-     elapsed time of 0x7FFE and stepped the stored time back.                                time is kept.
-4    A bitmap without utilization and occupancy, or hop count 0, fed zeros into    medium    A 3-bit field mask in the record. Absent fields keep their average.  model cases ``mask_*`` and ``malformed``, and planned: each mask value and
-     the averages and made an unmeasured path the best.                                      Hop count 0 is malformed.                                            hop count 0 at the ports
-5    A core reset during an APB write: the core performed the write twice and      medium    The core half accepts a request only after seeing it low since its   message model of the bridge with each reset alone, and planned: core
-     the APB side returned ``pslverr`` for a write that took effect.                         reset. The APB half ends open transfers on the synchronized core     reset in each cycle of a transfer
-                                                                                             reset. Each reset lasts at least 8 ``pclk`` cycles.
-6    Score 0 stood for both an invalid path and the worst valid one, so a          low       Valid scores are clamped to 1 to 255, and 0 means not valid.         model case ``score_zero``, and planned: the same case at the ports
-     destination whose only valid path scored 0 reported no path.
-7    Saturating counters filled in 7.6 s with no clear, and a drop counter that    low       Counters wrap and a write loads them. Drop counters add up to 4 in   planned: four drops in one cycle, and a wrap from a written value near 2^32
-     added 1 missed simultaneous drops.                                                      one cycle.
-8    Malformed and discarded stacks and age-outs had no path to the registers.     medium    Partition counters are read over the configuration bus, and an       planned: every counter read after a known sequence
-                                                                                             age-out reaches the shard as score 0.
-9    The record was counted as 75 bits with its valid, but its fields add to 75    low       78 bits and a valid, the field mask included. Pin and channel        planned: port count of the synthesized partition
-     without it.                                                                             counts updated.
-10   Bank stage 1 after the SRAM read took 644 to 714 ps in LVT against 606 ps     high      The read data is registered first and the weight index comes from    ``+test=latency``, and planned: placed timing at the slow corner at both
-     available at A0.                                                                        parallel compares. The crossbar flight is one cycle.                 periods, stage by stage
-11   Score weights as 8-bit multipliers took about 1,100 ps in LVT.                high      Score weights are powers of two, as shifts and adds in one cycle.    planned: placed timing of the score stage
-12   Closing A0 at its period puts bank and score paths into SLVT, and a 3%        high      RTL depth meets the B0 period in LVT at placement. A0 repairs with   planned: first full pass, endpoints and cells failing at 888.9 ps
-     ECO can then fix only 150 to 190 paths.                                                 a margin and keeps SLVT below 20%.
-13   A three-level compare-and-select tree for the shard's best path took          medium    A flat comparison of all 28 pairs.                                   model case ``shard_ties``, and planned: placed timing of the shard stage
-     735 ps after the SRAM, even in SLVT.
-===  ============================================================================  ========  ===================================================================  ===========================================================================
+===  ====================================================  ========  ==================================================  ========================================================
+No.  Failing case                                          Severity  Fix                                                 Covered by
+===  ====================================================  ========  ==================================================  ========================================================
+1    A sweep slot reserved one time in 64 cut a bank       high      The sweep works in a macro that the update does     ``+test=rate`` (two banks at exactly 0.5 updates per
+     below 0.5 updates per cycle, so two pipes into one              not use, on the same edges. Only an age-out notice  cycle while four paths go stale, zero drops),
+     bank dropped 1.6% of records at any queue depth.                takes a score slot.                                 ``+test=workload`` and the bank pipeline protocol model
+2    A starved sweep took 131,072 cycles a pass, four      high      Bounded sweep pass and a stated time unit. Age      ``+test=rate`` (each age-out within 8,192 cycles at full
+     wraps of the stored time, so an idle entry aliased              limit plus the worst pass stays below half the      load) and ``+test=expiry`` (one hot macro)
+     to a young age and was never aged out.                          wrap (section 7.8).
+3    Records from two pipes out of time order (0x1000      medium    A difference of half the wrap or more counts as 0   ``+test=fields`` (reversed times on two pipes) and model
+     then 0x0FFE) gave an elapsed time of 0x7FFE and                 and the stored time is kept.                        case ``out_of_order``
+     stepped the stored time back.
+4    A bitmap without utilization and occupancy, or hop    medium    A 3-bit field mask in the record. Absent fields     ``+test=fields`` (every field mask), ``+test=malformed``
+     count 0, fed zeros into the averages and made an                keep their average. Hop count 0 is malformed.       (every malformed kind, hop count 0 included) and model
+     unmeasured path the best.                                                                                           cases ``mask_all``, ``mask_values``, ``mask_keep_old``
+                                                                                                                         and ``malformed``
+5    A core reset during an APB write: the core performed  medium    The core half accepts a request only after seeing   ``+test=transfer_resets`` (core, APB and both resets in
+     the write twice and the APB side returned                       it low since its reset. The APB half ends open      each of 9 cycles of a transfer), ``+test=resets`` and
+     ``pslverr`` for a write that took effect.                       transfers on the synchronized core reset. Each      the bridge protocol model
+                                                                     reset lasts at least 8 ``pclk`` cycles.
+6    Score 0 stood for both an invalid path and the worst  low       Valid scores are clamped to 1 to 255, and 0 means   ``+test=fields`` (a score computing to 0 reports 1) and
+     valid one, so a destination whose only valid path               not valid.                                          model case ``score_zero``
+     scored 0 reported no path.
+7    Saturating counters filled in 7.6 s with no clear,    low       Counters wrap and a write loads them. Drop          Four drops in one cycle cannot occur within the pipe
+     and a drop counter that added 1 missed simultaneous             counters add up to 4 in one cycle.                  rate, because each pipe sends at most one stack every
+     drops.                                                                                                              four cycles and each bank pops a record every two, so at
+                                                                                                                         most two queues of one destination are full when four
+                                                                                                                         records arrive together. ``+test=registers`` checks two
+                                                                                                                         drops in one cycle from four aligned pipes and the wrap
+                                                                                                                         from values written near 2^32. No run in this repository
+                                                                                                                         adds four drops in one cycle.
+8    Malformed and discarded stacks and age-outs had no    medium    Partition counters are read over the configuration  ``+test=registers`` (every counter after a known
+     path to the registers.                                          bus, and an age-out reaches the shard as score 0.   sequence with an age-out, a queue overflow and discards
+                                                                                                                         during the clear)
+9    The record was counted as 75 bits with its valid,     low       78 bits and a valid, the field mask included. Pin   Port count of the synthesized partition
+     but its fields add to 75 without it.                            and channel counts updated.
+10   Bank stage 1 after the SRAM read took 644 to 714 ps   high      The read data is registered first and the weight    ``+test=latency`` and the partition's placement report
+     in LVT against 606 ps available at A0.                          index comes from parallel compares. The crossbar    (slack at both periods and the worst path of each stage,
+                                                                     flight is one cycle.                                slow corner)
+11   Score weights as 8-bit multipliers took about 1,100   high      Score weights are powers of two, as shifts and      The partition's placement report (score stage)
+     ps in LVT.                                                      adds in one cycle.
+12   Closing A0 at its period puts bank and score paths    high      RTL depth meets the B0 period in LVT at placement.  The placement reports of both levels (slack at both
+     into SLVT, and a 3% ECO can then fix only 150 to 190            A0 repairs with a margin and keeps SLVT below 20%.  periods, endpoints failing at 888.9 ps, Vt share)
+     paths.
+13   A three-level compare-and-select tree for the         medium    A flat comparison of all 28 pairs.                  Model case ``shard_ties`` and the top's placement report
+     shard's best path took 735 ps after the SRAM, even                                                                  (shard after the SRAM)
+     in SLVT.
+===  ====================================================  ========  ==================================================  ========================================================
 
 The review also found these sound: the bank's read, forward and write slots
 two cycles apart, the shard's two-cycle loop, routing on ``dest[8:7]``, the
@@ -59,24 +78,31 @@ channel heights, the port budgets and the IR-drop split.
 
 The rules of the bank's sweep and of the first update of an entry were
 reviewed again before the specification was written. The four cases below
-were worked through the plan. Each held, meaning the plan failed it, and each
-is settled in the specification.
+were worked through the plan. Each held for the plan, so the plan as written
+allowed the fault, and each is now settled in the specification.
 
-===  =====================================================================  ====  ====================================================================  =======================================================================
-No.  Case                                                                   Held  Fix in the specification                                              Covered by
-===  =====================================================================  ====  ====================================================================  =======================================================================
-1    The sweep ages out an entry one slot before an update of the same      yes   The update wins. The sweep's write and notice are cancelled, and a    ``tests/test_model.py`` sweep decisions, and planned: update one slot
-     entry. The update blends with an invalid entry and loses the history,        pending notice is cancelled by an update (section 7.6).               after the sweep of its entry
-     and the notice's score 0 follows the update's score, so a path just
-     measured is reported as not valid.
-2    A stream whose records all use one macro keeps the sweep off that      yes   A registered sweep choice that an update cancels, a forced idle slot  planned: full load on one macro with a stale entry, and notices sent
-     macro, so its entries alias again. At full load an age-out notice            after 16 skips (``SWEEP_WAIT``) or 16 slots of notice wait            within 17 slots; ``+test=latency`` for the idle-bank bound
-     finds no free score slot, and taking one ahead of a record that meets        (``NOTICE_WAIT``). Worst pass 73,728 cycles (sections 7.6 to 7.8).
-     an idle bank gives a report in cycle 19.
-3    With age-out disabled, its reset state, an entry left idle for 2^14    yes   The sweep always runs and clamps every valid entry's age at           model case ``clamp``, and planned: an idle entry with age-out
-     ticks (16.8 ms) aliases. A later update sees a small elapsed time or         ``AGE_CLAMP`` (8,192 ticks), so the elapsed time saturates            disabled, updated after 20 ms
-     counts as out of order, and a stale average keeps a high weight.             (section 7.6).
-4    The first record of an entry lacks occupancy. The cleared entry gives  yes   An absent field of a new entry is 16'hFFFF (``NO_SAMPLE``), real      model case ``no_sample_first``, and planned: the same case at the ports
-     an occupancy average of 0, which makes the path look idle and best.          samples saturate at 16'hFFFE, and 16'hFFFF scores as the worst
-                                                                                  value (sections 4.2, 7.4 and 7.5).
-===  =====================================================================  ====  ====================================================================  =======================================================================
+===  ========================================================  ====  ====================================================  ================================================
+No.  Case                                                      Held  Fix in the specification                              Covered by
+===  ========================================================  ====  ====================================================  ================================================
+1    An age-out notice can overwrite the score of a newer      yes   The update wins. An update read one slot behind the   ``+test=forwarding`` (updates racing the sweep
+     update, so a live path is reported as not valid. The            sweep cancels the sweep's write and notice, and an    in an idle and a loaded bank) and the bank
+     sweep reads a stale entry, a new record for that entry          update cancels a pending notice (sections 7.6 and     pipeline protocol model
+     is read one slot later, and the notice would follow the         7.7).
+     fresh score.
+2    A run of stale entries blocks every update to a bank      yes   A notice goes out only in a score slot whose update   ``+test=expiry`` (mass expiry of 512 entries
+     when each notice goes ahead of queued updates. 512 stale        slot was idle, and forces one idle slot only after    under load, latency while 512 entries expire)
+     entries stop updates for about 1,024 cycles and drop            ``NOTICE_WAIT`` slots. The sweep holds while a        and ``+test=latency``
+     about 240 records, and a single notice in a lone                notice is pending (sections 7.6 and 7.7).
+     record's slot breaks the bound of 18 cycles.
+3    Traffic to one macro stops the sweep for the whole bank,  yes   One sweep pointer per macro, a forced slot after      ``+test=expiry`` (one hot macro), ``+test=rate``
+     and old times then wrap. Two pipes sending one                  ``SWEEP_WAIT`` skips, a worst pass derived from       and model case ``clamp``
+     destination and path keep macro 0 busy in every slot,           these bounds, and a time clamp that runs even with
+     the single sweep pointer stalls, and an entry's next            age-out disabled (sections 7.6 and 7.8).
+     record 20,000 ticks later is taken as an elapsed time of
+     0. Clearing the sweep enable has the same effect.
+4    The first record of a path that lacks a field creates a   yes   16'hFFFF means no sample yet and real samples         ``+test=fields`` (first samples without some
+     valid average that was never measured. The missing              saturate at 16'hFFFE. The first present sample is     fields) and model case ``no_sample_first``
+     utilization is taken as 0, or an expired average is             stored unchanged, and a missing field scores as its
+     brought back after an age-out, and a later first real           worst value (sections 4.2, 7.4 and 7.5).
+     sample is blended at a weight of 1/8.
+===  ========================================================  ====  ====================================================  ================================================
