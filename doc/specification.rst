@@ -154,7 +154,7 @@ release itself is sampled with one cycle of uncertainty, which gives 75.6 ns,
 and the minimum is rounded up to 8 ``pclk`` cycles (80 ns). The same minimum
 applies to ``rst_n``, whose chain (48.3 ns) is shorter. A core reset of this
 length also lasts more than 86 ``clk`` cycles at A0, far longer than the
-six-stage reset path and the deepest pipeline that it clears.
+five-stage reset path and the deepest pipeline that it clears.
 
 3 Pipeline and latency
 ======================
