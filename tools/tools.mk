@@ -16,6 +16,9 @@ EQUIV_THREADS ?= 4
 PNR_RUN   = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 SYNTH_RUN = $(SYNTH)
 
+# Router options beyond OpenROAD's, read by the layout scripts
+export LAYOUT_TOOL_OPTIONS := tools/layout_options.tcl
+
 # Helper scripts of the signoff SDC
 SDC_HELPER_DIR := /opt/signoff
 

@@ -1,0 +1,10 @@
+# ============================================================================
+# layout_options.tcl
+# Router options beyond OpenROAD's, used by the layout scripts
+# ============================================================================
+
+# Skew bound of the clock tree builder, in ps
+set ::tree_skew_option -max_skew
+
+# repair_design buffers ports held by case analysis too
+set ::repair_case_ports_option -case_ports
