@@ -99,3 +99,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into four chains in layout"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what = "unread_input"
+names = ["pipe_time[0]", "pipe_time[1]", "pipe_time[2]", "pipe_time[3]", "pipe_time[4]",
+         "pipe_time[5]", "pipe_time[6]", "pipe_time[7]", "pipe_time[8]", "pipe_time[9]",
+         "pipe_time[25]", "pipe_time[26]", "pipe_time[27]", "pipe_time[28]", "pipe_time[29]",
+         "pipe_time[30]", "pipe_time[31]"]
+reason = "the stored time is ingress time bits 24 to 10 (one tick is 1,024 ns); the pipe keeps the parser's full 32-bit field at its port"
+
+[[allow]]
+what = "unread_input"
+names = ["record_in_dest[7]", "record_in_dest[8]"]
+reason = "the crossbar routes on dest[8:7], so every record that reaches a bank carries that bank's own value there"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's flops have synchronous resets from the top, so test mode has nothing to bypass inside it; the port keeps the partition's test interface equal to the top's"

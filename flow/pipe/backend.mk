@@ -11,7 +11,8 @@ PIPE_BACKEND_ENV = $(PIPE_ENV) TYP_LIBS='$(TYP_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
 PIPE_BACKEND_RUN = $(PNR) -exit -no_splash -threads $(BACKEND_THREADS)
 
 PIPE_BACKEND_COMMON := flow/pipe/backend.mk flow/pipe/corners.tcl flow/pipe/backend_reports.tcl \
-                       constraints/$(PIPE)_func.sdc constraints/$(PIPE)_common.sdc
+                       constraints/$(PIPE)_func.sdc constraints/$(PIPE)_common.sdc \
+                       tools/layout_options.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

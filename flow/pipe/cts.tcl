@@ -6,59 +6,20 @@
 set out $::env(PIPE_DIR)
 source flow/pipe/corners.tcl
 source flow/pipe/backend_reports.tcl
+source $::env(LAYOUT_TOOL_OPTIONS)
 read_db $out/placed.odb
 
 set clk_period 925.9
 read_checked_sdc constraints/telemetry_pipe_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The kit's delay cells are barred with the other small cells, but the
+# registers behind the pipe inputs need about 30 ps of hold each (a minimum
+# input delay of 0 at the mean clock arrival), which takes three or four
+# plain buffers a bit. Hold repair may use them.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 set_routing_layers -signal M2-M6 -clock M2-M6
-
-# ----------------------------------------------------------------------------
-# SRAM pins onto the M4 tracks
-# ----------------------------------------------------------------------------
-# The SRAM pins lie 0.024 um off the M4 tracks when a macro stands on a row
-# boundary, and the router then finds no access to any of them (DRT-0073).
-# Each such macro is moved by that offset towards the core's middle, and the
-# supply grid is rebuilt so that its vias land on the moved supply pins.
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
-set m4_tracks [$m4_grid getGridY]
-set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
-    continue
-  }
-  set box [[$inst findITerm clk] getBBox]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set offset {}
-  foreach track $m4_tracks {
-    if {$offset eq {} || abs($track - $pin_y) < abs($offset)} {
-      set offset [expr {$track - $pin_y}]
-    }
-  }
-  if {$offset == 0} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  if {($y < $core_middle) != ($offset > 0)} {
-    set pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
-    set offset [expr {$offset > 0 ? $offset - $pitch : $offset + $pitch}]
-  }
-  $inst setPlacementStatus PLACED
-  $inst setLocation $x [expr {$y + $offset}]
-  $inst setPlacementStatus FIRM
-  puts [format "SRAM %s moved by %.3f um onto the M4 tracks" [$inst getName] [expr {double($offset) / $dbu}]]
-  incr moved
-}
-if {$moved > 0} {
-  pdngen -ripup
-  pdngen -reset
-  source flow/pipe/pdn.tcl
-}
 
 # ----------------------------------------------------------------------------
 # Clock wires
@@ -93,7 +54,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -max_skew 30
+  $::tree_skew_option 30
 
 # ----------------------------------------------------------------------------
 # SRAMs onto the register tree

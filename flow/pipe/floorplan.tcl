@@ -66,6 +66,43 @@ foreach name $macros place $places {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM pins onto the M4 tracks
+# ----------------------------------------------------------------------------
+# The SRAM pins lie 0.024 um off the M4 tracks when a macro stands on a row
+# boundary, and the router then finds no access to any of them (DRT-0073).
+# Each such macro is moved by that offset towards the core's middle, before
+# the supply grid is built over it.
+
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_tracks [$m4_grid getGridY]
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set box [[$inst findITerm clk] getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set offset {}
+  foreach track $m4_tracks {
+    if {$offset eq {} || abs($track - $pin_y) < abs($offset)} {
+      set offset [expr {$track - $pin_y}]
+    }
+  }
+  if {$offset == 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {($y < $core_middle) != ($offset > 0)} {
+    set pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+    set offset [expr {$offset > 0 ? $offset - $pitch : $offset + $pitch}]
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + $offset}]
+  $inst setPlacementStatus FIRM
+  puts [format "SRAM %s moved by %.3f um onto the M4 tracks" [$inst getName] [expr {double($offset) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
 # Keep-outs and taps
 # ----------------------------------------------------------------------------
 # Rows stop 1.08 um beside and 0.54 um above and below each macro, so no

@@ -17,7 +17,11 @@ PIPE_ENV = PIPE_DIR='$(PIPE_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' \
            MACRO_LEFS='$($(PIPE)_MACRO_LEFS)' SLOW_LIBS='$(SLOW_LIBS)' \
            MACRO_LIBS='$($(PIPE)_MACRO_LIBS)'
 
-PIPE_UTILIZATION := 0.54
+# The core is sized for 50% at placement, so that the routed partition, with
+# its clock tree, hold and repair buffers (+16% of cell area in the first
+# full pass, less with delay cells for hold), lands near the specification's
+# 54%.
+PIPE_UTILIZATION := 0.50
 
 # ----------------------------------------------------------------------------
 # Floorplan: outline, SRAMs, pins, taps, grid, scan swap
@@ -46,7 +50,7 @@ pipe-floorplan: $(PIPE_DIR)/floorplan.odb
 # ----------------------------------------------------------------------------
 
 PIPE_PLACE_SCRIPTS := flow/pipe/pipe.mk flow/pipe/place.tcl flow/pipe/place_checks.tcl flow/pipe/place_reports.tcl \
-                      flow/common/scan_stitch.tcl flow/common/report_paths.tcl \
+                      flow/common/scan_stitch.tcl flow/common/report_paths.tcl tools/layout_options.tcl \
                       constraints/$(PIPE)_shift.sdc
 
 $(PIPE_DIR)/place.stamp: $(PIPE_DIR)/floorplan.odb FORCE

@@ -6,6 +6,7 @@
 set out $::env(PIPE_DIR)
 source flow/common/read_views.tcl
 source flow/common/report_paths.tcl
+source $::env(LAYOUT_TOOL_OPTIONS)
 read_db $out/floorplan.odb
 
 # Reads an SDC and fails on any warning, such as a name that matches nothing.
@@ -48,7 +49,7 @@ source flow/common/scan_stitch.tcl
 # analysis: a fanout bound gives it a buffer tree, as it does every net
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design $::repair_case_ports_option
 
 # Every switching port gets its own LVT buffer, so the top sees one known
 # load and driver at each pin

@@ -23,6 +23,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The kit's delay cells are barred with the other small cells, but the
+# registers behind the pipe inputs need about 30 ps of hold each (a minimum
+# input delay of 0 at the mean clock arrival), which takes three or four
+# plain buffers a bit. Hold repair may use them.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
