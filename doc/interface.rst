@@ -243,16 +243,17 @@ otherwise. ``WEIGHT[15]`` is never used.
 Every counter is 32 bits wide and wraps. A write loads the written value, so
 writing 0 clears it. The counters of each partition are listed by index k.
 
-==  =========  ============================================
+==  =========  ==================================================================
 k   Name       Counts
-==  =========  ============================================
+==  =========  ==================================================================
 0   STACKS     stacks whose beat 0 arrived outside reset
 1   RECORDS    records sent to the crossbar
 2   MALFORMED  stacks dropped as malformed
 3   DISCARDED  stacks dropped because the bank was clearing
 4   UPDATES    entries written by an update
-5   AGEOUTS    entries aged out by the sweep
-==  =========  ============================================
+5   AGEOUTS    entries written not valid by the sweep, also when an update then
+               cancels the notice, but not when an update cancels the write
+==  =========  ==================================================================
 
 STACKS equals RECORDS + MALFORMED + DISCARDED once no stack is in flight. A
 malformed stack whose beat 0 arrives during the clear counts as DISCARDED.

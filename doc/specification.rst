@@ -442,6 +442,10 @@ would use the same macro. At other distances the update wins:
 * Update read while the entry's notice is pending: the notice is cancelled,
   and the update takes its samples as they are, since the entry is not valid.
 
+AGEOUTS counts an entry once the sweep has written it not valid, so an entry
+whose notice an update cancels is counted, while a sweep write that an update
+cancels is not.
+
 7.7 Age-out notice
 ------------------
 

@@ -323,6 +323,7 @@ module dargaville_tb;
     int          chosen_index;
     int          chosen_variant;
     longint      chosen_start;
+    bit          chosen_unsure;
     int          match_count;
     int          notice_path;
     logic [63:0] old_entry;
@@ -339,6 +340,7 @@ module dargaville_tb;
     chosen_index   = LOOKAHEAD;
     chosen_variant = 0;
     chosen_start   = 0;
+    chosen_unsure  = 1'b0;
     match_count        = 0;
     notice_path    = -1;
     last_report_cycle = cycle;
@@ -370,7 +372,10 @@ module dargaville_tb;
               chosen_index   = j;
               chosen_variant = variant;
               chosen_start   = pending[shard][s][j].start;
-            end
+              chosen_unsure  = 1'b0;
+            end else if (variant == 1 && s == chosen_source && j == chosen_index &&
+                         new_entry != update_entry(bank_entry[dest][record.path], record, model_weights))
+              chosen_unsure = 1'b1;
           end
         end
       end
@@ -398,6 +403,10 @@ module dargaville_tb;
       item   = pending[shard][chosen_source][0];
       record = item.record;
       old_entry = bank_entry[dest][record.path];
+      // AGEOUTS and the entry then depend on a sweep that the ports do not show
+      if (chosen_unsure)
+        fail($sformatf("bench: record %0d scores alike with and without an age-out of dest %0d path %0d",
+                       item.id, dest, record.path));
       if (chosen_variant == 1) begin
         old_entry[63] = 1'b0;
         model_counter[shard][COUNTER_AGEOUTS]++;
@@ -1459,6 +1468,20 @@ module dargaville_tb;
   // Forwarding between updates, and between an update and the sweep
   // ==========================================================================
 
+  // The samples lie far from the stored average, so that a blend and a fresh start after an age-out
+  // report different scores.
+  function automatic stack_t race_stack(logic [8:0] dest, int tick);
+    stack_t      s;
+    logic [63:0] stale;
+    s = sample_stack(dest, 3'd0, tick, 7, 32'hF000, 32'hF000, 32'h3000);
+    stale = bank_entry[dest][0];
+    stale[63] = 1'b0;
+    if (score_entry(update_entry(bank_entry[dest][0], reduce_stack(s), model_weights), model_score_shift) ==
+        score_entry(update_entry(stale, reduce_stack(s), model_weights), model_score_shift))
+      s = sample_stack(dest, 3'd0, tick, 7, 32'h0100, 32'h0100, 32'h0010);
+    return s;
+  endfunction
+
   task automatic race_batch(input int tick, input bit loaded);
     notice_t notice;
     int      handled;
@@ -1498,8 +1521,7 @@ module dargaville_tb;
         notice = notice_log.pop_front();
         if (notice.shard == 1 && notice.path == 0 && notice.dest[6:0] < 95 &&
             stale_possible(bank_entry[notice.dest + 1][0])) begin
-          post_stack(loaded ? 2 + handled % 2 : handled % 4,
-                     sample_stack(notice.dest + 1, 3'd0, tick, 7, 32'hF000, 32'hF000, 32'h3000),
+          post_stack(loaded ? 2 + handled % 2 : handled % 4, race_stack(notice.dest + 1, tick),
                      cycle + 1 + handled % 26);
           handled++;
         end
