@@ -204,13 +204,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, released through the core and APB reset synchronizers"
 
-# In test mode the synchronizer outputs are forced inactive
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode holds both synchronized resets inactive, so the pins reach no register in shift"
-
 # Register bridge, pclk to clk
 [[crossing]]
 scheme = "synchroniser"

@@ -19,8 +19,58 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_wire_rc -clock -layer M5
 source flow/top/stage_report.tcl
+set block [ord::get_db_block]
 
 if {$step eq "global"} {
+
+  # --------------------------------------------------------------------------
+  # Partitions closed below M7
+  # --------------------------------------------------------------------------
+
+  # The partition's abstract leaves gaps in its obstructions that its layout
+  # fills, and the router drops vias onto pins deep inside the outline. Every
+  # layer below M7 is blocked over the partitions, so pins are entered from
+  # outside on their own layer: 200 nm are left open at the edges that hold
+  # M4 and M6 pins (west, east) and M3 pins (south).
+  set dbu [$block getDbUnitsPerMicron]
+  set edge [expr {round(0.2 * $dbu)}]
+  set tech [[ord::get_db] getTech]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "telemetry_pipe"} continue
+    set box [$inst getBBox]
+    lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach {layer inset_x inset_y} [list M1 0 0 M2 0 0 M3 0 $edge M4 $edge 0 M5 $edge 0 M6 $edge 0] {
+      odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {[$box xMin] + $inset_x}] [expr {[$box yMin] + $inset_y}] \
+        [expr {[$box xMax] - $inset_x}] [expr {[$box yMax] - $inset_y}]
+    }
+  }
+
+  # Within the edge bands, a via onto an M4 pin may use an M5 track only
+  # where it clears the partition's own M5, which starts 48 nm inside the
+  # west edge and ends 72 nm inside the east one. The other M5 tracks of the
+  # bands are closed one by one, each by a strip as wide as its wire, since a
+  # wide blockage would push the open track away too.
+  set m5 [$tech findLayer M5]
+  set half_wire [expr {round(0.012 * $dbu)}]
+  set pitch [expr {round(0.048 * $dbu)}]
+  set offset [expr {round(0.012 * $dbu)}]
+  foreach box $partitions {
+    lassign $box x0 y0 x1 y1
+    foreach {band_low band_high inner_low inner_high} [list \
+        $x0 [expr {$x0 + $edge}] [expr {$x0 + round(0.048 * $dbu)}] $x1 \
+        [expr {$x1 - $edge}] $x1 $x0 [expr {$x1 - round(0.072 * $dbu)}]] {
+      set track [expr {$offset + (($band_low - $offset + $pitch - 1) / $pitch) * $pitch}]
+      for {} {$track <= $band_high} {incr track $pitch} {
+        set low  [expr {$track - $half_wire}]
+        set high [expr {$track + $half_wire}]
+        if {$high > $inner_low && $low < $inner_high} {
+          odb::dbObstruction_create $block $m5 $low $y0 $high $y1
+        }
+      }
+    }
+  }
 
   # --------------------------------------------------------------------------
   # Global route
