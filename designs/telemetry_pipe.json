@@ -37,6 +37,7 @@
       "rtl/register_file.sv",
       "rtl/reset_pipeline.sv",
       "rtl/dargaville.sv",
+      "tb/models/fakeram7_128x64.sv",
       "tb/dargaville_pkg.sv",
       "tb/dargaville_tb.sv"
     ],

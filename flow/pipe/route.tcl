@@ -76,11 +76,15 @@ if {$step eq "global"} {
   # Repair on global routes
   # --------------------------------------------------------------------------
 
+  # Slew is repaired again after hold repair, with a margin, because the
+  # delay cells drive weakly and extraction reads slews a little above the
+  # global-route estimate (0.3265 ns against the 0.32 ns limit in run 2).
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -setup_margin 20
   repair_timing -hold -hold_margin 10
   repair_timing -setup -setup_margin 20
+  repair_design -slew_margin 15 -cap_margin 10
   detailed_placement
   check_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
