@@ -141,32 +141,32 @@ lib = { slow = "$partition_views/telemetry_pipe_slow.lib", typical = "$partition
 # The supply enters at the chip's bumps, not over every strap: a checkerboard
 # of bumps on a 43.2 um pitch (every second M9 strap pair), VDD and VSS
 # alternating, so each rail has a bump every 86.4 um along a column. Each
-# bump's 16 um pad lands on its own rail's strap, taken as three points 7 um
-# apart under the pad.
+# bump's 16 um pad lands on the centre line of its own rail's strap, taken as
+# three points 7 um apart under the pad.
 [power]
 sources.VDD = [
-  ["M9", 7.2, 14.6], ["M9", 7.2, 21.6], ["M9", 7.2, 28.6],
-  ["M9", 93.6, 14.6], ["M9", 93.6, 21.6], ["M9", 93.6, 28.6],
-  ["M9", 50.4, 57.8], ["M9", 50.4, 64.8], ["M9", 50.4, 71.8],
-  ["M9", 136.8, 57.8], ["M9", 136.8, 64.8], ["M9", 136.8, 71.8],
-  ["M9", 7.2, 101.0], ["M9", 7.2, 108.0], ["M9", 7.2, 115.0],
-  ["M9", 93.6, 101.0], ["M9", 93.6, 108.0], ["M9", 93.6, 115.0],
-  ["M9", 50.4, 144.2], ["M9", 50.4, 151.2], ["M9", 50.4, 158.2],
-  ["M9", 136.8, 144.2], ["M9", 136.8, 151.2], ["M9", 136.8, 158.2],
-  ["M9", 7.2, 187.4], ["M9", 7.2, 194.4], ["M9", 7.2, 201.4],
-  ["M9", 93.6, 187.4], ["M9", 93.6, 194.4], ["M9", 93.6, 201.4],
-  ["M9", 50.4, 230.6], ["M9", 50.4, 237.6], ["M9", 50.4, 244.6],
-  ["M9", 136.8, 230.6], ["M9", 136.8, 237.6], ["M9", 136.8, 244.6],
-  ["M9", 7.2, 273.8], ["M9", 7.2, 280.8], ["M9", 7.2, 287.8],
-  ["M9", 93.6, 273.8], ["M9", 93.6, 280.8], ["M9", 93.6, 287.8],
-  ["M9", 50.4, 317.0], ["M9", 50.4, 324.0], ["M9", 50.4, 331.0],
-  ["M9", 136.8, 317.0], ["M9", 136.8, 324.0], ["M9", 136.8, 331.0],
-  ["M9", 7.2, 360.2], ["M9", 7.2, 367.2], ["M9", 7.2, 374.2],
-  ["M9", 93.6, 360.2], ["M9", 93.6, 367.2], ["M9", 93.6, 374.2],
-  ["M9", 50.4, 403.4], ["M9", 50.4, 410.4], ["M9", 50.4, 417.4],
-  ["M9", 136.8, 403.4], ["M9", 136.8, 410.4], ["M9", 136.8, 417.4],
-  ["M9", 7.2, 446.6], ["M9", 7.2, 453.6], ["M9", 7.2, 460.6],
-  ["M9", 93.6, 446.6], ["M9", 93.6, 453.6], ["M9", 93.6, 460.6],
+  ["M9", 7.6, 14.6], ["M9", 7.6, 21.6], ["M9", 7.6, 28.6],
+  ["M9", 94.0, 14.6], ["M9", 94.0, 21.6], ["M9", 94.0, 28.6],
+  ["M9", 50.8, 57.8], ["M9", 50.8, 64.8], ["M9", 50.8, 71.8],
+  ["M9", 137.2, 57.8], ["M9", 137.2, 64.8], ["M9", 137.2, 71.8],
+  ["M9", 7.6, 101.0], ["M9", 7.6, 108.0], ["M9", 7.6, 115.0],
+  ["M9", 94.0, 101.0], ["M9", 94.0, 108.0], ["M9", 94.0, 115.0],
+  ["M9", 50.8, 144.2], ["M9", 50.8, 151.2], ["M9", 50.8, 158.2],
+  ["M9", 137.2, 144.2], ["M9", 137.2, 151.2], ["M9", 137.2, 158.2],
+  ["M9", 7.6, 187.4], ["M9", 7.6, 194.4], ["M9", 7.6, 201.4],
+  ["M9", 94.0, 187.4], ["M9", 94.0, 194.4], ["M9", 94.0, 201.4],
+  ["M9", 50.8, 230.6], ["M9", 50.8, 237.6], ["M9", 50.8, 244.6],
+  ["M9", 137.2, 230.6], ["M9", 137.2, 237.6], ["M9", 137.2, 244.6],
+  ["M9", 7.6, 273.8], ["M9", 7.6, 280.8], ["M9", 7.6, 287.8],
+  ["M9", 94.0, 273.8], ["M9", 94.0, 280.8], ["M9", 94.0, 287.8],
+  ["M9", 50.8, 317.0], ["M9", 50.8, 324.0], ["M9", 50.8, 331.0],
+  ["M9", 137.2, 317.0], ["M9", 137.2, 324.0], ["M9", 137.2, 331.0],
+  ["M9", 7.6, 360.2], ["M9", 7.6, 367.2], ["M9", 7.6, 374.2],
+  ["M9", 94.0, 360.2], ["M9", 94.0, 367.2], ["M9", 94.0, 374.2],
+  ["M9", 50.8, 403.4], ["M9", 50.8, 410.4], ["M9", 50.8, 417.4],
+  ["M9", 137.2, 403.4], ["M9", 137.2, 410.4], ["M9", 137.2, 417.4],
+  ["M9", 7.6, 446.6], ["M9", 7.6, 453.6], ["M9", 7.6, 460.6],
+  ["M9", 94.0, 446.6], ["M9", 94.0, 453.6], ["M9", 94.0, 460.6],
 ]
 sources.VSS = [
   ["M9", 47.2, 14.6], ["M9", 47.2, 21.6], ["M9", 47.2, 28.6],
@@ -249,3 +249,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops in layout; the top's own chains are stitched there too"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "apb_core_bridge"
+text = ["default: begin"]
+reason = "the state register holds one of its three codes from reset on, so no input reaches the fourth code that the default catches"
+
+[[coverage.exclude]]
+module = "apb_slave"
+text = ["default: begin"]
+reason = "the state register holds one of its three codes from reset on, so no input reaches the fourth code that the default catches"
+
+[[coverage.exclude]]
+module = "apb_slave"
+text = ["end else if (!acknowledge_synced) begin"]
+reason = "at the specified clocks the core half drops its acknowledge a few clk cycles after the request falls, long before the pclk half can start its next request, so START never finds the acknowledge still high"
+
+[[coverage.exclude]]
+module = "metric_bank"
+text = ["end else if (sweep_skips[op0_sweep_macro] != 5'(SWEEP_WAIT)) begin"]
+reason = "a skip count at SWEEP_WAIT forces the macro's next sweep slot idle, so no update can cancel that operation and the count never passes SWEEP_WAIT"
+
+[[coverage.exclude]]
+module = "pipe_config"
+text = ["default: read_value = 32'd0;"]
+reason = "the register file sends a partition only the words of its configuration table, so no access reaches the default read"

@@ -42,8 +42,9 @@ estimate_parasitics -placement
 # so their tree starts early by that much. The skew bound keeps the builder
 # from spending skew on data paths.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+source $::env(LAYOUT_TOOL_OPTIONS)
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 25
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 $::tree_skew_option 25
 
 # pclk clocks about 200 flops and gets a tree of its own. Where the builder
 # leaves it without one, a single buffer drives it from its port.

@@ -32,7 +32,7 @@ global_connect
 # ----------------------------------------------------------------------------
 
 check_antennas
-detailed_route -check_only -output_drc $build_dir/final_drc.rpt
+drt::check_drc -output_file $build_dir/final_drc.rpt
 
 # ----------------------------------------------------------------------------
 # Results
@@ -44,7 +44,7 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $build_dir/final.v
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage_figures $build_dir/final_metrics.txt
 
 puts "\nWorst paths at the A0 period"

@@ -55,7 +55,8 @@ buffer_ports -inputs -outputs
 # scan_en reaches every flop and clock gate, and its port is held by case
 # analysis: a fanout bound gives it a buffer tree all the same
 set_max_fanout 24 [current_design]
-repair_design -case_ports
+source $::env(LAYOUT_TOOL_OPTIONS)
+repair_design $::repair_case_ports_option
 
 # No second global placement: it would spread the port buffers out of the
 # soft-blocked channels that hold them

@@ -120,6 +120,6 @@ if {$step eq "global"} {
   write_db $build_dir/route.odb
   write_def $build_dir/route.def
 
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   report_stage_figures $build_dir/route_metrics.txt
 }

@@ -61,8 +61,11 @@ TOP_KEEP := record_crossbar score_shard register_file
 
 $(eval $(call synthesis_rules,$(TOP),design.json,constraints/$(TOP)_func.sdc,$(TOP_KEEP)))
 
-$(TOP)_MACRO_LIBS += $(PIPE_VIEW_DIR)/telemetry_pipe_slow.lib
-$(TOP)_MACRO_LEFS += $(PIPE_ABSTRACT)
+# The design description lists the partition among the macros; its views are
+# the partition's own, not the kit's
+$(TOP)_MACRO_LIBS := $(filter-out %/telemetry_pipe.lib,$($(TOP)_MACRO_LIBS)) \
+                     $(PIPE_VIEW_DIR)/telemetry_pipe_slow.lib
+$(TOP)_MACRO_LEFS := $(filter-out %/telemetry_pipe.lef,$($(TOP)_MACRO_LEFS)) $(PIPE_ABSTRACT)
 
 $(TOP_DIR)/synth_inputs.stamp: $(PIPE_VIEW_DIR)/telemetry_pipe_slow.lib FORCE
 	@python3 flow/common/stamp.py $@ constraints/$(TOP)_common.sdc $(PIPE_ABSTRACT) \
