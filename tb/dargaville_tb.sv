@@ -287,6 +287,17 @@ module dargaville_tb;
     return entry_age(timestamp[24:10], entry[62:48]) > int'(model_age_limit[12:0]);
   endfunction
 
+  // A whole sweep pass at a constant time writes every valid entry that is AGE_CLAMP or more ticks old
+  // (and less than half the wrap) back as exactly AGE_CLAMP old. Age-out must be off.
+  function automatic void clamp_ages();
+    logic [14:0] now;
+    now = timestamp[24:10];
+    for (int d = 0; d < 512; d++)
+      for (int p = 0; p < 8; p++)
+        if (bank_entry[d][p][63] && entry_age(now, bank_entry[d][p][62:48]) >= AGE_CLAMP)
+          bank_entry[d][p][62:48] = now - 15'(AGE_CLAMP);
+  endfunction
+
   function automatic int pending_total();
     int total;
     total = 0;
@@ -961,6 +972,7 @@ module dargaville_tb;
 
   localparam int WORKLOAD_WINDOW = 12000;
   localparam int AGEOUT_BOUND    = 8192;
+  localparam int SWEEP_PASS      = 4400;
 
   function automatic logic [8:0] dest_of(int partition, int local_dest);
     return {2'(partition), 7'(local_dest)};
@@ -1168,6 +1180,7 @@ module dargaville_tb;
   task automatic test_fields();
     weight_table_t weights;
     logic [31:0]   shifts [5] = '{32'h0000_0000, 32'h0010_0300, 32'h001F_1F1F, 32'h0005_0A01, 32'h0001_0002};
+    int            clamp_ticks [2] = '{16'h0400 + 10000, 16'h0400 + 17000};
     logic [31:0]   util [8];
     logic [31:0]   occ  [8];
     logic [31:0]   lat  [8];
@@ -1241,6 +1254,20 @@ module dargaville_tb;
 
     // hop count 0 is malformed
     send_and_wait(2, new_stack(dest_of(2, 91), 3'd0, timestamp, 16'h3100, 0, 1, 0));
+
+    // Idle entries are clamped by the sweep, so an update more than half the wrap after the last one still
+    // takes the longest-interval weight. Each time step is followed by a whole idle pass.
+    for (int p = 0; p < 4; p++)
+      send_and_wait(p, sample_stack(dest_of(p, 120 + p), 3'(p + 4), 16'h0400, 7, 32'h1000, 32'h1000, 32'h0100), 0);
+    wait_reports();
+    foreach (clamp_ticks[i]) begin
+      timestamp = ingress_at(clamp_ticks[i]);
+      wait_cycles(SWEEP_PASS);
+      clamp_ages();
+    end
+    for (int p = 0; p < 4; p++)
+      send_and_wait(p, sample_stack(dest_of(p, 120 + p), 3'(p + 4), clamp_ticks[1], 7, 32'hF000, 32'hF000, 32'h3000), 0);
+    wait_reports();
 
     // random stacks at a low rate
     timestamp_step = 1;
