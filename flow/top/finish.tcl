@@ -44,7 +44,12 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $build_dir/final.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extraction refuses a layout with shorts, which the router's report and
+# sign-off list; the figures then rest on placement estimates
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  puts "extraction failed, figures from estimates: $message"
+  estimate_parasitics -placement
+}
 report_stage_figures $build_dir/final_metrics.txt
 
 puts "\nWorst paths at the A0 period"

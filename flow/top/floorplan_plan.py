@@ -27,10 +27,10 @@ PARTITIONS     = 4
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
-# Partitions sit on a grid common to the rows and the M4 and M5 tracks, so
-# their pins land on top tracks at the same place as inside
+# Partitions sit on a grid common to the rows and the M4, M5 and M6 tracks,
+# so their pins land on top tracks at the same place as inside
 MACRO_X_GRID = 0.432
-MACRO_Y_GRID = 2.16
+MACRO_Y_GRID = 8.64
 
 PIN_DEPTH    = 0.2
 EDGE_PITCH   = 0.192      # four M4 tracks
@@ -123,10 +123,11 @@ def main(argv):
     die_width = snap_up(east_x + EAST_REGION, SITE_WIDTH)
 
     origins = []
-    y = snap(CHANNEL, MACRO_Y_GRID)
+    # Channels round down onto the grid, so none grows past its limit
+    y = snap_down(CHANNEL, MACRO_Y_GRID)
     for _ in range(PARTITIONS):
         origins.append(y)
-        y = snap(y + part_height + CHANNEL, MACRO_Y_GRID)
+        y = snap_down(y + part_height + CHANNEL, MACRO_Y_GRID)
     die_height = snap_up(origins[-1] + part_height + CHANNEL, ROW_HEIGHT)
     # u_pipe0 is the northernmost partition
     origins.reverse()

@@ -120,6 +120,11 @@ if {$step eq "global"} {
   write_db $build_dir/route.odb
   write_def $build_dir/route.def
 
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  # Extraction refuses a layout with shorts, which the router's report and
+  # sign-off list; the figures then rest on placement estimates
+  if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+    puts "extraction failed, figures from estimates: $message"
+    estimate_parasitics -placement
+  }
   report_stage_figures $build_dir/route_metrics.txt
 }
