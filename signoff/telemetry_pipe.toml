@@ -121,3 +121,17 @@ reason = "the crossbar routes on dest[8:7], so every record that reaches a bank 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's flops have synchronous resets from the top, so test mode has nothing to bypass inside it; the port keeps the partition's test interface equal to the top's"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "metric_bank"
+text = ["end else if (sweep_skips[op0_sweep_macro] != 5'(SWEEP_WAIT)) begin"]
+reason = "a skip count at SWEEP_WAIT forces the macro's next sweep slot idle, so no update can cancel that operation and the count never passes SWEEP_WAIT"
+
+[[coverage.exclude]]
+module = "pipe_config"
+text = ["default: read_value = 32'd0;"]
+reason = "the register file sends a partition only the words of its configuration table, so no access reaches the default read"
