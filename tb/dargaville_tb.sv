@@ -255,6 +255,12 @@ module dargaville_tb;
   longint        latency_limit = 0;
   int            trace_dest = -1;
 
+  // update reports between consecutive age-out notices of a shard, counted while its bank never runs dry
+  bit            notice_gap_watch [4];
+  int            notice_gap_count [4] = '{-1, -1, -1, -1};
+  int            notice_gap_min   [4];
+  int            notice_gap_pairs [4];
+
   // reset bookkeeping
   longint        rise_cycle = 0;
   bit            core_ready = 1'b0;
@@ -428,6 +434,7 @@ module dargaville_tb;
       score_row[dest][8 * record.path +: 8] = score_entry(new_entry, model_score_shift);
       model_counter[shard][COUNTER_UPDATES]++;
       model_reports[shard]++;
+      if (notice_gap_count[shard] >= 0) notice_gap_count[shard]++;
       release_pending(shard, chosen_source, 1);
       if (cycle - item.start > latency_worst) latency_worst = cycle - item.start;
       latency_seen[item.start % 2]++;
@@ -446,6 +453,13 @@ module dargaville_tb;
       model_reports[shard]++;
       notices_seen++;
       notice_log.push_back('{shard, dest, 3'(notice_path), cycle});
+      if (notice_gap_watch[shard]) begin
+        if (notice_gap_count[shard] >= 0) begin
+          notice_gap_pairs[shard]++;
+          if (notice_gap_count[shard] < notice_gap_min[shard]) notice_gap_min[shard] = notice_gap_count[shard];
+        end
+        notice_gap_count[shard] = 0;
+      end
       return;
     end
 
@@ -973,6 +987,7 @@ module dargaville_tb;
   localparam int WORKLOAD_WINDOW = 12000;
   localparam int AGEOUT_BOUND    = 8192;
   localparam int SWEEP_PASS      = 4400;
+  localparam int NOTICE_WAIT     = 16;
 
   function automatic logic [8:0] dest_of(int partition, int local_dest);
     return {2'(partition), 7'(local_dest)};
@@ -1745,6 +1760,69 @@ module dargaville_tb;
         fail($sformatf("entry dest %0d path %0d outside the hot macro did not age out", dest_of(0, p), p));
     expect_no_drops("hot macro");
     check_counters("after the hot macro");
+
+    notice_spacing(1, 2, tick);
+    notice_spacing(3, 0, tick);
+  endtask
+
+  // Two banks take a record in every slot, from two pipes each, while paths 0 and 1 of their lower 64
+  // destinations are stale. The sweep meets such a pair one operation after the other, and the row's best
+  // path tells which of the two a notice took out. A notice waits NOTICE_WAIT full slots once raised, and
+  // the operation that raises the next one reads no earlier than the slot after the notice is sent and
+  // raises it two slots later, so consecutive notices lie at least NOTICE_WAIT + 3 updates apart.
+  task automatic notice_spacing(input int first_partition, input int second_partition, input int tick);
+    int     partitions [2];
+    longint first;
+    longint limit;
+
+    partitions[0] = first_partition;
+    partitions[1] = second_partition;
+    restart_core();
+    timestamp_step = 0;
+    timestamp = ingress_at(tick);
+    configure_ageout(100);
+    for (int i = 0; i < 128; i++)
+      for (int n = 0; n < 2; n++)
+        post_stack(2 * n + i % 2, sample_stack(dest_of(partitions[n], i / 2), 3'(i % 2), tick, 7,
+                                               (i % 2) ? 32'h6000 : 32'h1000, 32'h1000, 32'h0100), cycle + 2 + 4 * i);
+    drain();
+    tick = tick + 101;
+    timestamp = ingress_at(tick);
+
+    first = cycle + 2;
+    for (int i = 0; i < 2500; i++)
+      for (int n = 0; n < 2; n++)
+        for (int k = 0; k < 2; k++)
+          post_stack(2 * n + k, random_stack(dest_of(partitions[n], 64 + 32 * k + i % 32), 3'(random_below(8)),
+                                             timestamp), first + 4 * i + 2 * k);
+    wait_cycles(300);
+    foreach (partitions[n]) begin
+      notice_gap_watch[partitions[n]] = 1'b1;
+      notice_gap_count[partitions[n]] = -1;
+      notice_gap_min[partitions[n]]   = 1000;
+      notice_gap_pairs[partitions[n]] = 0;
+    end
+    while (queue_of_pipe[0].size() > 8) @(negedge clk);
+    foreach (partitions[n]) begin
+      notice_gap_watch[partitions[n]] = 1'b0;
+      notice_gap_count[partitions[n]] = -1;
+    end
+    drain(300);
+
+    limit = cycle + 12000;
+    while (cycle < limit && count_stale() > 0) wait_cycles(64);
+    wait_reports();
+    if (count_stale() > 0) fail($sformatf("%0d stale entries left after the saturated banks", count_stale()));
+    foreach (partitions[n]) begin
+      $display("partition %0d: %0d notice pairs at full load, at least %0d updates apart", partitions[n],
+               notice_gap_pairs[partitions[n]], notice_gap_min[partitions[n]]);
+      if (notice_gap_pairs[partitions[n]] == 0)
+        fail($sformatf("bench: no two notices of partition %0d at full load", partitions[n]));
+      else if (notice_gap_min[partitions[n]] < NOTICE_WAIT + 3)
+        fail($sformatf("partition %0d sent notices %0d updates apart at full load", partitions[n],
+                       notice_gap_min[partitions[n]]));
+    end
+    check_counters("after notices at full load");
   endtask
 
   // ==========================================================================
