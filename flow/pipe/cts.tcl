@@ -149,11 +149,11 @@ report_clock_skew
 # sign-off's extraction reads hold about 2 ps worse than this flow's and flat
 # timing at the top reads it 4 to 6 ps worse again.
 
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 10 $::repair_case_ports_option
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10
 repair_timing -setup -setup_margin 20
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 10 $::repair_case_ports_option
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -9,6 +9,7 @@ set out $::env(PIPE_DIR)
 set step $::env(ROUTE_STEP)
 source flow/pipe/corners.tcl
 source flow/pipe/backend_reports.tcl
+source $::env(LAYOUT_TOOL_OPTIONS)
 if {$step eq "global"} {
   read_db $out/cts.odb
 } else {
@@ -76,15 +77,17 @@ if {$step eq "global"} {
   # Repair on global routes
   # --------------------------------------------------------------------------
 
-  # Slew is repaired again after hold repair, with a margin, because the
-  # delay cells drive weakly and extraction reads slews a little above the
-  # global-route estimate (0.3265 ns against the 0.32 ns limit in run 2).
+  # Slew is repaired again after hold repair, with a margin, because
+  # extraction reads slews a little above the global-route estimate. The
+  # scan enable is held by case analysis, so its tree is repaired only when
+  # case-held nets are included (an INVx1 drove 11 SE pins at 0.327 ns
+  # against the 0.32 ns limit in run 2).
   global_route -start_incremental
-  repair_design -slew_margin 15 -cap_margin 10
+  repair_design -slew_margin 15 -cap_margin 10 $::repair_case_ports_option
   repair_timing -setup -setup_margin 20
   repair_timing -hold -hold_margin 10
   repair_timing -setup -setup_margin 20
-  repair_design -slew_margin 15 -cap_margin 10
+  repair_design -slew_margin 15 -cap_margin 10 $::repair_case_ports_option
   detailed_placement
   check_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
