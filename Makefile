@@ -28,11 +28,11 @@ TOP_EARLY_INPUT ?= $(BUILD)/dargaville/synth.v
 TOP_EARLY_DEPS  ?= $(PIPE_VIEWS)
 
 ci-signoff-top:
-	signoff run signoff/dargaville.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	signoff run signoff/dargaville.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff-ci-top
 
 ci-signoff-pipe:
-	signoff run signoff/telemetry_pipe.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	signoff run signoff/telemetry_pipe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff-ci-pipe
 
 ci-top-early: $(TOP_EARLY_INPUT) $(TOP_EARLY_DEPS)

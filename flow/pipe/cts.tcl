@@ -7,6 +7,7 @@ set out $::env(PIPE_DIR)
 source flow/pipe/corners.tcl
 source flow/pipe/backend_reports.tcl
 source $::env(LAYOUT_TOOL_OPTIONS)
+source flow/pipe/repair_slew.tcl
 read_db $out/placed.odb
 
 set clk_period 925.9
@@ -149,11 +150,11 @@ report_clock_skew
 # sign-off's extraction reads hold about 2 ps worse than this flow's and flat
 # timing at the top reads it 4 to 6 ps worse again.
 
-repair_design -slew_margin 15 -cap_margin 10 $::repair_case_ports_option
+repair_slew
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10
 repair_timing -setup -setup_margin 20
-repair_design -slew_margin 15 -cap_margin 10 $::repair_case_ports_option
+repair_slew
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -10,6 +10,7 @@ set step $::env(ROUTE_STEP)
 source flow/pipe/corners.tcl
 source flow/pipe/backend_reports.tcl
 source $::env(LAYOUT_TOOL_OPTIONS)
+source flow/pipe/repair_slew.tcl
 if {$step eq "global"} {
   read_db $out/cts.odb
 } else {
@@ -83,11 +84,11 @@ if {$step eq "global"} {
   # case-held nets are included (an INVx1 drove 11 SE pins at 0.327 ns
   # against the 0.32 ns limit in run 2).
   global_route -start_incremental
-  repair_design -slew_margin 15 -cap_margin 10 $::repair_case_ports_option
+  repair_slew
   repair_timing -setup -setup_margin 20
   repair_timing -hold -hold_margin 10
   repair_timing -setup -setup_margin 20
-  repair_design -slew_margin 15 -cap_margin 10 $::repair_case_ports_option
+  repair_slew
   detailed_placement
   check_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
