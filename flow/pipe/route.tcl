@@ -39,6 +39,13 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_A
 set_routing_layers -signal M2-M6 -clock M2-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 
+# The 268 east pins enter on M4 and M6 between the two SRAM pairs, where the
+# bank logic also routes, and those horizontal edges ran one track over
+# (capacity 17 against 18 in run 2 with the slew repair of the scan enable
+# tree). The horizontal pin layers keep a little more of their tracks.
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M6 0.20
+
 set metrics [dict create]
 set block [ord::get_db_block]
 
