@@ -146,44 +146,38 @@ check-flat-timing:
 # Sustained workload on the netlists of both levels
 # ----------------------------------------------------------------------------
 
-VERILATOR      ?= verilator
-VERILATOR_JOBS ?= 3
-WORKLOAD_DIR   := $(CHECKS_DIR)/workload
+WORKLOAD_DIR     := $(CHECKS_DIR)/workload
+WORKLOAD_TIMEOUT ?= 3600
 
 # Final netlists once both levels have one, synthesized ones until then
 WORKLOAD_STAGE ?= $(if $(and $(wildcard $(BUILD)/telemetry_pipe/final.v),$(wildcard $(BUILD)/dargaville/final.v)),final,synth)
 WORKLOAD_NETLISTS := $(BUILD)/telemetry_pipe/$(WORKLOAD_STAGE).v $(BUILD)/dargaville/$(WORKLOAD_STAGE).v
+WORKLOAD_RUN_DIR  := $(WORKLOAD_DIR)/$(WORKLOAD_STAGE)
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_SOURCES := $(filter-out $(BENCH_FILES),$(wildcard tb/*_pkg.sv)) $(BENCH_FILES)
-WORKLOAD_BIN := $(WORKLOAD_DIR)/$(WORKLOAD_STAGE)/bench
 
-# The bench follows the content of the netlists and sources and never asks
-# for a netlist to be rebuilt
-$(WORKLOAD_BIN).stamp: FORCE
-	@mkdir -p $(@D)
-	@python3 flow/common/stamp.py $@ $(WORKLOAD_NETLISTS) $(BENCH_SOURCES) \
-	  tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv checks/kit_netlist.py \
-	  || { echo "FAIL check-netlist-workload: missing input for the $(WORKLOAD_STAGE) netlists"; exit 1; }
-
-$(WORKLOAD_BIN): $(WORKLOAD_BIN).stamp
-	@python3 checks/kit_netlist.py $(@D)/netlists $(@D)/sources.f $(CELL_MODELS) -- $(WORKLOAD_NETLISTS) \
-	  -- tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv $(BENCH_SOURCES) > /dev/null
-	@echo "netlist bench build: $(@D)/build.log"
-	@start=$$(date +%s); \
-	timeout 3600 $(VERILATOR) --binary --timing --top-module dargaville_tb -Wno-fatal -Wno-lint -Wno-style \
-	  --x-initial unique --x-assign unique -j $(VERILATOR_JOBS) --Mdir $(@D)/obj -f $(@D)/sources.f \
-	  -o $(abspath $@) > $(@D)/build.log 2>&1 \
-	  || { tail -5 $(@D)/build.log; echo "FAIL check-netlist-workload: the $(WORKLOAD_STAGE) netlist bench did not build"; exit 1; }; \
-	echo "netlist bench built in $$(( $$(date +%s) - start )) s"
-
-check-netlist-workload: $(WORKLOAD_BIN)
-	@for test in workload latency; do \
-	  start=$$(date +%s); \
-	  timeout 3600 $(WORKLOAD_BIN) +test=$$test +verilator+rand+reset+2 > $(WORKLOAD_DIR)/$(WORKLOAD_STAGE)/$$test.log 2>&1; \
-	  status=$$?; echo "$$test run: $$(( $$(date +%s) - start )) s, exit $$status"; \
+# The netlists run in the four-state simulator. Verilator reorders the kit's
+# flop primitives against clocks that leave a clock gate, so a flop behind a
+# gate takes the value that its driver loaded on the same edge.
+check-netlist-workload:
+	@mkdir -p $(WORKLOAD_RUN_DIR)
+	@rm -f $(WORKLOAD_RUN_DIR)/*.log $(WORKLOAD_RUN_DIR)/*.status
+	@for netlist in $(WORKLOAD_NETLISTS); do \
+	  test -f $$netlist || { echo "FAIL check-netlist-workload: no netlist $$netlist"; exit 1; }; \
 	done
+	@python3 checks/kit_netlist.py $(WORKLOAD_RUN_DIR)/netlists $(WORKLOAD_RUN_DIR)/sources.f $(CELL_MODELS) \
+	  -- $(WORKLOAD_NETLISTS) -- tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv $(BENCH_SOURCES) \
+	  || { echo "FAIL check-netlist-workload: no source list for the $(WORKLOAD_STAGE) netlists"; exit 1; }
+	@for test in workload latency; do \
+	  ( start=$$(date +%s); \
+	    $(SIM_RUN) --netlist --timeout $(WORKLOAD_TIMEOUT) dargaville_tb $(WORKLOAD_RUN_DIR)/sources.f \
+	      $(WORKLOAD_RUN_DIR)/$$test.log +test=$$test; \
+	    status=$$?; echo $$status > $(WORKLOAD_RUN_DIR)/$$test.status; \
+	    echo "$$test run: $$(( $$(date +%s) - start )) s, exit $$status" ) & \
+	done; wait
 	@python3 checks/workload_verdict.py "$(WORKLOAD_STAGE) netlists" \
-	  $(WORKLOAD_DIR)/$(WORKLOAD_STAGE)/workload.log $(WORKLOAD_DIR)/$(WORKLOAD_STAGE)/latency.log
+	  $(WORKLOAD_RUN_DIR)/workload.log $$(cat $(WORKLOAD_RUN_DIR)/workload.status) \
+	  $(WORKLOAD_RUN_DIR)/latency.log $$(cat $(WORKLOAD_RUN_DIR)/latency.status)
 
 .PHONY: check-netlist-workload
 

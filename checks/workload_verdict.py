@@ -3,7 +3,9 @@
 # workload_verdict.py
 # Workload and latency figures of a netlist run
 # ============================================================================
-"""usage: workload_verdict.py LABEL WORKLOAD.log LATENCY.log"""
+"""usage: workload_verdict.py LABEL WORKLOAD.log STATUS LATENCY.log STATUS
+
+STATUS is the exit status of the simulator for the run before it."""
 
 import re
 import sys
@@ -36,7 +38,7 @@ def read_run(path):
                     figures[match.group(1)] = float(match.group(2))
                 elif line in ("BENCH PASS", "BENCH FAIL"):
                     verdict = verdict if verdict == "BENCH FAIL" else line
-                elif "%Error" in line or "Error:" in line:
+                elif "%Error" in line or "error:" in line.lower():
                     errors.append(line)
     except OSError as error:
         fail(str(error))
@@ -44,16 +46,20 @@ def read_run(path):
 
 
 def main(argv):
-    if len(argv) != 4:
-        sys.exit(__doc__)
+    if len(argv) != 6:
+        fail(f"expected 5 arguments, got {len(argv) - 1}")
     label = argv[1]
     faults = []
     shown = []
-    for run, path in (("workload", argv[2]), ("latency", argv[3])):
+    for run, path, status in (("workload", argv[2], argv[3]), ("latency", argv[4], argv[5])):
         figures, verdict, errors = read_run(path)
         if verdict != "BENCH PASS":
             first = errors[0][:200] if errors else "no verdict printed"
             faults.append(f"{run} run: {verdict or 'no verdict'} ({first})")
+        elif errors:
+            faults.append(f"{run} run: {len(errors)} error lines ({errors[0][:200]})")
+        if status != "0":
+            faults.append(f"{run} run: simulator exit status {status}")
         for name in RUN_FIGURES[run]:
             if name not in figures:
                 faults.append(f"{run} run printed no {name}")
