@@ -1,4 +1,21 @@
 name,figure,value
+dargaville,bench_cycles,16342
+dargaville,bench_dropped_records,0
+dargaville,bench_latency_cycles,17
+dargaville,bench_records_per_cycle,1
+dargaville,cell_area_um2,4309.03
+dargaville,core_area_um2,76508.4
+dargaville,die_area_um2,76508.4
+dargaville,excepted_endpoints,324
+dargaville,exceptions,16
+dargaville,hold_slack_ns,0.004272
+dargaville,max_delays_ns,0.9259
+dargaville,period_ns,0.9259
+dargaville,power_mw,19.7881
+dargaville,setup_slack_ns,0.067052
+dargaville,synth_cells,14320
+dargaville,timed_endpoints,31315
+dargaville,wire_length_um,348802
 telemetry_pipe,cell_area_um2,3967.33
 telemetry_pipe,core_area_um2,11664
 telemetry_pipe,die_area_um2,12135.2

@@ -87,12 +87,14 @@ top-picture: doc/layout_dargaville.png
 # ones unless told otherwise
 TOP_SIGNOFF_VARS = -D partition_views=$(PIPE_VIEW_DIR) -D partition_lef=$(PIPE_ABSTRACT) \
                    -D partition_gds=$(PIPE_GDS)
-TOP_SIGNOFF_CORES ?= 6
-TOP_SIGNOFF_ONLY  ?=
+TOP_SIGNOFF_CORES  ?= 6
+TOP_SIGNOFF_ONLY   ?=
+TOP_SIGNOFF_RECORD ?=
 
 top-signoff: $(TOP_DIR)/final.gds
 	@test "$(PIPE_STAGE)" = routed \
 	  || { echo "top-signoff: sign-off reads the routed partition, so PIPE_STAGE=routed"; exit 1; }
 	signoff run signoff/$(TOP).toml $(TOP_SIGNOFF_VARS) -j $(TOP_SIGNOFF_CORES) \
-	  $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY)) --out $(BUILD)/signoff/$(TOP)
+	  $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY)) $(if $(TOP_SIGNOFF_RECORD),--record) \
+	  --out $(BUILD)/signoff/$(TOP)
 .PHONY: top-signoff
