@@ -46,7 +46,7 @@ source $::env(LAYOUT_TOOL_OPTIONS)
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40 $::tree_skew_option 25
 
-# pclk clocks about 200 flops and gets a tree of its own. Where the builder
+# pclk clocks about 130 flops and gets a tree of its own. Where the builder
 # leaves it without one, a single buffer drives it from its port.
 set pclk_net [[$block findBTerm pclk] getNet]
 set pclk_buffered 0
