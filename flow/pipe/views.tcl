@@ -45,8 +45,11 @@ read_spef $out/telemetry_pipe.spef
 
 write_timing_model -library_name telemetry_pipe_$corner -cell_name telemetry_pipe \
   $out/telemetry_pipe_$corner.lib
+# The abstract keeps the wires' own shapes. Merged shapes (the default
+# growth) closed the pin columns on M4 and M6 to the top's router, which
+# then left 22 markers at the partitions' pin edges.
 if {$corner eq "slow"} {
-  write_abstract_lef $out/telemetry_pipe.lef
+  write_abstract_lef -bloat_factor 0 $out/telemetry_pipe.lef
 }
 
 # ----------------------------------------------------------------------------
