@@ -50,3 +50,22 @@ CI_STEPS := ci-signoff-top ci-signoff-pipe ci-pipe-place ci-pipe-equiv \
 ci: $(CI_STEPS)
 
 .PHONY: ci $(CI_STEPS)
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Every level from a clean checkout to GDS and its whole sign-off run: the
+# partition first, since the top's levels check reads its run, then the top
+# on the routed partition, then the project's own checks. Every step runs,
+# and the target fails at the end if any step failed.
+
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory pipe-final pipe-views || failed=1; \
+	$(MAKE) --no-print-directory pipe-signoff || failed=1; \
+	$(MAKE) --no-print-directory top-final top-picture PIPE_STAGE=routed || failed=1; \
+	$(MAKE) --no-print-directory top-signoff PIPE_STAGE=routed || failed=1; \
+	$(MAKE) --no-print-directory -k checks || failed=1; \
+	test $$failed -eq 0
+
+.PHONY: signoff

@@ -757,3 +757,22 @@ West channel buffer and wire              40 ps       pending (runs)
 Static IR drop, partition and top         1.0%, 2.0%  pending (runs)
 WNS at 925.9 ps and 888.9 ps              0 ps        pending (runs)
 ========================================  ==========  ===================
+
+15 RTL freeze
+=============
+
+The RTL is frozen, and with it the partition's ports and the outlines of
+both levels. From here on the RTL, the netlist function, the clock trees,
+the macros, the pins and the power grid change only through an ECO, as the
+B0 revision requires.
+
+The frozen outlines are given below. The partition is larger than the
+planned 115 um less its margin because its core is sized for 54% after
+routing, and the top follows it.
+
+==============  ==========================  ==========================
+Level           Die                         Core
+==============  ==========================  ==========================
+telemetry_pipe  114.48 by 114.48 um         112.32 by 112.32 um
+dargaville      154.17 by 496.26 um         154.17 by 496.26 um
+==============  ==========================  ==========================
