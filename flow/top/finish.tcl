@@ -45,10 +45,14 @@ write_def $build_dir/final.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $build_dir/final.v
 
 # Extraction refuses a layout with shorts, which the router's report and
-# sign-off list; the figures then rest on placement estimates
+# sign-off list; the figures then rest on placement estimates. Timing
+# reads extracted wires only through a written SPEF.
 if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
   puts "extraction failed, figures from estimates: $message"
   estimate_parasitics -placement
+} else {
+  write_spef $build_dir/dargaville.spef
+  read_spef $build_dir/dargaville.spef
 }
 report_stage_figures $build_dir/final_metrics.txt
 

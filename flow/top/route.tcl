@@ -121,10 +121,14 @@ if {$step eq "global"} {
   write_def $build_dir/route.def
 
   # Extraction refuses a layout with shorts, which the router's report and
-  # sign-off list; the figures then rest on placement estimates
+  # sign-off list; the figures then rest on placement estimates. Timing
+  # reads extracted wires only through a written SPEF.
   if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
     puts "extraction failed, figures from estimates: $message"
     estimate_parasitics -placement
+  } else {
+    write_spef $build_dir/route.spef
+    read_spef $build_dir/route.spef
   }
   report_stage_figures $build_dir/route_metrics.txt
 }
