@@ -61,3 +61,42 @@ of cells (about 800). The A0 repair margin of 20 ps over the period is kept.
 
 Sign-off of this layout, and the top built on its new abstract, are
 recorded separately.
+
+5 Runs 3 to 5: slew at the scan enable tree
+===========================================
+
+Sign-off of run 2 failed only the electrical check, in both modes:
+
+.. code-block:: text
+
+   fail slew/func/SS: 11 pins over; worst rebuffer3813/A 0.3268 ns (at most 0.32),
+        u_bank.forward_entry[49]$_DFF_P_/SE 0.3267 ns (at most 0.32)
+
+All 11 pins hang on one net of the scan enable tree, driven by an INVx1.
+Both modes hold ``scan_en`` by case analysis, and the timer then gives the
+tree's nets no slew, so ``repair_design`` never saw the net. A slew margin
+alone (15%) changed nothing. The flow now lifts the case analysis for slew
+repair alone, with a margin, after the clock tree and again after hold repair
+on global routes (``flow/pipe/repair_slew.tcl``).
+
+Run 3, with that repair, ended global routing with one overflow between the
+two SRAM pairs, where the 268 east pins enter (capacity 14 against 15 on a
+horizontal edge). Run 4 lowered the adjustment of the horizontal layers
+inside that gap only, and global routing then overflowed on 36 edges along
+the gap's border, so that change was taken back. Run 5 keeps 80% of M4 and M6
+everywhere (adjustment 0.20, against 0.25 on the other layers), routes with
+no overflow and no router marker, and passes every sign-off check.
+
+==================================  ==============  ==============
+Figure                              Run 2           Run 5
+==================================  ==============  ==============
+Setup slack at 925.9 ps (sign-off)  +51.8 ps        +49.7 ps
+Hold slack (sign-off)               +6.4 ps         +8.3 ps
+Pins over the slew limit            11              0
+Global-route overflow               0               0
+Setup slack at 888.9 ps (flow)      +6.2 ps         +3.6 ps
+Cells                               26,723          26,741
+Utilization                         53.4%           53.4%
+IR drop, worst rail (sign-off)      0.24%           0.24%
+Verdict                             FAIL            PASS
+==================================  ==============  ==============
