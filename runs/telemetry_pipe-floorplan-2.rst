@@ -65,7 +65,8 @@ recorded separately.
 5 Runs 3 to 5: slew at the scan enable tree
 ===========================================
 
-Sign-off of run 2 failed only the electrical check, in both modes:
+Sign-off of run 2, and of run 2b (run 2 rebuilt with a 15% slew margin in
+every ``repair_design``), failed only the electrical check, in both modes:
 
 .. code-block:: text
 
@@ -74,8 +75,8 @@ Sign-off of run 2 failed only the electrical check, in both modes:
 
 All 11 pins hang on one net of the scan enable tree, driven by an INVx1.
 Both modes hold ``scan_en`` by case analysis, and the timer then gives the
-tree's nets no slew, so ``repair_design`` never saw the net. A slew margin
-alone (15%) changed nothing. The flow now lifts the case analysis for slew
+tree's nets no slew, so ``repair_design`` never saw the net, and the margin
+of run 2b changed nothing there. The flow now lifts the case analysis for slew
 repair alone, with a margin, after the clock tree and again after hold repair
 on global routes (``flow/pipe/repair_slew.tcl``).
 
@@ -88,7 +89,7 @@ everywhere (adjustment 0.20, against 0.25 on the other layers), routes with
 no overflow and no router marker, and passes every sign-off check.
 
 ==================================  ==============  ==============
-Figure                              Run 2           Run 5
+Figure                              Run 2b          Run 5
 ==================================  ==============  ==============
 Setup slack at 925.9 ps (sign-off)  +51.8 ps        +49.7 ps
 Hold slack (sign-off)               +6.4 ps         +8.3 ps
