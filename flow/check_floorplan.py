@@ -13,7 +13,9 @@ import pathlib
 import re
 import sys
 
-TARGET_UTILIZATION = 54.0
+# The core is planned at 50% so that the routed partition lands at the
+# specification's 54%; the routed figure is held by the project's target check
+PLANNED_UTILIZATION = 50.0
 PLACED_UTILIZATION = (50.0, 62.0)
 HALO_X, HALO_Y = 1.08, 0.54
 SCAN_CHAINS = 4
@@ -136,8 +138,8 @@ def main(argv):
                    if not c["master"].startswith(("FILLER", "DECAP")))
     placed_pct = 100.0 * occupied / core_area
     planned_pct = 100.0 * plan["planned_utilization"]
-    rule("planned utilization", abs(planned_pct - TARGET_UTILIZATION) <= 1.0,
-         f"{planned_pct:.1f}% against {TARGET_UTILIZATION:.0f}%")
+    rule("planned utilization", abs(planned_pct - PLANNED_UTILIZATION) <= 1.0,
+         f"{planned_pct:.1f}% against {PLANNED_UTILIZATION:.0f}%")
     low, high = PLACED_UTILIZATION
     rule("placed utilization", low <= placed_pct <= high,
          f"{placed_pct:.1f}% (cells, taps and macros over the core), bounds {low:.0f} to {high:.0f}%")
@@ -156,12 +158,15 @@ def main(argv):
          "all R0 or MX, pins on the west edge" if not facing else f"turned: {', '.join(facing)}")
     east_half = [n for n, b in boxes.items() if b[0] < (core[0] + core[2]) / 2]
     rule("macros in the east half", not east_half, ", ".join(east_half) or "all four")
+    # The floorplan moves each SRAM by up to half an M4 pitch so that its pins
+    # lie on the M4 tracks, so flush means within one pitch of the edge
+    flush = 0.049
     loose = []
     for name, box in boxes.items():
-        flush_y = abs(box[1] - core[1]) < 0.01 or abs(box[3] - core[3]) < 0.01
+        flush_y = abs(box[1] - core[1]) < flush or abs(box[3] - core[3]) < flush
         if not flush_y:
             loose.append(name)
-    outer = [n for n, b in boxes.items() if abs(b[2] - core[2]) < 0.01]
+    outer = [n for n, b in boxes.items() if abs(b[2] - core[2]) < flush]
     rule("macros flush with the core", not loose and len(outer) == 2,
          f"{4 - len(loose)} on the north or south edge, {len(outer)} on the east edge")
 
@@ -200,8 +205,8 @@ def main(argv):
     spread = west and west[0] < 1.0 and west[-1] > die[3] - 1.0
     rule("pipe pin field", bool(spread) and len(west) == 584,
          f"{len(west)} pins from {west[0]:.2f} to {west[-1]:.2f} um" if west else "no pipe pins")
-    middle = (max(b[3] for b in boxes.values() if b[1] < core[1] + 0.01),
-              min(b[1] for b in boxes.values() if b[3] > core[3] - 0.01))
+    middle = (max(b[3] for b in boxes.values() if b[1] < core[1] + flush),
+              min(b[1] for b in boxes.values() if b[3] > core[3] - flush))
     east = [p["y"] for n, p in pins.items() if wanted_side(n) == "east" and p["y"] is not None]
     rule("east pins between SRAMs", east and middle[0] <= min(east) and max(east) <= middle[1],
          f"{len(east)} pins from {min(east):.2f} to {max(east):.2f} um, SRAMs leave {middle[0]:.2f} to {middle[1]:.2f}")
