@@ -10,7 +10,7 @@ PIPE_BACKEND_ENV = $(PIPE_ENV) TYP_LIBS='$(TYP_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
                    BACKEND_CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)'
 PIPE_BACKEND_RUN = $(PNR) -exit -no_splash -threads $(BACKEND_THREADS)
 
-PIPE_BACKEND_COMMON := flow/pipe/backend.mk flow/pipe/corners.tcl flow/pipe/backend_reports.tcl flow/pipe/repair_slew.tcl \
+PIPE_BACKEND_COMMON := flow/pipe/backend.mk flow/pipe/corners.tcl flow/pipe/backend_reports.tcl flow/common/repair_slew.tcl \
                        constraints/$(PIPE)_func.sdc constraints/$(PIPE)_common.sdc \
                        tools/layout_options.tcl
 

@@ -7,7 +7,7 @@ set out $::env(PIPE_DIR)
 source flow/pipe/corners.tcl
 source flow/pipe/backend_reports.tcl
 source $::env(LAYOUT_TOOL_OPTIONS)
-source flow/pipe/repair_slew.tcl
+source flow/common/repair_slew.tcl
 read_db $out/placed.odb
 
 set clk_period 925.9

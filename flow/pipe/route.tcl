@@ -10,7 +10,7 @@ set step $::env(ROUTE_STEP)
 source flow/pipe/corners.tcl
 source flow/pipe/backend_reports.tcl
 source $::env(LAYOUT_TOOL_OPTIONS)
-source flow/pipe/repair_slew.tcl
+source flow/common/repair_slew.tcl
 if {$step eq "global"} {
   read_db $out/cts.odb
 } else {

@@ -43,6 +43,7 @@ estimate_parasitics -placement
 # from spending skew on data paths.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 source $::env(LAYOUT_TOOL_OPTIONS)
+source flow/common/repair_slew.tcl
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40 $::tree_skew_option 25
 
@@ -160,12 +161,13 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 
 # Setup 20 ps past the A0 period, as at placement; hold at both corners
-repair_design
+repair_slew
 repair_timing -setup -setup_margin 20
 # Scan links between flops on different leaves take most of the hold
 # buffers: the 5% derates on a tree of about 370 ps outweigh a short Q to SI
 # path. The buffer cap is raised so that repair runs to the end.
 repair_timing -hold -hold_margin 3 -max_buffer_percent 50
+repair_slew
 detailed_placement
 check_placement
 global_connect

@@ -42,7 +42,7 @@ drt::check_drc -output_file $build_dir/final_drc.rpt
 # router's patches
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $build_dir/final.v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER* DECAP*} $build_dir/final.v
 
 # Extraction refuses a layout with shorts, which the router's report and
 # sign-off list; the figures then rest on placement estimates. Timing

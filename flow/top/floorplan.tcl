@@ -170,9 +170,13 @@ foreach box $channel_boxes {
 # Pins go first, so the grid's vias keep clear of them
 source $::env(TOP_PINS)
 
+# The top takes the partition's tap cell, so one tap master serves the whole
+# die. The well check at the top knows taps only by the masters that the top
+# itself places, and with the RVT tap here it took every n-well inside the
+# partitions (1,116) for untapped.
 tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_R \
-  -endcap_master TAPCELL_ASAP7_75t_R \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.08 -halo_width_y 1.08
 
 source flow/top/power_grid.tcl

@@ -78,4 +78,4 @@ source flow/top/place_reports.tcl
 
 write_db $build_dir/placed.odb
 write_def $build_dir/placed.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build_dir/placed.v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $build_dir/placed.v

@@ -5,6 +5,8 @@
 
 source flow/top/setup.tcl
 source flow/common/report_paths.tcl
+source $::env(LAYOUT_TOOL_OPTIONS)
+source flow/common/repair_slew.tcl
 set step $::env(ROUTE_STEP)
 if {$step eq "global"} {
   read_db $build_dir/cts.odb
@@ -93,9 +95,10 @@ if {$step eq "global"} {
   report_worst_slack -min -digits 1
 
   global_route -start_incremental
-  repair_design
+  repair_slew
   repair_timing -setup -setup_margin 20
   repair_timing -hold -hold_margin 3 -max_buffer_percent 50
+  repair_slew
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt
   check_placement
