@@ -21,12 +21,14 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+# M7 stays at 10.8 um, because the top's signals route on it: at 5.4 um
+# global routing overflowed on 46 edges and setup missed by 131 ps.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 # M8 and M9 carry the bump current sideways between bumps 86 um apart on
 # each rail, so they take the widest strap that the rules allow, at half the
 # first pitch: with each partition drawing its own 23 mW, the first grid
-# (21.6 um on M8 and M9, 10.8 um on M7) dropped 2.9% on VSS over u_pipe0
-# and 2.5% on VDD at a score SRAM, against the top's 2.0% share.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 2.0
+# (21.6 um on M8 and M9) dropped 2.9% on VSS over u_pipe0 and 2.5% on VDD
+# at a score SRAM, against the top's 2.0% share.
 add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.6   -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 1.6   -pitch 10.8 -offset 4.0
 
