@@ -758,17 +758,20 @@ Static IR drop, partition and top         1.0%, 2.0%  pending (runs)
 WNS at 925.9 ps and 888.9 ps              0 ps        pending (runs)
 ========================================  ==========  ===================
 
-15 RTL freeze
-=============
+15 Outlines and RTL freeze
+==========================
 
-The RTL is frozen, and with it the partition's ports and the outlines of
-both levels. From here on the RTL, the netlist function, the clock trees,
-the macros, the pins and the power grid change only through an ECO, as the
-B0 revision requires.
+The RTL is not frozen yet. The first full pass of both levels calls for one
+more RTL change: the top's configuration bus must be registered beside each
+partition, because the held address and data cannot cross the partition
+column and meet the partition's decode in one cycle. Freeze follows that
+change, and from then on the RTL, the netlist function, the clock trees, the
+macros, the pins and the power grid change only through an ECO, as the B0
+revision requires.
 
-The frozen outlines are given below. The partition is larger than the
-planned 115 um less its margin because its core is sized for 54% after
-routing, and the top follows it.
+The outlines of the first full pass are given below. The partition is larger
+than the planned 115 um less its margin because its core is sized for 54%
+after routing, and the top follows it.
 
 ==============  ==========================  ==========================
 Level           Die                         Core
