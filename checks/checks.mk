@@ -92,14 +92,16 @@ check-targets:
 FLAT_DIR := $(CHECKS_DIR)/flat
 FLAT_MACRO_LIBS := $(call macro_liberty,fakeram_256x64 fakeram7_128x64)
 FLAT_MACRO_LEFS := $(call macro_lef,fakeram_256x64 fakeram7_128x64)
-PIPE_VIEW_PREFIX ?= $(BUILD)/dargaville/partition/telemetry_pipe
+# The routed partition's views once they exist, else the placed ones
+PIPE_VIEW_PREFIX ?= $(if $(wildcard $(BUILD)/telemetry_pipe/telemetry_pipe_slow.lib),$(BUILD)/telemetry_pipe/telemetry_pipe,$(BUILD)/dargaville/partition/telemetry_pipe)
 
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 
 # Final netlists need the parasitics that sign-off extracts for each corner,
 # or a SPEF that layout writes. Placed netlists get an estimate from
 # placement, with ideal clocks.
-final_spef = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef \
+sign_off_corner = $(if $(filter slow,$(1)),SS,FF)
+final_spef = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(call sign_off_corner,$(2)).spef \
                                     $(BUILD)/$(1)/final_$(2).spef $(BUILD)/$(1)/final.spef))
 flat_spef  = $(if $(filter %/final.v,$(3)),$(call final_spef,$(1),$(2)),$(FLAT_DIR)/$(1)_placed.spef)
 
