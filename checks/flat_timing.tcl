@@ -97,6 +97,10 @@ proc report_mode {mode} {
   if {[all_clocks] ne {}} {
     delete_clock [all_clocks]
   }
+  # The port budgets count from the mean clock arrival at the registers
+  # (at_mean_arrival), which the constraints measure only once they are told
+  # that the tree is built; without it they count from the ideal edge.
+  set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
   read_sdc constraints/dargaville_${mode}.sdc
   if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
