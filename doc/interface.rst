@@ -179,11 +179,12 @@ setup phase falls while the synchronized ``presetn`` still holds the slave in
 reset complete normally, with extra wait cycles.
 
 Through the bridge the core half performs each access exactly once. Every
-access completes 2 ``clk`` cycles after its access pulse in the core, before
+access completes 3 ``clk`` cycles after its access pulse in the core, before
 ``pready`` rises. A write to DROPS or REPORTS takes effect at the first of
 these edges, and a write to a configuration register or a partition counter
-at the second, the edge that ends its request on the configuration bus
-(section 6). A read returns the value at the same edge.
+at the third, the edge that ends its request on the configuration bus
+(section 6). A read of a top register returns the value at the first edge,
+and a read of a partition register the value at the third.
 
 5 Registers
 ===========
@@ -272,8 +273,10 @@ during the core reset itself, since every access then ends with ``pslverr``.
 6 Partition configuration bus
 =============================
 
-The top's register file reaches each partition over ``config_*``. A request
-is ``config_valid`` 1 for one cycle. A write takes effect at the edge that
+The top's register file reaches each partition over ``config_*``, through
+two register stages: one at the register file, loaded at the first edge after
+the access pulse, and one beside the partition, loaded at the second. A
+request is ``config_valid`` 1 for one cycle. A write takes effect at the edge that
 ends the request cycle. Read data is loaded into ``config_rdata`` at that edge
 and is valid in the following cycle. ``config_rdata`` is loaded only by a read
 and holds its value otherwise. The words are listed below.

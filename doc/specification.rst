@@ -142,15 +142,15 @@ Total                                                               9 clk, 4 pcl
 **APB reset**
 ``presetn`` captured by the ``pclk`` synchronizer, request dropped  3 pclk         30.0 ns
 Request 0 captured by the core half's ``clk`` synchronizer          3 clk          2.8 ns
-Core half completes an access in flight and drops acknowledge       3 clk          2.8 ns
+Core half completes an access in flight and drops acknowledge       4 clk          3.7 ns
 Acknowledge 0 captured by the ``pclk`` synchronizer                 3 pclk         30.0 ns
-Total                                                               6 clk, 6 pclk  65.6 ns
+Total                                                               7 clk, 6 pclk  66.5 ns
 ==================================================================  =============  =======
 
-A core register access completes 2 ``clk`` cycles after it is taken, and
+A core register access completes 3 ``clk`` cycles after it is taken, and
 with the request already low the acknowledge falls one cycle later. The
-longer chain is 65.6 ns. One more ``pclk`` cycle is allowed because the
-release itself is sampled with one cycle of uncertainty, which gives 75.6 ns,
+longer chain is 66.5 ns. One more ``pclk`` cycle is allowed because the
+release itself is sampled with one cycle of uncertainty, which gives 76.5 ns,
 and the minimum is rounded up to 8 ``pclk`` cycles (80 ns). The same minimum
 applies to ``rst_n``, whose chain (48.3 ns) is shorter. A core reset of this
 length also lasts more than 86 ``clk`` cycles at A0, far longer than the
@@ -541,7 +541,10 @@ APB is 32 bits wide with a 12-bit byte address. The APB slave and one half of
 a four-phase request and acknowledge handshake run on ``pclk``. The other half,
 the register file and the configuration bus to the partitions run on ``clk``.
 Address, write data and read data are held stable while the handshake is open,
-so they cross as qualified data. An access to a core register takes at least
+so they cross as qualified data. The configuration bus has two register
+stages, one at the register file and one beside each partition, so that the
+flight across the partition column and the partition's decode each have a
+cycle. An access to a core register takes at least
 three ``pclk`` wait cycles. The core half's held read data and error flag have
 no reset, because the handshake qualifies them.
 

@@ -48,6 +48,11 @@ module register_file (
   logic [1:0]       read_partition;
   logic [31:0]      read_value;
   logic             read_error;
+  logic             flight_pending;
+  logic             flight_from_partition;
+  logic [1:0]       flight_partition;
+  logic [31:0]      flight_value;
+  logic             flight_error;
   logic             done_pending;
   logic             done_from_partition;
   logic [1:0]       done_partition;
@@ -73,17 +78,28 @@ module register_file (
   end
 
   // Configuration bus
+  // Two register stages: the first at the register file, the second beside
+  // its partition, so that the flight across the partition column and the
+  // partition's decode each take a cycle of their own.
   for (genvar p = 0; p < 4; p++) begin : g_partition
     logic        bus_clk;
+    logic        request_held;
     logic        write_held;
     logic [5:0]  address_held;
     logic [31:0] wdata_held;
+    logic        near_clk;
+    logic        near_valid;
+    logic        near_write;
+    logic [5:0]  near_address;
+    logic [31:0] near_wdata;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        config_valid[p] <= 1'b0;
+        request_held <= 1'b0;
+        near_valid <= 1'b0;
       end else begin
-        config_valid[p] <= access_valid & partition_target[p];
+        request_held <= access_valid & partition_target[p];
+        near_valid <= request_held;
       end
     end
 
@@ -100,9 +116,23 @@ module register_file (
       wdata_held <= access_wdata;
     end
 
-    assign config_write[p] = write_held;
-    assign config_addr[p] = address_held;
-    assign config_wdata[p] = wdata_held;
+    clock_gate near_gate (
+      .clk         (clk),
+      .enable      (request_held),
+      .test_enable (scan_en),
+      .gated_clk   (near_clk)
+    );
+
+    always_ff @(posedge near_clk) begin
+      near_write <= write_held;
+      near_address <= address_held;
+      near_wdata <= wdata_held;
+    end
+
+    assign config_valid[p] = near_valid;
+    assign config_write[p] = near_write;
+    assign config_addr[p] = near_address;
+    assign config_wdata[p] = near_wdata;
   end
 
   // Top counters
@@ -188,14 +218,18 @@ module register_file (
     end
   end
 
-  // Response pipeline, matched to the partition read latency
+  // Response pipeline, matched to the partition read latency: the request
+  // is two stages on the configuration bus, and the partition loads its read
+  // data at the edge that ends the request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
+      flight_pending <= 1'b0;
       done_pending <= 1'b0;
     end else begin
       read_pending <= access_valid;
-      done_pending <= read_pending;
+      flight_pending <= read_pending;
+      done_pending <= flight_pending;
     end
   end
 
@@ -210,10 +244,19 @@ module register_file (
 
   always_ff @(posedge clk) begin
     if (read_pending) begin
-      done_from_partition <= read_from_partition;
-      done_partition <= read_partition;
-      done_value <= read_value;
-      done_error <= read_error;
+      flight_from_partition <= read_from_partition;
+      flight_partition <= read_partition;
+      flight_value <= read_value;
+      flight_error <= read_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flight_pending) begin
+      done_from_partition <= flight_from_partition;
+      done_partition <= flight_partition;
+      done_value <= flight_value;
+      done_error <= flight_error;
     end
   end
 

@@ -82,7 +82,7 @@ proc fence {name box patterns} {
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
     # The database keeps the netlist's escapes before brackets
     set plain [string map {\\ ""} [$inst getName]]
     foreach pattern $patterns {
@@ -99,10 +99,13 @@ proc fence {name box patterns} {
   puts "region $name: $count instances"
 }
 
-# Queues, shard and reset stage of each destination beside its partition
+# Queues, shard, reset stage and the configuration bus's second stage of each
+# destination beside its partition. A cell joins the first region that names
+# it, so these come before the control region's patterns.
 for {set index 0} {$index < 4} {incr index} {
   fence destination$index $segment_box($index) [list \
     "u_crossbar.g_destination\\\[$index\\\].*" \
+    "u_registers.g_partition\\\[$index\\\].near_*" \
     "u_shard$index.*" \
     "u_reset_pipeline.partition_stage\\\[$index\\\]*"]
 }
