@@ -99,7 +99,8 @@ pipe-final: $(PIPE_DIR)/final.odb
 PIPE_VIEW_CORNERS := slow typical fast
 
 $(PIPE_DIR)/views.stamp: $(PIPE_DIR)/final.odb FORCE
-	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/final.def flow/pipe/views.tcl $(PIPE_BACKEND_COMMON) \
+	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/final.def flow/pipe/views.tcl flow/pipe/simplify_abstract.py \
+	  $(PIPE_BACKEND_COMMON) \
 	  -- $(PIPE_VIEW_CORNERS)
 
 $(PIPE_DIR)/$(PIPE).lef: $(PIPE_DIR)/views.stamp
@@ -109,6 +110,7 @@ $(PIPE_DIR)/$(PIPE).lef: $(PIPE_DIR)/views.stamp
 	    $(PIPE_BACKEND_RUN) -log $(PIPE_DIR)/views_$$corner.log flow/pipe/views.tcl > /dev/null \
 	    || { tail -30 $(PIPE_DIR)/views_$$corner.log; exit 1; }; \
 	done
+	python3 flow/pipe/simplify_abstract.py $(PIPE_DIR)/$(PIPE)_exact.lef $@
 
 pipe-views: $(PIPE_DIR)/$(PIPE).lef
 .PHONY: pipe-views

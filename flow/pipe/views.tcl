@@ -47,9 +47,10 @@ write_timing_model -library_name telemetry_pipe_$corner -cell_name telemetry_pip
   $out/telemetry_pipe_$corner.lib
 # The abstract keeps the wires' own shapes. Merged shapes (the default
 # growth) closed the pin columns on M4 and M6 to the top's router, which
-# then left 22 markers at the partitions' pin edges.
+# then left 22 markers at the partitions' pin edges. The make rule merges the
+# inner shapes of M1 to M3 afterwards (flow/pipe/simplify_abstract.py).
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_factor 0 $out/telemetry_pipe.lef
+  write_abstract_lef -bloat_factor 0 $out/telemetry_pipe_exact.lef
 }
 
 # ----------------------------------------------------------------------------
