@@ -39,12 +39,14 @@ endef
 $(eval $(call top_backend_stage,cts,flow/top/cts.tcl,$(TOP_DIR)/placed.odb,flow/top/clock_report.tcl flow/common/repair_slew.tcl))
 $(eval $(call top_backend_stage,groute,flow/top/route.tcl,$(TOP_DIR)/cts.odb,flow/top/clock_report.tcl flow/common/repair_slew.tcl,ROUTE_STEP=global))
 $(eval $(call top_backend_stage,route,flow/top/route.tcl,$(TOP_DIR)/groute.odb,flow/top/clock_report.tcl flow/common/repair_slew.tcl,ROUTE_STEP=detailed))
-$(eval $(call top_backend_stage,final,flow/top/finish.tcl,$(TOP_DIR)/route.odb,flow/top/clock_report.tcl flow/common/repair_slew.tcl))
+$(eval $(call top_backend_stage,eco,flow/top/eco.tcl,$(TOP_DIR)/route.odb,flow/top/clock_report.tcl))
+$(eval $(call top_backend_stage,final,flow/top/finish.tcl,$(TOP_DIR)/eco.odb,flow/top/clock_report.tcl flow/common/repair_slew.tcl))
 
 top-cts: $(TOP_DIR)/cts.odb
 top-groute: $(TOP_DIR)/groute.odb
 top-route: $(TOP_DIR)/route.odb
-.PHONY: top-cts top-groute top-route
+top-eco: $(TOP_DIR)/eco.odb
+.PHONY: top-cts top-groute top-route top-eco
 
 # ----------------------------------------------------------------------------
 # GDS: the kit's cells and the partition merged into the routed top

@@ -5,7 +5,7 @@
 
 source flow/top/setup.tcl
 source flow/common/report_paths.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_top_constraints $::env(CLK_PERIOD)
 set_propagated_clock [all_clocks]

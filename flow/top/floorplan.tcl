@@ -110,16 +110,79 @@ for {set index 0} {$index < 4} {incr index} {
     "u_reset_pipeline.partition_stage\\\[$index\\\]*"]
 }
 
+# The flops have inverted outputs only, so synthesis puts an inverter behind
+# each. A cell whose every input comes from one region's cells joins that
+# region, or the control region's pattern below would take the inverters of
+# the configuration bus's second stage back to the north end.
+proc join_followers {} {
+  set joined 0
+  foreach group [$::block getGroups] {
+    foreach inst [$group getInsts] {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 40} continue
+        foreach load [$net getITerms] {
+          set follower [$load getInst]
+          if {![$load isInputSignal] || [$follower getGroup] ne "NULL"} continue
+          if {[[$follower getMaster] isBlock] || [$follower isFixed]} continue
+          set inside 1
+          foreach input [$follower getITerms] {
+            if {![$input isInputSignal]} continue
+            set driver_net [$input getNet]
+            if {$driver_net eq "NULL"} continue
+            set driver [$driver_net getFirstOutput]
+            if {$driver eq "NULL" || [[$driver getInst] getGroup] ne $group} {
+              set inside 0
+              break
+            }
+          }
+          if {$inside} {
+            $group addInst $follower
+            incr joined
+          }
+        }
+      }
+    }
+  }
+  puts "joined as followers of a region's cells: $joined"
+}
+join_followers
+
 # Register access, resets and time at the north end
 fence control $control_box {
   u_apb_slave.* u_bridge.* u_registers.* u_core_reset_sync.* u_apb_reset_sync.*
   u_reset_pipeline.first_stage* u_reset_pipeline.core_* timestamp_ticks*
 }
 
-# Cells that no pattern names, such as the crossbar's round-robin and drop
-# counters and the APB slave's logic, join the region of the cells that they
-# connect to most; the placer keeps no room outside the regions. Wide nets
-# (clock, reset, scan enable, time) carry no vote.
+# Cells that no pattern names, such as the crossbar's destination decode,
+# round-robin and drop counters and the APB slave's logic, join a region by
+# their connections; the placer keeps no room outside the regions. A cell
+# follows the cells that it drives first, so that logic between a partition's
+# port and a destination's queue goes beside the queue that it feeds: a vote
+# over all connections sent pipe 3's record decode to destination 0, 240 um
+# from its queue. Only a cell that drives no region's cell, even through
+# other unplaced cells, votes over its inputs too. Wide nets (clock, reset,
+# scan enable, time) carry no vote.
+proc region_votes {inst sides} {
+  set votes {}
+  foreach iterm [$inst getITerms] {
+    set side [expr {[$iterm isOutputSignal] ? "out" : "in"}]
+    if {$side ni $sides} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 40} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      if {$side eq "out" && ![$other isInputSignal]} continue
+      set group [[$other getInst] getGroup]
+      if {$group ne "NULL"} {
+        dict incr votes [$group getName]
+      }
+    }
+  }
+  return $votes
+}
+
 proc join_neighbours {} {
   set left {}
   foreach inst [$::block getInsts] {
@@ -127,36 +190,40 @@ proc join_neighbours {} {
       lappend left $inst
     }
   }
+  set sides {out}
+  set by_inputs 0
   while {[llength $left] > 0} {
     set still {}
+    set chosen {}
     foreach inst $left {
-      set votes {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 40} continue
-        foreach other [$net getITerms] {
-          set group [[$other getInst] getGroup]
-          if {$group ne "NULL"} {
-            dict incr votes [$group getName]
-          }
-        }
-      }
+      set votes [region_votes $inst $sides]
       if {[dict size $votes] == 0} {
         lappend still $inst
         continue
       }
-      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      lappend chosen $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    }
+    # A pass decides from the regions as they stood at its start
+    foreach {inst best} $chosen {
       [$::block findGroup $best] addInst $inst
+      if {$sides ne "out"} {
+        incr by_inputs
+      }
     }
     if {[llength $still] == [llength $left]} {
+      if {$sides eq "out"} {
+        set sides {out in}
+        continue
+      }
       break
     }
+    set sides {out}
     set left $still
   }
   foreach inst $left {
     [$::block findGroup control] addInst $inst
   }
-  puts "joined by connection: [llength $left] left to the control region"
+  puts "joined by connection: $by_inputs by their inputs, [llength $left] left to the control region"
 }
 join_neighbours
 
