@@ -14,6 +14,14 @@ the macro outline shrunk by INSET_UM are replaced by one rectangle, their
 bounding box; shapes nearer the edge, every pin and every other layer are
 kept as written. The merged rectangle covers every shape that it replaces,
 so the top sees at least the partition's own metal there.
+
+The abstract also repeats each pin's own shape, and the wire that leaves it,
+as obstructions. A checker then reads the metal of a pin's own net as a
+foreign shape at the pin, and flags an end-of-line keep-out wherever a top
+wire ends on a pin (2,072 markers in one strip of the west edge). An
+obstruction that lies inside a pin shape on its layer is dropped, and one
+that overlaps or touches a pin shape, which can only be that pin's own
+metal, becomes part of the pin.
 """
 
 import sys
@@ -64,6 +72,60 @@ def main(argv):
         fail(f"expected one macro with a SIZE, found {macros} macros")
     inner = (INSET_UM, INSET_UM, size[0] - INSET_UM, size[1] - INSET_UM)
 
+    # Pin shapes by layer, and the line that ends each pin's port
+    pin_shapes = {}    # layer -> list of (box, pin)
+    port_end = {}      # pin -> index of the END line of its PORT
+    pin = None
+    in_port = False
+    layer = None
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif words[:1] == ["PORT"] and pin is not None:
+            if pin in port_end:
+                fail(f"pin {pin} has more than one PORT")
+            in_port = True
+        elif words[:1] == ["END"] and in_port:
+            port_end[pin] = index
+            in_port = False
+        elif words[:1] == ["END"] and len(words) > 1 and words[1] == pin:
+            pin = None
+        elif words[:1] == ["OBS"]:
+            break
+        elif in_port and words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif in_port and words[:1] in (["RECT"], ["POLYGON"]):
+            box = shape_box(words)
+            if box is None:
+                fail(f"unparsed pin shape of {pin}: {line.strip()}")
+            pin_shapes.setdefault(layer, []).append((box, pin))
+    buckets = {}       # (layer, column) -> shapes, columns 1 um wide
+    for name, shapes in pin_shapes.items():
+        for box, owner in shapes:
+            for column in range(int(box[0]), int(box[2]) + 1):
+                buckets.setdefault((name, column), []).append((box, owner))
+
+    def pin_of(name, box):
+        """The pin whose shape on layer name overlaps or touches box, and
+        whether box lies inside that shape."""
+        owners = {}
+        inside = False
+        for column in range(int(box[0]), int(box[2]) + 1):
+            for shape, owner in buckets.get((name, column), ()):
+                if (box[0] <= shape[2] and shape[0] <= box[2]
+                        and box[1] <= shape[3] and shape[1] <= box[3]):
+                    owners[owner] = True
+                    if (shape[0] <= box[0] and shape[1] <= box[1]
+                            and box[2] <= shape[2] and box[3] <= shape[3]):
+                        inside = True
+        if len(owners) > 1:
+            fail(f"an obstruction on {name} at {box} meets the pins {sorted(owners)}")
+        return (next(iter(owners)) if owners else None), inside
+
+    extra = {}         # pin -> list of (layer, RECT line)
+    dropped = 0
+
     out = []
     in_obs = False
     layer = None
@@ -92,6 +154,19 @@ def main(argv):
             obs_indent = line[:len(line) - len(line.lstrip())]
             out.append(line)
             continue
+        if words[:1] in (["RECT"], ["POLYGON"]) and layer in pin_shapes:
+            box = shape_box(words)
+            if box is None:
+                fail(f"unparsed obstruction line: {line.strip()}")
+            owner, inside = pin_of(layer, box)
+            if owner is not None:
+                if inside:
+                    dropped += 1
+                elif words[0] == "RECT":
+                    extra.setdefault(owner, []).append((layer, line.strip()))
+                else:
+                    fail(f"a polygon obstruction meets pin {owner}: {line.strip()}")
+                continue
         if words[:1] in (["RECT"], ["POLYGON"]) and layer in MERGED_LAYERS:
             box = shape_box(words)
             if box is None:
@@ -113,8 +188,22 @@ def main(argv):
     if not merged:
         fail(f"no obstruction on {', '.join(MERGED_LAYERS)} lies inside the outline less {INSET_UM} um")
 
+    # The pins' own metal goes into their ports, ahead of each port's END.
+    # Lines before the OBS section are copied one for one, so the indices
+    # found above hold in out.
+    for owner in sorted(extra, key=lambda name: -port_end[name]):
+        index = port_end[owner]
+        indent = out[index][:len(out[index]) - len(out[index].lstrip())] + "  "
+        added = []
+        for name, rect in extra[owner]:
+            added.append(f"{indent}LAYER {name} ;\n")
+            added.append(f"{indent}  {rect}\n")
+        out[index:index] = added
+
     with open(argv[2], "w") as handle:
         handle.writelines(out)
+    moved = sum(len(shapes) for shapes in extra.values())
+    print(f"pins: {dropped} obstructions inside a pin dropped, {moved} joined to {len(extra)} pins")
     for name in MERGED_LAYERS:
         if name in counts:
             print(f"{name}: {counts[name]} inner obstructions merged into one rectangle")

@@ -54,7 +54,7 @@ top-eco: $(TOP_DIR)/eco.odb
 
 TOP_GDS_INPUTS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(PIPE_GDS)
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/top/merge_gds.py $(PIPE_GDS)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/final.odb flow/top/merge_gds.py $(PIPE_GDS)
 	@echo "gds: $(TOP_DIR)/merge_gds.log"
 	@$(PYTHON_EXE) flow/top/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lef,fakeram7_128x64) $(PIPE_ABSTRACT) \
@@ -71,7 +71,7 @@ top-final: $(TOP_DIR)/final.gds
 # Layout picture
 # ----------------------------------------------------------------------------
 
-doc/layout_dargaville.png: $(TOP_DIR)/final.def flow/top/layout_picture.tcl
+doc/layout_dargaville.png: $(TOP_DIR)/final.def $(TOP_DIR)/final.odb flow/top/layout_picture.tcl
 	@TECH_LEF='$(TECH_LEF)' TOP_LEFS='$(CELL_LEFS) $(call macro_lef,fakeram7_128x64) $(PIPE_ABSTRACT)' \
 	  PICTURE_DEF='$<' PICTURE_PNG='$@' QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(TOP_BACKEND_CPUS) openroad -exit -no_splash flow/top/layout_picture.tcl \

@@ -122,7 +122,7 @@ TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/place_reports.tcl flow/top/setu
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb FORCE
 	@python3 flow/common/stamp.py $@ $(TOP_DIR)/floorplan.def $(TOP_PLACE_SCRIPTS) $(TOP_SDC_FILES) \
-	  $(PIPE_VIEW_DIR)/telemetry_pipe_slow.lib -- $(TOP_PERIOD) $(DONT_USE_CELLS)
+	  $(PIPE_ABSTRACT) $(PIPE_VIEW_DIR)/telemetry_pipe_slow.lib -- $(TOP_PERIOD) $(DONT_USE_CELLS)
 
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
 	@echo "placement: $(TOP_DIR)/place.log"
