@@ -47,6 +47,16 @@ if {$step eq "global"} {
         [expr {[$box xMin] + $inset_x}] [expr {[$box yMin] + $inset_y}] \
         [expr {[$box xMax] - $inset_x}] [expr {[$box yMax] - $inset_y}]
     }
+    # No top via lands inside the outline: the abstract shows the partition's
+    # metal but not its vias, and top vias dropped onto the pins' own wires
+    # within the edge bands stood closer than 33 nm to the partition's vias
+    # (V4 and V5 spacing in the merged GDS). Pins are entered on their own
+    # layer from outside. V6 stays open: the partition has no via above M6,
+    # and the top's grid drops its V6 onto the partition's M6 supply pins.
+    foreach layer {V1 V2 V3 V4 V5} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
   }
 
   # Within the edge bands, a via onto an M4 pin may use an M5 track only
