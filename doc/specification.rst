@@ -764,21 +764,24 @@ WNS at 925.9 ps and 888.9 ps              0 ps        pending (runs)
 15 Outlines and RTL freeze
 ==========================
 
-The RTL is not frozen yet. The first full pass of both levels calls for one
-more RTL change: the top's configuration bus must be registered beside each
-partition, because the held address and data cannot cross the partition
-column and meet the partition's decode in one cycle. Freeze follows that
-change, and from then on the RTL, the netlist function, the clock trees, the
-macros, the pins and the power grid change only through an ECO, as the B0
-revision requires.
+The RTL is frozen. The first full pass of both levels called for one RTL
+change: a second register stage of the top's configuration bus beside each
+partition (section 9), because the held address and data could not cross
+the partition column and meet the partition's decode in one cycle (setup
+19.0 ps short at five endpoints of the top). With it the top meets the A0
+period. From the freeze on, the RTL, the netlist function, the clock trees,
+the macros, the pins and the power grid change only through an ECO, as the
+B0 revision requires.
 
-The outlines of the first full pass are given below. The partition is larger
-than the planned 115 um less its margin because its core is sized for 54%
-after routing, and the top follows it.
+The outlines are fixed as below. The partition is larger than the planned
+115 um less its margin because its core is sized for 54% after routing, and
+the top follows it. The top's channels are 11.66 um on the west side and
+8.64, 6.48, 6.48, 6.48 and 10.26 um between the partitions from south to
+north.
 
-==============  ==========================  ==========================
-Level           Die                         Core
-==============  ==========================  ==========================
-telemetry_pipe  114.48 by 114.48 um         112.32 by 112.32 um
-dargaville      154.17 by 496.26 um         154.17 by 496.26 um
-==============  ==========================  ==========================
+==============  ====================  ====================  ============
+Level           Die                   Core                  Die area
+==============  ====================  ====================  ============
+telemetry_pipe  114.48 by 114.48 um   112.32 by 112.32 um   13,106 um2
+dargaville      154.17 by 496.26 um   154.17 by 496.26 um   76,508 um2
+==============  ====================  ====================  ============

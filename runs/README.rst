@@ -17,26 +17,34 @@ own extraction, the others from the flow's reports of the same layout. DRC
 counts the router's markers. The record named in the last column gives the
 paths, the diagnosis and the fix.
 
-==============  ===  =============  =========  =====  =========  ========  ====  ==========  ====================================
-Level           Run  Stage reached  WNS        TNS    Hold       Overflow  DRC   Die area    Record
-==============  ===  =============  =========  =====  =========  ========  ====  ==========  ====================================
-telemetry_pipe  1    sign-off       +50.3 (s)  0      +8.5 (s)   0         0     12,135 um2  telemetry_pipe-cts-1,
-                                                                                             -route-1, -signoff-1
-telemetry_pipe  2    routed         +36.8      0      +6.4       0         0     13,106 um2  telemetry_pipe-floorplan-2
-telemetry_pipe  3    global route   n/a        n/a    n/a        1         n/a   13,106 um2  telemetry_pipe-floorplan-2 (section 5)
-telemetry_pipe  4    global route   n/a        n/a    n/a        36        n/a   13,106 um2  telemetry_pipe-floorplan-2 (section 5)
-telemetry_pipe  5    sign-off PASS  +49.7 (s)  0      +8.3 (s)   0         0     13,106 um2  telemetry_pipe-floorplan-2 (section 5)
-dargaville      1-2  clock tree     +43.5      0      +5.7       n/a       n/a   74,041 um2  dargaville-cts-1
-dargaville      3-10 routed         +45.3      0      +5.5       0         5     76,508 um2  dargaville-route-1 to -3 (last run)
-dargaville      s1   sign-off       +62.8 (s)  0      +4.3 (s)   0         22    76,508 um2  dargaville-signoff-1
-dargaville      s2   sign-off       +67.1 (s)  0      +4.3 (s)   0         22    76,508 um2  dargaville-signoff-1
-dargaville      11   routed         +2.4       0      +7.5       n/a       0     76,508 um2  dargaville-route-4
-dargaville      s3   sign-off       +2.4 (s)   0      +7.1 (s)   n/a       0     76,508 um2  dargaville-route-4
-dargaville      12   routed         -131.2     -289   +5.7       46        0     76,508 um2  dargaville-route-4
-dargaville      13   routed         -18.5      -44    +4.9       1         0     76,508 um2  dargaville-route-4
-dargaville      14   routed         -219.9     -7622  +3.7       58        0     76,508 um2  dargaville-route-4
-dargaville      s4   sign-off       -19.0 (s)  -52    +5.1 (s)   1         0     76,508 um2  dargaville-signoff-2
-==============  ===  =============  =========  =====  =========  ========  ====  ==========  ====================================
+==============  =====  =============  =========  =====  =========  ========  ====  ==========  ====================================
+Level           Run    Stage reached  WNS        TNS    Hold       Overflow  DRC   Die area    Record
+==============  =====  =============  =========  =====  =========  ========  ====  ==========  ====================================
+telemetry_pipe  1      sign-off       +50.3 (s)  0      +8.5 (s)   0         0     12,135 um2  telemetry_pipe-cts-1,
+                                                                                               -route-1, -signoff-1
+telemetry_pipe  2      routed         +36.8      0      +6.4       0         0     13,106 um2  telemetry_pipe-floorplan-2
+telemetry_pipe  3      global route   n/a        n/a    n/a        1         n/a   13,106 um2  telemetry_pipe-floorplan-2 (section 5)
+telemetry_pipe  4      global route   n/a        n/a    n/a        36        n/a   13,106 um2  telemetry_pipe-floorplan-2 (section 5)
+telemetry_pipe  5      sign-off PASS  +49.7 (s)  0      +8.3 (s)   0         0     13,106 um2  telemetry_pipe-floorplan-2 (section 5)
+dargaville      1-2    clock tree     +43.5      0      +5.7       n/a       n/a   74,041 um2  dargaville-cts-1
+dargaville      3-10   routed         +45.3      0      +5.5       0         5     76,508 um2  dargaville-route-1 to -3 (last run)
+dargaville      s1     sign-off       +62.8 (s)  0      +4.3 (s)   0         22    76,508 um2  dargaville-signoff-1
+dargaville      s2     sign-off       +67.1 (s)  0      +4.3 (s)   0         22    76,508 um2  dargaville-signoff-1
+dargaville      11     routed         +2.4       0      +7.5       n/a       0     76,508 um2  dargaville-route-4
+dargaville      s3     sign-off       +2.4 (s)   0      +7.1 (s)   n/a       0     76,508 um2  dargaville-route-4
+dargaville      12     routed         -131.2     -289   +5.7       46        0     76,508 um2  dargaville-route-4
+dargaville      13     routed         -18.5      -44    +4.9       1         0     76,508 um2  dargaville-route-4
+dargaville      14     routed         -219.9     -7622  +3.7       58        0     76,508 um2  dargaville-route-4
+dargaville      s4     sign-off       -19.0 (s)  -52    +5.1 (s)   1         0     76,508 um2  dargaville-signoff-2
+dargaville      15     routed         -319.6     -5547  +3.9       n/a       n/a   76,508 um2  dargaville-route-5
+dargaville      16     routed         -41.4      -281   +5.8       n/a       n/a   76,508 um2  dargaville-route-5
+dargaville      17     routed         +25.8      0      -4.0       n/a       0     76,508 um2  dargaville-route-5
+dargaville      18-21  ECO            +25.8      0      +3.1       n/a       0     76,508 um2  dargaville-route-5
+dargaville      22     routed         +27.6      0      +6.3       19        0     76,508 um2  dargaville-route-5
+dargaville      s5     sign-off       +27.6 (s)  0      +6.1 (s)   19        0     76,508 um2  dargaville-route-5 (section 4)
+dargaville      23     routed         +26.4      0      +6.2       n/a       0     76,508 um2  dargaville-route-5 (section 4)
+dargaville      24     routed         +25.3      0      +6.0       n/a       0     76,508 um2  dargaville-route-5 (section 4)
+==============  =====  =============  =========  =====  =========  ========  ====  ==========  ====================================
 
 2 Sign-off figures
 ==================
