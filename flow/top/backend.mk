@@ -100,3 +100,16 @@ top-signoff: $(TOP_DIR)/final.gds
 	  $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY)) $(if $(TOP_SIGNOFF_RECORD),--record) \
 	  --out $(BUILD)/signoff/$(TOP)
 .PHONY: top-signoff
+
+# ----------------------------------------------------------------------------
+# Endpoints and cells that miss the B0 period on the routed A0 top
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/b0_metrics.txt: $(TOP_DIR)/final.odb flow/top/b0_report.tcl
+	@echo "B0 count: $(TOP_DIR)/b0_report.log"
+	@$(TOP_BACKEND_ENV) $(TOP_BACKEND_RUN) -log $(TOP_DIR)/b0_report.log flow/top/b0_report.tcl > /dev/null \
+	  || { tail -20 $(TOP_DIR)/b0_report.log; exit 1; }
+	@cat $@
+
+top-b0: $(TOP_DIR)/b0_metrics.txt
+.PHONY: top-b0
