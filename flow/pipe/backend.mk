@@ -116,6 +116,20 @@ pipe-views: $(PIPE_DIR)/$(PIPE).lef
 .PHONY: pipe-views
 
 # ----------------------------------------------------------------------------
+# Layout picture, drawn by the open tool
+# ----------------------------------------------------------------------------
+
+doc/layout_telemetry_pipe.png: $(PIPE_DIR)/final.def $(PIPE_DIR)/final.odb flow/pipe/layout_picture.tcl
+	@TECH_LEF='$(TECH_LEF)' PIPE_LEFS='$(CELL_LEFS) $($(PIPE)_MACRO_LEFS)' \
+	  PICTURE_DEF='$<' PICTURE_PNG='$@' QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/pipe/layout_picture.tcl > $(PIPE_DIR)/layout_picture.log 2>&1 \
+	  || { tail -20 $(PIPE_DIR)/layout_picture.log; exit 1; }
+	@python3 -c "import os, sys; size = os.path.getsize('$@'); print('picture: $@,', size // 1024, 'KB'); sys.exit(size > 300 * 1024)"
+
+pipe-picture: doc/layout_telemetry_pipe.png
+.PHONY: pipe-picture
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
