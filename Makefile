@@ -61,9 +61,9 @@ ci: $(CI_STEPS)
 
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory pipe-final pipe-views || failed=1; \
+	$(MAKE) --no-print-directory pipe-final pipe-views pipe-picture || failed=1; \
 	$(MAKE) --no-print-directory pipe-signoff || failed=1; \
-	$(MAKE) --no-print-directory top-final top-picture PIPE_STAGE=routed || failed=1; \
+	$(MAKE) --no-print-directory top-final top-picture top-b0 PIPE_STAGE=routed || failed=1; \
 	$(MAKE) --no-print-directory top-signoff PIPE_STAGE=routed || failed=1; \
 	$(MAKE) --no-print-directory -k checks || failed=1; \
 	test $$failed -eq 0

@@ -119,3 +119,30 @@ below V6 lies inside an outline (79 V6 vias onto the east M6 pins remain,
 and the partition has no via above M6), and detailed routing left 0
 markers. The level check needs a partition run newer than the RTL change,
 so the partition's whole run was repeated on its unchanged layout.
+
+5 Sign-off run 6
+================
+
+Partition sign-off run 6 judged the partition's unchanged layout of its
+run 5 after the RTL change (the top's level check asks for a partition run
+newer than the RTL), with SIGNOFF PASS and the figures of run 5: setup
++49.7 ps, hold +8.3 ps. Top sign-off run 6 (whole, recorded) judged route
+run 24:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 228 s
+   PASS  routing      6 of 6 items passed, 1157 s
+   PASS  ir           2 of 2 items passed, 1203 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... synth_cells=14683 die_area_um2=76508 core_area_um2=76508 cell_area_um2=4527.4
+            wire_length_um=3.5848e+05 power_mw=113.22 period_ns=0.9259 setup_slack_ns=0.027643
+            hold_slack_ns=0.005722 timed_endpoints=32111 exceptions=16 excepted_endpoints=324
+   SIGNOFF PASS dargaville: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst setup path is ``pipe3_valid`` into ``u_pipe3`` (+27.6 ps at SS),
+the worst hold a scan link between two entries of one crossbar queue
+(+5.7 ps at FF). IR drop is 1.63% on VDD and 1.70% on VSS (limit 2.0%),
+clock slew at the registers 27.1 ps at TT, and the DRC deck's sampled
+windows and LVS are clean. At 888.9 ps (B0) the flow counts 9 failing
+endpoints, worst -11.7 ps, on 64 cells (``make top-b0``).

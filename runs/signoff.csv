@@ -3,19 +3,19 @@ dargaville,bench_cycles,16342
 dargaville,bench_dropped_records,0
 dargaville,bench_latency_cycles,17
 dargaville,bench_records_per_cycle,1
-dargaville,cell_area_um2,4650.95
+dargaville,cell_area_um2,4527.41
 dargaville,core_area_um2,76508.4
 dargaville,die_area_um2,76508.4
 dargaville,excepted_endpoints,324
 dargaville,exceptions,16
-dargaville,hold_slack_ns,0.005088
+dargaville,hold_slack_ns,0.005722
 dargaville,max_delays_ns,0.9259
 dargaville,period_ns,0.9259
-dargaville,power_mw,113.292
-dargaville,setup_slack_ns,-0.019011
-dargaville,synth_cells,14220
-dargaville,timed_endpoints,31315
-dargaville,wire_length_um,365292
+dargaville,power_mw,113.224
+dargaville,setup_slack_ns,0.027643
+dargaville,synth_cells,14683
+dargaville,timed_endpoints,32111
+dargaville,wire_length_um,358484
 telemetry_pipe,bench_cycles,16342
 telemetry_pipe,bench_dropped_records,0
 telemetry_pipe,bench_latency_cycles,17
