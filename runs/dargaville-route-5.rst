@@ -140,8 +140,12 @@ run 24:
             hold_slack_ns=0.005722 timed_endpoints=32111 exceptions=16 excepted_endpoints=324
    SIGNOFF PASS dargaville: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The worst setup path is ``pipe3_valid`` into ``u_pipe3`` (+27.6 ps at SS),
-the worst hold a scan link between two entries of one crossbar queue
+The worst setup path is ``pipe3_valid`` into ``u_pipe3`` (+27.6 ps at SS).
+Its port buffer and wire take 49.6 ps, where the partition's input budget
+of 470 ps leaves the top 30 ps beyond the 440 ps port budget; the path
+meets timing on the partition's own margin at ``pipe_valid`` (+90.9 ps in
+its run 6), and the budget split stays a weakness to revisit. The worst
+hold is a scan link between two entries of one crossbar queue
 (+5.7 ps at FF). IR drop is 1.63% on VDD and 1.70% on VSS (limit 2.0%),
 clock slew at the registers 27.1 ps at TT, and the DRC deck's sampled
 windows and LVS are clean. At 888.9 ps (B0) the flow counts 9 failing
