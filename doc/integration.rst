@@ -24,7 +24,9 @@ levels were built and signed off in release run 1, one ``make signoff`` from
 a clean checkout of commit 355dc10. A0 passed sign-off at both levels in that
 run, as the project README records in section 2. The top's B0 was completed
 in the same build by a second ECO round of commit 5b88298 (Release run 1,
-section 3). Function, registers and port timing are specified in the
+section 3). Release run 2, one ``make signoff`` from a clean checkout of
+release 1.0 (commit 353a875), gave SIGNOFF PASS on all four configurations
+and the same layouts, so its figures equal those named here. Function, registers and port timing are specified in the
 Dargaville-INT Specification and the Dargaville-INT Interface, which these
 notes do not repeat.
 

@@ -11,15 +11,16 @@ Dargaville-INT Release Notes
 1 Release 1.0
 =============
 
-Release 1.0 is the commit that adds these notes, whose code and scripts are
-those of commit 5b88298. It delivers both revisions of the
-hard macro ``dargaville`` with its partition ``telemetry_pipe``: A0 at
-1.08 GHz (925.9 ps) and B0 at 1.125 GHz (888.9 ps) by timing ECO. The run
-that signed it off is release run 1 (``runs/release-1.rst``), a clean
-``make signoff`` of commit 355dc10, completed for the top's B0 round 2 of
-commit 5b88298 in the same build.
+Release 1.0 is commit 353a875, whose code and scripts are those of commit
+5b88298. It delivers both revisions of the hard macro ``dargaville`` with
+its partition ``telemetry_pipe``: A0 at 1.08 GHz (925.9 ps) and B0 at
+1.125 GHz (888.9 ps) by timing ECO. The run that signed it off is release
+run 2 (``runs/release-2.rst``), one ``make signoff`` from a clean checkout
+of commit 353a875, from 07:48 to 09:24 on 2026-12-26. It gave the same
+layouts and figures as release run 1 (``runs/release-1.rst``), which had
+needed the top's B0 round 2 of commit 5b88298 to pass.
 
-The table gives the four sign-off verdicts of that run and of
+The table gives the four sign-off verdicts of release run 2 and of
 ``signoff run --release`` on the same layouts.
 
 ========================  ==========  ==================================  ====================

@@ -27,8 +27,8 @@ telemetry_pipe  2      routed         +36.8      0      +6.4       0         0  
 telemetry_pipe  3      global route   n/a        n/a    n/a        1         n/a   13,106 um2  telemetry_pipe-floorplan-2 (section 5)
 telemetry_pipe  4      global route   n/a        n/a    n/a        36        n/a   13,106 um2  telemetry_pipe-floorplan-2 (section 5)
 telemetry_pipe  5      sign-off PASS  +49.7 (s)  0      +8.3 (s)   0         0     13,106 um2  telemetry_pipe-floorplan-2 (section 5)
-telemetry_pipe  6      sign-off PASS  +37.0 (s)  0      +9.0 (s)   0         0     13,106 um2  telemetry_pipe-route-2, release-1
-telemetry_pipe  B0-1   sign-off PASS  +17.7 (s)  0      +9.0 (s)   0         0     13,106 um2  b0-eco (section 2), release-1
+telemetry_pipe  6      sign-off PASS  +37.0 (s)  0      +9.0 (s)   0         0     13,106 um2  telemetry_pipe-route-2, release-1, -2
+telemetry_pipe  B0-1   sign-off PASS  +17.7 (s)  0      +9.0 (s)   0         0     13,106 um2  b0-eco (section 2), release-1, -2
 dargaville      1-2    clock tree     +43.5      0      +5.7       n/a       n/a   74,041 um2  dargaville-cts-1
 dargaville      3-10   routed         +45.3      0      +5.5       0         5     76,508 um2  dargaville-route-1 to -3 (last run)
 dargaville      s1     sign-off       +62.8 (s)  0      +4.3 (s)   0         22    76,508 um2  dargaville-signoff-1
@@ -52,9 +52,9 @@ dargaville      26     routed         +23.7      0      +8.3       n/a       0  
 dargaville      27     routed         +21.5      0      +5.7       0         0     76,508 um2  dargaville-route-6
 dargaville      s7     sign-off       +8.0 (s)   0      +5.7 (s)   0         0     76,508 um2  dargaville-route-6 (section 2)
 dargaville      28     routed         +33.2      0      +5.7       0         0     76,508 um2  dargaville-route-6
-dargaville      s8     sign-off PASS  +25.5 (s)  0      +5.7 (s)   0         0     76,508 um2  release-1
+dargaville      s8     sign-off PASS  +25.5 (s)  0      +5.7 (s)   0         0     76,508 um2  release-1, -2
 dargaville      B0-1   sign-off FAIL  +31.1 (s)  0      +5.7 (s)   0         4     76,508 um2  b0-eco (section 3), release-1
-dargaville      B0-2   sign-off PASS  +31.1 (s)  0      +5.7 (s)   0         0     76,508 um2  b0-eco (section 4), release-1
+dargaville      B0-2   sign-off PASS  +31.1 (s)  0      +5.7 (s)   0         0     76,508 um2  b0-eco (section 4), release-1, -2
 ==============  =====  =============  =========  =====  =========  ========  ====  ==========  ====================================
 
 The rows from partition run 6 and top run 25 on were made at these commits.
@@ -63,7 +63,9 @@ Top runs 25 and 26 ran on the work tree ahead of commits 5f51f11 and
 sign-off run s7 ran at commit 2efaea6, and top run 28 at commit 0d173a2.
 Release run 1 rebuilt all of them from a clean checkout of commit 355dc10
 (partition run 6, top run 28 as s8, both B0-1 rounds), and the top's B0-2 ran
-at commit 5b88298 in the same build.
+at commit 5b88298 in the same build. Release run 2 rebuilt the same rows in
+one ``make signoff`` from a clean checkout of commit 353a875, with equal
+layouts and figures (``release-2.rst``).
 
 2 Sign-off figures
 ==================

@@ -14,7 +14,9 @@ changed cells at 3% of the level's cells.
 
 The rounds ran in release run 1: round 1 of both levels at commit 355dc10,
 and the top's round 2 at commit 5b88298 in the same build
-(``runs/release-1.rst``).
+(``runs/release-1.rst``). Release run 2 ran all three rounds in one
+``make signoff`` of commit 353a875, with the same edits, files and figures
+(``runs/release-2.rst``).
 
 1 Rounds
 ========
