@@ -59,6 +59,7 @@
       "+test=latency",
       "+test=rate",
       "+test=fields",
+      "+test=lanes",
       "+test=malformed",
       "+test=registers",
       "+test=forwarding",

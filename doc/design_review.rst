@@ -94,9 +94,9 @@ No.  Case                                                      Held  Fix in the 
      entries stop updates for about 1,024 cycles and drop            ``NOTICE_WAIT`` slots. The sweep holds while a        and ``+test=latency``
      about 240 records, and a single notice in a lone                notice is pending (sections 7.6 and 7.7).
      record's slot breaks the bound of 18 cycles.
-3    Traffic to one macro stops the sweep for the whole bank,  yes   One sweep pointer per macro, a forced slot after      ``+test=expiry`` (one hot macro), ``+test=rate``
-     and old times then wrap. Two pipes sending one                  ``SWEEP_WAIT`` skips, a worst pass derived from       and model case ``clamp``
-     destination and path keep macro 0 busy in every slot,           these bounds, and a time clamp that runs even with
+3    Traffic to one macro stops the sweep for the whole bank,  yes   One sweep pointer per macro, a forced slot after      ``+test=expiry`` (one hot macro, and a busy
+     and old times then wrap. Two pipes sending one                  ``SWEEP_WAIT`` skips, a worst pass derived from       macro swept only in forced slots),
+     destination and path keep macro 0 busy in every slot,           these bounds, and a time clamp that runs even with    ``+test=rate`` and model case ``clamp``
      the single sweep pointer stalls, and an entry's next            age-out disabled (sections 7.6 and 7.8).
      record 20,000 ticks later is taken as an elapsed time of
      0. Clearing the sweep enable has the same effect.

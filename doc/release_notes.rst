@@ -21,7 +21,10 @@ layouts and figures as release run 1 (``runs/release-1.rst``), which had
 needed the top's B0 round 2 of commit 5b88298 to pass.
 
 The table gives the four sign-off verdicts of release run 2 and of
-``signoff run --release`` on the same layouts.
+``signoff run --release`` on the same layouts. The commits after release
+1.0 add records and two bench cases. The sign-off command's function checks
+passed with those cases on the layouts of release run 2
+(``runs/release-2.rst``, section 6).
 
 ========================  ==========  ==================================  ====================
 Configuration             Period      Verdict                             --release

@@ -129,3 +129,40 @@ Configuration               ``--release`` verdict
 ``dargaville_b0``           SIGNOFF PASS dargaville_b0: 31 passed
 ==========================  ====================================================
 
+6 Testbench after release 1.0
+=============================
+
+Release runs 1 and 2 left three of the partition's drawn mutants alive
+(18, 94 and 100) and two of the top's (7 and 26). The commit after the
+records of this run adds two bench cases, from the specification's rules
+for those behaviours.
+
+- ``+test=lanes`` sends a sample through every hop lane at every record
+  length, for all three fields and from each pipe, and reads it back in the
+  score with every score shift at 0 (sections 4.2, 5, 7.4 and 7.5). It
+  catches mutant 18 (lane 3, a latency bit lost in 7-word records).
+- ``+test=expiry`` gains a busy-macro case: two banks take an update in
+  every slot, all on one macro, while three rows in four of that macro hold
+  stale entries. At least 4 age-outs must come in 4,000 cycles, which only
+  the forced slot after ``SWEEP_WAIT`` skips allows (sections 7.6 to 7.8).
+  The design gives 13 for each bank. It catches mutant 94.
+
+The function checks of the sign-off command were run with the new bench on
+the layouts of release run 2 (``signoff run ... --only function``, a run
+for each configuration). The table gives their results.
+
+==========================  =====  ========  ========  ===========  ==============  ==========
+Configuration               bench  coverage  gatesim   mutants,     mutants,        Survivors
+                                                       all          control
+==========================  =====  ========  ========  ===========  ==============  ==========
+``telemetry_pipe``          PASS   PASS      PASS      30 of 30     19 of 20        100
+``dargaville``              PASS   PASS      PASS      28 of 30     20 of 20        7, 26
+``telemetry_pipe_b0``       PASS   PASS      PASS      30 of 30     19 of 20        100
+``dargaville_b0``           PASS   PASS      PASS      28 of 30     20 of 20        7, 26
+==========================  =====  ========  ========  ===========  ==============  ==========
+
+Release run 2 gave 29 of 30 and 18 of 20 for the partition. The three
+mutants left are listed in the project README (section 3), with the reason
+why no test at the ports can catch them. The bench's main figures (cycles,
+records per cycle, drops, latency) are those of the workload run and did not
+change.

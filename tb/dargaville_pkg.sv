@@ -446,4 +446,35 @@ package dargaville_pkg;
     return fill_fields(blank_stack(state, id, dest, path, ingress, bitmap, hops, beats, offset), util, occ, lat);
   endfunction
 
+  // stack whose samples all come from one hop, every other hop sampling zero
+  function automatic stack_t one_hop_stack(inout logic [63:0] state, input int id, input logic [8:0] dest,
+                                           logic [2:0] path, logic [31:0] ingress, logic [15:0] bitmap, int hops,
+                                           int hop, logic [31:0] util_word, logic [31:0] occ_word,
+                                           logic [31:0] lat_word);
+    /* verilator no_inline_task */
+    logic [31:0] util [8];
+    logic [31:0] occ  [8];
+    logic [31:0] lat  [8];
+    int          length;
+    int          beats;
+    int          offset;
+    int          low;
+    int          high;
+
+    length = 4 * hops * popcount16(bitmap);
+    beats  = (length > 64 || random_index(state, 2) == 1) ? 2 : 1;
+    if (beats == 1) offset = random_index(state, 64 - length + 1);
+    else begin
+      low    = (65 - length > 0) ? 65 - length : 0;
+      high   = (128 - length < 63) ? 128 - length : 63;
+      offset = low + random_index(state, high - low + 1);
+    end
+    for (int h = 0; h < 8; h++) begin
+      util[h] = (h == hop) ? util_word : 32'h0;
+      occ[h]  = (h == hop) ? occ_word : random_word(state) & 32'hFF00_0000;
+      lat[h]  = (h == hop) ? lat_word : 32'h0;
+    end
+    return fill_fields(blank_stack(state, id, dest, path, ingress, bitmap, hops, beats, offset), util, occ, lat);
+  endfunction
+
 endpackage

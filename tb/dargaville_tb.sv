@@ -988,6 +988,8 @@ module dargaville_tb;
   localparam int AGEOUT_BOUND    = 8192;
   localparam int SWEEP_PASS      = 4400;
   localparam int NOTICE_WAIT     = 16;
+  localparam int FORCED_WINDOW   = 4000;
+  localparam int FORCED_AGEOUTS  = 4;
 
   function automatic logic [8:0] dest_of(int partition, int local_dest);
     return {2'(partition), 7'(local_dest)};
@@ -1295,6 +1297,84 @@ module dargaville_tb;
     expect_no_drops("fields");
     check_counters("after the field cases");
     check_configuration("after the field cases");
+  endtask
+
+  // ==========================================================================
+  // Every hop lane at every record length
+  // ==========================================================================
+
+  // With every score shift 0 the score shows the sum of the three averages divided by 256. A first stack
+  // makes a new entry whose other two fields hold the complement of the sample under test, and a second
+  // stack carries the sample in one hop, with zeros in the others. The sum then lands on a multiple of 256
+  // when the sample's low byte is FF and one below it when the low byte is 00, so a bit of the sample lost
+  // or gained in its lane moves the score.
+
+  function automatic logic [15:0] lane_bitmap(int field_bit, int words, int excluded_bit);
+    logic [15:0] bitmap;
+    int          position;
+    bitmap = '0;
+    bitmap[field_bit] = 1'b1;
+    while (popcount16(bitmap) < words) begin
+      position = random_below(16);
+      if (position != excluded_bit) bitmap[position] = 1'b1;
+    end
+    return bitmap;
+  endfunction
+
+  task automatic test_lanes();
+    int          field_bit [3] = '{BIT_UTIL, BIT_QUEUE, BIT_LATENCY};
+    stack_t      carriers [$];
+    stack_t      samples  [$];
+    logic [31:0] word [3];
+    logic [15:0] bitmap;
+    logic [7:0]  high;
+    int          carrier_field;
+    int          zero_field;
+    logic [8:0]  dest;
+    logic [2:0]  path;
+
+    timestamp_step = 0;
+    timestamp = ingress_at(16'h0400);
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      if (pipe > 0) restart_core();
+      apb_write(ADDR_SCORE_SHIFT, 32'h0);
+      carriers.delete();
+      samples.delete();
+
+      for (int hop = 0; hop < MAX_HOPS; hop++) begin
+        for (int words = 1; words <= 16 && (hop + 1) * words <= 32; words++) begin
+          for (int f = 0; f < 3; f++) begin
+            high = 8'(3 + random_below(250));
+            for (int low = 0; low < 2; low++) begin
+              carrier_field = (f == 2) ? 0 : 2;
+              zero_field    = 3 - f - carrier_field;
+              word[f]             = low ? {16'h0, ~high, 8'h00} : {16'h0, high, 8'hFF};
+              word[carrier_field] = low ? 32'd255 : 32'd1;
+              word[zero_field]    = 32'd0;
+              // queue id
+              word[1]             = word[1] | (random32() & 32'hFF00_0000);
+              dest = dest_of(carriers.size() % 4, carriers.size() / 4);
+              path = 3'(random_below(8));
+              bitmap = lane_bitmap(field_bit[carrier_field], 1 + random_below(4), field_bit[f]);
+              bitmap[field_bit[zero_field]] = 1'b1;
+              carriers.push_back(one_hop_stack(random_state, next_id++, dest, path, timestamp, bitmap, 1, 0,
+                                               word[0], word[1], word[2]));
+              samples.push_back(one_hop_stack(random_state, next_id++, dest, path, timestamp,
+                                              lane_bitmap(field_bit[f], words, -1), hop + 1, hop,
+                                              word[0], word[1], word[2]));
+            end
+          end
+        end
+      end
+
+      // each pipe makes the entries of one partition, then the pipe under test samples them all
+      foreach (carriers[i]) post_stack(i % 4, carriers[i], cycle + 1 + i);
+      drain();
+      foreach (samples[i]) post_stack(pipe, samples[i], cycle + 1);
+      drain();
+      expect_no_drops($sformatf("lanes of pipe %0d", pipe));
+    end
+    check_counters("after the lanes");
   endtask
 
   // ==========================================================================
@@ -1763,6 +1843,7 @@ module dargaville_tb;
 
     notice_spacing(1, 2, tick);
     notice_spacing(3, 0, tick);
+    forced_sweep(0, 2, tick);
   endtask
 
   // Two banks take a record in every slot, from two pipes each, while paths 0 and 1 of their lower 64
@@ -1823,6 +1904,77 @@ module dargaville_tb;
                        notice_gap_min[partitions[n]]));
     end
     check_counters("after notices at full load");
+  endtask
+
+  // Two banks take an update in every slot, all on one macro, while three rows in four of that macro hold
+  // stale entries. The sweep then reaches the macro only in the slots that SWEEP_WAIT skips in a row force
+  // idle, about once in 250 cycles here, so the window sees several age-outs. Forced slots leave the
+  // queues short and records are dropped, so each pipe cycles through 16 destinations of its own that no
+  // stale entry shares, which keeps the record behind every report unambiguous. Age-out is enabled only
+  // once the updates fill every slot.
+  task automatic forced_sweep(input int first_partition, input int second_partition, input int tick);
+    int          partitions [2];
+    int          macros     [2];
+    int          stale      [2][$];
+    int          aged       [2];
+    int          code;
+    int          local_dest;
+    longint      first;
+    longint      limit;
+
+    partitions[0] = first_partition;
+    partitions[1] = second_partition;
+    macros[0]     = 1;
+    macros[1]     = 2;
+    restart_core();
+    timestamp_step = 0;
+    timestamp = ingress_at(tick);
+
+    // both rows of three destinations in four
+    for (int n = 0; n < 2; n++) stale[n].delete();
+    for (int i = 0; i < 256; i++) begin
+      if ((i / 2) % 4 == 3) continue;
+      for (int n = 0; n < 2; n++) begin
+        code = 8 * int'(dest_of(partitions[n], i / 2)) + macros[n] + 4 * (i % 2);
+        stale[n].push_back(code);
+        post_stack(2 * n + i % 2, sample_stack(9'(code / 8), 3'(code % 8), tick, 7, 32'h2000, 32'h2000, 32'h0200),
+                   cycle + 2 + 3 * i);
+      end
+    end
+    drain();
+    tick = tick + 101;
+    timestamp = ingress_at(tick);
+
+    // the other rows, from two pipes for each bank
+    first = cycle + 2;
+    for (int i = 0; i < (FORCED_WINDOW + 600) / 4; i++)
+      for (int n = 0; n < 2; n++)
+        for (int k = 0; k < 2; k++) begin
+          local_dest = 8 * (i % 16) + 4 * k + 3;
+          post_stack(2 * n + k, random_stack(dest_of(partitions[n], local_dest), 3'(macros[n] + 4 * ((i / 16) % 2)),
+                                             timestamp), first + 4 * i + 2 * k + n);
+        end
+    wait_cycles(200);
+    configure_ageout(100);
+    wait_cycles(FORCED_WINDOW);
+    for (int n = 0; n < 2; n++) begin
+      aged[n] = 0;
+      foreach (stale[n][j]) if (!bank_entry[stale[n][j] / 8][stale[n][j] % 8][63]) aged[n]++;
+    end
+    drain(300);
+
+    limit = cycle + 16000;
+    while (cycle < limit && count_stale() > 0) wait_cycles(64);
+    wait_reports();
+    if (count_stale() > 0) fail($sformatf("%0d stale entries left after the forced sweeps", count_stale()));
+    for (int n = 0; n < 2; n++) begin
+      $display("partition %0d: %0d of %0d entries of macro %0d aged out in %0d cycles of updates to it in every slot",
+               partitions[n], aged[n], stale[n].size(), macros[n], FORCED_WINDOW);
+      if (aged[n] < FORCED_AGEOUTS)
+        fail($sformatf("partition %0d swept its busy macro %0d only %0d times in %0d cycles", partitions[n],
+                       macros[n], aged[n], FORCED_WINDOW));
+    end
+    check_counters("after the forced sweeps");
   endtask
 
   // ==========================================================================
@@ -2008,6 +2160,7 @@ module dargaville_tb;
       "latency":         test_latency();
       "rate":            test_rate();
       "fields":          test_fields();
+      "lanes":           test_lanes();
       "malformed":       test_malformed();
       "registers":       test_registers();
       "forwarding":      test_forwarding();
