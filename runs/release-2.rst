@@ -145,7 +145,8 @@ for those behaviours.
   every slot, all on one macro, while three rows in four of that macro hold
   stale entries. At least 4 age-outs must come in 4,000 cycles, which only
   the forced slot after ``SWEEP_WAIT`` skips allows (sections 7.6 to 7.8).
-  The design gives 13 for each bank. It catches mutant 94.
+  The bench run of ``+test=expiry`` in the function check of
+  ``dargaville`` below saw 13 age-outs in each bank. It catches mutant 94.
 
 The function checks of the sign-off command were run with the new bench on
 the layouts of release run 2 (``signoff run ... --only function``, a run
