@@ -67,9 +67,13 @@ set_load 3.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# A revision laid out afresh sets its own pipe input delay from its layouts
+if {![info exists pipe_input_delay]} {
+  set pipe_input_delay 545
+}
 set pipe_inputs [get_ports {pipe_valid pipe_last pipe_data[*] pipe_offset[*] pipe_hops[*] \
                             pipe_bitmap[*] pipe_dest[*] pipe_path[*] pipe_time[*]}]
-set_input_delay {*}$outside -max 545 $pipe_inputs
+set_input_delay {*}$outside -max $pipe_input_delay $pipe_inputs
 set_input_delay {*}$outside -min 0 $pipe_inputs
 
 set_input_delay {*}$outside -max [expr {0.60 * $clk_period}] [get_ports timestamp[*]]

@@ -6,12 +6,17 @@
 BACKEND_THREADS := 6
 
 # Every back-end session loads the slow and fast corners unless it names one
+# PIPE_EARLY_CAPTURE=1 clocks the registers behind the pipe inputs early
+# (flow/pipe/cts.tcl); A0 leaves them on the tree as built
+PIPE_EARLY_CAPTURE ?= 0
+
 PIPE_BACKEND_ENV = $(PIPE_ENV) TYP_LIBS='$(TYP_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
-                   BACKEND_CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)'
+                   BACKEND_CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+                   PIPE_EARLY_CAPTURE='$(PIPE_EARLY_CAPTURE)'
 PIPE_BACKEND_RUN = $(PNR) -exit -no_splash -threads $(BACKEND_THREADS)
 
 PIPE_BACKEND_COMMON := flow/pipe/backend.mk flow/pipe/corners.tcl flow/pipe/backend_reports.tcl flow/common/repair_slew.tcl \
-                       constraints/$(PIPE)_func.sdc constraints/$(PIPE)_common.sdc \
+                       $(PIPE_SDC_FILES) \
                        tools/layout_options.tcl flow/common/scan_restitch.tcl
 
 # ----------------------------------------------------------------------------
@@ -20,7 +25,7 @@ PIPE_BACKEND_COMMON := flow/pipe/backend.mk flow/pipe/corners.tcl flow/pipe/back
 
 $(PIPE_DIR)/cts.stamp: $(PIPE_DIR)/placed.odb FORCE
 	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/placed.def flow/pipe/cts.tcl $(PIPE_BACKEND_COMMON) \
-	  -- $(BACKEND_THREADS) $(DONT_USE_CELLS)
+	  -- $(BACKEND_THREADS) $(DONT_USE_CELLS) $(PIPE_EARLY_CAPTURE)
 
 $(PIPE_DIR)/cts.odb: $(PIPE_DIR)/cts.stamp
 	@echo "clock tree: $(PIPE_DIR)/cts.log"
@@ -81,7 +86,7 @@ $(PIPE_DIR)/final.odb: $(PIPE_DIR)/final.stamp
 	  || { tail -40 $(PIPE_DIR)/final.log; exit 1; }
 	@echo "GDS merge: $(PIPE_DIR)/gds.log"
 	@$(PYTHON_EXE) flow/pipe/merge_gds.py --tech $(PIPE_LAYER_TECH) --top $(PIPE) \
-	  --def $(PIPE_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $($(PIPE)_MACRO_LEFS) \
+	  --def $(PIPE_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $($(PIPE_LEVEL)_MACRO_LEFS) \
 	  --gds $(PIPE_CELL_GDS) --black-box fakeram_256x64 \
 	  --out $(PIPE_DIR)/$(PIPE).gds > $(PIPE_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(PIPE_DIR)/gds.log; exit 1; }
@@ -119,14 +124,16 @@ pipe-views: $(PIPE_DIR)/$(PIPE).lef
 # Layout picture, drawn by the open tool
 # ----------------------------------------------------------------------------
 
-doc/layout_telemetry_pipe.png: $(PIPE_DIR)/final.def $(PIPE_DIR)/final.odb flow/pipe/layout_picture.tcl
-	@TECH_LEF='$(TECH_LEF)' PIPE_LEFS='$(CELL_LEFS) $($(PIPE)_MACRO_LEFS)' \
+PIPE_PICTURE ?= doc/layout_telemetry_pipe.png
+
+$(PIPE_PICTURE): $(PIPE_DIR)/final.def $(PIPE_DIR)/final.odb flow/pipe/layout_picture.tcl
+	@TECH_LEF='$(TECH_LEF)' PIPE_LEFS='$(CELL_LEFS) $($(PIPE_LEVEL)_MACRO_LEFS)' \
 	  PICTURE_DEF='$<' PICTURE_PNG='$@' QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/pipe/layout_picture.tcl > $(PIPE_DIR)/layout_picture.log 2>&1 \
 	  || { tail -20 $(PIPE_DIR)/layout_picture.log; exit 1; }
 	@python3 -c "import os, sys; size = os.path.getsize('$@'); print('picture: $@,', size // 1024, 'KB'); sys.exit(size > 300 * 1024)"
 
-pipe-picture: doc/layout_telemetry_pipe.png
+pipe-picture: $(PIPE_PICTURE)
 .PHONY: pipe-picture
 
 # ----------------------------------------------------------------------------
@@ -137,6 +144,6 @@ PIPE_SIGNOFF_CORES  ?= 6
 PIPE_SIGNOFF_RECORD ?=
 
 pipe-signoff: $(PIPE_DIR)/final.odb $(PIPE_DIR)/$(PIPE).lef
-	signoff run signoff/$(PIPE).toml -j $(PIPE_SIGNOFF_CORES) $(if $(PIPE_SIGNOFF_RECORD),--record) \
-	  --out $(BUILD)/signoff/$(PIPE)
+	signoff run signoff/$(PIPE_LEVEL).toml -j $(PIPE_SIGNOFF_CORES) $(if $(PIPE_SIGNOFF_RECORD),--record) \
+	  --out $(BUILD)/signoff/$(PIPE_LEVEL)
 .PHONY: pipe-signoff

@@ -8,9 +8,9 @@ source flow/pipe/corners.tcl
 source flow/pipe/backend_reports.tcl
 read_db $out/routed.odb
 
-set clk_period 925.9
+set clk_period $::env(PIPE_PERIOD)
 set ::clock_tree_built 1
-read_checked_sdc constraints/telemetry_pipe_func.sdc
+read_checked_sdc $::env(PIPE_FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -106,7 +106,7 @@ report_checks -path_delay min -scenes fast -group_path_count 5
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set clk_period 888.9
-read_checked_sdc constraints/telemetry_pipe_func.sdc
+read_checked_sdc $::env(PIPE_FUNC_SDC)
 record_slack metrics b0
 lassign [failing_setup] ends cells
 dict set metrics failing_endpoints_b0 $ends

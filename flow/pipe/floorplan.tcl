@@ -7,7 +7,7 @@ set out $::env(PIPE_DIR)
 source flow/common/read_views.tcl
 read_verilog $out/synth.v
 link_design telemetry_pipe
-read_sdc constraints/telemetry_pipe_func.sdc
+read_sdc $::env(PIPE_FUNC_SDC)
 source $out/plan.tcl
 
 # ----------------------------------------------------------------------------

@@ -4,9 +4,19 @@
 # ============================================================================
 
 PIPE     := telemetry_pipe
-PIPE_DIR := $(BUILD)/$(PIPE)
 
-$(eval $(call synthesis_rules,$(PIPE),designs/$(PIPE).json,constraints/$(PIPE)_func.sdc,stack_extractor hop_reducer metric_bank pipe_config))
+# A revision laid out afresh names its own build folder, design description,
+# period, mode constraints and outline; the defaults are A0's
+PIPE_LEVEL     ?= $(PIPE)
+PIPE_DESIGN    ?= designs/$(PIPE).json
+PIPE_PERIOD    ?= 925.9
+PIPE_FUNC_SDC  ?= constraints/$(PIPE)_func.sdc
+PIPE_SHIFT_SDC ?= constraints/$(PIPE)_shift.sdc
+PIPE_PLAN_ARGS ?=
+PIPE_DIR       := $(BUILD)/$(PIPE_LEVEL)
+PIPE_SDC_FILES := $(PIPE_FUNC_SDC) constraints/$(PIPE)_common.sdc
+
+$(eval $(call synthesis_rules,$(PIPE_LEVEL),$(PIPE_DESIGN),$(PIPE_FUNC_SDC),stack_extractor hop_reducer metric_bank pipe_config))
 
 # ----------------------------------------------------------------------------
 # Layout sessions
@@ -14,8 +24,9 @@ $(eval $(call synthesis_rules,$(PIPE),designs/$(PIPE).json,constraints/$(PIPE)_f
 
 PIPE_ENV = PIPE_DIR='$(PIPE_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' \
            TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
-           MACRO_LEFS='$($(PIPE)_MACRO_LEFS)' SLOW_LIBS='$(SLOW_LIBS)' \
-           MACRO_LIBS='$($(PIPE)_MACRO_LIBS)'
+           MACRO_LEFS='$($(PIPE_LEVEL)_MACRO_LEFS)' SLOW_LIBS='$(SLOW_LIBS)' \
+           MACRO_LIBS='$($(PIPE_LEVEL)_MACRO_LIBS)' PIPE_PERIOD='$(PIPE_PERIOD)' \
+           PIPE_FUNC_SDC='$(PIPE_FUNC_SDC)' PIPE_SHIFT_SDC='$(PIPE_SHIFT_SDC)'
 
 # The core is sized for 50% at placement, so that the routed partition, with
 # its clock tree, hold and repair buffers (+16% of cell area in the first
@@ -32,12 +43,12 @@ PIPE_FLOORPLAN_SCRIPTS := flow/pipe/pipe.mk flow/pipe/floorplan.tcl flow/pipe/pi
 
 $(PIPE_DIR)/floorplan.stamp: $(PIPE_DIR)/synth.v FORCE
 	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/synth.v $(PIPE_FLOORPLAN_SCRIPTS) \
-	  constraints/$(PIPE)_func.sdc constraints/$(PIPE)_common.sdc \
-	  -- $(PIPE_UTILIZATION) $(PNR_THREADS)
+	  $(PIPE_SDC_FILES) \
+	  -- $(PIPE_UTILIZATION) $(PNR_THREADS) $(PIPE_PLAN_ARGS)
 
 $(PIPE_DIR)/floorplan.odb: $(PIPE_DIR)/floorplan.stamp
-	@python3 flow/pipe/plan.py $(PIPE_DIR)/synth.v $(PIPE) $(PIPE_UTILIZATION) \
-	  $(PIPE_DIR)/plan.tcl $(CELL_LEFS) $($(PIPE)_MACRO_LEFS) | tee $(PIPE_DIR)/plan.txt
+	@python3 flow/pipe/plan.py $(PIPE_PLAN_ARGS) $(PIPE_DIR)/synth.v $(PIPE) $(PIPE_UTILIZATION) \
+	  $(PIPE_DIR)/plan.tcl $(CELL_LEFS) $($(PIPE_LEVEL)_MACRO_LEFS) | tee $(PIPE_DIR)/plan.txt
 	@echo "floorplan: $(PIPE_DIR)/floorplan.log"
 	@$(PIPE_ENV) $(PNR_RUN) -log $(PIPE_DIR)/floorplan.log flow/pipe/floorplan.tcl > /dev/null \
 	  || { tail -30 $(PIPE_DIR)/floorplan.log; exit 1; }
@@ -51,11 +62,11 @@ pipe-floorplan: $(PIPE_DIR)/floorplan.odb
 
 PIPE_PLACE_SCRIPTS := flow/pipe/pipe.mk flow/pipe/place.tcl flow/pipe/place_checks.tcl flow/pipe/place_reports.tcl \
                       flow/common/scan_stitch.tcl flow/common/report_paths.tcl tools/layout_options.tcl \
-                      constraints/$(PIPE)_shift.sdc
+                      $(PIPE_SHIFT_SDC)
 
 $(PIPE_DIR)/place.stamp: $(PIPE_DIR)/floorplan.odb FORCE
 	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/floorplan.def $(PIPE_PLACE_SCRIPTS) \
-	  constraints/$(PIPE)_func.sdc constraints/$(PIPE)_common.sdc \
+	  $(PIPE_SDC_FILES) \
 	  -- $(PNR_THREADS) $(DONT_USE_CELLS)
 
 $(PIPE_DIR)/placed.odb: $(PIPE_DIR)/place.stamp
@@ -73,14 +84,16 @@ pipe-place: $(PIPE_DIR)/placed.odb
 # Checks of the placed partition
 # ----------------------------------------------------------------------------
 
-$(eval $(call equivalence_rules,$(PIPE),$(PIPE_DIR)/placed.v,scan_out))
+$(eval $(call equivalence_rules,$(PIPE_LEVEL),$(PIPE_DIR)/placed.v,scan_out))
 
 pipe-check-floorplan: $(PIPE_DIR)/placed.odb
 	python3 flow/check_floorplan.py $(PIPE_DIR)/placed.def $(PIPE_DIR)/plan.tcl \
-	  $(CELL_LEFS) $($(PIPE)_MACRO_LEFS)
+	  $(CELL_LEFS) $($(PIPE_LEVEL)_MACRO_LEFS)
+
+PIPE_EARLY_OUT ?= $(BUILD)/signoff-early-pipe
 
 pipe-early: $(PIPE_DIR)/placed.odb
-	signoff run signoff/$(PIPE).toml --early $(PIPE_DIR)/placed.def -j $(SIGNOFF_CORES) \
-	  --out $(BUILD)/signoff-early-pipe
+	signoff run signoff/$(PIPE_LEVEL).toml --early $(PIPE_DIR)/placed.def -j $(SIGNOFF_CORES) \
+	  --out $(PIPE_EARLY_OUT)
 
 .PHONY: pipe-check-floorplan pipe-early

@@ -24,7 +24,7 @@ proc read_checked_sdc {file} {
   }
 }
 
-read_checked_sdc constraints/telemetry_pipe_func.sdc
+read_checked_sdc $::env(PIPE_FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 

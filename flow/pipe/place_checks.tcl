@@ -28,14 +28,14 @@ if {$text ne ""} {
 # Shift mode constraints
 # ----------------------------------------------------------------------------
 
-if {[catch {read_checked_sdc constraints/telemetry_pipe_shift.sdc} message]} {
+if {[catch {read_checked_sdc $::env(PIPE_SHIFT_SDC)} message]} {
   lappend failures $message
 }
 
 # The shift file sets the period to 10 ns: drop it, so the functional file
 # takes its own
 unset clk_period
-read_checked_sdc constraints/telemetry_pipe_func.sdc
+read_checked_sdc $::env(PIPE_FUNC_SDC)
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -45,7 +45,7 @@ dict set metrics utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macr
 
 foreach {label period} {a0 925.9 b0 888.9} {
   set clk_period $period
-  read_checked_sdc constraints/telemetry_pipe_func.sdc
+  read_checked_sdc $::env(PIPE_FUNC_SDC)
   dict set metrics slack_${label}_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
   dict set metrics wns_${label}_ps [format %.1f [expr {min(0.0, [sta::worst_slack_cmd max]) * 1e12}]]
   dict set metrics tns_${label}_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
@@ -57,22 +57,22 @@ foreach {label period} {a0 925.9 b0 888.9} {
   puts "\nWorst endpoint families at $period ps"
   report_path_families 25
 }
-set clk_period 925.9
-read_checked_sdc constraints/telemetry_pipe_func.sdc
+set clk_period $::env(PIPE_PERIOD)
+read_checked_sdc $::env(PIPE_FUNC_SDC)
 dict set metrics hold_func_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # Shift mode: setup at 10 ns and hold, both with ideal clocks
-read_checked_sdc constraints/telemetry_pipe_shift.sdc
+read_checked_sdc $::env(PIPE_SHIFT_SDC)
 dict set metrics setup_shift_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
 dict set metrics hold_shift_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
-set clk_period 925.9
-read_checked_sdc constraints/telemetry_pipe_func.sdc
+set clk_period $::env(PIPE_PERIOD)
+read_checked_sdc $::env(PIPE_FUNC_SDC)
 
 # ----------------------------------------------------------------------------
 # Stages of the pipeline at the A0 period
 # ----------------------------------------------------------------------------
 
-puts "\nWorst path of each stage at 925.9 ps"
+puts "\nWorst path of each stage at $clk_period ps"
 puts [format "%-28s %9s %6s  %s" Stage "Slack ps" Depth Path]
 report_stage "aligner, byte shift"    {u_extractor.flagged_word*/D}
 report_stage "aligner, word shift"    {u_extractor.stack_word*/D}

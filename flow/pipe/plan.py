@@ -3,12 +3,14 @@
 # plan.py
 # Partition outline sized from the synthesized cell area
 # ============================================================================
-"""usage: plan.py NETLIST.v TOP UTILIZATION OUT.tcl LEF ...
+"""usage: plan.py [--core WIDTH HEIGHT] NETLIST.v TOP UTILIZATION OUT.tcl LEF ...
 
 Sums the cell and macro area of the synthesized netlist, adds what the scan
 swap will add (each DFFHQNxN becomes SDFHxN), and sizes a square core for
 the given utilization. The core side is rounded up to whole pairs of rows
-and whole sites. Writes the figures as Tcl variables for the floorplan.
+and whole sites. --core gives a core measured on an earlier layout instead,
+which must be whole pairs of rows and whole sites. Writes the figures as Tcl
+variables for the floorplan.
 """
 
 import math
@@ -53,6 +55,10 @@ def read_masters(netlist, top):
 
 
 def main(argv):
+    core = None
+    if len(argv) > 3 and argv[1] == "--core":
+        core = (float(argv[2]), float(argv[3]))
+        argv = argv[:1] + argv[4:]
     if len(argv) < 6:
         sys.exit(__doc__)
     netlist, top, utilization, out = argv[1], argv[2], float(argv[3]), argv[4]
@@ -77,9 +83,15 @@ def main(argv):
             scan_area += (sizes[twin][0] - width) * height
 
     occupied = cell_area + scan_area + macro_area
-    side = math.sqrt(occupied / utilization)
-    side = math.ceil(side / (2 * ROW)) * 2 * ROW
-    side_x = math.ceil(side / (10 * SITE)) * 10 * SITE
+    if core:
+        side_x, side = core
+        rows, sites = side / (2 * ROW), side_x / (10 * SITE)
+        if abs(rows - round(rows)) > 1e-6 or abs(sites - round(sites)) > 1e-6:
+            sys.exit(f"plan.py: core {side_x} by {side} um is not whole pairs of rows and tens of sites")
+    else:
+        side = math.sqrt(occupied / utilization)
+        side = math.ceil(side / (2 * ROW)) * 2 * ROW
+        side_x = math.ceil(side / (10 * SITE)) * 10 * SITE
     die_x = side_x + 2 * CORE_MARGIN
     die_y = side + 2 * CORE_MARGIN
 

@@ -17,9 +17,9 @@ if {$step eq "global"} {
   read_db $out/groute.odb
 }
 
-set clk_period 925.9
+set clk_period $::env(PIPE_PERIOD)
 set ::clock_tree_built 1
-read_checked_sdc constraints/telemetry_pipe_func.sdc
+read_checked_sdc $::env(PIPE_FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -24,7 +24,7 @@ set handle [open $out/views_common.sdc w]
 puts -nonewline $handle $common
 close $handle
 
-set handle [open constraints/telemetry_pipe_func.sdc]
+set handle [open $::env(PIPE_FUNC_SDC)]
 set func [read $handle]
 close $handle
 set func [string map [list constraints/telemetry_pipe_common.sdc $out/views_common.sdc] $func]
@@ -32,7 +32,7 @@ set handle [open $out/views_func.sdc w]
 puts -nonewline $handle $func
 close $handle
 
-set clk_period 925.9
+set clk_period $::env(PIPE_PERIOD)
 set ::clock_tree_built 1
 read_checked_sdc $out/views_func.sdc
 set_propagated_clock [all_clocks]

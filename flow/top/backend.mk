@@ -71,14 +71,16 @@ top-final: $(TOP_DIR)/final.gds
 # Layout picture
 # ----------------------------------------------------------------------------
 
-doc/layout_dargaville.png: $(TOP_DIR)/final.def $(TOP_DIR)/final.odb flow/top/layout_picture.tcl
+TOP_PICTURE ?= doc/layout_dargaville.png
+
+$(TOP_PICTURE): $(TOP_DIR)/final.def $(TOP_DIR)/final.odb flow/top/layout_picture.tcl
 	@TECH_LEF='$(TECH_LEF)' TOP_LEFS='$(CELL_LEFS) $(call macro_lef,fakeram7_128x64) $(PIPE_ABSTRACT)' \
 	  PICTURE_DEF='$<' PICTURE_PNG='$@' QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(TOP_BACKEND_CPUS) openroad -exit -no_splash flow/top/layout_picture.tcl \
 	  > $(TOP_DIR)/layout_picture.log 2>&1 || { tail -20 $(TOP_DIR)/layout_picture.log; exit 1; }
 	@python3 -c "import os, sys; size = os.path.getsize('$@'); print('picture: $@,', size // 1024, 'KB'); sys.exit(size > 300 * 1024)"
 
-top-picture: doc/layout_dargaville.png
+top-picture: $(TOP_PICTURE)
 .PHONY: top-picture
 
 # ----------------------------------------------------------------------------
@@ -96,9 +98,9 @@ TOP_SIGNOFF_RECORD ?=
 top-signoff: $(TOP_DIR)/final.gds
 	@test "$(PIPE_STAGE)" = routed \
 	  || { echo "top-signoff: sign-off reads the routed partition, so PIPE_STAGE=routed"; exit 1; }
-	signoff run signoff/$(TOP).toml $(TOP_SIGNOFF_VARS) -j $(TOP_SIGNOFF_CORES) \
+	signoff run signoff/$(TOP_LEVEL).toml $(TOP_SIGNOFF_VARS) -j $(TOP_SIGNOFF_CORES) \
 	  $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY)) $(if $(TOP_SIGNOFF_RECORD),--record) \
-	  --out $(BUILD)/signoff/$(TOP)
+	  --out $(BUILD)/signoff/$(TOP_LEVEL)
 .PHONY: top-signoff
 
 # ----------------------------------------------------------------------------

@@ -3,11 +3,12 @@
 # floorplan_plan.py
 # Top outline, partition, SRAM and pin plan
 # ============================================================================
-"""usage: floorplan_plan.py PARTITION.lef SRAM.lef NETLIST.v PLAN.tcl PINS.tcl
+"""usage: floorplan_plan.py [--east-region WIDTH] PARTITION.lef SRAM.lef NETLIST.v PLAN.tcl PINS.tcl
 
 Derives the top outline from the partition's abstract, places the four
 partitions in one column and the score SRAMs in the east region, and puts
-every top pin on its edge. PLAN.tcl holds the geometry as Tcl variables for
+every top pin on its edge. --east-region replaces the default width of the
+top's own region beside the partitions. PLAN.tcl holds the geometry as Tcl variables for
 the floorplan stage; PINS.tcl holds one place_pin command a pin.
 """
 
@@ -108,6 +109,10 @@ def read_ports(path):
 # ----------------------------------------------------------------------------
 
 def main(argv):
+    east_region = EAST_REGION
+    if len(argv) > 2 and argv[1] == "--east-region":
+        east_region = float(argv[2])
+        argv = argv[:1] + argv[3:]
     if len(argv) != 6:
         sys.exit(__doc__)
     partition_lef, sram_lef, netlist, plan_path, pins_path = argv[1:]
@@ -120,7 +125,7 @@ def main(argv):
     # partitions and five channels up
     part_x = snap_down(WEST_CHANNEL, MACRO_X_GRID)
     east_x = part_x + part_width
-    die_width = snap_up(east_x + EAST_REGION, SITE_WIDTH)
+    die_width = snap_up(east_x + east_region, SITE_WIDTH)
 
     origins = []
     # Channels round down onto the grid, so none grows past its limit

@@ -20,8 +20,8 @@ read_db $::env(PARTITION_DB)
 # so the partition's SDC is read with its driving cells left out
 rename set_driving_cell set_driving_cell_unused
 proc set_driving_cell {args} {}
-set clk_period 925.9
-read_sdc constraints/telemetry_pipe_func.sdc
+set clk_period $::env(PIPE_PERIOD)
+read_sdc $::env(PIPE_FUNC_SDC)
 rename set_driving_cell ""
 rename set_driving_cell_unused set_driving_cell
 

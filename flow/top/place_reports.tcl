@@ -123,7 +123,7 @@ foreach {label period} {a0 925.9 b0 888.9} {
 
 # Hold with ideal clocks, functional and shift modes, before any hold repair
 dict set metrics hold_func_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
-read_top_constraints $::env(CLK_PERIOD) constraints/dargaville_shift.sdc
+read_top_constraints $::env(CLK_PERIOD) $::env(TOP_SHIFT_SDC)
 dict set metrics setup_shift_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
 dict set metrics hold_shift_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
 read_top_constraints $::env(CLK_PERIOD)

@@ -4,7 +4,15 @@
 # ============================================================================
 
 TOP     := dargaville
-TOP_DIR := $(BUILD)/$(TOP)
+
+# A revision laid out afresh names its own build folder, design description,
+# period, mode constraints and outline; the defaults are A0's
+TOP_LEVEL     ?= $(TOP)
+TOP_DESIGN    ?= design.json
+TOP_FUNC_SDC  ?= constraints/$(TOP)_func.sdc
+TOP_SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
+TOP_PLAN_ARGS ?=
+TOP_DIR       := $(BUILD)/$(TOP_LEVEL)
 
 # The top's runs share these cores
 TOP_CPUS ?= 11-14
@@ -22,14 +30,14 @@ TOP_PIN   = taskset -c $(TOP_CPUS)
 # which its back end writes.
 PIPE_STAGE    ?= placed
 ifeq ($(PIPE_STAGE),routed)
-PIPE_ABSTRACT := $(BUILD)/telemetry_pipe/telemetry_pipe.lef
-PIPE_VIEW_DIR := $(BUILD)/telemetry_pipe
+PIPE_ABSTRACT := $(PIPE_DIR)/telemetry_pipe.lef
+PIPE_VIEW_DIR := $(PIPE_DIR)
 else
-PIPE_ABSTRACT := $(BUILD)/telemetry_pipe/telemetry_pipe_placed.lef
+PIPE_ABSTRACT := $(PIPE_DIR)/telemetry_pipe_placed.lef
 PIPE_VIEW_DIR := $(TOP_DIR)/partition
 endif
-PIPE_GDS      := $(BUILD)/telemetry_pipe/telemetry_pipe.gds
-PIPE_VIEW_DB  := $(BUILD)/telemetry_pipe/placed.odb
+PIPE_GDS      := $(PIPE_DIR)/telemetry_pipe.gds
+PIPE_VIEW_DB  := $(PIPE_DIR)/placed.odb
 PIPE_VIEWS    := $(foreach corner,slow typical fast,$(PIPE_VIEW_DIR)/telemetry_pipe_$(corner).lib)
 
 view_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYP_LIBS)))
@@ -37,7 +45,7 @@ view_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)
 ifneq ($(PIPE_STAGE),routed)
 $(PIPE_VIEW_DIR)/views.stamp: FORCE | $(PIPE_VIEW_DB)
 	@python3 flow/common/stamp.py $@ $(PIPE_VIEW_DB) flow/top/partition_view.tcl \
-	  constraints/telemetry_pipe_func.sdc constraints/telemetry_pipe_common.sdc
+	  $(PIPE_SDC_FILES)
 
 $(PIPE_VIEW_DIR)/telemetry_pipe_%.lib: $(PIPE_VIEW_DIR)/views.stamp
 	@echo "partition view, $*: $(PIPE_VIEW_DIR)/view_$*.log"
@@ -45,7 +53,7 @@ $(PIPE_VIEW_DIR)/telemetry_pipe_%.lib: $(PIPE_VIEW_DIR)/views.stamp
 	  PARTITION_MACRO_LEFS='$(call macro_lef,fakeram_256x64)' \
 	  PARTITION_MACRO_LIBS='$(call macro_liberty,fakeram_256x64)' \
 	  VIEW_LIBS='$(call view_corner_libs,$*)' PARTITION_DB='$(PIPE_VIEW_DB)' \
-	  VIEW_CORNER='$*' VIEW_LIB='$@' \
+	  VIEW_CORNER='$*' VIEW_LIB='$@' PIPE_PERIOD='$(PIPE_PERIOD)' PIPE_FUNC_SDC='$(PIPE_FUNC_SDC)' \
 	  $(TOP_PIN) $(PNR_RUN) -log $(PIPE_VIEW_DIR)/view_$*.log flow/top/partition_view.tcl > /dev/null \
 	  || { tail -30 $(PIPE_VIEW_DIR)/view_$*.log; exit 1; }
 endif
@@ -59,13 +67,13 @@ top-views: $(PIPE_VIEWS)
 
 TOP_KEEP := record_crossbar score_shard register_file
 
-$(eval $(call synthesis_rules,$(TOP),design.json,constraints/$(TOP)_func.sdc,$(TOP_KEEP)))
+$(eval $(call synthesis_rules,$(TOP_LEVEL),$(TOP_DESIGN),$(TOP_FUNC_SDC),$(TOP_KEEP)))
 
 # The design description lists the partition among the macros; its views are
 # the partition's own, not the kit's
-$(TOP)_MACRO_LIBS := $(filter-out %/telemetry_pipe.lib,$($(TOP)_MACRO_LIBS)) \
-                     $(PIPE_VIEW_DIR)/telemetry_pipe_slow.lib
-$(TOP)_MACRO_LEFS := $(filter-out %/telemetry_pipe.lef,$($(TOP)_MACRO_LEFS)) $(PIPE_ABSTRACT)
+$(TOP_LEVEL)_MACRO_LIBS := $(filter-out %/telemetry_pipe.lib,$($(TOP_LEVEL)_MACRO_LIBS)) \
+                           $(PIPE_VIEW_DIR)/telemetry_pipe_slow.lib
+$(TOP_LEVEL)_MACRO_LEFS := $(filter-out %/telemetry_pipe.lef,$($(TOP_LEVEL)_MACRO_LEFS)) $(PIPE_ABSTRACT)
 
 $(TOP_DIR)/synth_inputs.stamp: $(PIPE_VIEW_DIR)/telemetry_pipe_slow.lib FORCE
 	@python3 flow/common/stamp.py $@ constraints/$(TOP)_common.sdc $(PIPE_ABSTRACT) \
@@ -86,11 +94,11 @@ TOP_ENV = TOP_BUILD='$(TOP_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' \
           TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' SLOW_LIBS='$(SLOW_LIBS)' \
           MACRO_LEFS='$(call macro_lef,fakeram7_128x64) $(PIPE_ABSTRACT)' \
           MACRO_LIBS='$(call macro_liberty,fakeram7_128x64) $(PIPE_VIEW_DIR)/telemetry_pipe_slow.lib' \
-          DONT_USE_CELLS='$(DONT_USE_CELLS)' TOP_SDC='constraints/$(TOP)_func.sdc' \
+          DONT_USE_CELLS='$(DONT_USE_CELLS)' TOP_SDC='$(TOP_FUNC_SDC)' TOP_SHIFT_SDC='$(TOP_SHIFT_SDC)' \
           TOP_NETLIST='$(TOP_DIR)/synth.v' TOP_PLAN='$(TOP_DIR)/plan.tcl' \
           TOP_PINS='$(TOP_DIR)/pins.tcl' CLK_PERIOD='$(TOP_PERIOD)'
 
-TOP_SDC_FILES := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_common.sdc
+TOP_SDC_FILES := $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) constraints/$(TOP)_common.sdc
 
 # ----------------------------------------------------------------------------
 # Floorplan: outline, partitions, SRAMs, regions, pins, taps, grid, scan swap
@@ -101,10 +109,10 @@ TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan_plan.py flow/top/floorplan.tcl flow/
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v FORCE
 	@python3 flow/common/stamp.py $@ $(TOP_DIR)/synth.v $(TOP_FLOORPLAN_SCRIPTS) $(TOP_SDC_FILES) \
-	  $(PIPE_ABSTRACT) $(PIPE_VIEW_DIR)/telemetry_pipe_slow.lib -- $(TOP_PERIOD) $(DONT_USE_CELLS)
+	  $(PIPE_ABSTRACT) $(PIPE_VIEW_DIR)/telemetry_pipe_slow.lib -- $(TOP_PERIOD) $(DONT_USE_CELLS) $(TOP_PLAN_ARGS)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
-	@python3 flow/top/floorplan_plan.py $(PIPE_ABSTRACT) $(call macro_lef,fakeram7_128x64) \
+	@python3 flow/top/floorplan_plan.py $(TOP_PLAN_ARGS) $(PIPE_ABSTRACT) $(call macro_lef,fakeram7_128x64) \
 	  $(TOP_DIR)/synth.v $(TOP_DIR)/plan.tcl $(TOP_DIR)/pins.tcl | tee $(TOP_DIR)/plan.txt
 	@echo "floorplan: $(TOP_DIR)/floorplan.log"
 	@$(TOP_ENV) $(TOP_PIN) $(PNR_RUN) -log $(TOP_DIR)/floorplan.log flow/top/floorplan.tcl > /dev/null \
@@ -149,5 +157,5 @@ top-place: $(TOP_DIR)/placed.odb $(TOP_DIR)/dargaville_placed.png
 # ----------------------------------------------------------------------------
 
 top-early: $(TOP_DIR)/placed.def $(PIPE_VIEWS)
-	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/placed.def
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_DIR)/placed.def
 .PHONY: top-early

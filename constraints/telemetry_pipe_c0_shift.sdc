@@ -1,0 +1,17 @@
+# ============================================================================
+# telemetry_pipe_c0_shift.sdc
+# Scan shift mode of the C0 partition
+# ============================================================================
+
+# Shift runs at 100 MHz
+set clk_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# Every flop is on a chain and every clock gate is open while shifting
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# The pipe inputs keep the functional delay in ps
+set pipe_input_delay 545
+
+source constraints/telemetry_pipe_common.sdc
