@@ -6,13 +6,21 @@
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 
 # CHECKS_REVISION=b0 checks the B0 ECO's results of both levels at the B0
-# period, in a folder of their own
-CHECKS_REVISION ?= a0
+# period, and c0 the C0 layouts at theirs, each in a folder of its own
+CHECKS_REVISION  ?= a0
+CHECK_SDC_PREFIX := constraints/dargaville
 ifeq ($(CHECKS_REVISION),b0)
 CHECK_PIPE   := telemetry_pipe_b0
 CHECK_TOP    := dargaville_b0
 CHECKS_DIR   := $(BUILD)/checks/b0
 CHECK_PERIOD  = $(B0_PERIOD)
+else ifeq ($(CHECKS_REVISION),c0)
+CHECK_PIPE       := telemetry_pipe_c0
+CHECK_TOP        := dargaville_c0
+CHECKS_DIR       := $(BUILD)/checks/c0
+CHECK_PERIOD      = $(C0_PERIOD)
+CHECK_SDC_PREFIX := constraints/dargaville_c0
+PIPE_LEF         ?= $(BUILD)/telemetry_pipe_c0/telemetry_pipe_placed.lef
 else
 CHECK_PIPE   := telemetry_pipe
 CHECK_TOP    := dargaville
@@ -140,6 +148,7 @@ $(FLAT_DIR)/$(1)_$(2).log: FORCE $(call pipe_spef,$(1)) $(call top_spef,$(1))
 	  || { echo "FAIL check-flat-timing: a final netlist without its $(1) parasitics"; exit 1; }
 	@echo "flat timing, $(1) $(2): $$@"
 	@FLAT_CORNER=$(1) FLAT_VIEW=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PERIOD=$$(CHECK_PERIOD) \
+	  FLAT_SDC_PREFIX=$(CHECK_SDC_PREFIX) \
 	  CORNER_LIBS='$(call corner_libs,$(1))' MACRO_LIBS='$(FLAT_MACRO_LIBS)' \
 	  PIPE_NETLIST='$(PIPE_NETLIST)' TOP_NETLIST='$(TOP_NETLIST)' \
 	  PIPE_VIEW='$(PIPE_VIEW_PREFIX)_$(1).lib' \
@@ -226,6 +235,64 @@ report-hold:
 .PHONY: report-hold
 
 # ----------------------------------------------------------------------------
+# Cell census
+# ----------------------------------------------------------------------------
+# A report, not a check: the placed cells of each routed level by kind, with
+# their area. It fails on a cell that no class takes. The partition comes
+# first, since its abstract gives the top its partition's size.
+
+CELL_CENSUS_DIR  ?= $(CHECKS_DIR)/census
+CENSUS_LEVEL_DIR ?= $(BUILD)/$(CHECK_PIPE) $(BUILD)/$(CHECK_TOP)
+CENSUS_PIPE_LEF  ?= $(firstword $(CENSUS_LEVEL_DIR))/telemetry_pipe.lef
+CENSUS_LEFS      ?= $(CELL_LEFS) $(call macro_lef,fakeram_256x64 fakeram7_128x64) $(CENSUS_PIPE_LEF)
+
+report-census:
+	@mkdir -p $(CELL_CENSUS_DIR)
+	@for level in $(CENSUS_LEVEL_DIR); do \
+	  name=$$(basename $$level); \
+	  python3 checks/cell_census.py --def $$level/final.def --netlist $$level/final.v \
+	    --synth $$level/synth.v --lef $(CENSUS_LEFS) --tsv $(CELL_CENSUS_DIR)/$$name.tsv \
+	    --cells $(CELL_CENSUS_DIR)/$${name}_cells.tsv > $(CELL_CENSUS_DIR)/$$name.txt \
+	    || { cat $(CELL_CENSUS_DIR)/$$name.txt; exit 1; }; \
+	  cat $(CELL_CENSUS_DIR)/$$name.txt; echo; \
+	done
+
+.PHONY: report-census
+
+# ----------------------------------------------------------------------------
+# Congestion by region
+# ----------------------------------------------------------------------------
+# A report, not a check: global-route usage against capacity in the
+# partition's west pin field, its east pin gap and its core, and in the top's
+# own region east of the partitions. The adjustments are those of the route
+# scripts.
+
+CONGESTION_DIR := $(CHECKS_DIR)/congestion
+CONGESTION_PIPE_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.20 M5 0.25 M6 0.20
+CONGESTION_TOP_ADJUSTMENTS  := M2 0.35 M3 0.30 M4 0.20 M5 0.20 M6 0.20 M7 0.20
+
+report-congestion:
+	@mkdir -p $(CONGESTION_DIR)
+	@CONGESTION_DB=$(BUILD)/$(CHECK_PIPE)/groute.odb CONGESTION_LOG=$(BUILD)/$(CHECK_PIPE)/groute.log \
+	  CONGESTION_ADJUSTMENTS='$(CONGESTION_PIPE_ADJUSTMENTS)' \
+	  CONGESTION_REGIONS='{west_field 0 0 10 1000} {aligner_band 10 0 20 1000} east_gap core' \
+	  CONGESTION_LABEL=$(CHECK_PIPE) CONGESTION_OUT=$(CONGESTION_DIR) \
+	  $(PNR_RUN) -log $(CONGESTION_DIR)/$(CHECK_PIPE).log checks/congestion_regions.tcl > /dev/null \
+	  || { tail -5 $(CONGESTION_DIR)/$(CHECK_PIPE).log; exit 1; }
+	@region=$$(sed -n 's/^set east_region_x //p' $(BUILD)/$(CHECK_TOP)/plan.tcl); \
+	die=$$(sed -n 's/^set die_area {0 0 \([0-9.]*\) \([0-9.]*\)}/\1 \2/p' $(BUILD)/$(CHECK_TOP)/plan.tcl); \
+	test -n "$$region" -a -n "$$die" || { echo "FAIL report-congestion: no top plan"; exit 1; }; \
+	CONGESTION_DB=$(BUILD)/$(CHECK_TOP)/groute.odb CONGESTION_LOG=$(BUILD)/$(CHECK_TOP)/groute.log \
+	  CONGESTION_ADJUSTMENTS='$(CONGESTION_TOP_ADJUSTMENTS)' \
+	  CONGESTION_REGIONS="{east_region $$region 0 $$die}" \
+	  CONGESTION_LABEL=$(CHECK_TOP) CONGESTION_OUT=$(CONGESTION_DIR) \
+	  $(PNR_RUN) -log $(CONGESTION_DIR)/$(CHECK_TOP).log checks/congestion_regions.tcl > /dev/null \
+	  || { tail -5 $(CONGESTION_DIR)/$(CHECK_TOP).log; exit 1; }
+	@grep -h "^CONGESTION " $(CONGESTION_DIR)/$(CHECK_PIPE).log $(CONGESTION_DIR)/$(CHECK_TOP).log
+
+.PHONY: report-congestion
+
+# ----------------------------------------------------------------------------
 # All of them
 # ----------------------------------------------------------------------------
 
@@ -235,9 +302,9 @@ CHECK_TARGETS := check-scan check-xprop check-targets check-flat-timing check-ne
 checks:
 	@failed=0; for target in $(CHECK_TARGETS); do $(MAKE) -s $$target || failed=1; done; exit $$failed
 
-# The same checks on the B0 results, the RTL's four-state run aside
-checks-b0:
+# The same checks on the B0 and C0 results, the RTL's four-state run aside
+checks-b0 checks-c0:
 	@failed=0; for target in $(filter-out check-xprop,$(CHECK_TARGETS)); do \
-	  $(MAKE) -s $$target CHECKS_REVISION=b0 || failed=1; done; exit $$failed
+	  $(MAKE) -s $$target CHECKS_REVISION=$(subst checks-,,$@) || failed=1; done; exit $$failed
 
-.PHONY: checks checks-b0
+.PHONY: checks checks-b0 checks-c0

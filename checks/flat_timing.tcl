@@ -102,7 +102,7 @@ proc report_mode {mode} {
   # that the tree is built; without it they count from the ideal edge.
   set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
   set ::clk_period $::env(FLAT_PERIOD)
-  read_sdc constraints/dargaville_${mode}.sdc
+  read_sdc $::env(FLAT_SDC_PREFIX)_${mode}.sdc
   if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
   }

@@ -3,10 +3,12 @@
 # check_floorplan.py
 # Placed partition against its floorplan and scan targets
 # ============================================================================
-"""usage: check_floorplan.py PLACED.def PLAN.tcl LEF ...
+"""usage: check_floorplan.py [--core WIDTH HEIGHT] PLACED.def PLAN.tcl LEF ...
 
 Reads the placed DEF, the outline figures and the flow's layer settings,
-and prints one line for each rule. Exits 1 if any rule fails.
+and prints one line for each rule. Exits 1 if any rule fails. --core names
+a core measured on an earlier layout (as plan.py takes it): the plan must
+hold that core, in place of a square one sized for 50%.
 """
 
 import pathlib
@@ -16,6 +18,7 @@ import sys
 # The core is planned at 50% so that the routed partition lands at the
 # specification's 54%; the routed figure is held by the project's target check
 PLANNED_UTILIZATION = 50.0
+ROUTED_UTILIZATION = 54.0
 PLACED_UTILIZATION = (50.0, 62.0)
 HALO_X, HALO_Y = 1.08, 0.54
 SCAN_CHAINS = 4
@@ -120,6 +123,10 @@ def rule(name, passed, detail):
 
 
 def main(argv):
+    given_core = None
+    if len(argv) > 3 and argv[1] == "--core":
+        given_core = (float(argv[2]), float(argv[3]))
+        argv = argv[:1] + argv[4:]
     if len(argv) < 4:
         sys.exit(__doc__)
     die, components, pins, nets, special_layers = read_def(argv[1])
@@ -138,13 +145,24 @@ def main(argv):
                    if not c["master"].startswith(("FILLER", "DECAP")))
     placed_pct = 100.0 * occupied / core_area
     planned_pct = 100.0 * plan["planned_utilization"]
-    rule("planned utilization", abs(planned_pct - PLANNED_UTILIZATION) <= 1.0,
-         f"{planned_pct:.1f}% against {PLANNED_UTILIZATION:.0f}%")
+    if given_core:
+        # A measured core is sized for the routed figure, so the synthesized
+        # area alone lands between the A0 plan and that figure
+        rule("planned utilization", PLANNED_UTILIZATION - 1.0 <= planned_pct <= ROUTED_UTILIZATION,
+             f"{planned_pct:.1f}% between {PLANNED_UTILIZATION - 1.0:.0f}% and {ROUTED_UTILIZATION:.0f}%")
+    else:
+        rule("planned utilization", abs(planned_pct - PLANNED_UTILIZATION) <= 1.0,
+             f"{planned_pct:.1f}% against {PLANNED_UTILIZATION:.0f}%")
     low, high = PLACED_UTILIZATION
     rule("placed utilization", low <= placed_pct <= high,
          f"{placed_pct:.1f}% (cells, taps and macros over the core), bounds {low:.0f} to {high:.0f}%")
-    rule("square core", abs(plan["core_width"] - plan["core_height"]) < 0.6,
-         f"{plan['core_width']:.2f} x {plan['core_height']:.2f} um")
+    if given_core:
+        rule("core as measured", abs(plan["core_width"] - given_core[0]) < 1e-3
+             and abs(plan["core_height"] - given_core[1]) < 1e-3,
+             f"{plan['core_width']:.2f} x {plan['core_height']:.2f} um against {given_core[0]:.2f} x {given_core[1]:.2f} um")
+    else:
+        rule("square core", abs(plan["core_width"] - plan["core_height"]) < 0.6,
+             f"{plan['core_width']:.2f} x {plan['core_height']:.2f} um")
 
     # Macros
     macros = {n: c for n, c in components.items() if c["master"].startswith("fakeram")}

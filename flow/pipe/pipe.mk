@@ -87,7 +87,7 @@ pipe-place: $(PIPE_DIR)/placed.odb
 $(eval $(call equivalence_rules,$(PIPE_LEVEL),$(PIPE_DIR)/placed.v,scan_out))
 
 pipe-check-floorplan: $(PIPE_DIR)/placed.odb
-	python3 flow/check_floorplan.py $(PIPE_DIR)/placed.def $(PIPE_DIR)/plan.tcl \
+	python3 flow/check_floorplan.py $(PIPE_PLAN_ARGS) $(PIPE_DIR)/placed.def $(PIPE_DIR)/plan.tcl \
 	  $(CELL_LEFS) $($(PIPE_LEVEL)_MACRO_LEFS)
 
 PIPE_EARLY_OUT ?= $(BUILD)/signoff-early-pipe
