@@ -57,16 +57,18 @@ ci: $(CI_STEPS)
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Every level of both revisions from a clean checkout to GDS and its whole
+# Every level of every revision from a clean checkout to GDS and its whole
 # sign-off run. A0 first: the partition, since the top's levels check reads
 # its run, then the top on the routed partition. Then the B0 ECO rounds from
 # the routed A0 databases, the partition before the top, and their sign-off.
-# Last, the project's own checks on both revisions. Every step runs, and the
-# target fails at the end if any step failed. SIGNOFF_RECORD=1 renews
-# runs/signoff.csv with every level's figures.
+# Then C0, laid out afresh, the partition before the top. Last of each, the
+# project's own checks. Every step runs, and the target fails at the end if
+# any step failed. SIGNOFF_RECORD=1 renews runs/signoff.csv with every
+# level's figures. make signoff-released runs A0 and B0 alone, and make
+# signoff-c0 C0 alone, so that the two can run side by side.
 
 SIGNOFF_RECORD ?=
-SIGNOFF_STEPS := \
+SIGNOFF_STEPS_RELEASED := \
   "pipe-final pipe-views pipe-picture" \
   "pipe-signoff PIPE_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
   "top-final top-picture top-b0 PIPE_STAGE=routed" \
@@ -78,8 +80,18 @@ SIGNOFF_STEPS := \
   "-k checks PIPE_STAGE=routed" \
   "-k checks-b0 PIPE_STAGE=routed" \
   "handoff PIPE_STAGE=routed"
+SIGNOFF_STEPS_C0 := \
+  "pipe-c0 pipe-c0-check-floorplan" \
+  "pipe-c0-signoff PIPE_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
+  "top-c0" \
+  "top-c0-signoff TOP_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
+  "-k checks-c0"
 
-signoff:
+signoff:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED) $(SIGNOFF_STEPS_C0)
+signoff-released: SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED)
+signoff-c0:       SIGNOFF_STEPS := $(SIGNOFF_STEPS_C0)
+
+signoff signoff-released signoff-c0:
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== make $$step: $$(date -u +%H:%M:%S)"; \
@@ -88,4 +100,4 @@ signoff:
 	echo "== done: $$(date -u +%H:%M:%S)"; \
 	test $$failed -eq 0
 
-.PHONY: signoff
+.PHONY: signoff signoff-released signoff-c0

@@ -30,8 +30,14 @@ equiv-c0: FORCE
 # Top, on the routed C0 partition's views
 # ----------------------------------------------------------------------------
 
+# The top's bump supply points for sign-off follow its outline, so they are
+# written again from its plan with every build; the committed file must not
+# change
+C0_BUMPS := signoff/dargaville_c0_bumps.toml
+
 top-c0:
 	$(C0_MAKE) top-final top-picture $(C0_PIPE_VARS) $(C0_TOP_VARS)
+	python3 flow/top/bump_sources.py $(BUILD)/dargaville_c0/plan.tcl $(C0_BUMPS)
 
 top-c0-%: FORCE
 	$(C0_MAKE) top-$* $(C0_PIPE_VARS) $(C0_TOP_VARS)

@@ -5,11 +5,10 @@
 
 C0_PERIOD := 888.9
 
-# Core of 106.92 by 112.32 um: the A0 height, and a width for 54% after
-# routing on the measured cell and macro area less the delay cells that the
-# early clock of the pipe input registers saves, a whole number of strap
-# pitches (5.4 um) below A0's
-C0_PIPE_CORE := 106.92 112.32
+# Core of 109.08 by 112.32 um: the A0 height, and the width that gives 54%
+# after routing on the measured cell and macro area, in whole tens of
+# sites. The specification derives it.
+C0_PIPE_CORE := 109.08 112.32
 
 C0_PIPE_VARS := PIPE_LEVEL=telemetry_pipe_c0 \
                 PIPE_DESIGN=designs/telemetry_pipe_c0.json \
@@ -18,6 +17,5 @@ C0_PIPE_VARS := PIPE_LEVEL=telemetry_pipe_c0 \
                 PIPE_SHIFT_SDC=constraints/telemetry_pipe_c0_shift.sdc \
                 PIPE_UTILIZATION=0.54 \
                 PIPE_PLAN_ARGS='--core $(C0_PIPE_CORE)' \
-                PIPE_EARLY_CAPTURE=1 \
                 PIPE_PICTURE=doc/layout_telemetry_pipe_c0.png \
                 PIPE_EARLY_OUT=$(BUILD)/signoff-early-pipe-c0

@@ -6,13 +6,8 @@
 BACKEND_THREADS := 6
 
 # Every back-end session loads the slow and fast corners unless it names one
-# PIPE_EARLY_CAPTURE=1 clocks the registers behind the pipe inputs early
-# (flow/pipe/cts.tcl); A0 leaves them on the tree as built
-PIPE_EARLY_CAPTURE ?= 0
-
 PIPE_BACKEND_ENV = $(PIPE_ENV) TYP_LIBS='$(TYP_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
-                   BACKEND_CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-                   PIPE_EARLY_CAPTURE='$(PIPE_EARLY_CAPTURE)'
+                   BACKEND_CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)'
 PIPE_BACKEND_RUN = $(PNR) -exit -no_splash -threads $(BACKEND_THREADS)
 
 PIPE_BACKEND_COMMON := flow/pipe/backend.mk flow/pipe/corners.tcl flow/pipe/backend_reports.tcl flow/common/repair_slew.tcl \
@@ -25,7 +20,7 @@ PIPE_BACKEND_COMMON := flow/pipe/backend.mk flow/pipe/corners.tcl flow/pipe/back
 
 $(PIPE_DIR)/cts.stamp: $(PIPE_DIR)/placed.odb FORCE
 	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/placed.def flow/pipe/cts.tcl $(PIPE_BACKEND_COMMON) \
-	  -- $(BACKEND_THREADS) $(DONT_USE_CELLS) $(PIPE_EARLY_CAPTURE)
+	  -- $(BACKEND_THREADS) $(DONT_USE_CELLS)
 
 $(PIPE_DIR)/cts.odb: $(PIPE_DIR)/cts.stamp
 	@echo "clock tree: $(PIPE_DIR)/cts.log"

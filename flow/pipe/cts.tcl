@@ -128,52 +128,6 @@ foreach iterm $sram_clocks {
 }
 
 # ----------------------------------------------------------------------------
-# Early clock for the registers behind the pipe inputs
-# ----------------------------------------------------------------------------
-# The pipe inputs have a minimum input delay of 0 at the mean clock arrival,
-# and the tree clocks the branch of their capture gate among the latest, so
-# hold repair pads every pipe input with delay cells. With
-# PIPE_EARLY_CAPTURE=1 each clock gate that clocks such registers takes its
-# clock from the clock port's net ahead of the root buffer, so the whole
-# branch arrives one root buffer earlier. Sign-off holds port registers
-# within 5% of the period of the mean arrival, which bounds this to one
-# stage.
-
-set early_gates [dict create]
-if {$::env(PIPE_EARLY_CAPTURE)} {
-  set port_net [[$block findBTerm clk] getNet]
-  foreach pin [get_fanout -from [get_ports {pipe_*}] -endpoints_only -flat] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {![[$inst getMaster] isSequential]} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    while {[set driver [$net getFirstOutput]] ne "NULL"} {
-      set driver_inst [$driver getInst]
-      set master [[$driver_inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        dict incr early_gates [$driver_inst getName]
-        break
-      }
-      if {![string match BUF* $master]} {
-        break
-      }
-      set net [[$driver_inst findITerm A] getNet]
-    }
-  }
-  if {[dict size $early_gates] == 0} {
-    error "clock tree: no clock gate clocks the registers behind the pipe inputs"
-  }
-  dict for {gate registers} $early_gates {
-    set iterm [[$block findInst $gate] findITerm CLK]
-    puts [format "clock gate %s (%d pipe input registers) moved from %s to %s" $gate $registers \
-      [[$iterm getNet] getName] [$port_net getName]]
-    $iterm disconnect
-    $iterm connect $port_net
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Scan chains in tree order
 # ----------------------------------------------------------------------------
 
@@ -233,10 +187,6 @@ foreach inst [$block getInsts] {
   }
 }
 dict set metrics clock_buffers $clock_buffers
-if {[dict size $early_gates] > 0} {
-  dict set metrics early_clock_gates [dict size $early_gates]
-  dict set metrics early_pipe_registers [tcl::mathop::+ {*}[dict values $early_gates]]
-}
 
 # scan_en tree, built of buffers and inverter pairs by the placement's
 # fanout bound: its cells, largest fanout and the pins it reaches

@@ -3,12 +3,14 @@
 # floorplan_plan.py
 # Top outline, partition, SRAM and pin plan
 # ============================================================================
-"""usage: floorplan_plan.py [--east-region WIDTH] PARTITION.lef SRAM.lef NETLIST.v PLAN.tcl PINS.tcl
+"""usage: floorplan_plan.py [--east-region WIDTH] [--control-height HEIGHT]
+                          PARTITION.lef SRAM.lef NETLIST.v PLAN.tcl PINS.tcl
 
 Derives the top outline from the partition's abstract, places the four
 partitions in one column and the score SRAMs in the east region, and puts
 every top pin on its edge. --east-region replaces the default width of the
-top's own region beside the partitions. PLAN.tcl holds the geometry as Tcl variables for
+top's own region beside the partitions, and --control-height that of its
+control region at the north end. PLAN.tcl holds the geometry as Tcl variables for
 the floorplan stage; PINS.tcl holds one place_pin command a pin.
 """
 
@@ -110,8 +112,12 @@ def read_ports(path):
 
 def main(argv):
     east_region = EAST_REGION
-    if len(argv) > 2 and argv[1] == "--east-region":
-        east_region = float(argv[2])
+    control_height = CONTROL_HEIGHT
+    while len(argv) > 2 and argv[1] in ("--east-region", "--control-height"):
+        if argv[1] == "--east-region":
+            east_region = float(argv[2])
+        else:
+            control_height = float(argv[2])
         argv = argv[:1] + argv[3:]
     if len(argv) != 6:
         sys.exit(__doc__)
@@ -149,9 +155,9 @@ def main(argv):
                              for n in range(PARTITIONS - 1)] + [0.0]
     segments = []
     for n in range(PARTITIONS):
-        top = bounds[n] - (CONTROL_HEIGHT if n == 0 else 0.0)
+        top = bounds[n] - (control_height if n == 0 else 0.0)
         segments.append((round(east_x, 3), round(bounds[n + 1], 3), die_width, round(top, 3)))
-    control = (round(east_x, 3), round(die_height - CONTROL_HEIGHT, 3), die_width, die_height)
+    control = (round(east_x, 3), round(die_height - control_height, 3), die_width, die_height)
 
     # Score SRAMs flush with the east edge, pins (west side) towards the
     # shard logic, centred on the partition's score pins. Their M4 pins lie on
