@@ -128,3 +128,72 @@ No.  Failing case                                              Severity  Fix    
      Chains stitched in clock tree order need 13 on scan
      links, and the routed partition lands at 52.6%.
 ===  ========================================================  ========  ====================================================  ================================================
+
+4 Review of the C0 derivative
+=============================
+
+The plan of the C0 die-shrink derivative (section 17 of the specification,
+with the port-share table of section 12.2) was reviewed by working concrete
+cases through it, on the requirements and the specification alone. An
+earlier review of the same plan found the first four cases below, which were
+fixed before the plan was written down. The review of the written plan ran
+after the partition's first trial layout and before the top's trials, and
+found the other eight. Runs are named by their records in ``runs/``.
+
+===  ========================================================  ========  ====================================================  ================================================
+No.  Failing case                                              Severity  Fix                                                   Covered by
+===  ========================================================  ========  ====================================================  ================================================
+1    A square shrink to about 110 um narrows the east pin gap  high      The shrink is taken in width, and the core keeps its  Global route of both partition trials: the east
+     between the SRAM pairs (2 x 42.0 um flush north and                 112.32 um height (section 17.2).                      gap at 37.0% and 38.2% of its capacity, no gcell
+     south) from 28.32 to about 26.2 um, 8.6% more pins per                                                                    over 100% (``telemetry_pipe_c0-trials``)
+     um, where A0 already ran one track over per edge. The
+     west pitch falls to about 0.192 um.
+2    The top places partitions on an 8.64 um step, so a        medium    The step is stated in the outline derivation, and a   The A0 against C0 table of die areas
+     partition height from about 111 to 119.6 um keeps the               width cut narrows the top instead (section 17.2).     (``c0-release``)
+     120.96 um pitch, and a height cut saves the top little.
+3    The top's shift-mode SDC sets the crossing bound to       medium    A0 and B0 stay as released. C0 has its own thin mode  Release run 3: A0 and B0 rebuild equal to
+     925.9 ps unconditionally, so C0 could not set its own               SDCs and plan settings and shares every script; each  release run 2, and ``max_delays_ns`` of
+     bound without editing a released A0 file.                           new script setting defaults to A0's value.            ``dargaville_c0`` comes from its own period
+                                                                                                                               (``c0-release``)
+4    The specification's partition port-share table disagrees  medium    The table is rewritten from the SDC with A0, B0 and   Section 12.2 against the partition's SDC and its
+     with the SDC in five of nine rows (``config_*`` 556                 C0 columns (section 12.2).                            sign-off budgets of each revision
+     against 324 ps, ``record_in_*`` 370 against 417,
+     ``record_out_*`` 648 against 602, ``record_in_ready``
+     and ``score_*`` 556 against 463).
+5    The C0 partition's die-area goal held the core width      high      The goal is the die, 111.24 by 114.48 um, at most     ``make pipe-c0-signoff``, goals
+     times the die height (12,488 um2), so a partition built             12,735 um2.
+     exactly to plan would fail its own sign-off.
+6    The top region was sized from fence density (25.2 um) at  high      The width is derived from the SRAM-row cut, the SRAM  Top trials at 25.2 um (100 congested gcells at
+     a cut through ``u_pipe1``. The binding rows are those of            and A0's 11.29 um strip: 28.0 um (section 17.4).      global route, +5.1 ps) and 28.0 um (18, +17.2
+     the score SRAMs, which block M1 to M4: A0's strip of                                                                      ps) (``dargaville_c0-trials``)
+     11.29 um beside each SRAM already used 216 of its 219 M3
+     tracks, and 25.2 um cut it to 8.48 um.
+7    The C0 settings did not build the planned top: the        medium    One width in the specification and the settings, the  ``make top-c0`` (outline and bump list from its
+     region and control height, the bump list (written for               bump list written by ``make top-c0`` from the C0      plan) and the goals of ``make top-c0-signoff``
+     the A0 die) and the top's die-area goal disagreed with              plan, and a die-area goal of 74,901 um2.
+     the plan.
+8    The project's floorplan check rejects a core that is not  medium    The check takes a measured core in place of the       ``make pipe-c0-check-floorplan`` (17 of 17
+     square, and no C0 step ran it, so C0's pin sides, keep-             square rule, and ``make signoff-c0`` runs it.         rules), part of ``make signoff-c0``
+     outs, macros, layers and chains went unchecked.
+9    On a 148.122 um die the top's last M9 VDD strap, centred  medium    The 28.0 um region gives a die of 150.93 um, which    The C0 top's DEF (last M9 VDD strap at 148.0 um,
+     at 148.0 um, crosses the east die edge. The grid                    holds that strap 1.93 um inside the edge.             inside) and sign-off's grid, DRC and LVS checks
+     generator left it out, so the east 11 um of the region
+     had no M9 VDD strap.
+10   The plan said that a partition height cut keeps the       low       Corrected: the top loses the cut once and its middle  Review of section 17.2
+     top's height of 496.26 um. At 111.24 um the top is                  channels widen (section 17.2).
+     493.02 um tall and the middle channels are 9.72 um.
+11   The pin table of section 11 put the partition's ``clk``   low       ``clk`` and ``rst_n`` are listed on the east side.    The floorplan check's pin sides
+     and ``rst_n`` on the north side, where the layout has
+     them on the east.
+12   Six figures of the plan's text were wrong: 727 vertical   low       Corrected in sections 17.2 to 17.5.                   Review of the specification
+     wires for 749 at the named cut, 8.5 um of logic beside a
+     score SRAM for 7.48 um, every second M9 strap pair for
+     every fourth, the source of the 10 ps hold margin, M6
+     straps called vertical, and 110.16 um as the 54% square
+     for 110.70 um.
+===  ========================================================  ========  ====================================================  ================================================
+
+The comment of the A0 top's sign-off configuration still names every second
+M9 strap pair for the bump pitch. The A0 and B0 configurations stay as
+released, so the comment is left as it is, and ``flow/top/bump_sources.py``
+states the pitch.

@@ -625,8 +625,8 @@ Side   Top                                      Partition
 =====  =======================================  ==================================================
 West   pipe inputs, 2,336 pins                  ``pipe_*``, 584 pins
 East   path reports                             ``record_*``, ``score_*``, ``config_*``, ``busy``,
-                                                ``timestamp``
-North  APB, ``timestamp``, clocks, resets       ``clk``, ``rst_n``
+                                                ``timestamp``, ``clk``, ``rst_n``
+North  APB, ``timestamp``, clocks, resets       none
 South  ``scan_en``, ``test_mode``, scan chains  ``scan_en``, ``test_mode``, scan chains
 =====  =======================================  ==================================================
 
@@ -693,29 +693,44 @@ third of the partition's hold cells (census of the layout of commit 6de2c10).
 They cost no setup, because the pipe inputs have over 100 ps of slack beyond
 the first registers.
 
-Every other port between the partition and the top is registered at one end
-or both, and the cycle is shared between the two levels. The table gives the
-partition's share of the cycle and the resulting port delay, which is the
-top's part (the period times one minus the share).
+The other ports between the partition and the top share the cycle between
+the two levels. The port delay in the partition's constraints is the top's
+part of the path, a fixed share of the period, and the partition's part is
+the period less that delay. The table follows the partition's SDC. Every
+delay is counted from the mean clock arrival, and every minimum delay is 0.
+The ``pipe_*`` delay stays in ps at every period. For C0 it is re-derived
+from the C0 layout by the four terms above and stated in the C0
+constraints, and it is planned at 545 ps until it is measured.
 
-====================  =========  ========  ========  ==================================
-Partition port        Partition  B0 delay  A0 delay  Top side of the path
-                      share      (ps)      (ps)
-====================  =========  ========  ========  ==================================
-``pipe_*`` in         rest       545       545       top port, buffer, west channel
-``record_out_*`` out  30%        622       648       column flight, queue full, write
-``record_in_*`` in    60%        356       370       queue head, round-robin select
-``record_in_ready``   40%        533       556       pop and pointer update
-``score_*`` out       40%        533       556       shard SRAM address and data setup
-``config_*`` in       40%        533       556       register file, north to south run
-``config_rdata`` out  40%        533       556       read mux in the register file
-``timestamp`` in      40%        533       556       timestamp register, north to south
-``busy`` out          40%        533       556       status register
-====================  =========  ========  ========  ==================================
+====================  =====  =====  ===========  ===========  ===========  ==============================================
+Partition port        Dir.   Top    A0 delay     B0 delay     C0 delay     Top side of the path
+                             share  (925.9 ps)   (888.9 ps)   (888.9 ps)
+====================  =====  =====  ===========  ===========  ===========  ==============================================
+``pipe_*``            in     fixed  545          545          545 planned  parser budget, port buffer, west channel and
+                                                                           the clock terms above
+``timestamp``         in     60%    556          533          533          timestamp register at the north, stack flight
+``record_out_*``      out    65%    602          578          578          flight up to three partitions, queue write
+``record_in_*``       in     45%    417          400          400          queue head, round-robin select, east wire
+``record_in_ready``   out    50%    463          444          444          pop of the round-robin select
+``score_*``           out    50%    463          444          444          shard SRAM address and data setup
+``config_*``          in     35%    324          311          311          second configuration stage beside the
+                                                                           partition
+``config_rdata``      out    60%    556          533          533          stack flight, register file read multiplexer
+``busy``              out    60%    556          533          533          stack flight into the status register
+``rst_n``             in     50%    463          444          444          reset register of the partition, beside it
+``scan_in``           in     40%    370          356          356          top scan ports on the south edge
+``scan_out``          out    40%    370          356          356          top scan ports on the south edge
+====================  =====  =====  ===========  ===========  ===========  ==============================================
 
-The ``record_in_*`` inputs get the largest share because the bank address
-multiplexer and the SRAM setup follow them in the same cycle, while
-``record_out_*`` gets the smallest because its flight spans the column.
+At A0, for example, the partition keeps 925.9 - 602 = 324 ps from the
+``record_out`` register to its pins, and 925.9 - 324 = 602 ps from the
+``config_*`` pins to its registers. Every partition port is registered at
+the partition's edge except ``record_in_*``, which steers the bank's SRAM
+address, and ``config_*``, which is decoded into the configuration and
+counter registers in the same cycle. Those two keep the larger share inside
+the partition, and the top registers its configuration bus a second time
+beside each partition for that reason (section 9). In ``shift`` mode the
+same shares apply to the 10 ns period, so the scan ports get 4,000 ps.
 
 13 Protocol models
 ==================
@@ -809,12 +824,14 @@ partition (section 9), because the held address and data could not cross
 the partition column and meet the partition's decode in one cycle (setup
 19.0 ps short at five endpoints of the top). With it the top meets the A0
 period. From the freeze on, the RTL, the netlist function, the clock trees,
-the macros, the pins and the power grid change only through an ECO, as the
-B0 revision requires.
+the macros, the pins and the power grid of A0 and B0 change only through an
+ECO, as the B0 revision requires. The C0 derivative lays the same RTL out
+again on outlines of its own (section 17).
 
-The outlines are fixed as below. The partition is larger than the planned
-115 um less its margin because its core is sized for 54% after routing, and
-the top follows it. The top's channels are 11.66 um on the west side and
+The A0 and B0 outlines are fixed as below. The partition core was sized
+from the synthesized area for 50% at placement, so as to land near 54% after
+routing, and the top follows it. Release run 2 measured 52.57% (section
+17.2). The top's channels are 11.66 um on the west side and
 8.64, 6.48, 6.48, 6.48 and 10.26 um between the partitions from south to
 north.
 
@@ -852,3 +869,296 @@ A B0 top wire may not touch the B0 partition's metal. The top's wires may
 enter a partition outline by the 200 nm left open at its pin edges, so a
 partition ECO that routes near that edge can meet a top wire that A0 left
 there. The top's second round routes such nets again.
+
+17 C0 die-shrink derivative
+===========================
+
+C0 is the frozen RTL of A0, synthesized and laid out again at 888.9 ps
+(1.125 GHz, the B0 speed bin), on outlines sized from the measured layouts so
+that the routed partition meets the 54% utilization of section 11. A0 and B0
+stay exactly as released, with their files and results. The figures of this
+section name release run 2 (commit 353a875) where they are measured, and are
+planned otherwise.
+
+17.1 Differences from A0 and B0
+-------------------------------
+
+The table gives what C0 changes.
+
+=================================  ============================================  ===========================================
+Item                               C0                                            A0 and B0
+=================================  ============================================  ===========================================
+``clk`` period                     888.9 ps from synthesis on                    925.9 ps, and 888.9 ps by ECO at B0
+Outlines                           re-derived (sections 17.2 and 17.4)           section 15
+Clock trees, placement, routing    built afresh on the C0 outlines               A0's, changed only by the B0 ECO
+Top shift-mode crossing bound      888.9 ps (section 17.6)                       925.9 ps
+=================================  ============================================  ===========================================
+
+Everything else is that of A0. The RTL is the frozen RTL with ``MAX_HOPS``
+at 8, and the design is full scan with clock gating as in section 10. The
+limits stay: the port budgets in ps of section 12.2, ``pclk`` and the scan
+shift clock at 10 ns, 25 ps setup and 8 ps hold uncertainty, 5% OCV, SLVT at
+most 32% of the cells at each level, a static IR drop of 1.0% in the
+partition and 2.0% at the top, the routing layers of section 11, the outline
+rules and pin sides of section 11 and channels of at most 12 um. C0 is laid
+out afresh and not made by ECO, so the 3% limit on changed cells does not
+apply to it.
+
+17.2 Partition outline
+----------------------
+
+The partition keeps its core height of 112.32 um and takes the shrink in
+width, for three reasons.
+
+* The bank SRAMs (16.72 by 42.0 um each) stand in two pairs flush with the
+  north and south core edges. They leave a gap of 28.32 um in the middle of
+  the east edge, and a pin field of 27.24 um inside the 0.54 um keep-outs,
+  for the 268 east pins: ``record_out_*`` and ``record_in_*`` (79 each),
+  ``record_in_ready``, ``score_*`` (19), ``config_*`` (40),
+  ``config_rdata`` (32), ``busy``, ``timestamp`` (15), ``clk`` and
+  ``rst_n``. They alternate between M4 and M6, 134 on each. A0's global
+  route ran one track over on a horizontal edge of that gap (capacity 14
+  against 15) until M4 and M6 kept 80% of their tracks
+  ('telemetry_pipe floorplan, run 2').
+* A square core of about 110 um would narrow the gap. At 110.70 um, the 54%
+  square on whole row pairs at the area estimated below, the gap is
+  26.70 um and the pin field 25.62 um, 6.3% more pins per um; at 110.16 um
+  they are 26.16 um and 25.08 um, 8.6% more. It would also bring the
+  584-pin west field from a pitch of 0.196 um (114.48 um / 584) to about
+  0.193 um, just over four M4 tracks of 0.048 um.
+* A height cut gives the top little. The top places the partitions on an
+  8.64 um step, so every partition die height from about 111 um to 119.6 um
+  keeps the partition pitch of 120.96 um. The top then loses the cut only
+  once, at its north end, and the middle channels widen: at a partition
+  height of 111.24 um the top is 493.02 um tall and the three middle
+  channels are 9.72 um. A cut of 3.24 um saves about 490 um2 of the top in
+  height and about 1,608 um2 in width.
+
+The core width is derived from the occupied area of a C0 trial layout after
+routing, that is its standard cells, taps and SRAMs without fill and decap,
+as the utilization check counts them:
+
+.. code-block:: text
+
+   core width = occupied area / (0.54 x 112.32 um)
+
+The width must be a whole number of sites (0.054 um), and the outline script
+takes a given core only in steps of ten sites (0.54 um). The partition's
+vertical supply straps run on M5 at a pitch of 5.4 um from the west core
+edge whatever the width (M6 carries the horizontal ones), and the bank SRAMs
+carry their own M5 straps at 2.7 um, so any such width keeps every strap on
+its pitch.
+
+The first trial (run 'telemetry_pipe_c0, trial 1') took the width a whole
+strap pitch below A0's, 106.92 um, on the estimate that the early clock of
+section 17.3 would remove the delay cells behind ``pipe_*``. It removed
+almost none and added others, so the estimate was replaced by that trial's
+measured area without the early clock, which is A0's. The table gives the
+derivation.
+
+=====================================================  ============  ===================================================
+Figure                                                 um2 or um     Source
+=====================================================  ============  ===================================================
+Occupied area of the A0 partition (52.57% of           6,632.3       cells 3,765.4, taps 57.9, SRAMs 2,809.0 um2
+112.32 x 112.32 um)                                                  (release run 2)
+Synthesized cell area, C0 against A0                   -4.3          3,109.8 against 3,114.1 um2 at 888.9 ps
+Estimated C0 occupied area                             6,628.0
+Core width at 54%                                      109.28        the formula above
+Core width, whole tens of sites                        109.08        estimated utilization 54.1%
+=====================================================  ============  ===================================================
+
+The utilization check accepts 53.0% to 57.5% (54% less 1.0 point, plus 3.5
+points, as derived in 'Checks', section 2.4). A core of 109.08 um stays in
+the band for any occupied area from 6,493 to 7,045 um2. The second trial
+(run 'telemetry_pipe_c0, trial 2') measures the area on this core.
+
+17.3 Clock of the pipe input registers
+--------------------------------------
+
+In release run 2, 1,611 delay cells sit behind the pipe inputs of each
+partition, 6.4% of its 25,118 cells and 6,444 on the chip (hold census of
+the A0 layout). They follow from the minimum input delay of 0 on ``pipe_*``
+at the mean clock arrival (section 12.2). Every register behind a pipe
+input, and every clock gate enable that one reaches, needs a little over the
+8 ps hold uncertainty of delay, plus the derates on the partition's own
+tree.
+
+C0 keeps that constraint. The plan was to clock those registers early
+instead, within two bounds at the slow corner:
+
+* sign-off's skew limit at port registers, 5% of the period, which is
+  44.4 ps at 888.9 ps (A0 measured 10.3 ps), and
+* the setup budget from the pipe inputs to the beat capture register,
+  888.9 - 545 - 25 = 318.9 ps.
+
+Both levels count the port delay from the mean arrival, so a register
+clocked *t* ps early loses *t* ps of that setup budget and gains *t* ps of
+hold, scaled to the fast corner by the tree's delay there. In release run 2
+the partition's mean clock arrival is 183.7 ps at the slow corner and
+107.5 ps at the fast corner, a ratio of 0.585.
+
+The registers behind ``pipe_*`` (1,077 flip-flops) sit behind two clock
+gates, ``u_extractor.capture_gate`` and ``u_extractor.second_gate``, which
+the root buffer drives. The first trial took both gates' clock from the
+clock port's net, one root buffer earlier. The port registers then stood up
+to 32.6 ps before the mean at the slow corner and 22.0 ps at the fast
+corner, inside the limit, but the delay cells on the pipe inputs fell only
+from 1,160 to 1,098 after the tree (hold repair), while 459 new hold cells
+went in front of ``u_extractor.flagged_word``. Two causes stand against the
+plan:
+
+* Hold repair after the clock tree and on global routes keeps a 10 ps
+  margin, so each pipe input
+  needs its register about 28 ps before the mean at the fast corner to go
+  without a delay cell. At the tree's ratio that is about 48 ps at the slow
+  corner, over the 44.4 ps limit. A smaller offset saves picoseconds but not
+  cells, since one delay cell is the least that repair can add.
+* The beat registers feed the byte aligner's first registers through a few
+  gates. Clocking them early moves the same hold need from the pipe inputs
+  onto those paths.
+
+C0 therefore keeps the tree as built, like A0, and the delay cells stay
+with their cause, the minimum input delay of 0 at the mean arrival.
+
+17.4 Top outline
+----------------
+
+The top keeps its column and channel rules. The west channel of 12 um is
+rounded down to 11.664 um on the 0.432 um grid, and the partitions stand on
+the 8.64 um step, so the channels remain 8.64, 6.48, 6.48, 6.48 and 10.26 um
+from south to north. The die height of 496.26 um holds while the partition's
+height does. The die width is the sum below, rounded up to a whole site.
+
+.. code-block:: text
+
+   die width = west channel + partition die width + top region width
+
+The top region's width is derived from the wiring and the cells that it
+holds. The table gives the routed A0 top of release run 2, measured from its
+final DEF.
+
+==================================================  ===========================================================
+Figure                                              A0 measured
+==================================================  ===========================================================
+Region                                              x = 126.144 to 154.170 um, 28.026 um wide
+Vertical tracks across the region                   M3 778, M5 583, M7 437
+Source-bus wires across each channel (316 bits)     316 to 318: M3 136 to 140, M5 118 to 131, M7 47 to 62
+Vertical wires across the busiest cut               786 (M3 322, M5 278, M7 186), 44% of the tracks, at
+                                                    y = 319.8 um beside ``u_pipe1``
+Vertical wire length, share of the track length     M3 25.1%, M5 31.8%, M7 24.6%
+==================================================  ===========================================================
+
+Section 12.1 planned the four buses on M5 and M7, at about a third of their
+tracks. The router put about 44% of their crossings on M3, and across a
+channel they take about 18% of the M5 and M7 tracks. All vertical wiring
+together fills about a third of M5 and a quarter of M7.
+
+The cells are fenced into one region for each destination and a control
+region at the north end. The table gives their contents. Each score SRAM
+(``fakeram7_128x64``, 16.72 by 21.6 um, 361.2 um2) stands flush with the
+east edge with a grid halo of 1.0 um.
+
+=============  ======  =====  =========  =====  =====  ===========  ==========
+Region         Height  Cells  Cell area  Taps   SRAM   Utilization  Width at
+               (um)           (um2)      (um2)  (um2)  at 28.0 um   54% (um)
+=============  ======  =====  =========  =====  =====  ===========  ==========
+Control        36.00   3,232  517.6      8.7    0      52.2%        27.07
+Destination 0  91.98   4,505  825.5      23.4   361.2  46.9%        24.36
+Destination 1  120.96  5,340  892.7      31.0   361.2  37.9%        19.67
+Destination 2  120.96  5,013  865.0      31.0   361.2  37.1%        19.25
+Destination 3  126.36  4,030  784.8      31.9   361.2  33.3%        17.26
+=============  ======  =====  =========  =====  =====  ===========  ==========
+
+Fence density alone would allow a narrower region. At 54% in each fence
+the north end binds: the control region and destination 0 hold
+1,736.4 um2 in 127.98 um, which needs 25.13 um once the control region grows
+from 36 to 39 um. The wiring does not allow it. Each score SRAM blocks M1 to
+M4 over 16.72 um of the region's width, so within its 21.6 um of height the
+vertical wires that stay below M5 must pass in the strip between the
+partition's east edge and the SRAM. The table counts the vertical wires of
+the routed A0 top across a cut through the middle of ``u_pipe1`` and across
+cuts through the rows of two score SRAMs.
+
+==============================  =====  =====  =====  =====
+Cut (y, um)                     M3     M5     M7     Total
+==============================  =====  =====  =====  =====
+307.8, middle of ``u_pipe1``    324    267    158    749
+287.28, shard SRAM 1            216    334    200    750
+410.67, shard SRAM 0            213    299    180    692
+==============================  =====  =====  =====  =====
+
+At A0 the strip beside each score SRAM is 11.29 um wide, 313 M3 tracks or
+219 after the top's M3 adjustment of 30%, and A0 already used 216 of them.
+Its global route left 7 of its 19 congested gcells in the rows of shard
+SRAM 1 and 6 in those of shard SRAM 0. The region width is therefore the
+SRAM, its 0.02 um site rounding and A0's strip:
+
+.. code-block:: text
+
+   region width = 16.72 + 0.02 + 11.29 = 28.03 um, taken as 28.0 um
+
+A first C0 top trial with the fence-density width of 25.2 um (and a 39 um
+control region) confirmed this (run 'dargaville_c0, trials'). With the strip
+cut to 8.48 um its global route left 100 congested gcells, most beside the
+score SRAMs, against 18 at 28.0 um, and its setup slack after routing was
++5.1 ps against +17.2 ps. The region keeps 28.0 um and the control region
+36.0 um, the A0 values, now derived. The region and control height are
+settings of the top's plan.
+
+The top die is 11.664 + 111.24 + 28.0 um, rounded up to 150.93 um, which
+leaves a region of 28.026 um as at A0. The width cut of 3.24 um in the
+partition is the whole saving of the top. This width also keeps the top's
+last M9 VDD strap, centred at 148.0 um, inside the die. At 148.122 um the
+grid generator left that strap out.
+
+17.5 Power grid, IR sources and pins
+------------------------------------
+
+The supply grids, the IR-drop sources and the pins of both levels are made by
+the same scripts as at A0, computed from the C0 outlines, with the strap
+layers and pitches of section 11. The partition's pin fields keep their
+sides and counts (584 west, 268 east, 10 south), and the west pitch is
+unchanged because the height is. A0 and B0 list the top's bumps for
+sign-off by coordinate, for the 154.17 um die. For C0 a committed script
+writes that list from the outline: a checkerboard on a 43.2 um pitch, one
+bump on every fourth M9 strap pair (a 10.8 um strap pitch), VDD and VSS
+alternating. On the C0 die the list is the same as A0's, 22 bumps of each
+rail in four columns and eleven rows.
+
+17.6 Timing
+-----------
+
+C0 is signed off at 888.9 ps directly, with the limits of section 17.1, and
+has no ECO round and no frozen table. The top bounds each crossing between
+``clk`` and ``pclk``, and each reset pin to its synchronizer, by one core
+period. At C0 that bound follows the functional period, 888.9 ps, in both
+modes. A0 and B0 keep 925.9 ps in ``shift`` mode, so sign-off reports the
+``max_delays_ns`` of ``dargaville_b0`` as 0.8889 + 0.9259 ns (1.8148 ns).
+C0 has mode constraints, sign-off configurations and plan settings of its
+own and shares every script with A0. Each new script setting defaults to its
+A0 value, so the A0 and B0 files stay as released.
+
+17.7 Planned figures
+--------------------
+
+The table compares the planned C0 figures with A0 (release run 2). A figure
+that only the trial layouts can give is marked so.
+
+======================================  =====================  ===================================
+Figure                                  A0                     C0
+======================================  =====================  ===================================
+Partition core                          112.32 by 112.32 um    109.08 by 112.32 um
+Partition die                           114.48 by 114.48 um    111.24 by 114.48 um
+Partition core area                     12,616 um2             12,252 um2
+Partition die area                      13,106 um2             12,735 um2
+Occupied area after routing             6,632.3 um2            6,628.0 um2 estimated, set by the
+                                                               C0 trial
+Partition utilization after routing     52.57% (52.66% at B0)  54.1% estimated, set by the C0 trial
+Delay cells behind ``pipe_*``           1,611 per partition    set by the C0 trial
+Top region width                        28.026 um              25.218 um planned
+Control region height                   36.0 um                39.0 um planned
+Top die                                 154.17 by 496.26 um    148.122 by 496.26 um planned
+Top die area                            76,508 um2             73,507 um2 planned
+Channels, west and south to north       11.664, 8.64, 6.48,    the same
+                                        6.48, 6.48, 10.26 um
+======================================  =====================  ===================================
