@@ -16,8 +16,8 @@ include flow/pipe/pipe.mk
 -include flow/top/backend.mk
 -include checks/checks.mk
 -include eco/eco.mk
--include flow/handoff/handoff.mk
 -include flow/c0/c0.mk
+-include flow/handoff/handoff.mk
 include model/murphi/model.mk
 
 # ----------------------------------------------------------------------------
@@ -85,7 +85,8 @@ SIGNOFF_STEPS_C0 := \
   "pipe-c0-signoff PIPE_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
   "top-c0" \
   "top-c0-signoff TOP_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
-  "-k checks-c0"
+  "-k checks-c0" \
+  "handoff-c0"
 
 signoff:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED) $(SIGNOFF_STEPS_C0)
 signoff-released: SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED)

@@ -14,20 +14,36 @@ HANDOFF_MODES   := func shift
 # ----------------------------------------------------------------------------
 # Revisions
 # ----------------------------------------------------------------------------
-# The routed databases of each revision, as the A0 flow and the B0 ECO name
-# their folders, and its functional core period. B0 is a timing ECO of A0
-# with the same ports, pins, outline, clock tree and grid, so both revisions
-# take the same steps.
+# The routed databases of each revision, as the A0 flow, the B0 ECO and the
+# C0 flow name their folders, its functional core period and its mode
+# constraints. B0 is a timing ECO of A0 with the same ports, pins, outline,
+# clock tree and grid, and C0 the same design laid out afresh, so every
+# revision takes the same steps. The partition's views are written at the
+# period and from the constraints of its own flow.
 
-HANDOFF_NAME_a0   := A0
-HANDOFF_PIPE_a0   ?= $(or $(PIPE_DIR),$(BUILD)/telemetry_pipe)
-HANDOFF_TOP_a0    ?= $(or $(TOP_DIR),$(BUILD)/dargaville)
-HANDOFF_PERIOD_a0 := 925.9
+HANDOFF_NAME_a0        := A0
+HANDOFF_PIPE_a0        ?= $(or $(PIPE_DIR),$(BUILD)/telemetry_pipe)
+HANDOFF_TOP_a0         ?= $(or $(TOP_DIR),$(BUILD)/dargaville)
+HANDOFF_PERIOD_a0      := 925.9
+HANDOFF_TOP_PREFIX_a0  := constraints/dargaville
+HANDOFF_PIPE_FUNC_a0   := constraints/telemetry_pipe_func.sdc
+HANDOFF_PIPE_PERIOD_a0 := 925.9
 
-HANDOFF_NAME_b0   := B0
-HANDOFF_PIPE_b0   ?= $(or $(PIPE_B0_DIR),$(BUILD)/telemetry_pipe_b0)
-HANDOFF_TOP_b0    ?= $(or $(TOP_B0_DIR),$(BUILD)/dargaville_b0)
-HANDOFF_PERIOD_b0 := $(or $(B0_PERIOD),888.9)
+HANDOFF_NAME_b0        := B0
+HANDOFF_PIPE_b0        ?= $(or $(PIPE_B0_DIR),$(BUILD)/telemetry_pipe_b0)
+HANDOFF_TOP_b0         ?= $(or $(TOP_B0_DIR),$(BUILD)/dargaville_b0)
+HANDOFF_PERIOD_b0      := $(or $(B0_PERIOD),888.9)
+HANDOFF_TOP_PREFIX_b0  := constraints/dargaville
+HANDOFF_PIPE_FUNC_b0   := constraints/telemetry_pipe_func.sdc
+HANDOFF_PIPE_PERIOD_b0 := 925.9
+
+HANDOFF_NAME_c0        := C0
+HANDOFF_PIPE_c0        ?= $(BUILD)/telemetry_pipe_c0
+HANDOFF_TOP_c0         ?= $(BUILD)/dargaville_c0
+HANDOFF_PERIOD_c0      := $(or $(C0_PERIOD),888.9)
+HANDOFF_TOP_PREFIX_c0  := constraints/dargaville_c0
+HANDOFF_PIPE_FUNC_c0   := constraints/telemetry_pipe_c0_func.sdc
+HANDOFF_PIPE_PERIOD_c0 := $(or $(C0_PERIOD),888.9)
 
 HANDOFF_PIPE_FILES := final.odb final.v
 HANDOFF_TOP_FILES  := final.odb final.v final.gds
@@ -41,9 +57,10 @@ handoff_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$
 HANDOFF_KIT_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
                   SLOW_LIBS='$(SLOW_LIBS)' TYP_LIBS='$(TYP_LIBS)' FAST_LIBS='$(FAST_LIBS)'
 
-HANDOFF_TOP_SDC := constraints/dargaville_func.sdc constraints/dargaville_shift.sdc \
+# $(1) revision
+handoff_top_sdc  = $(HANDOFF_TOP_PREFIX_$(1))_func.sdc $(HANDOFF_TOP_PREFIX_$(1))_shift.sdc \
                    constraints/dargaville_common.sdc constraints/telemetry_pipe_common.sdc
-HANDOFF_PIPE_SDC := constraints/telemetry_pipe_func.sdc constraints/telemetry_pipe_common.sdc
+handoff_pipe_sdc = $(HANDOFF_PIPE_FUNC_$(1)) constraints/telemetry_pipe_common.sdc
 
 # Files of one revision's folder, beside MANIFEST.txt
 HANDOFF_FILES := dargaville.gds dargaville.lef dargaville.v telemetry_pipe.v \
@@ -105,20 +122,21 @@ $$(HANDOFF_WORK_$(1))/pipe/telemetry_pipe.spef: $$(HANDOFF_OUT_$(1))/telemetry_p
 	@cp $$< $$@
 
 $$(HANDOFF_WORK_$(1))/pipe/telemetry_pipe_%.lib: $$(HANDOFF_WORK_$(1))/pipe/telemetry_pipe.spef \
-    flow/pipe/views.tcl flow/pipe/corners.tcl $(HANDOFF_PIPE_SDC)
+    flow/pipe/views.tcl flow/pipe/corners.tcl $(call handoff_pipe_sdc,$(1))
 	@echo "handoff-$(1), partition view $$*: $$(HANDOFF_WORK_$(1))/pipe/views_$$*.log"
 	@$$(HANDOFF_KIT_ENV) PIPE_DIR='$$(HANDOFF_WORK_$(1))/pipe' BACKEND_CORNERS=$$* \
+	  PIPE_PERIOD=$(HANDOFF_PIPE_PERIOD_$(1)) PIPE_FUNC_SDC=$(HANDOFF_PIPE_FUNC_$(1)) \
 	  MACRO_LEFS='$$(call macro_lef,fakeram_256x64)' MACRO_LIBS='$$(call macro_liberty,fakeram_256x64)' \
 	  $$(HANDOFF_RUN) -log $$(HANDOFF_WORK_$(1))/pipe/views_$$*.log flow/pipe/views.tcl > /dev/null \
 	  || { tail -20 $$(HANDOFF_WORK_$(1))/pipe/views_$$*.log; exit 1; }
 
 # Timing views of the top, one corner a session
 $$(HANDOFF_OUT_$(1))/dargaville_%.lib: $$(HANDOFF_WORK_$(1))/pipe/telemetry_pipe_%.lib \
-    $$(HANDOFF_OUT_$(1))/dargaville_%.spef flow/handoff/top_view.tcl $(HANDOFF_TOP_SDC)
+    $$(HANDOFF_OUT_$(1))/dargaville_%.spef flow/handoff/top_view.tcl $(call handoff_top_sdc,$(1))
 	@echo "handoff-$(1), top view $$*: $$(HANDOFF_WORK_$(1))/top_view_$$*.log"
 	@$$(HANDOFF_KIT_ENV) HANDOFF_DB='$$(HANDOFF_WORK_$(1))/top/final.odb' HANDOFF_WORK='$$(HANDOFF_WORK_$(1))' \
 	  HANDOFF_SPEF='$$(HANDOFF_OUT_$(1))/dargaville_$$*.spef' HANDOFF_PERIOD=$(HANDOFF_PERIOD_$(1)) \
-	  VIEW_LIBS='$$(call handoff_corner_libs,$$*)' \
+	  HANDOFF_SDC_PREFIX=$(HANDOFF_TOP_PREFIX_$(1)) VIEW_LIBS='$$(call handoff_corner_libs,$$*)' \
 	  MACRO_LIBS='$$(call macro_liberty,fakeram7_128x64) $$(HANDOFF_WORK_$(1))/pipe/telemetry_pipe_$$*.lib' \
 	  VIEW_LIBRARY=dargaville_$(1)_$$* VIEW_LIB='$$@' \
 	  $$(HANDOFF_RUN) -log $$(HANDOFF_WORK_$(1))/top_view_$$*.log flow/handoff/top_view.tcl > /dev/null \
@@ -127,9 +145,10 @@ $$(HANDOFF_OUT_$(1))/dargaville_%.lib: $$(HANDOFF_WORK_$(1))/pipe/telemetry_pipe
 # Constraints of each mode, with the tree built and the period resolved
 $$(HANDOFF_OUT_$(1))/dargaville_%.sdc: \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/work/$(1)/pipe/telemetry_pipe_$(corner).lib $(HANDOFF_DIR)/$(1)/dargaville_$(corner).spef) \
-    flow/handoff/write_sdc.tcl $(HANDOFF_TOP_SDC)
+    flow/handoff/write_sdc.tcl $(call handoff_top_sdc,$(1))
 	@echo "handoff-$(1), constraints $$*: $$(HANDOFF_WORK_$(1))/sdc_$$*.log"
 	@$$(HANDOFF_KIT_ENV) HANDOFF_DB='$$(HANDOFF_WORK_$(1))/top/final.odb' HANDOFF_MODE=$$* \
+	  HANDOFF_SDC_PREFIX=$(HANDOFF_TOP_PREFIX_$(1)) \
 	  HANDOFF_SPEF='$$(HANDOFF_OUT_$(1))/dargaville_CORNER.spef' HANDOFF_PERIOD=$(HANDOFF_PERIOD_$(1)) \
 	  SLOW_VIEW_LIBS='$$(SLOW_LIBS) $$(HANDOFF_WORK_$(1))/pipe/telemetry_pipe_slow.lib' \
 	  TYPICAL_VIEW_LIBS='$$(TYP_LIBS) $$(HANDOFF_WORK_$(1))/pipe/telemetry_pipe_typical.lib' \
@@ -199,8 +218,8 @@ $(HANDOFF_DIR)/work/$(1)/check_flat_$(2)_$(3).log: $(HANDOFF_DIR)/$(1)/dargavill
 	@grep '^CHECK' $$@
 endef
 
-$(foreach revision,a0 b0,$(eval $(call handoff_rules,$(revision))))
-$(foreach revision,a0 b0,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+$(foreach revision,a0 b0 c0,$(eval $(call handoff_rules,$(revision))))
+$(foreach revision,a0 b0 c0,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
   $(eval $(call handoff_flat_check,$(revision),$(mode),$(corner))))))
 
 handoff: handoff-a0 handoff-b0

@@ -28,7 +28,7 @@ set handle [open $work/views_common.sdc w]
 puts -nonewline $handle $common
 close $handle
 
-set handle [open constraints/dargaville_func.sdc]
+set handle [open $::env(HANDOFF_SDC_PREFIX)_func.sdc]
 set func [read $handle]
 close $handle
 set func [string map [list constraints/dargaville_common.sdc $work/views_common.sdc] $func]

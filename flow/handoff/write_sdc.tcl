@@ -27,13 +27,13 @@ foreach corner $corners {
 set ::clk_period $::env(HANDOFF_PERIOD)
 set ::clock_tree_built 1
 sta::redirect_string_begin
-read_sdc constraints/dargaville_$mode.sdc
+read_sdc $::env(HANDOFF_SDC_PREFIX)_$mode.sdc
 set messages [sta::redirect_string_end]
 puts -nonewline $messages
 # The fast XOR and XNOR cells lack one timing group (STA-1122)
 regsub -all -line {^.*STA-1122.*$} $messages {} messages
 if {[regexp {WARNING|ERROR} $messages]} {
-  error "dargaville_$mode.sdc: constraints that the design does not match"
+  error "$::env(HANDOFF_SDC_PREFIX)_$mode.sdc: constraints that the design does not match"
 }
 set_propagated_clock [all_clocks]
 
