@@ -6,6 +6,9 @@
 # usage: equivalence.sh WORK TOP NETLIST STAGES REMOVED_PORTS -- LIBERTY... -- RTL...
 # WORK is made afresh. eqcheck refuses paths through links and inputs in its
 # own folder, so it runs in the real folder with its inputs one level down.
+# EQUIV_CLOCKS names the clocks (clk alone by default). With more than one,
+# eqcheck finds no register relation unless its control rule is off; the
+# crossings are then left to sign-off's crossing check.
 
 set -euo pipefail
 work=$1 top=$2 netlist=$3 stages=$4 removed=$5
@@ -44,6 +47,11 @@ for lib in "${libs[@]}"; do
   liberty+=("'in/$(basename "$plain")'")
 done
 
+clocks=(${EQUIV_CLOCKS:-clk})
+clock_list=$(printf "'%s', " "${clocks[@]}")
+clock_rule=""
+[ ${#clocks[@]} -gt 1 ] && clock_rule="control_rule: off"
+
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -54,7 +62,8 @@ liberty_files: [$(IFS=,; echo "${liberty[*]}")]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [${clock_list%, }]
+${clock_rule}
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: ${EQUIV_THREADS:-4}

@@ -83,6 +83,25 @@ equiv-$(1): $(BUILD)/$(1)/equiv/report.json
 endef
 
 # ----------------------------------------------------------------------------
+# Equivalence of a final netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# $(1) name of the run, $(2) level whose RTL is compared (telemetry_pipe or
+# dargaville), $(3) folder of the final netlist, $(4) folder of the synthesis
+# stages that guide the proof, $(5) Liberty beyond the slow corner's (macros,
+# and at the top the revision's partition view, which stands for the
+# partition on both sides), $(6) clocks. Results land in $(3)/equiv_final/.
+define final_equivalence_rules
+equiv-final-$(1): FORCE
+	@test -f $(3)/final.v || { echo "FAIL equiv-final-$(1): no netlist $(3)/final.v"; exit 1; }
+	@echo "equivalence: $(3)/equiv_final/equiv.log"
+	@EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_CLOCKS='$(6)' tools/equivalence.sh $(3)/equiv_final $$($(2)_TOP) \
+	  $(3)/final.v $(4)/stages scan_out -- $(SLOW_LIBS) $(5) -- $$($(2)_RTL) \
+	  || { echo "FAIL equiv-final-$(1): see $(3)/equiv_final/equiv.log"; exit 1; }
+.PHONY: equiv-final-$(1)
+endef
+
+# ----------------------------------------------------------------------------
 # Four-state simulation of the project's own checks
 # ----------------------------------------------------------------------------
 
