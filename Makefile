@@ -55,6 +55,24 @@ ci: $(CI_STEPS)
 .PHONY: ci $(CI_STEPS)
 
 # ----------------------------------------------------------------------------
+# Equivalence of every final netlist with the RTL
+# ----------------------------------------------------------------------------
+# Sign-off's own RTL comparison leaves the partition's arithmetic cones to
+# random cycles. These runs prove each level's final netlist equal to the
+# RTL, guided by the synthesis stages of its revision; at the top the
+# revision's partition view stands for the partition on both sides.
+
+PIPE_EQUIV_LIBS = $(call macro_liberty,fakeram_256x64)
+TOP_EQUIV_LIBS  = $(call macro_liberty,fakeram_256x64 fakeram7_128x64)
+
+$(eval $(call final_equivalence_rules,pipe-a0,telemetry_pipe,$(BUILD)/telemetry_pipe,$(BUILD)/telemetry_pipe,$(PIPE_EQUIV_LIBS),clk))
+$(eval $(call final_equivalence_rules,pipe-b0,telemetry_pipe,$(BUILD)/telemetry_pipe_b0,$(BUILD)/telemetry_pipe,$(PIPE_EQUIV_LIBS),clk))
+$(eval $(call final_equivalence_rules,pipe-c0,telemetry_pipe,$(BUILD)/telemetry_pipe_c0,$(BUILD)/telemetry_pipe_c0,$(PIPE_EQUIV_LIBS),clk))
+$(eval $(call final_equivalence_rules,top-a0,dargaville,$(BUILD)/dargaville,$(BUILD)/dargaville,$(TOP_EQUIV_LIBS) $(BUILD)/telemetry_pipe/telemetry_pipe_slow.lib,clk pclk))
+$(eval $(call final_equivalence_rules,top-b0,dargaville,$(BUILD)/dargaville_b0,$(BUILD)/dargaville,$(TOP_EQUIV_LIBS) $(BUILD)/telemetry_pipe_b0/telemetry_pipe_slow.lib,clk pclk))
+$(eval $(call final_equivalence_rules,top-c0,dargaville,$(BUILD)/dargaville_c0,$(BUILD)/dargaville_c0,$(TOP_EQUIV_LIBS) $(BUILD)/telemetry_pipe_c0/telemetry_pipe_slow.lib,clk pclk))
+
+# ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Every level of every revision from a clean checkout to GDS and its whole
@@ -79,6 +97,7 @@ SIGNOFF_STEPS_RELEASED := \
   "top-b0-signoff PIPE_STAGE=routed TOP_B0_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
   "-k checks PIPE_STAGE=routed" \
   "-k checks-b0 PIPE_STAGE=routed" \
+  "-k equiv-final-pipe-a0 equiv-final-top-a0 equiv-final-pipe-b0 equiv-final-top-b0" \
   "handoff PIPE_STAGE=routed"
 SIGNOFF_STEPS_C0 := \
   "pipe-c0 pipe-c0-check-floorplan" \
@@ -86,6 +105,7 @@ SIGNOFF_STEPS_C0 := \
   "top-c0" \
   "top-c0-signoff TOP_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
   "-k checks-c0" \
+  "-k equiv-final-pipe-c0 equiv-final-top-c0" \
   "handoff-c0"
 
 signoff:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED) $(SIGNOFF_STEPS_C0)

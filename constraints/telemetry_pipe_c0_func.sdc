@@ -13,7 +13,9 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# Pipe input delay of the C0 layouts, derived in the specification
-set pipe_input_delay 545
+# Pipe input delay and the top's share of the scan ports, measured on the
+# C0 layouts and derived in the specification
+set pipe_input_delay 547
+set scan_port_share  0.65
 
 source constraints/telemetry_pipe_common.sdc

@@ -11,7 +11,9 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
-# The pipe inputs keep the functional delay in ps
-set pipe_input_delay 545
+# The pipe inputs keep the functional delay in ps, and the scan ports the
+# top's functional share
+set pipe_input_delay 547
+set scan_port_share  0.65
 
 source constraints/telemetry_pipe_common.sdc

@@ -109,7 +109,12 @@ set_output_delay {*}$outside -min 0 $status_outputs
 set_input_delay {*}$outside -max [expr {0.50 * $clk_period}] [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-set_input_delay {*}$outside -max [expr {0.40 * $clk_period}] [get_ports scan_in[*]]
+# The top's share of the scan ports' cycle follows the run from the top's
+# south edge; a revision laid out afresh sets it from its layouts
+if {![info exists scan_port_share]} {
+  set scan_port_share 0.40
+}
+set_input_delay {*}$outside -max [expr {$scan_port_share * $clk_period}] [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max [expr {0.40 * $clk_period}] [get_ports scan_out[*]]
+set_output_delay {*}$outside -max [expr {$scan_port_share * $clk_period}] [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

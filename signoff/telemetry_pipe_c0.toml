@@ -40,7 +40,7 @@ load_ff = 3
 
 [[timing.port]]
 name = "pipe_*"
-input_ns = [0.0, 0.545]
+input_ns = [0.0, 0.547]
 
 [[timing.port]]
 name = "timestamp*"
@@ -80,11 +80,11 @@ input_pct = [0, 50]
 
 [[timing.port]]
 name = "scan_in*"
-input_pct = [0, 40]
+input_pct = [0, 65]
 
 [[timing.port]]
 name = "scan_out*"
-output_pct = [0, 40]
+output_pct = [0, 65]
 
 # ----------------------------------------------------------------------------
 # C0 outline
