@@ -168,6 +168,28 @@ check-flat-timing:
 .PHONY: check-flat-timing
 
 # ----------------------------------------------------------------------------
+# Pipe input budget
+# ----------------------------------------------------------------------------
+# A report, not a check: the four terms of the partition's pipe input delay,
+# measured on the final netlists of both levels at the slow corner
+
+BUDGET_DIR := $(CHECKS_DIR)/budget
+
+report-pipe-budget:
+	@mkdir -p $(BUDGET_DIR)
+	@FLAT_CORNER=slow FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PERIOD=$(CHECK_PERIOD) \
+	  FLAT_SDC_PREFIX=$(CHECK_SDC_PREFIX) \
+	  CORNER_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(FLAT_MACRO_LIBS)' \
+	  PIPE_NETLIST='$(PIPE_NETLIST)' TOP_NETLIST='$(TOP_NETLIST)' \
+	  PIPE_SPEF='$(call pipe_spef,slow)' TOP_SPEF='$(call top_spef,slow)' \
+	    timeout 1800 $(PNR_RUN) -log $(BUDGET_DIR)/pipe_budget.log checks/pipe_budget.tcl > /dev/null \
+	  || { grep "^FAIL" $(BUDGET_DIR)/pipe_budget.log || { tail -5 $(BUDGET_DIR)/pipe_budget.log; \
+	       echo "FAIL report-pipe-budget: the session stopped"; }; exit 1; }
+	@sed -n -E 's/^BUDGET ?//p' $(BUDGET_DIR)/pipe_budget.log | tee $(BUDGET_DIR)/pipe_budget.txt
+
+.PHONY: report-pipe-budget
+
+# ----------------------------------------------------------------------------
 # Sustained workload on the netlists of both levels
 # ----------------------------------------------------------------------------
 
