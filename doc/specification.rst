@@ -662,34 +662,43 @@ output delay on the path reports and 4 ns each way on APB.
 The partition's budgets are derived from them. Both levels count port delays
 from the mean clock arrival at their own registers, and for the pipe inputs
 the two references differ. The partition's input delay on ``pipe_*`` is
-therefore the sum of four terms, each measured on the routed layouts of
-commit 6de2c10 at the slow corner.
+therefore the sum of four terms, measured at the slow corner on the worst
+pipe pin. The A0 terms were measured on the routed layouts of commit 6de2c10,
+and the C0 terms on the first routed C0 layouts of both levels (``make
+report-pipe-budget``, worst pin ``u_pipe0/pipe_data[508]``).
 
-==============================================================  ======
-Term                                                            ps
-==============================================================  ======
-Parser budget at the top port                                   440
-Top port buffer and west channel, less the driver that the      40
-partition's own timing already models (measured 35 to 45)
-Partition registers clocked before the top's register mean      35
-(measured 22 to 35)
-Derates on the top's clock path to the partition pin, which     30
-the partition does not see (measured 30)
-Input delay of ``pipe_*`` in the partition                      545
-==============================================================  ======
+==============================================================  ======  ======
+Term                                                            A0      C0
+                                                                (ps)    (ps)
+==============================================================  ======  ======
+Parser budget at the top port                                   440     440
+Top port buffer and west channel, less the driver that the      40      40
+partition's own timing already models (A0 measured 35 to 45,
+C0 39.5)
+Partition registers clocked before the top's register mean      35      37
+(A0 measured 22 to 35, C0 36.3)
+Derates on the top's clock path to the partition pin, which     30      30
+the partition does not see (A0 measured 30, C0 29.1)
+Input delay of ``pipe_*`` in the partition                      545     547
+==============================================================  ======  ======
 
 The rest of the cycle, less the setup uncertainty, is left to the partition,
-which is 319 ps at B0 and 356 ps at A0 to the beat capture register at the
-pin field. An earlier split of 470 ps counted only the port buffer, and left
-the top's worst pipe input (``pipe3_valid``) closing on the partition's own
-margin.
+which is 319 ps at B0, 317 ps at C0 and 356 ps at A0 to the beat capture
+register at the pin field. An earlier split of 470 ps counted only the port
+buffer, and left the top's worst pipe input (``pipe3_valid``) closing on the
+partition's own margin. Measured in the same way on the layouts of release
+run 2, the four instances see 547.7 to 552.7 ps at A0, because the top's
+registers stand later against the partitions' than on the layouts of commit
+6de2c10. The partition's own sign-off at 545 ps is therefore up to 7.7 ps
+optimistic on those layouts, which flat timing across both levels covers
+(+16.6 ps at A0). A0 and B0 keep 545 ps as released.
 
 The minimum input delay on ``pipe_*`` is 0 at the partition's mean clock
 arrival. Every register behind a pipe input, and every clock gate enable that
 a pipe input reaches, therefore needs a little over the hold uncertainty of
 delay, since the 5% derates on the partition's own tree stand against it.
-Hold repair puts about 1,600 delay cells behind the pipe inputs for this, a
-third of the partition's hold cells (census of the layout of commit 6de2c10).
+Hold repair puts 1,611 delay cells behind the pipe inputs for this, 65% of
+the partition's 2,482 hold cells (cell census of release run 2).
 They cost no setup, because the pipe inputs have over 100 ps of slack beyond
 the first registers.
 
@@ -698,15 +707,16 @@ the two levels. The port delay in the partition's constraints is the top's
 part of the path, a fixed share of the period, and the partition's part is
 the period less that delay. The table follows the partition's SDC. Every
 delay is counted from the mean clock arrival, and every minimum delay is 0.
-The ``pipe_*`` delay stays in ps at every period. For C0 it is re-derived
-from the C0 layout by the four terms above and stated in the C0
-constraints, and it is planned at 545 ps until it is measured.
+The ``pipe_*`` delay stays in ps at every period, and for C0 it is the
+547 ps derived above. The C0 top's run from ``u_pipe0`` to its scan ports
+on the south edge takes 296 ps besides the 250 ps outside, more than the
+40% share leaves it, so C0 gives the top 65% of the scan ports' cycle.
 
 ====================  =====  =====  ===========  ===========  ===========  ==============================================
 Partition port        Dir.   Top    A0 delay     B0 delay     C0 delay     Top side of the path
                              share  (925.9 ps)   (888.9 ps)   (888.9 ps)
 ====================  =====  =====  ===========  ===========  ===========  ==============================================
-``pipe_*``            in     fixed  545          545          545 planned  parser budget, port buffer, west channel and
+``pipe_*``            in     fixed  545          545          547          parser budget, port buffer, west channel and
                                                                            the clock terms above
 ``timestamp``         in     60%    556          533          533          timestamp register at the north, stack flight
 ``record_out_*``      out    65%    602          578          578          flight up to three partitions, queue write
@@ -718,8 +728,8 @@ Partition port        Dir.   Top    A0 delay     B0 delay     C0 delay     Top s
 ``config_rdata``      out    60%    556          533          533          stack flight, register file read multiplexer
 ``busy``              out    60%    556          533          533          stack flight into the status register
 ``rst_n``             in     50%    463          444          444          reset register of the partition, beside it
-``scan_in``           in     40%    370          356          356          top scan ports on the south edge
-``scan_out``          out    40%    370          356          356          top scan ports on the south edge
+``scan_in``           in     40%    370          356          578 (65%)    top scan ports on the south edge
+``scan_out``          out    40%    370          356          578 (65%)    top scan ports on the south edge
 ====================  =====  =====  ===========  ===========  ===========  ==============================================
 
 At A0, for example, the partition keeps 925.9 - 602 = 324 ps from the
@@ -730,7 +740,8 @@ address, and ``config_*``, which is decoded into the configuration and
 counter registers in the same cycle. Those two keep the larger share inside
 the partition, and the top registers its configuration bus a second time
 beside each partition for that reason (section 9). In ``shift`` mode the
-same shares apply to the 10 ns period, so the scan ports get 4,000 ps.
+same shares apply to the 10 ns period, so the scan ports get 4,000 ps
+(6,500 ps at C0).
 
 13 Protocol models
 ==================

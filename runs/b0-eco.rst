@@ -114,3 +114,24 @@ hold +5.7 ps, IR drop 1.73% and power 115.7 mW, and 39 cells changed
 flat timing at 888.9 ps +14.5 ps setup and +2.1 ps hold, and the netlist
 workload 1 record a cycle, no drops and 17 cycles of latency on both levels'
 B0 netlists.
+
+5 Shift mode and equivalence
+============================
+
+B0 keeps A0's mode constraints. In ``shift`` mode the top's SDC bounds every
+crossing between ``clk`` and ``pclk``, and each reset pin to its
+synchronizer, by 925.9 ps, A0's functional period, whatever period the
+functional mode runs at. At B0 the shift-mode bound is therefore 37.0 ps
+looser than the functional one, which bounds them by 888.9 ps. Sign-off
+reports ``max_delays_ns`` of ``dargaville_b0`` as 1.8148 ns, the two bounds
+0.8889 and 0.9259 ns together, where A0 reports 0.9259 ns. C0 takes its shift-mode bound from its own functional period
+(specification, section 17.6).
+
+Sign-off's ``equiv`` and ``rtl`` checks passed at both B0 levels, but the
+partition's RTL comparison left 267 of its 14,091 compare points (75
+registers' next states and 192 SRAM write-data bits) to 64 random runs of
+20,000 cycles rather than a proof. A0 left 268. The top proved all of its
+points at both revisions. The equivalence checker then proved the final
+netlists of both B0 levels equal to the frozen RTL with every compare point
+proved (``equivalence-final-1``), and ``make signoff`` now runs that proof
+on every final netlist.
