@@ -166,6 +166,60 @@ read_top_constraints $::env(CLK_PERIOD)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+# Each partition takes its whole register tree from one clock pin, so a pin
+# that the tree reaches late shifts every port path of that partition against
+# the top. With TOP_BALANCE_PARTITIONS=1 the buffers that drive a late pin,
+# its leaf and the leaf's driver, are sized up to the largest tree buffer
+# until the pin is within 5 ps of the earliest, at the slow corner.
+
+if {[info exists ::env(TOP_BALANCE_PARTITIONS)] && $::env(TOP_BALANCE_PARTITIONS)} {
+  set largest [[ord::get_db] findMaster [lindex $clock_buffers end]]
+  set partition_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "telemetry_pipe"} {
+      lappend partition_pins [$inst findITerm clk]
+    }
+  }
+  proc pin_arrivals {pins} {
+    set arrivals {}
+    foreach iterm $pins {
+      set name "[[$iterm getInst] getName]/clk"
+      dict set arrivals $name [get_property [get_pins $name] arrival_max_rise]
+    }
+    return $arrivals
+  }
+  set before [pin_arrivals $partition_pins]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set arrivals [pin_arrivals $partition_pins]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    set resized 0
+    foreach iterm $partition_pins {
+      set name "[[$iterm getInst] getName]/clk"
+      if {[dict get $arrivals $name] <= $earliest + 5.0} continue
+      set net [$iterm getNet]
+      for {set level 0} {$level < 2} {incr level} {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} break
+        if {[$driver getMaster] ne $largest} {
+          replace_cell [get_cells [$driver getName]] [$largest getName]
+          puts [format "partition clock: %s sized to %s for %s" [$driver getName] [$largest getName] $name]
+          incr resized
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+    if {$resized == 0} break
+    estimate_parasitics -placement
+  }
+  set after [pin_arrivals $partition_pins]
+  dict for {name arrival} $before {
+    puts [format "partition clock: %s at %.1f ps, %.1f ps after sizing" $name $arrival [dict get $after $name]]
+  }
+}
+
 puts "\nAfter the tree, before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -3,14 +3,16 @@
 # floorplan_plan.py
 # Top outline, partition, SRAM and pin plan
 # ============================================================================
-"""usage: floorplan_plan.py [--east-region WIDTH] [--control-height HEIGHT]
+"""usage: floorplan_plan.py [--east-region WIDTH] [--control-height HEIGHT] [--scan-under-partitions]
                           PARTITION.lef SRAM.lef NETLIST.v PLAN.tcl PINS.tcl
 
 Derives the top outline from the partition's abstract, places the four
 partitions in one column and the score SRAMs in the east region, and puts
 every top pin on its edge. --east-region replaces the default width of the
 top's own region beside the partitions, and --control-height that of its
-control region at the north end. PLAN.tcl holds the geometry as Tcl variables for
+control region at the north end. --scan-under-partitions puts the south scan
+pins under the partitions' own scan pins rather than under the top's region.
+PLAN.tcl holds the geometry as Tcl variables for
 the floorplan stage; PINS.tcl holds one place_pin command a pin.
 """
 
@@ -113,7 +115,12 @@ def read_ports(path):
 def main(argv):
     east_region = EAST_REGION
     control_height = CONTROL_HEIGHT
-    while len(argv) > 2 and argv[1] in ("--east-region", "--control-height"):
+    scan_under_partitions = False
+    while len(argv) > 1 and argv[1] in ("--east-region", "--control-height", "--scan-under-partitions"):
+        if argv[1] == "--scan-under-partitions":
+            scan_under_partitions = True
+            argv = argv[:1] + argv[2:]
+            continue
         if argv[1] == "--east-region":
             east_region = float(argv[2])
         else:
@@ -245,9 +252,16 @@ def main(argv):
         pin(name, "M3", x, 0.0, "north")
         x += NORTH_PITCH
 
-    # Scan on the south edge
+    # Scan on the south edge, under the top's region, or under the partitions'
+    # own scan pins, so that the chains of the northern partition run straight
+    # up the column
     south = [name for name in names if re.match(r"(scan_en|test_mode|scan_in|scan_out)\b", name)]
     x = on_track(east_x, "M3")
+    if scan_under_partitions:
+        scan_x = [v[1] for k, v in part_pins.items() if k.startswith("scan_")]
+        if not scan_x:
+            sys.exit("floorplan_plan.py: the partition has no scan pins")
+        x = on_track(part_x + min(scan_x), "M3")
     for name in south:
         pin(name, "M3", x, 0.0, "south")
         x += SOUTH_PITCH

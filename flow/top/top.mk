@@ -90,13 +90,18 @@ top-synth: $(TOP_DIR)/synth.v
 
 TOP_PERIOD ?= 925.9
 
+# TOP_BALANCE_PARTITIONS=1 evens out the partitions' clock pins after the
+# tree (flow/top/cts.tcl); A0 keeps the tree as built
+TOP_BALANCE_PARTITIONS ?= 0
+
 TOP_ENV = TOP_BUILD='$(TOP_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' \
           TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' SLOW_LIBS='$(SLOW_LIBS)' \
           MACRO_LEFS='$(call macro_lef,fakeram7_128x64) $(PIPE_ABSTRACT)' \
           MACRO_LIBS='$(call macro_liberty,fakeram7_128x64) $(PIPE_VIEW_DIR)/telemetry_pipe_slow.lib' \
           DONT_USE_CELLS='$(DONT_USE_CELLS)' TOP_SDC='$(TOP_FUNC_SDC)' TOP_SHIFT_SDC='$(TOP_SHIFT_SDC)' \
           TOP_NETLIST='$(TOP_DIR)/synth.v' TOP_PLAN='$(TOP_DIR)/plan.tcl' \
-          TOP_PINS='$(TOP_DIR)/pins.tcl' CLK_PERIOD='$(TOP_PERIOD)'
+          TOP_PINS='$(TOP_DIR)/pins.tcl' CLK_PERIOD='$(TOP_PERIOD)' \
+          TOP_BALANCE_PARTITIONS='$(TOP_BALANCE_PARTITIONS)'
 
 TOP_SDC_FILES := $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) constraints/$(TOP)_common.sdc
 
