@@ -149,12 +149,12 @@ No.  Failing case                                              Severity  Fix    
      um, where A0 already ran one track over per edge. The
      west pitch falls to about 0.192 um.
 2    The top places partitions on an 8.64 um step, so a        medium    The step is stated in the outline derivation, and a   The A0 against C0 table of die areas
-     partition height from about 111 to 119.6 um keeps the               width cut narrows the top instead (section 17.2).     (``c0-release``)
+     partition height from about 111 to 119.6 um keeps the               width cut narrows the top instead (section 17.2).     (``release-3``)
      120.96 um pitch, and a height cut saves the top little.
 3    The top's shift-mode SDC sets the crossing bound to       medium    A0 and B0 stay as released. C0 has its own thin mode  Release run 3: A0 and B0 rebuild equal to
      925.9 ps unconditionally, so C0 could not set its own               SDCs and plan settings and shares every script; each  release run 2, and ``max_delays_ns`` of
      bound without editing a released A0 file.                           new script setting defaults to A0's value.            ``dargaville_c0`` comes from its own period
-                                                                                                                               (``c0-release``)
+                                                                                                                               (``release-3``)
 4    The specification's partition port-share table disagrees  medium    The table is rewritten from the SDC with A0, B0 and   Section 12.2 against the partition's SDC and its
      with the SDC in five of nine rows (``config_*`` 556                 C0 columns (section 12.2).                            sign-off budgets of each revision
      against 324 ps, ``record_in_*`` 370 against 417,

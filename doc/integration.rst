@@ -360,8 +360,63 @@ Sign-off verdict, top                  PASS                FAIL in round 1 on
                                                            round 2
 =====================================  ==================  =====================
 
-9 Estimates from typical-only SRAM views
-========================================
+9 Revision C0
+=============
+
+C0 is a die-shrink derivative: the frozen RTL of A0 and B0, synthesized and
+laid out afresh at 888.9 ps on smaller outlines (Dargaville-INT
+Specification, section 17). Its function, ports, pin sides, port budgets at
+the top, clocks, resets, scan structure and supply scheme are those of A0
+and B0. The outline, the pin positions along each edge, the clock trees and
+the timing views are its own.
+
+9.1 Outline and pins
+--------------------
+
+The table gives the C0 outline beside A0's.
+
+==================================  =====================  =====================
+Item                                A0 and B0              C0
+==================================  =====================  =====================
+Outline (width by height)           154.17 by 496.26 um    150.93 by 496.26 um
+Area                                76,508 um2             74,901 um2
+Partitions                          114.48 um square       111.24 by 114.48 um
+Channels, west and south to north   11.664, 8.64, 6.48,    the same
+                                    6.48, 6.48, 10.26 um
+Top region east of the partitions   28.026 um              28.026 um
+==================================  =====================  =====================
+
+The pins keep their sides, layers, order and counts (section 2.2). West and
+east pins keep their heights, since the partitions keep theirs. The north
+pins run from x = 137.4 to 149.9 um, 3.24 um west of A0's with the east
+edge. The 44 south pins run from x = 34.2 to 43.5 um, under the partitions'
+own scan pins, where A0 has them from x = 126.2 to 135.4 um under the top's
+region. The scan chains of ``u_pipe0`` then run straight down the column
+(specification, section 17.4).
+
+9.2 Power hook-up
+-----------------
+
+The supply pins are the M9 straps on the 10.8 um pitch from x = 4.0 um (VSS)
+and 7.6 um (VDD), as at A0, and the last VDD strap, centred at 148.0 um, lies
+inside the C0 outline. The chip's bumps for C0 are those of A0: 22 for each
+rail on a 43.2 um checkerboard, which the sign-off configuration lists
+(``signoff/dargaville_c0_bumps.toml``, written by
+``flow/top/bump_sources.py`` from the C0 plan).
+
+9.3 Timing views and constraints
+--------------------------------
+
+``make handoff-c0`` writes the C0 views in ``build/handoff/c0/`` with the
+names and corners of section 11, from the C0 constraints
+(``constraints/dargaville_c0_func.sdc`` and ``_shift.sdc``). They differ from
+A0's in the period (888.9 ps in ``func`` mode) and in the crossing bound of
+``shift`` mode, which follows C0's functional period. The partition inside
+C0 takes 547 ps on ``pipe_*`` and gives the top 65% of the scan ports' cycle
+(specification, section 12.2), which is internal to the hard macro.
+
+10 Estimates from typical-only SRAM views
+=========================================
 
 The kit's SRAM models (``fakeram_256x64`` in the banks and
 ``fakeram7_128x64`` in the shards) have one timing view, at the typical
@@ -386,7 +441,7 @@ therefore do not rest on the SRAM views, but the internal paths at the SRAMs
 do. The record of the partition's first sign-off runs ('telemetry_pipe
 sign-off, runs 1 to 3', section 3) states the same for the partition's SRAM.
 
-10 Hand-off files
+11 Hand-off files
 =================
 
 ``make handoff-a0`` and ``make handoff-b0`` write each revision's files into

@@ -1117,7 +1117,23 @@ score SRAMs, against 18 at 28.0 um, and its setup slack after routing was
 settings of the top's plan.
 
 The top die is 11.664 + 111.24 + 28.0 um, rounded up to 150.93 um, which
-leaves a region of 28.026 um as at A0. The width cut of 3.24 um in the
+leaves a region of 28.026 um as at A0.
+
+The 44 scan pins stay on the south edge, but C0 places them under the
+partitions' own scan pins (x = 34.2 to 43.5 um) rather than under the top's
+region (A0 x = 126.2 to 135.4 um). At 888.9 ps the chains of ``u_pipe0``,
+from the south edge to the partition 372 um north, bound the top: with the
+pins under the region their ports missed setup by 3.2 ps at the top's
+sign-off and by 8.7 ps in flat timing, and under the partitions the wires
+run straight up the column (run 'dargaville_c0, trials').
+
+Each partition takes its whole register tree from one clock pin, so a pin
+that the top's tree reaches late shifts every port path of that partition.
+On the first C0 tops the tree reached ``u_pipe0/clk`` 16 to 28 ps after the
+other partitions' pins, which cost flat timing 0.9 ps of hold on its pipe
+inputs and 10.9 ps of setup on its scan outputs. After the tree, the C0 top
+therefore sizes up the leaf buffer and the leaf's driver of every partition
+clock pin more than 5 ps later than the earliest to the largest tree buffer. The width cut of 3.24 um in the
 partition is the whole saving of the top. This width also keeps the top's
 last M9 VDD strap, centred at 148.0 um, inside the die. At 148.122 um the
 grid generator left that strap out.

@@ -3,9 +3,9 @@
 .. C0 partition outline trials
 .. ==========================================================================
 
-=====================================
-telemetry_pipe_c0, trials 1 and 2
-=====================================
+========================================
+telemetry_pipe_c0, trials 1 to 3
+========================================
 
 Both trials lay out the frozen RTL, synthesized at 888.9 ps (20,859 cells
 against A0's 20,843), on a core 112.32 um tall with the shrink taken in
@@ -115,8 +115,27 @@ the check's band of 53.0% to 57.5%, and fixes the C0 outline: a core of
 109.08 by 112.32 um and a die of 111.24 by 114.48 um (12,735 um2, A0
 13,106 um2).
 
-3 Not checked here
+3 Trial 3: budgets from the C0 top
+==================================
+
+Trial 2's sign-off passed every check but its two goals: the die-area goal
+had been set to the core width times the die height (design review, C0
+finding 5) and the run was not yet recorded (setup +32.4 ps, hold +10.8 ps).
+The C0 top built on it then gave the partition's port budgets their C0
+figures (specification, section 12.2). Timed flat in context, ``u_pipe0``
+sees 544.9 ps on ``pipe_*`` (``make report-pipe-budget``), so the pipe input
+delay becomes 547 ps. The top's run from ``u_pipe0`` to its scan ports took
+296 ps besides the 250 ps outside, so the top's share of the scan ports
+becomes 65%, where flat timing had missed ``scan_out[1]`` by 8.7 ps.
+
+Trial 3 is trial 2 with those budgets, from synthesis on, at commit
+df39bcd. It routes with no violation at 54.23% (25,233 cells), setup
++30.7 ps and hold +11.0 ps in the flow, and its sign-off passed with setup
++40.1 ps, hold +10.0 ps, static IR drop 0.50% and 23.9 mW. Release run 3
+rebuilds it (``release-3``).
+
+4 Not checked here
 ==================
 
-Trial 1 was not routed in detail or signed off. Sign-off of trial 2 is
-recorded in ``c0-release``.
+Trial 1 was not routed in detail or signed off. Trial 2's sign-off is
+superseded by trial 3's.
