@@ -1165,27 +1165,30 @@ C0 has mode constraints, sign-off configurations and plan settings of its
 own and shares every script with A0. Each new script setting defaults to its
 A0 value, so the A0 and B0 files stay as released.
 
-17.7 Planned figures
---------------------
+17.7 Planned and measured figures
+---------------------------------
 
-The table compares the planned C0 figures with A0 (release run 2). A figure
-that only the trial layouts can give is marked so.
+The table compares A0 with the C0 plan and with C0 as release run 3 built
+it (commit ce78884). The A0 figures are those of release run 2, which
+release run 3 repeats.
 
-======================================  =====================  ===================================
-Figure                                  A0                     C0
-======================================  =====================  ===================================
-Partition core                          112.32 by 112.32 um    109.08 by 112.32 um
-Partition die                           114.48 by 114.48 um    111.24 by 114.48 um
-Partition core area                     12,616 um2             12,252 um2
-Partition die area                      13,106 um2             12,735 um2
-Occupied area after routing             6,632.3 um2            6,628.0 um2 estimated, set by the
-                                                               C0 trial
-Partition utilization after routing     52.57% (52.66% at B0)  54.1% estimated, set by the C0 trial
-Delay cells behind ``pipe_*``           1,611 per partition    set by the C0 trial
-Top region width                        28.026 um              25.218 um planned
-Control region height                   36.0 um                39.0 um planned
-Top die                                 154.17 by 496.26 um    148.122 by 496.26 um planned
-Top die area                            76,508 um2             73,507 um2 planned
-Channels, west and south to north       11.664, 8.64, 6.48,    the same
+======================================  =====================  =====================  =====================
+Figure                                  A0                     C0 planned             C0 measured
+======================================  =====================  =====================  =====================
+Partition core                          112.32 by 112.32 um    109.08 by 112.32 um    as planned
+Partition die                           114.48 by 114.48 um    111.24 by 114.48 um    as planned
+Partition die area                      13,106 um2             12,735 um2             12,735 um2
+Occupied area after routing             6,632.3 um2            6,628.0 um2            6,644.3 um2
+Partition utilization after routing     52.57% (52.66% at B0)  54.1%                  54.23%
+Delay cells behind ``pipe_*``, chip     6,444                  fewer                  6,738
+Top region width                        28.026 um              28.026 um              as planned
+Control region height                   36.0 um                36.0 um                as planned
+Top die                                 154.17 by 496.26 um    150.93 by 496.26 um    as planned
+Top die area                            76,508 um2             74,901 um2             74,901 um2
+Channels, west and south to north       11.664, 8.64, 6.48,    the same               the same
                                         6.48, 6.48, 10.26 um
-======================================  =====================  ===================================
+======================================  =====================  =====================  =====================
+
+The delay cells behind the pipe inputs did not fall: each C0 partition holds
+1,545 (A0 1,611), and the C0 top puts 558 more in front of the partitions'
+pipe pins, where A0's top puts none (section 17.3 and 'Release run 3').

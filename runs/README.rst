@@ -55,6 +55,17 @@ dargaville      28     routed         +33.2      0      +5.7       0         0  
 dargaville      s8     sign-off PASS  +25.5 (s)  0      +5.7 (s)   0         0     76,508 um2  release-1, -2
 dargaville      B0-1   sign-off FAIL  +31.1 (s)  0      +5.7 (s)   0         4     76,508 um2  b0-eco (section 3), release-1
 dargaville      B0-2   sign-off PASS  +31.1 (s)  0      +5.7 (s)   0         0     76,508 um2  b0-eco (section 4), release-1, -2
+pipe C0         1      global route   +29.5      0      +10.2      0         n/a   12,487 um2  telemetry_pipe_c0-trials (trial 1)
+pipe C0         2      sign-off       +32.4 (s)  0      +10.8 (s)  0         0     12,735 um2  telemetry_pipe_c0-trials (trial 2)
+pipe C0         3      sign-off PASS  +40.1 (s)  0      +10.0 (s)  0         0     12,735 um2  telemetry_pipe_c0-trials (trial 3),
+                                                                                               release-3
+top C0          1      routed         +5.1       0      +8.3       100       0     73,507 um2  dargaville_c0-trials (trial 1)
+top C0          2      routed         +17.2      0      +6.7       18        0     74,901 um2  dargaville_c0-trials (trial 2)
+top C0          3      sign-off       -3.2 (s)   -3     +5.6       9         0     74,901 um2  dargaville_c0-trials (trial 3)
+top C0          4      routed         +17.5      0      +5.7       n/a       0     74,901 um2  dargaville_c0-trials (trial 4)
+top C0          5      sign-off PASS  +25.8 (s)  0      +5.4 (s)   8         0     74,901 um2  dargaville_c0-trials (trial 5),
+                                                                                               release-3
+top C0          6      routed         +26.1      0      +4.5       6         0     74,901 um2  dargaville_c0-trials (trial 6)
 ==============  =====  =============  =========  =====  =========  ========  ====  ==========  ====================================
 
 The rows from partition run 6 and top run 25 on were made at these commits.
@@ -65,7 +76,16 @@ Release run 1 rebuilt all of them from a clean checkout of commit 355dc10
 (partition run 6, top run 28 as s8, both B0-1 rounds), and the top's B0-2 ran
 at commit 5b88298 in the same build. Release run 2 rebuilt the same rows in
 one ``make signoff`` from a clean checkout of commit 353a875, with equal
-layouts and figures (``release-2.rst``).
+layouts and figures (``release-2.rst``), and release run 3 again at commit
+ce78884 (``release-3.rst``).
+
+The C0 rows are at 888.9 ps, and their overflow column gives the congested
+gcells of the router's final table. Partition trial 1 ran at commit f26d4c7,
+trial 2 on the work tree that commit a23781e holds and trial 3 at commit
+df39bcd. Top trials 1 to 4 and 6 ran on the work trees between commits
+f26d4c7 and ce78884 that ``dargaville_c0-trials`` names, and top trial 5 is
+commit ce78884, which release run 3 rebuilt and signed off with the
+partition's trial 3.
 
 2 Sign-off figures
 ==================
