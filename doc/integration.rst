@@ -14,10 +14,11 @@ Dargaville-INT Integration Notes
 Dargaville-INT is the in-band telemetry aggregator of the switch. It is
 delivered as one hard macro, ``dargaville``, which holds four instances of
 the hardened partition ``telemetry_pipe`` and the top's own logic and SRAMs.
-It is built in ASAP7 and comes in two revisions. A0 runs the core clock at
+It is built in ASAP7 and comes in three revisions. A0 runs the core clock at
 1.08 GHz (925.9 ps). B0 runs it at 1.125 GHz (888.9 ps) and is a timing ECO
 of A0, so both revisions have the same ports, pins, outline, clock tree and
-power grid.
+power grid. C0 is the same design laid out afresh at 888.9 ps on a smaller
+outline (section 9).
 
 The figures below name the run that gave them. Both revisions of both
 levels were built and signed off in release run 1, one ``make signoff`` from
@@ -26,7 +27,9 @@ run, as the project README records in section 2. The top's B0 was completed
 in the same build by a second ECO round of commit 5b88298 (Release run 1,
 section 3). Release run 2, one ``make signoff`` from a clean checkout of
 release 1.0 (commit 353a875), gave SIGNOFF PASS on all four configurations
-and the same layouts, so its figures equal those named here. Function, registers and port timing are specified in the
+and the same layouts, so its figures equal those named here. Release run 3
+(commit ce78884) rebuilt A0 and B0 again and signed C0 off, whose figures
+section 9 names. Function, registers and port timing are specified in the
 Dargaville-INT Specification and the Dargaville-INT Interface, which these
 notes do not repeat.
 
@@ -414,6 +417,28 @@ A0's in the period (888.9 ps in ``func`` mode) and in the crossing bound of
 ``shift`` mode, which follows C0's functional period. The partition inside
 C0 takes 547 ps on ``pipe_*`` and gives the top 65% of the scan ports' cycle
 (specification, section 12.2), which is internal to the hard macro.
+
+9.4 Figures
+-----------
+
+The table gives the C0 sign-off figures of release run 3 beside B0's, which
+runs at the same period. Setup is at the slow corner, hold at the slow and
+fast corners.
+
+=====================================  ==================  ==================
+Figure                                 B0                  C0
+=====================================  ==================  ==================
+Setup slack at 888.9 ps, partition     +17.7 ps            +40.1 ps
+Setup slack at 888.9 ps, top           +31.1 ps            +25.8 ps
+Hold slack, partition                  +9.0 ps             +10.0 ps
+Hold slack, top                        +5.7 ps             +5.4 ps
+Flat timing, setup and hold            +14.5 and +2.1 ps   +25.9 and +5.4 ps
+Power on the workload, TT, top         115.7 mW            116.4 mW
+Static IR drop, worst rail, partition  0.25%               0.50%
+Static IR drop, worst rail, top        1.73%               1.61%
+SLVT share, partition and top          4.55% and 9.69%     4.44% and 8.68%
+Sign-off verdict, both levels          PASS                PASS
+=====================================  ==================  ==================
 
 10 Estimates from typical-only SRAM views
 =========================================

@@ -8,7 +8,47 @@
 Dargaville-INT Release Notes
 ==============================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 adds C0, a die-shrink derivative of the same frozen RTL,
+synthesized and laid out afresh at 1.125 GHz (888.9 ps) on outlines derived
+from the measured layouts (specification, section 17). A0 and B0 are those
+of release 1.0, rebuilt equal. The run that signed it off is release run 3
+(``runs/release-3.rst``): ``make signoff-released`` and ``make signoff-c0``
+from clean checkouts of commit ce78884, side by side.
+
+The table gives the six sign-off verdicts of release run 3.
+
+========================  ==========  ==================================  ========================
+Configuration             Period      Verdict                             Die area
+========================  ==========  ==================================  ========================
+``telemetry_pipe``        925.9 ps    SIGNOFF PASS, 28 passed             13,106 um2
+``dargaville``            925.9 ps    SIGNOFF PASS, 29 passed             76,508 um2
+``telemetry_pipe_b0``     888.9 ps    SIGNOFF PASS, 29 passed             13,106 um2
+``dargaville_b0``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   76,508 um2
+``telemetry_pipe_c0``     888.9 ps    SIGNOFF PASS, 28 passed             12,735 um2
+``dargaville_c0``         888.9 ps    SIGNOFF PASS, 29 passed             74,901 um2
+========================  ==========  ==================================  ========================
+
+Changes in release 1.1:
+
+- C0: partition core 109.08 by 112.32 um at 54.23% utilization, which meets
+  the specification's target, and top 150.93 by 496.26 um (2.1% less area
+  than A0). The scan pins stand under the partitions, and the top's tree
+  evens out the partitions' clock pins.
+- C0's partition budgets come from its layouts: 547 ps on ``pipe_*`` and
+  65% of the scan ports' cycle to the top. The specification's port-share
+  table now follows the partition's SDC, with A0, B0 and C0 columns.
+- ``make signoff`` proves every final netlist of every revision equal to
+  the RTL with the equivalence checker, since sign-off's own RTL comparison
+  leaves the partition's arithmetic cones to random cycles (README, known
+  gaps).
+- Reports of cells by kind, of congestion by region and of the terms of the
+  pipe input delay (``make report-census``, ``report-congestion``,
+  ``report-pipe-budget``).
+
+2 Release 1.0
 =============
 
 Release 1.0 is commit 353a875, whose code and scripts are those of commit
@@ -35,8 +75,8 @@ Configuration             Period      Verdict                             --rele
 ``dargaville_b0``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   PASS, 31 passed
 ========================  ==========  ==================================  ====================
 
-2 Changes since the A0 sign-off of the RTL freeze
-=================================================
+3 Changes of release 1.0 since the A0 sign-off of the RTL freeze
+=================================================================
 
 - The top's and the partition's scan chains are stitched again in clock
   tree order once the tree is built. Hold cells fell from 5,898 to 504 at
@@ -50,19 +90,22 @@ Configuration             Period      Verdict                             --rele
 - The B0 ECO: one round on the partition (359 cells, 1.43%) and two on the
   top (39 cells, 0.16%, then one net routed again).
 
-3 Open items
+4 Open items
 ============
 
-The partition's utilization is 52.57% at A0 and 52.66% at B0, under the
-53.0% floor of the project's targets check, whose band around the
-specification's 54% is derived in ``checks/README.rst``. The outline is
+The A0 and B0 partition's utilization is 52.57% at A0 and 52.66% at B0,
+under the 53.0% floor of the project's targets check, whose band around the
+specification's 54% is derived in ``checks/README.rst``. The A0 outline is
 frozen. ``signoff/pending`` lists the item, and ``make signoff`` fails on it.
-Every other own check passes on both revisions.
+Every other own check passes on every revision, and C0 meets the target
+(54.23%).
 
-4 Deliverables
+5 Deliverables
 ==============
 
-``make signoff`` writes both GDS revisions (``build/dargaville/final.gds``
-and ``build/dargaville_b0/final.gds``), and ``make handoff`` the views that
-the integration notes list. The ECO scripts are in ``eco/``, and the
-per-round record of slack and changed cells in ``runs/b0-eco.rst``.
+``make signoff`` writes the GDS of all three revisions
+(``build/dargaville/final.gds``, ``build/dargaville_b0/final.gds`` and
+``build/dargaville_c0/final.gds``), and ``make handoff`` and ``make
+handoff-c0`` the views that the integration notes list. The ECO scripts are
+in ``eco/``, and the per-round record of slack and changed cells in
+``runs/b0-eco.rst``.
