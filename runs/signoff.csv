@@ -34,6 +34,23 @@ dargaville_b0,setup_slack_ns,0.031132
 dargaville_b0,synth_cells,14784
 dargaville_b0,timed_endpoints,32111
 dargaville_b0,wire_length_um,346638
+dargaville_c0,bench_cycles,16505
+dargaville_c0,bench_dropped_records,0
+dargaville_c0,bench_latency_cycles,17
+dargaville_c0,bench_records_per_cycle,1
+dargaville_c0,cell_area_um2,4121.82
+dargaville_c0,core_area_um2,74900.5
+dargaville_c0,die_area_um2,74900.5
+dargaville_c0,excepted_endpoints,324
+dargaville_c0,exceptions,16
+dargaville_c0,hold_slack_ns,0.005444
+dargaville_c0,max_delays_ns,0.8889
+dargaville_c0,period_ns,0.8889
+dargaville_c0,power_mw,116.421
+dargaville_c0,setup_slack_ns,0.025756
+dargaville_c0,synth_cells,14650
+dargaville_c0,timed_endpoints,32111
+dargaville_c0,wire_length_um,344517
 telemetry_pipe,bench_cycles,16342
 telemetry_pipe,bench_dropped_records,0
 telemetry_pipe,bench_latency_cycles,17
@@ -67,3 +84,19 @@ telemetry_pipe_b0,setup_slack_ns,0.01766
 telemetry_pipe_b0,synth_cells,20843
 telemetry_pipe_b0,timed_endpoints,19124
 telemetry_pipe_b0,wire_length_um,179648
+telemetry_pipe_c0,bench_cycles,16505
+telemetry_pipe_c0,bench_dropped_records,0
+telemetry_pipe_c0,bench_latency_cycles,17
+telemetry_pipe_c0,bench_records_per_cycle,1
+telemetry_pipe_c0,cell_area_um2,3777.39
+telemetry_pipe_c0,core_area_um2,12251.9
+telemetry_pipe_c0,die_area_um2,12734.8
+telemetry_pipe_c0,excepted_endpoints,0
+telemetry_pipe_c0,exceptions,4
+telemetry_pipe_c0,hold_slack_ns,0.010001
+telemetry_pipe_c0,period_ns,0.8889
+telemetry_pipe_c0,power_mw,23.919
+telemetry_pipe_c0,setup_slack_ns,0.04005
+telemetry_pipe_c0,synth_cells,20855
+telemetry_pipe_c0,timed_endpoints,19124
+telemetry_pipe_c0,wire_length_um,183178
