@@ -18,7 +18,10 @@ of release 1.0, rebuilt equal. The run that signed it off is release run 3
 (``runs/release-3.rst``): ``make signoff-released`` and ``make signoff-c0``
 from clean checkouts of commit ce78884, side by side.
 
-The table gives the six sign-off verdicts of release run 3.
+The table gives the six sign-off verdicts of release run 3. ``signoff run
+--release`` passed on both C0 configurations of that build (29 and 30
+passed), and A0 and B0 keep the ``--release`` results of release run 2,
+whose layouts they equal.
 
 ========================  ==========  ==================================  ========================
 Configuration             Period      Verdict                             Die area
