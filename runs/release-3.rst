@@ -183,6 +183,15 @@ Placed standard cells                           25,118    25,233    24,510    24
 Tap cells                                       1,986     1,986     8,184     8,184
 ==============================================  ========  ========  ========  ========
 
+Where the difference between synthesized and placed cells goes: the A0
+partition keeps 20,496 of its 20,843 synthesized cells (repair removed 176
+buffers and inverters and rebuilt 171 cones) and layout adds 4,622, which
+are 161 clock tree buffers, 1,979 timing-repair cells and 2,482 hold cells,
+for 25,118. The A0 top keeps 14,501 of 14,784 and adds 10,009, most of them
+2,558 port buffers and 5,174 slew repeaters on the column's long wires, for
+24,510. C0's partition keeps 20,180 of 20,855 and adds 5,053 (25,233), and
+C0's top keeps 14,396 of 14,650 and adds 10,396 (24,792).
+
 The partition was synthesized to 20,855 cells at 888.9 ps against 20,843 at
 925.9 ps. Setup repair rebuilt 706 cones where A0's rebuilt 237, and port
 buffers and slew repair fell by 166 cells, so the routed partition grew by
