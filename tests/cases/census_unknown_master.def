@@ -1,3 +1,5 @@
+# Hand-written input of the cell census: one component whose master no LEF
+# holds, which checks/cell_census.py must refuse with a FAIL line
 VERSION 5.8 ;
 DESIGN telemetry_pipe ;
 UNITS DISTANCE MICRONS 1000 ;
