@@ -4,10 +4,10 @@
 # ============================================================================
 
 # The bump supply points follow the C0 outline, so a script writes them
-include = ["signoff/dargaville.limits.toml", "signoff/dargaville_c0_bumps.toml"]
+include = ["signoff/dargaville_c0.limits.toml", "signoff/dargaville_c0_bumps.toml"]
 
-# The locked limits bound clk at the A0 period. The C0 design description
-# sets the target to 0.8889 ns, so that no mode may time clk slower.
+# The C0 locked limits bound clk at 0.8889 ns in func and fix the C0
+# outline's die area; the C0 design description sets the same target.
 design = "designs/dargaville_c0.json"
 
 # The routed C0 partition's abstract, timing views and GDS
@@ -117,14 +117,6 @@ input_ns = [0.0, 2.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
-
-# ----------------------------------------------------------------------------
-# C0 outline
-# ----------------------------------------------------------------------------
-
-[[goal]]
-figure = "die_area_um2"              # C0 outline: 150.93 um wide, 496.26 um tall
-max = 74901
 
 # ----------------------------------------------------------------------------
 # Macros

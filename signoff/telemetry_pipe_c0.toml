@@ -3,10 +3,10 @@
 # Sign-off configuration of the C0 partition
 # ============================================================================
 
-include = "signoff/telemetry_pipe.limits.toml"
+include = "signoff/telemetry_pipe_c0.limits.toml"
 
-# The locked limits bound clk at the A0 period. The C0 design description
-# sets the target to 0.8889 ns, so that no mode may time clk slower.
+# The C0 locked limits bound clk at 0.8889 ns in func and fix the C0
+# outline's die area; the C0 design description sets the same target.
 design = "designs/telemetry_pipe_c0.json"
 
 [files]
@@ -85,14 +85,6 @@ input_pct = [0, 65]
 [[timing.port]]
 name = "scan_out*"
 output_pct = [0, 65]
-
-# ----------------------------------------------------------------------------
-# C0 outline
-# ----------------------------------------------------------------------------
-
-[[goal]]
-figure = "die_area_um2"              # C0 outline: 111.24 by 114.48 um
-max = 12735
 
 # ----------------------------------------------------------------------------
 # Macros
