@@ -17,6 +17,7 @@ include flow/pipe/pipe.mk
 -include checks/checks.mk
 -include eco/eco.mk
 -include flow/c0/c0.mk
+-include eco/c1/c1.mk
 -include flow/handoff/handoff.mk
 include model/murphi/model.mk
 

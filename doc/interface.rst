@@ -264,6 +264,11 @@ d, up to 4 in one cycle. ``REPORTS[s]`` adds 1 for each report on
 each counts one cycle after the event. The sum of RECORDS over the partitions equals the sum of UPDATES
 plus the sum of DROPS once no record is in flight.
 
+A write and an increment can meet at a counter's edge. Up to C0 (A0, B0 and
+C0) the write wins and the increment is lost. In C1 the counter loads the
+written value plus the increment of that edge, modulo 2^32, so a write of 0
+clears it without losing the event. Section 8 gives the cases.
+
 5.4 Status
 ----------
 
@@ -355,8 +360,11 @@ Four queue drops in one cycle             ``DROPS[d]`` adds 4 when all four sour
 Record at a full queue being popped       The record is dropped. Fullness is judged at the start of the cycle.
 Records of several pipes, one partition   Served round-robin. The pointer moves past the source served. Records
                                           from one pipe stay in order. Across pipes the order is otherwise free.
-Counter increment and a write, one cycle  The write wins and the increment is lost. For DROPS and REPORTS this
-                                          applies at the counter's own edge, one cycle after the drop or report.
+Counter increment and a write, one cycle  Up to C0 (A0, B0 and C0) the write wins and the increment is lost.
+                                          In C1 the counter loads the written value plus the increment of that
+                                          cycle, modulo 2^32. For DROPS and REPORTS both apply at the counter's
+                                          own edge, one cycle after the drop or report. The C1 sum takes the
+                                          write data of the counter's own access (cases below the table).
 Configuration write during traffic        An update whose stage 1 falls at least 3 ``clk`` cycles after the
                                           write reaches the partition uses the new value. At the ports: a stack
                                           whose beat 0 arrives after the write's ``pready`` uses the new value,
@@ -371,3 +379,19 @@ Unmapped address                          ``pslverr`` 1, ``prdata`` 0, no effect
 Reports of several shards                 Each shard has its own port, so reports of different ports have no
                                           mutual order. Within one port, reports follow the shard's scores.
 ========================================  ======================================================================
+
+The cases below fix the counter outcome for verification. Each write meets
+the increment shown at the counter's own edge.
+
+===========================================================================  =========  ===========  ===========
+Access                                                                       Increment  A0, B0, C0   C1
+===========================================================================  =========  ===========  ===========
+STACKS write of 0x0000_0000                                                  1 stack    0x0000_0000  0x0000_0001
+``DROPS[d]`` write of 0x0000_0007                                            1 drop     0x0000_0007  0x0000_0008
+``DROPS[d]`` write of 0xFFFF_FFFF                                            4 drops    0xFFFF_FFFF  0x0000_0003
+``REPORTS[s]`` write of 0x0000_0000 after an AGE_LIMIT write of 0x0000_1000  1 report   0x0000_0000  0x0000_0001
+===========================================================================  =========  ===========  ===========
+
+The top counters take the write data of their own access. The configuration
+bus still holds the AGE_LIMIT data in the last case, and a counter must
+never load it (0x0000_1001).

@@ -1192,3 +1192,152 @@ Channels, west and south to north       11.664, 8.64, 6.48,    the same         
 The delay cells behind the pipe inputs did not fall: each C0 partition holds
 1,545 (A0 1,611), and the C0 top puts 558 more in front of the partitions'
 pipe pins, where A0's top puts none (section 17.3 and 'Release run 3').
+
+18 C1 counter-write ECO
+=======================
+
+C1 is a functional ECO of C0. It changes one outcome at the registers, a
+counter write that meets an increment of the same counter, and keeps
+everything else of C0 (section 17), which stays exactly as released. The
+figures of this section are planned, except the C0 cell counts, which
+release run 3 measured.
+
+18.1 Change and reason
+----------------------
+
+Up to C0, a write to a counter at the edge of one of its increments loads
+the written value, and the increment is lost. Software that clears a counter
+by writing 0 at the start of a measuring interval therefore loses the event
+of that cycle, and a ``DROPS[d]`` write can lose up to four drops. In C1 the
+counter loads the written value plus the increment of that edge, modulo
+2^32.
+
+Reads, addresses, resets, the clock gates' enables (write, increment or
+reset) and every other outcome of the interface specification stay as in
+C0. No register, flip-flop, port, clock gate or macro is added, so the scan
+chains are unchanged. The RTL change is a patch in ``eco/c1/`` that make
+applies to a copy of the RTL (``make c1-source``), so the released RTL and
+testbench stay as they are.
+
+18.2 Counter outcome
+--------------------
+
+The table gives what a counter loads when a write meets an increment of the
+same counter at the counter's edge. W is the written value and n the
+increment at that edge. A write that meets no increment loads W in every
+revision.
+
+=================================  =========  ==========================  =========================  ================
+Counter                            Increment  Edge of the increment       A0, B0 and C0              C1
+=================================  =========  ==========================  =========================  ================
+STACKS to AGEOUTS, each partition  0 or 1     the event's own edge        W, the increment is lost   (W + n) mod 2^32
+``DROPS[d]``, top                  0 to 4     one cycle after the drops   W, the drops are lost      (W + n) mod 2^32
+``REPORTS[s]``, top                0 or 1     one cycle after the report  W, the report is lost      (W + n) mod 2^32
+=================================  =========  ==========================  =========================  ================
+
+A write takes effect at the first ``clk`` edge after its access pulse for
+``DROPS`` and ``REPORTS``, and at the third for a partition counter
+(interface specification, section 4). Drops and reports are registered once
+before their counters, so a top counter write meets the drops or the report
+of the cycle before its edge. The interface specification, section 8, gives
+the cases that verification checks.
+
+18.3 One sum per level
+----------------------
+
+Only one counter is written in a cycle, so each level forms one 32-bit sum,
+the write data plus the addressed counter's increment, and feeds it to every
+counter's load path in place of the write data. A counter that is not
+written ignores the sum, as it ignored the write data in C0, and the
+configuration registers keep the plain write data. The table gives the
+operands of each level's sum.
+
+==============  ================  ===========================================  ====================
+Level           Write data        Increment                                    Selected by
+==============  ================  ===========================================  ====================
+telemetry_pipe  ``config_wdata``  event of the addressed counter, 0 or 1       ``config_addr``
+dargaville      ``access_wdata``  ``drop_increment[a]``, 0 to 4, or            ``access_address``
+                                  ``report_increment[a]``, 0 or 1
+==============  ================  ===========================================  ====================
+
+The top's sum uses ``access_wdata``, the bridge's ``clk`` register, and
+never the configuration bus's held write data. The bus loads its data only
+for an access to a partition, so after a configuration write of 0x0000_1000
+a sum taken from the bus would load 0x0000_1001 for a ``REPORTS[s]`` write
+of 0 that meets a report. Because ``access_wdata`` is a ``clk`` register, the sum crosses no clock
+domain. The add is a full 32-bit add at both levels. An adder on the low
+bits alone gives wrong sums, for example 0x0000_0000 instead of 0x0000_0008
+for a ``DROPS`` write of 0x0000_0007 that meets one drop.
+
+18.4 ECO round
+--------------
+
+C0's layout is otherwise final, so C1 is made as a scripted round on the
+routed C0 database of each level, as B0 was made on A0 (section 16). The
+round finds by query the pins where the write data enters each counter
+bit's load logic, inserts the adder and its increment select there, and
+counts the changed cells before sign-off. It then repairs setup and hold
+where the insertion broke them, legalizes the new and resized cells with
+every unchanged cell locked in place, and routes only the nets whose pins
+changed. Each level's C1 netlist is proved equal to the patched RTL.
+
+Copying the changed registers' fan-in cones from a new synthesis is not
+used. Every counter flip-flop changes (192 in the partition, 256 at the
+top), so a cone copy would replace every counter's incrementer, load
+multiplexer and decode. The table compares both methods with the limit of
+3% of each level's standard cells, which counts added, removed, resized,
+moved and threshold-swapped cells. The inserted cells are counted before
+timing and hold repair.
+
+==============  ========  =========  =====================  ===================
+Level           C0 cells  3% limit   Cone copy, estimated   Inserted, estimated
+==============  ========  =========  =====================  ===================
+telemetry_pipe  25,233    757        1,400 to 2,000         100 to 120
+dargaville      24,792    743        2,000 to 3,200         70 to 110
+==============  ========  =========  =====================  ===================
+
+18.5 Frozen against C0
+----------------------
+
+The table lists what C1 keeps from C0 and how each item is held. The
+counter logic changes, so the frozen table of sign-off does not keep the
+logic, and the 3% limit counts every change.
+
+=====================================  ===============================================================
+Item                                   Held by
+=====================================  ===============================================================
+Outline, ports, pins and pin order     the frozen table against the C0 database
+Clock tree                             the frozen table
+Placement of unchanged cells           the frozen table, since the round locks every unchanged cell
+Macros                                 the round adds, removes and moves none
+Flip-flops                             the round adds none, so the scan chains stay
+Power grid                             the round touches no supply wiring, and the run record
+                                       compares the special nets of C0 and C1
+=====================================  ===============================================================
+
+18.6 Levels and order
+---------------------
+
+The partition round is made once and serves all four instances. The top
+round then takes the C1 partition's abstract and views. The partition's
+reroute can reach its east pin field, where the ``config_wdata`` port
+buffers sit and where the B0 partition round left a short against a top
+wire (section 16). The top round therefore lists the overlaps between its
+wires and the C1 partition's metal, and reroutes those nets before
+sign-off.
+
+Each level of C1 has its own sign-off configuration. It includes the C0
+limits, holds the frozen table against the C0 database and runs the
+testbench on the patched RTL.
+
+18.7 Mask layers
+----------------
+
+C0 carries no spare cells, so the inserted cells need new base layers. C1 is
+therefore an all-layer revision of C0.
+
+18.8 Measured figures
+---------------------
+
+The changed cells, the timing and the sign-off results of both C1 rounds are
+given in their run records.
