@@ -73,6 +73,16 @@ $(eval $(call final_equivalence_rules,top-a0,dargaville,$(BUILD)/dargaville,$(BU
 $(eval $(call final_equivalence_rules,top-b0,dargaville,$(BUILD)/dargaville_b0,$(BUILD)/dargaville,$(TOP_EQUIV_LIBS) $(BUILD)/telemetry_pipe_b0/telemetry_pipe_slow.lib,clk pclk))
 $(eval $(call final_equivalence_rules,top-c0,dargaville,$(BUILD)/dargaville_c0,$(BUILD)/dargaville_c0,$(TOP_EQUIV_LIBS) $(BUILD)/telemetry_pipe_c0/telemetry_pipe_slow.lib,clk pclk))
 
+# C1's netlists are C0's with the ECO, so C0's stages guide them, against
+# the patched RTL
+telemetry_pipe_c1_TOP := telemetry_pipe
+telemetry_pipe_c1_RTL := $(shell python3 flow/common/design_files.py designs/telemetry_pipe_c1.json files)
+dargaville_c1_TOP     := dargaville
+dargaville_c1_RTL     := $(shell python3 flow/common/design_files.py designs/dargaville_c1.json files)
+
+$(eval $(call final_equivalence_rules,pipe-c1,telemetry_pipe_c1,$(BUILD)/telemetry_pipe_c1,$(BUILD)/telemetry_pipe_c0,$(PIPE_EQUIV_LIBS),clk))
+$(eval $(call final_equivalence_rules,top-c1,dargaville_c1,$(BUILD)/dargaville_c1,$(BUILD)/dargaville_c0,$(TOP_EQUIV_LIBS) $(BUILD)/telemetry_pipe_c1/telemetry_pipe_slow.lib,clk pclk))
+
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
