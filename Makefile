@@ -73,15 +73,17 @@ $(eval $(call final_equivalence_rules,top-a0,dargaville,$(BUILD)/dargaville,$(BU
 $(eval $(call final_equivalence_rules,top-b0,dargaville,$(BUILD)/dargaville_b0,$(BUILD)/dargaville,$(TOP_EQUIV_LIBS) $(BUILD)/telemetry_pipe_b0/telemetry_pipe_slow.lib,clk pclk))
 $(eval $(call final_equivalence_rules,top-c0,dargaville,$(BUILD)/dargaville_c0,$(BUILD)/dargaville_c0,$(TOP_EQUIV_LIBS) $(BUILD)/telemetry_pipe_c0/telemetry_pipe_slow.lib,clk pclk))
 
-# C1's netlists are C0's with the ECO, so C0's stages guide them, against
-# the patched RTL
+# C1's netlists are proved against the patched RTL, guided by the stages of
+# its reference synthesis (make c1-synth). With C0's stages, whose counters
+# load the plain write data, the partition's proof had no answer after
+# 960 s.
 telemetry_pipe_c1_TOP := telemetry_pipe
 telemetry_pipe_c1_RTL := $(shell python3 flow/common/design_files.py designs/telemetry_pipe_c1.json files)
 dargaville_c1_TOP     := dargaville
 dargaville_c1_RTL     := $(shell python3 flow/common/design_files.py designs/dargaville_c1.json files)
 
-$(eval $(call final_equivalence_rules,pipe-c1,telemetry_pipe_c1,$(BUILD)/telemetry_pipe_c1,$(BUILD)/telemetry_pipe_c0,$(PIPE_EQUIV_LIBS),clk))
-$(eval $(call final_equivalence_rules,top-c1,dargaville_c1,$(BUILD)/dargaville_c1,$(BUILD)/dargaville_c0,$(TOP_EQUIV_LIBS) $(BUILD)/telemetry_pipe_c1/telemetry_pipe_slow.lib,clk pclk))
+$(eval $(call final_equivalence_rules,pipe-c1,telemetry_pipe_c1,$(BUILD)/telemetry_pipe_c1,$(BUILD)/telemetry_pipe_c1,$(PIPE_EQUIV_LIBS),clk))
+$(eval $(call final_equivalence_rules,top-c1,dargaville_c1,$(BUILD)/dargaville_c1,$(BUILD)/dargaville_c1,$(TOP_EQUIV_LIBS) $(BUILD)/telemetry_pipe_c1/telemetry_pipe_slow.lib,clk pclk))
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
@@ -90,11 +92,13 @@ $(eval $(call final_equivalence_rules,top-c1,dargaville_c1,$(BUILD)/dargaville_c
 # sign-off run. A0 first: the partition, since the top's levels check reads
 # its run, then the top on the routed partition. Then the B0 ECO rounds from
 # the routed A0 databases, the partition before the top, and their sign-off.
-# Then C0, laid out afresh, the partition before the top. Last of each, the
-# project's own checks. Every step runs, and the target fails at the end if
-# any step failed. SIGNOFF_RECORD=1 renews runs/signoff.csv with every
-# level's figures. make signoff-released runs A0 and B0 alone, and make
-# signoff-c0 C0 alone, so that the two can run side by side.
+# Then C0, laid out afresh, the partition before the top, and the C1 ECO
+# rounds on the routed C0 databases. Last of each, the project's own checks.
+# Every step runs, and the target fails at the end if any step failed.
+# SIGNOFF_RECORD=1 renews runs/signoff.csv with every level's figures. make
+# signoff-released runs A0 and B0 alone and make signoff-derivatives C0 and
+# C1, so that the two can run side by side; signoff-c0 and signoff-c1 run
+# one revision.
 
 SIGNOFF_RECORD ?=
 SIGNOFF_STEPS_RELEASED := \
@@ -119,11 +123,22 @@ SIGNOFF_STEPS_C0 := \
   "-k equiv-final-pipe-c0 equiv-final-top-c0" \
   "handoff-c0"
 
-signoff:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED) $(SIGNOFF_STEPS_C0)
-signoff-released: SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED)
-signoff-c0:       SIGNOFF_STEPS := $(SIGNOFF_STEPS_C0)
+SIGNOFF_STEPS_C1 := \
+  "pipe-c1 pipe-c1-picture" \
+  "pipe-c1-signoff PIPE_C1_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
+  "top-c1 top-c1-picture" \
+  "top-c1-signoff TOP_C1_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
+  "-k checks-c1 c1-special-nets" \
+  "-k equiv-final-pipe-c1 equiv-final-top-c1" \
+  "handoff-c1"
 
-signoff signoff-released signoff-c0:
+signoff:             SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED) $(SIGNOFF_STEPS_C0) $(SIGNOFF_STEPS_C1)
+signoff-released:    SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED)
+signoff-c0:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_C0)
+signoff-c1:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_C1)
+signoff-derivatives: SIGNOFF_STEPS := $(SIGNOFF_STEPS_C0) $(SIGNOFF_STEPS_C1)
+
+signoff signoff-released signoff-c0 signoff-c1 signoff-derivatives:
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== make $$step: $$(date -u +%H:%M:%S)"; \
@@ -132,4 +147,4 @@ signoff signoff-released signoff-c0:
 	echo "== done: $$(date -u +%H:%M:%S)"; \
 	test $$failed -eq 0
 
-.PHONY: signoff signoff-released signoff-c0
+.PHONY: signoff signoff-released signoff-c0 signoff-c1 signoff-derivatives

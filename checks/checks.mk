@@ -6,9 +6,13 @@
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 
 # CHECKS_REVISION=b0 checks the B0 ECO's results of both levels at the B0
-# period, and c0 the C0 layouts at theirs, each in a folder of its own
+# period, c0 the C0 layouts and c1 the C1 ECO's results at theirs, each in a
+# folder of its own. C1 keeps C0's constraints and pins, and reads its own
+# patched RTL and design description.
 CHECKS_REVISION  ?= a0
 CHECK_SDC_PREFIX := constraints/dargaville
+CHECK_DESIGN     := design.json
+CHECK_RTL        :=
 ifeq ($(CHECKS_REVISION),b0)
 CHECK_PIPE   := telemetry_pipe_b0
 CHECK_TOP    := dargaville_b0
@@ -21,6 +25,15 @@ CHECKS_DIR       := $(BUILD)/checks/c0
 CHECK_PERIOD      = $(C0_PERIOD)
 CHECK_SDC_PREFIX := constraints/dargaville_c0
 PIPE_LEF         ?= $(BUILD)/telemetry_pipe_c0/telemetry_pipe_placed.lef
+else ifeq ($(CHECKS_REVISION),c1)
+CHECK_PIPE       := telemetry_pipe_c1
+CHECK_TOP        := dargaville_c1
+CHECKS_DIR       := $(BUILD)/checks/c1
+CHECK_PERIOD      = $(C1_PERIOD)
+CHECK_SDC_PREFIX := constraints/dargaville_c0
+CHECK_DESIGN     := designs/dargaville_c1.json
+CHECK_RTL        := $(shell python3 flow/common/design_files.py $(CHECK_DESIGN) files)
+PIPE_LEF         ?= $(BUILD)/telemetry_pipe_c1/telemetry_pipe.lef
 else
 CHECK_PIPE   := telemetry_pipe
 CHECK_TOP    := dargaville
@@ -74,10 +87,11 @@ XPROP_SEED ?= 1
 
 # The clock gate wrapper instantiates the kit's gate cell
 XPROP_SOURCES = $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v) \
-                $(shell python3 flow/common/design_files.py design.json files) \
+                $(shell python3 flow/common/design_files.py $(CHECK_DESIGN) files) \
                 tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv checks/xprop_tb.sv
 
-check-xprop:
+# The C1 RTL is the patched copy that make writes
+check-xprop: $(CHECK_RTL)
 	@mkdir -p $(XPROP_DIR)
 	@printf '%s\n' $(XPROP_SOURCES) > $(XPROP_DIR)/sources.f
 	@$(SIM_RUN) --seed $(XPROP_SEED) --timeout 600 xprop_tb $(XPROP_DIR)/sources.f $(XPROP_DIR)/sim.log \
@@ -200,7 +214,7 @@ WORKLOAD_TIMEOUT ?= 3600
 WORKLOAD_STAGE ?= $(if $(and $(wildcard $(BUILD)/$(CHECK_PIPE)/final.v),$(wildcard $(BUILD)/$(CHECK_TOP)/final.v)),final,synth)
 WORKLOAD_NETLISTS := $(BUILD)/$(CHECK_PIPE)/$(WORKLOAD_STAGE).v $(BUILD)/$(CHECK_TOP)/$(WORKLOAD_STAGE).v
 WORKLOAD_RUN_DIR  := $(WORKLOAD_DIR)/$(WORKLOAD_STAGE)
-BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['bench']['files']))")
 BENCH_SOURCES := $(filter-out $(BENCH_FILES),$(wildcard tb/*_pkg.sv)) $(BENCH_FILES)
 
 # The netlists run in the four-state simulator. Verilator reorders the kit's
@@ -329,4 +343,9 @@ checks-b0 checks-c0:
 	@failed=0; for target in $(filter-out check-xprop,$(CHECK_TARGETS)); do \
 	  $(MAKE) -s $$target CHECKS_REVISION=$(subst checks-,,$@) || failed=1; done; exit $$failed
 
-.PHONY: checks checks-b0 checks-c0
+# C1 changes the RTL, so its four-state run goes with the rest
+checks-c1:
+	@failed=0; for target in $(CHECK_TARGETS); do \
+	  $(MAKE) -s $$target CHECKS_REVISION=c1 || failed=1; done; exit $$failed
+
+.PHONY: checks checks-b0 checks-c0 checks-c1

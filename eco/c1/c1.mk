@@ -43,7 +43,7 @@ define c1_round
 $(1)/round_$(3).stamp: $(4) FORCE
 	@mkdir -p $(1)
 	@python3 flow/common/stamp.py $$@ $(5) $(6) eco/c1/$(2)_c1_$(3).tcl eco/c1/counter_sum.tcl \
-	  eco/c1/round.tcl eco/eco_edits.tcl eco/c1/c1.mk $(8) -- $(C1_PERIOD) $(C1_THREADS) $(DONT_USE_CELLS)
+	  eco/c1/round.tcl eco/eco_edits.tcl $(8) -- $(C1_PERIOD) $(C1_THREADS) $(DONT_USE_CELLS)
 
 $(1)/round_$(3).odb: $(1)/round_$(3).stamp
 	@echo "C1 round $(3) of $(2): $(1)/round_$(3).log"
@@ -208,6 +208,17 @@ $(C1_TOP_DIR)/final.gds: $(C1_TOP_DIR)/final.odb flow/top/merge_gds.py $(C1_PIPE
 
 top-c1: $(C1_TOP_DIR)/final.gds
 .PHONY: top-c1
+
+# ----------------------------------------------------------------------------
+# Supply wiring against C0
+# ----------------------------------------------------------------------------
+# Sign-off's frozen table does not hold the power grid, so the rounds' DEFs
+# are compared with C0's
+
+c1-special-nets: $(C1_PIPE_DIR)/final.def $(C1_TOP_DIR)/final.def
+	@python3 eco/c1/special_nets.py $(C1_PIPE_START)/final.def $(C1_PIPE_DIR)/final.def
+	@python3 eco/c1/special_nets.py $(C1_TOP_START)/final.def $(C1_TOP_DIR)/final.def
+.PHONY: c1-special-nets
 
 # ----------------------------------------------------------------------------
 # Top sign-off on the C1 partition's views

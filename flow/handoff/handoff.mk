@@ -15,11 +15,12 @@ HANDOFF_MODES   := func shift
 # Revisions
 # ----------------------------------------------------------------------------
 # The routed databases of each revision, as the A0 flow, the B0 ECO and the
-# C0 flow name their folders, its functional core period and its mode
-# constraints. B0 is a timing ECO of A0 with the same ports, pins, outline,
-# clock tree and grid, and C0 the same design laid out afresh, so every
-# revision takes the same steps. The partition's views are written at the
-# period and from the constraints of its own flow.
+# C0 flow and the C1 ECO name their folders, its functional core period and
+# its mode constraints. B0 is a timing ECO of A0 with the same ports, pins,
+# outline, clock tree and grid, C0 the same design laid out afresh, and C1 a
+# functional ECO of C0 on C0's constraints, so every revision takes the same
+# steps. The partition's views are written at the period and from the
+# constraints of its own flow.
 
 HANDOFF_NAME_a0        := A0
 HANDOFF_PIPE_a0        ?= $(or $(PIPE_DIR),$(BUILD)/telemetry_pipe)
@@ -44,6 +45,14 @@ HANDOFF_PERIOD_c0      := $(or $(C0_PERIOD),888.9)
 HANDOFF_TOP_PREFIX_c0  := constraints/dargaville_c0
 HANDOFF_PIPE_FUNC_c0   := constraints/telemetry_pipe_c0_func.sdc
 HANDOFF_PIPE_PERIOD_c0 := $(or $(C0_PERIOD),888.9)
+
+HANDOFF_NAME_c1        := C1
+HANDOFF_PIPE_c1        ?= $(BUILD)/telemetry_pipe_c1
+HANDOFF_TOP_c1         ?= $(BUILD)/dargaville_c1
+HANDOFF_PERIOD_c1      := $(or $(C1_PERIOD),888.9)
+HANDOFF_TOP_PREFIX_c1  := constraints/dargaville_c0
+HANDOFF_PIPE_FUNC_c1   := constraints/telemetry_pipe_c0_func.sdc
+HANDOFF_PIPE_PERIOD_c1 := $(or $(C1_PERIOD),888.9)
 
 HANDOFF_PIPE_FILES := final.odb final.v
 HANDOFF_TOP_FILES  := final.odb final.v final.gds
@@ -71,7 +80,7 @@ HANDOFF_FILES := dargaville.gds dargaville.lef dargaville.v telemetry_pipe.v \
 # ----------------------------------------------------------------------------
 # Rules of one revision
 # ----------------------------------------------------------------------------
-# $(1) revision (a0, b0). Its databases are copied into the work folder at
+# $(1) revision (a0, b0, c0, c1). Its databases are copied into the work folder at
 # the start of each run, so that a rebuild of the flow meanwhile cannot mix
 # two layouts. The stamp follows their content, and the views are made again
 # only when it changed.
@@ -218,8 +227,8 @@ $(HANDOFF_DIR)/work/$(1)/check_flat_$(2)_$(3).log: $(HANDOFF_DIR)/$(1)/dargavill
 	@grep '^CHECK' $$@
 endef
 
-$(foreach revision,a0 b0 c0,$(eval $(call handoff_rules,$(revision))))
-$(foreach revision,a0 b0 c0,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+$(foreach revision,a0 b0 c0 c1,$(eval $(call handoff_rules,$(revision))))
+$(foreach revision,a0 b0 c0 c1,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
   $(eval $(call handoff_flat_check,$(revision),$(mode),$(corner))))))
 
 handoff: handoff-a0 handoff-b0
