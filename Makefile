@@ -39,6 +39,11 @@ ci-signoff-pipe:
 	signoff run signoff/telemetry_pipe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff-ci-pipe
 
+# C1's sources and benches, on the patched RTL that make writes
+ci-signoff-c1: c1-source
+	signoff run signoff/dargaville_c1.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff-ci-c1
+
 ci-top-early: $(TOP_EARLY_INPUT) $(TOP_EARLY_DEPS)
 	signoff run signoff/dargaville.toml --early $(TOP_EARLY_INPUT) -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff-early-top
@@ -49,7 +54,7 @@ ci-pipe-early: pipe-early
 ci-pipe-floorplan: pipe-check-floorplan
 
 CI_STEPS := ci-signoff-top ci-signoff-pipe ci-pipe-place ci-pipe-equiv \
-            ci-pipe-early ci-pipe-floorplan ci-top-early
+            ci-pipe-early ci-pipe-floorplan ci-top-early ci-signoff-c1
 
 ci: $(CI_STEPS)
 

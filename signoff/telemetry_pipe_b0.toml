@@ -159,3 +159,14 @@ reason = "a skip count at SWEEP_WAIT forces the macro's next sweep slot idle, so
 module = "pipe_config"
 text = ["default: read_value = 32'd0;"]
 reason = "the register file sends a partition only the words of its configuration table, so no access reaches the default read"
+
+# ----------------------------------------------------------------------------
+# Counter writes that meet an increment
+# ----------------------------------------------------------------------------
+# Directed bench of the partition. Up to C0 the write wins and the increment
+# is lost.
+
+[[extra_bench]]
+top = "counter_pipe_tb"
+files = ["tests/counters/counter_pipe_tb.sv"]
+plusargs = ["+outcome=write_wins"]
