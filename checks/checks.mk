@@ -329,10 +329,52 @@ report-congestion:
 .PHONY: report-congestion
 
 # ----------------------------------------------------------------------------
+# Counter writes that meet an increment, on the final netlists
+# ----------------------------------------------------------------------------
+# Sign-off runs the counter-write bench on the RTL alone, in its coverage
+# and mutant checks. This runs it on the revision's final netlists: the
+# partition bench on the partition, the top bench on both levels. C1 loads
+# the written value plus the increment; every earlier revision loses the
+# increment.
+
+COUNTERS_DIR     := $(CHECKS_DIR)/counters
+COUNTERS_OUTCOME := $(if $(filter c1,$(CHECKS_REVISION)),keep_increment,write_wins)
+
+check-counter-netlists:
+	@mkdir -p $(COUNTERS_DIR)
+	@for netlist in $(BUILD)/$(CHECK_PIPE)/final.v $(BUILD)/$(CHECK_TOP)/final.v; do \
+	  test -f $$netlist || { echo "FAIL check-counter-netlists: no netlist $$netlist"; exit 1; }; \
+	done
+	@python3 checks/kit_netlist.py $(COUNTERS_DIR)/pipe $(COUNTERS_DIR)/pipe.f $(CELL_MODELS) \
+	  -- $(BUILD)/$(CHECK_PIPE)/final.v -- tb/models/fakeram_256x64.sv tests/counters/counter_pipe_tb.sv > /dev/null
+	@python3 checks/kit_netlist.py $(COUNTERS_DIR)/top $(COUNTERS_DIR)/top.f $(CELL_MODELS) \
+	  -- $(BUILD)/$(CHECK_PIPE)/final.v $(BUILD)/$(CHECK_TOP)/final.v \
+	  -- tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv tests/counters/counter_top_tb.sv > /dev/null
+	@failed=0; \
+	$(SIM_RUN) --netlist --timeout 1200 counter_pipe_tb $(COUNTERS_DIR)/pipe.f $(COUNTERS_DIR)/pipe.log \
+	  +outcome=$(COUNTERS_OUTCOME) || failed=1; \
+	for group in top partition; do \
+	  $(SIM_RUN) --netlist --timeout 1800 counter_top_tb $(COUNTERS_DIR)/top.f $(COUNTERS_DIR)/$$group.log \
+	    +group=$$group +outcome=$(COUNTERS_OUTCOME) || failed=1; \
+	done; \
+	for log in pipe top partition; do \
+	  grep -q '^BENCH PASS' $(COUNTERS_DIR)/$$log.log || failed=1; \
+	  echo "  $$log: $$(grep -m1 '^trials' $(COUNTERS_DIR)/$$log.log), $$(tail -1 $(COUNTERS_DIR)/$$log.log)"; \
+	done; \
+	if [ $$failed -eq 0 ]; then \
+	  echo "PASS check-counter-netlists: $(CHECK_PIPE) and $(CHECK_TOP) final netlists, outcome $(COUNTERS_OUTCOME)"; \
+	else \
+	  echo "FAIL check-counter-netlists: $(CHECK_PIPE) and $(CHECK_TOP) final netlists, outcome $(COUNTERS_OUTCOME)"; exit 1; \
+	fi
+
+.PHONY: check-counter-netlists
+
+# ----------------------------------------------------------------------------
 # All of them
 # ----------------------------------------------------------------------------
 
-CHECK_TARGETS := check-scan check-xprop check-targets check-flat-timing check-netlist-workload
+CHECK_TARGETS := check-scan check-xprop check-targets check-flat-timing check-netlist-workload \
+                 check-counter-netlists
 
 # Every check runs, and the target fails if any failed
 checks:
