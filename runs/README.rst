@@ -66,6 +66,10 @@ top C0          4      routed         +17.5      0      +5.7       n/a       0  
 top C0          5      sign-off PASS  +25.8 (s)  0      +5.4 (s)   8         0     74,901 um2  dargaville_c0-trials (trial 5),
                                                                                                release-3
 top C0          6      routed         +26.1      0      +4.5       6         0     74,901 um2  dargaville_c0-trials (trial 6)
+pipe C1         1a     routed         +0.5       0      +11.0      n/a       0     12,735 um2  c1-eco (section 2.3)
+pipe C1         1b     routed         +7.3       0      +11.0      n/a       0     12,735 um2  c1-eco (section 2.3)
+pipe C1         1      sign-off       +19.6 (s)  0      +10.0 (s)  n/a       0     12,735 um2  c1-eco (section 5), release-4
+top C1          1-2    sign-off       +13.7 (s)  0      +5.4 (s)   n/a       0     74,901 um2  c1-eco (sections 3, 5), release-4
 ==============  =====  =============  =========  =====  =========  ========  ====  ==========  ====================================
 
 The rows from partition run 6 and top run 25 on were made at these commits.
@@ -86,6 +90,13 @@ df39bcd. Top trials 1 to 4 and 6 ran on the work trees between commits
 f26d4c7 and ce78884 that ``dargaville_c0-trials`` names, and top trial 5 is
 commit ce78884, which release run 3 rebuilt and signed off with the
 partition's trial 3.
+
+The C1 rows are the ECO rounds at 888.9 ps on the C0 databases of release
+run 3. Partition tries 1a and 1b, which the round's later rules replaced,
+ran on the work trees before commit 025240b. The kept rounds of both levels
+ran on the work tree that commit 025240b holds, and release run 4 rebuilt
+them from commit 4f7dfce (``release-4.rst``). The C1 rows' sign-off figures are those of the
+development runs; release run 4's are in its record.
 
 2 Sign-off figures
 ==================

@@ -18,7 +18,7 @@ Check         Run 3                                        Run 4
 ============  ===========================================  ===========================================
 slack         pass, setup +2.4 ps, hold +7.1 ps            setup -19.0 ps at 5 of 15,519 endpoints
 electrical    40 pins over the 0.32 ns slew limit          pass
-lvs           1,116 n-wells inside the partitions untapped pass
+lvs           1,116 untapped n-wells in the partitions     pass
 ir            VDD 2.45%, VSS 2.92% (limit 2.0%)            pass, VDD 1.63%, VSS 1.69%
 routing       check did not finish in its time-out         check did not finish in its time-out
 drc           pass                                         pass

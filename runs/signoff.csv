@@ -51,6 +51,24 @@ dargaville_c0,setup_slack_ns,0.025756
 dargaville_c0,synth_cells,14650
 dargaville_c0,timed_endpoints,32111
 dargaville_c0,wire_length_um,344517
+dargaville_c1,bench_cycles,16505
+dargaville_c1,bench_dropped_records,0
+dargaville_c1,bench_latency_cycles,17
+dargaville_c1,bench_records_per_cycle,1
+dargaville_c1,cell_area_um2,4138.11
+dargaville_c1,core_area_um2,74900.5
+dargaville_c1,die_area_um2,74900.5
+dargaville_c1,eco_changed_cells_pct,0.512262
+dargaville_c1,excepted_endpoints,324
+dargaville_c1,exceptions,16
+dargaville_c1,hold_slack_ns,0.005444
+dargaville_c1,max_delays_ns,0.8889
+dargaville_c1,period_ns,0.8889
+dargaville_c1,power_mw,116.437
+dargaville_c1,setup_slack_ns,0.013722
+dargaville_c1,synth_cells,15281
+dargaville_c1,timed_endpoints,32111
+dargaville_c1,wire_length_um,345779
 telemetry_pipe,bench_cycles,16342
 telemetry_pipe,bench_dropped_records,0
 telemetry_pipe,bench_latency_cycles,17
@@ -100,3 +118,20 @@ telemetry_pipe_c0,setup_slack_ns,0.04005
 telemetry_pipe_c0,synth_cells,20855
 telemetry_pipe_c0,timed_endpoints,19124
 telemetry_pipe_c0,wire_length_um,183178
+telemetry_pipe_c1,bench_cycles,16505
+telemetry_pipe_c1,bench_dropped_records,0
+telemetry_pipe_c1,bench_latency_cycles,17
+telemetry_pipe_c1,bench_records_per_cycle,1
+telemetry_pipe_c1,cell_area_um2,3797.27
+telemetry_pipe_c1,core_area_um2,12251.9
+telemetry_pipe_c1,die_area_um2,12734.8
+telemetry_pipe_c1,eco_changed_cells_pct,0.844133
+telemetry_pipe_c1,excepted_endpoints,0
+telemetry_pipe_c1,exceptions,4
+telemetry_pipe_c1,hold_slack_ns,0.010006
+telemetry_pipe_c1,period_ns,0.8889
+telemetry_pipe_c1,power_mw,23.9222
+telemetry_pipe_c1,setup_slack_ns,0.019646
+telemetry_pipe_c1,synth_cells,21340
+telemetry_pipe_c1,timed_endpoints,19124
+telemetry_pipe_c1,wire_length_um,184537
