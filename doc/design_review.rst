@@ -197,3 +197,54 @@ The comment of the A0 top's sign-off configuration still names every second
 M9 strap pair for the bump pitch. The A0 and B0 configurations stay as
 released, so the comment is left as it is, and ``flow/top/bump_sources.py``
 states the pitch.
+
+5 Review of the C1 functional ECO
+=================================
+
+The plan of C1 (a counter write that meets an increment loads the written
+value plus the increment, made as an ECO on C0's routed databases,
+specification section 18) was reviewed on the requirements, the released
+specification, interface and RTL, before any round ran. The five findings
+below were checked against the released files and the plan was corrected.
+The review ran no flow, so its cell counts were estimates from the RTL and
+the kit's cell list.
+
+===  ========================================================  ========  ====================================================  ================================================
+No.  Failing case                                              Severity  Fix                                                   Covered by
+===  ========================================================  ========  ====================================================  ================================================
+1    A patch made by copying the changed registers' fan-in     high      A script finds the write data's entry pins by query   The ``eco_changed_cells_pct`` goal of both C1
+     cones from a new synthesis replaces every counter's                 and inserts one sum there; no cone is copied; the     configurations (0.84% and 0.51%) and the rounds'
+     incrementer, load multiplexer and decode, since all 192             round counts the changed cells before sign-off        own counts (``c1-eco``, section 1)
+     partition and 256 top counter flip-flops change: about              (section 18.4).
+     1,400 to 2,000 changed cells in the partition and 2,000
+     to 3,200 at the top, against 757 and 743.
+2    A 3-bit adder for ``DROPS`` gives wrong sums: a write of  medium    One 32-bit sum per level, the write data plus the     The counter-write bench: carry out of bit 2 and
+     0x0000_0007 with an increment of 1 loads 0 instead of               addressed counter's increment, fed to every           wrap from 0xFFFF_FFFF with 1 to 4 drops
+     0x0000_0008, and 0xFFFF_FFFF plus 4 loads 0xFFFF_FFFB               counter's load path (section 18.3).                   (``tests/counters``), and the equivalence of
+     instead of 0x0000_0003. A full adder per counter (about                                                                   both C1 netlists with the patched RTL
+     60 cells each) left too little of the top's 3% for
+     repair.
+3    The B0 partition round rerouted a net at the east pin     medium    The top's C1 round takes the C1 partition's abstract  The top's round 2 (no overlap found) and the top
+     edge into a top wire's margin and left a short that                 and runs the overlap listing and its reroute before   C1 sign-off's routing, DRC and LVS checks
+     needed a second top round. C1 adds loads to every                   sign-off (section 18.6).
+     ``config_wdata`` bit, whose port buffers sit in the same
+     pin field.
+4    The plan's frozen list named macros, the power grid and   low       Keep ports, pins, pin order, outline, clock tree and  The ``frozen`` check of both C1 configurations,
+     flip-flops, which the frozen table cannot hold, and B0's            placement where no unchanged cell moves; the grid is  and ``make c1-special-nets`` on both levels
+     keep list (``logic`` among them) would fail on every                compared as special nets (section 18.5).
+     changed counter register.
+5    The plan formed the sum from the configuration write      low       The top's sum uses ``access_wdata``, the partition's  The counter-write bench: a configuration write
+     data, but the top counters load ``access_wdata``, and               ``config_wdata`` (section 18.3).                      followed by a top counter write that meets a
+     the partition bus copies load only for partition                                                                          report
+     targets. Writing AGE_LIMIT = 0x1000 and then
+     ``REPORTS[0]`` = 0 with a report would load 0x1001.
+===  ========================================================  ========  ====================================================  ================================================
+
+Two more points were put into the plan. The C1 outcome is given in the
+interface's table of requests that meet beside C0's, so that the bench has
+a rule to check. A new synthesis could restructure the bank arithmetic that
+the sign-off RTL comparison leaves to random cycles, so the C1 netlists are
+the C0 netlists with the rounds' cells, and each is proved equal to the
+patched RTL by the project's equivalence check, every compare point decided
+(``c1-eco``, section 6).
+

@@ -411,7 +411,7 @@ rail on a 43.2 um checkerboard, which the sign-off configuration lists
 --------------------------------
 
 ``make handoff-c0`` writes the C0 views in ``build/handoff/c0/`` with the
-names and corners of section 11, from the C0 constraints
+names and corners of section 12, from the C0 constraints
 (``constraints/dargaville_c0_func.sdc`` and ``_shift.sdc``). They differ from
 A0's in the period (888.9 ps in ``func`` mode) and in the crossing bound of
 ``shift`` mode, which follows C0's functional period. The partition inside
@@ -440,7 +440,75 @@ SLVT share, partition and top          4.55% and 9.69%     4.44% and 8.68%
 Sign-off verdict, both levels          PASS                PASS
 =====================================  ==================  ==================
 
-10 Estimates from typical-only SRAM views
+10 Revision C1
+==============
+
+C1 is a functional ECO of C0 (Dargaville-INT Specification, section 18). A
+counter write that meets an increment of the same counter loads the written
+value plus that increment, modulo 2^32, where A0, B0 and C0 load the written
+value and lose the increment. The outline, pins, port budgets, clocks,
+resets, scan chains, power hook-up and register map are C0's, and sections
+9.1 to 9.3 hold for C1 as they stand.
+
+10.1 What software sees
+-----------------------
+
+The table gives the outcome of a counter write that meets an increment in
+each revision. Every other access, read value and reset is the same in C0
+and C1.
+
+=================================  ==============================  ==============================
+Counter                            A0, B0 and C0                   C1
+=================================  ==============================  ==============================
+STACKS to AGEOUTS, each partition  the written value               the written value plus 1
+``DROPS[d]``                       the written value               the written value plus the
+                                                                   drops of the cycle, 0 to 4
+``REPORTS[s]``                     the written value               the written value plus 1
+=================================  ==============================  ==============================
+
+Software that clears a counter by writing 0 at the start of a measuring
+interval therefore counts every event of the interval in C1. A ``DROPS`` or
+``REPORTS`` write meets the drops or the report of the cycle before its
+edge (interface specification, sections 5.3 and 8). Software that must
+work on every revision reads the counter after the write, or writes only
+while the counter's source is idle.
+
+10.2 Views
+----------
+
+``make handoff-c1`` writes the C1 views in ``build/handoff/c1/`` with the
+names and corners of section 12, from C0's constraints. The partition's
+views come from the C1 partition, whose ``config_*`` and ``record_out_*``
+timing differ from C0's by the round's new loads.
+
+10.3 Figures
+------------
+
+The table gives the C1 sign-off figures of release run 4 beside C0's of
+release run 3. Setup is at the slow corner, hold at the fast corner.
+
+=====================================  ==================  ==================
+Figure                                 C0                  C1
+=====================================  ==================  ==================
+Setup slack at 888.9 ps, partition     +40.1 ps            +19.6 ps
+Setup slack at 888.9 ps, top           +25.8 ps            +13.7 ps
+Hold slack, partition                  +10.0 ps            +10.0 ps
+Hold slack, top                        +5.4 ps             +5.4 ps
+Flat timing, setup and hold            +25.9 and +5.4 ps   +15.9 and +5.4 ps
+Power on the workload, TT, top         116.4 mW            116.4 mW
+Static IR drop, worst rail, partition  0.50%               0.50%
+Static IR drop, worst rail, top        1.61%               1.61%
+Cells changed against C0, both levels  n/a                 0.84% and 0.51%
+Sign-off verdict, both levels          PASS                PASS
+=====================================  ==================  ==================
+
+The top's worst setup path in C1 runs from ``u_pipe0``'s
+``record_out_valid`` to the crossbar's ``drop_count``. The C1 round reads
+the RECORDS event from the output of the same register, and the C1 slow
+view gives ``record_out_valid`` a clock-to-output delay 11.4 ps longer than
+C0's at the smallest load.
+
+11 Estimates from typical-only SRAM views
 =========================================
 
 The kit's SRAM models (``fakeram_256x64`` in the banks and
@@ -466,7 +534,7 @@ therefore do not rest on the SRAM views, but the internal paths at the SRAMs
 do. The record of the partition's first sign-off runs ('telemetry_pipe
 sign-off, runs 1 to 3', section 3) states the same for the partition's SRAM.
 
-11 Hand-off files
+12 Hand-off files
 =================
 
 ``make handoff-a0`` and ``make handoff-b0`` write each revision's files into

@@ -8,7 +8,55 @@
 Dargaville-INT Release Notes
 ==============================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 adds C1, a functional ECO of C0: a counter write that meets an
+increment of the same counter loads the written value plus that increment,
+modulo 2^32 (specification, section 18). A0, B0 and C0 are those of release
+1.1, rebuilt equal. The run that signed it off is release run 4
+(``runs/release-4.rst``): ``make signoff-released`` and ``make
+signoff-derivatives`` from clean checkouts of commit 4f7dfce, side by side.
+
+The table gives the eight sign-off verdicts of release run 4 and
+``signoff run --release`` on the C1 configurations of the same build. A0,
+B0 and C0 keep the ``--release`` results of release runs 2 and 3, whose
+layouts they equal.
+
+========================  ==========  ==================================  ====================
+Configuration             Period      Verdict                             --release
+========================  ==========  ==================================  ====================
+``telemetry_pipe``        925.9 ps    SIGNOFF PASS, 28 passed             release run 2
+``dargaville``            925.9 ps    SIGNOFF PASS, 29 passed             release run 2
+``telemetry_pipe_b0``     888.9 ps    SIGNOFF PASS, 29 passed             release run 2
+``dargaville_b0``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   release run 2
+``telemetry_pipe_c0``     888.9 ps    SIGNOFF PASS, 28 passed             release run 3
+``dargaville_c0``         888.9 ps    SIGNOFF PASS, 29 passed             release run 3
+``telemetry_pipe_c1``     888.9 ps    SIGNOFF PASS, 29 passed             PASS, 30 passed
+``dargaville_c1``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   PASS, 31 passed
+========================  ==========  ==================================  ====================
+
+Changes in release 1.2:
+
+- C1: one scripted round a level on the routed C0 databases. The partition
+  round adds 178 cells and swaps 35 to a lower threshold (0.84% of its
+  cells), the top's adds 127 (0.51%), and no start cell moves. Ports, pins,
+  outline, clock trees, macros, flip-flops and supply wiring are C0's.
+- The RTL change is ``eco/c1/rtl.patch``, which make applies to a copy;
+  ``rtl/`` and ``tb/`` stay as released. Each C1 netlist is proved equal to
+  the patched RTL.
+- The C0 outlines are locked limits of their own, which the C0 and C1
+  configurations include.
+- A counter-write bench (``tests/counters``) covers the interface's row of
+  a counter increment and a write in one cycle, which no earlier test
+  covered. Every configuration runs it, A0 to C0 with the released outcome
+  and C1 with the new one, and ``make check-counter-netlists`` runs it on
+  every revision's final netlists.
+- The C0 top's 558 pipe-input hold cells are traced to the partitions'
+  clock offsets against the top's registers
+  (``runs/dargaville_c0-trials.rst``, section 6).
+
+2 Release 1.1
 =============
 
 Release 1.1 adds C0, a die-shrink derivative of the same frozen RTL,
@@ -51,7 +99,7 @@ Changes in release 1.1:
   pipe input delay (``make report-census``, ``report-congestion``,
   ``report-pipe-budget``).
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is commit 353a875, whose code and scripts are those of commit
