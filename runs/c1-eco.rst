@@ -40,6 +40,27 @@ dargaville             1      +13.7     +18.6     +18.6   +5.9    127    0     0
 dargaville             2      +18.6     +18.6     +18.6   +5.9    0      0     0        0      0%     no net met partition metal
 =====================  =====  ========  ========  ======  ======  =====  ====  =======  =====  =====  ==================================
 
+The table below gives the kept rounds at both corners, start, routed and
+final, on the flow's extraction; total negative slack is 0 wherever the
+worst slack is positive.
+
+==============  ==================  ==================  ==================
+Round           Start               Routed              Final
+==============  ==================  ==================  ==================
+telemetry_pipe  setup +30.7 / +161  setup -180.3 (TNS   setup +9.5 / +161
+                hold +31.6 / +11.0  -24,770) / +161     hold +31.6 / +11.0
+                                    hold +31.6 / +11.0
+dargaville      setup +13.7 / +234  setup +18.6 / +230  setup +18.6 / +230
+                hold +26.1 / +5.8   hold +26.6 / +5.9   hold +26.6 / +5.9
+==============  ==================  ==================  ==================
+
+Each cell gives the slow corner first and the fast one second, in ps. The
+partition's incremental global route reported no congested gcell (it
+wrote no congestion report). The top's reported 24 gcells over capacity by
+1 or 2 tracks, at x 122.6 to 144.8 um and y 172.7 to 411.5 um in the shard
+rows of the east region, none near the new cells at y 467 to 483 um; C0's
+own final table had 8. Detailed routing left no violation at either level.
+
 The top round starts from the wires that the C0 top's sign-off run
 extracted, as the B0 top round did, and its routed figures are the flow's
 own extraction, which reads the changed top 4.9 ps better. Hold at the slow
