@@ -236,12 +236,9 @@ compare point decided. The first attempt at the partition took C0's
 synthesis stages as hints, as C0's own proof does; their counters load the
 plain write data, and after 960 s the check had no answer and was stopped.
 With the stages of the reference synthesis of the patched RTL
-(``make c1-synth``) it proved the partition in 21 s:
-
-.. code-block:: text
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-   with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+(``make c1-synth``) it proved the partition in 21 s, equivalent with every
+compare point decided and the certificate of the proof checked, with
+``scan_en`` held at 0 and the registers matched by their behaviour.
 
 The top was proved the same way, with ``clk`` and ``pclk`` named and the
 partitions as boxes given by the C1 partition's slow view.
