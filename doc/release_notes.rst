@@ -38,8 +38,10 @@ Configuration             Period      Verdict                             --rele
 
 Changes in release 1.2:
 
-- C1: one scripted round a level on the routed C0 databases. The partition
-  round adds 178 cells and swaps 35 to a lower threshold (0.84% of its
+- C1: scripted rounds on the routed C0 databases, one at the partition and
+  two at the top, whose second reroutes top nets that meet the C1
+  partition's metal (none in release run 4). The partition round adds 178
+  cells and swaps 35 to a lower threshold (0.84% of its
   cells), the top's adds 127 (0.51%), and no start cell moves. Ports, pins,
   outline, clock trees, macros, flip-flops and supply wiring are C0's.
 - The RTL change is ``eco/c1/rtl.patch``, which make applies to a copy;
@@ -51,7 +53,9 @@ Changes in release 1.2:
   a counter increment and a write in one cycle, which no earlier test
   covered. Every configuration runs it, A0 to C0 with the released outcome
   and C1 with the new one, and ``make check-counter-netlists`` runs it on
-  every revision's final netlists.
+  every revision's final netlists. That target came after release run 4
+  (commit 2781d87) and passed on the run's netlists of all four revisions;
+  the later commits of release 1.2 change only records and documents.
 - The C0 top's 558 pipe-input hold cells are traced to the partitions'
   clock offsets against the top's registers
   (``runs/dargaville_c0-trials.rst``, section 6).
