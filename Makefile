@@ -18,6 +18,7 @@ include flow/pipe/pipe.mk
 -include eco/eco.mk
 -include flow/c0/c0.mk
 -include eco/c1/c1.mk
+-include flow/d0/d0.mk
 -include flow/handoff/handoff.mk
 include model/murphi/model.mk
 
@@ -53,8 +54,12 @@ ci-pipe-equiv: equiv-telemetry_pipe
 ci-pipe-early: pipe-early
 ci-pipe-floorplan: pipe-check-floorplan
 
+# D0's partition through placement, spares included, and its floorplan check
+ci-d0-place:
+	$(MAKE) --no-print-directory pipe-d0-place pipe-d0-check-floorplan
+
 CI_STEPS := ci-signoff-top ci-signoff-pipe ci-pipe-place ci-pipe-equiv \
-            ci-pipe-early ci-pipe-floorplan ci-top-early ci-signoff-c1
+            ci-pipe-early ci-pipe-floorplan ci-top-early ci-signoff-c1 ci-d0-place
 
 ci: $(CI_STEPS)
 
@@ -90,6 +95,16 @@ dargaville_c1_RTL     := $(shell python3 flow/common/design_files.py designs/dar
 $(eval $(call final_equivalence_rules,pipe-c1,telemetry_pipe_c1,$(BUILD)/telemetry_pipe_c1,$(BUILD)/telemetry_pipe_c1,$(PIPE_EQUIV_LIBS),clk))
 $(eval $(call final_equivalence_rules,top-c1,dargaville_c1,$(BUILD)/dargaville_c1,$(BUILD)/dargaville_c1,$(TOP_EQUIV_LIBS) $(BUILD)/telemetry_pipe_c1/telemetry_pipe_slow.lib,clk pclk))
 
+# D0's netlists are proved against the same patched RTL, guided by the
+# stages of D0's own synthesis. Spare cells drive nothing that the RTL has.
+telemetry_pipe_d0_TOP := telemetry_pipe
+telemetry_pipe_d0_RTL := $(shell python3 flow/common/design_files.py designs/telemetry_pipe_d0.json files)
+dargaville_d0_TOP     := dargaville
+dargaville_d0_RTL     := $(shell python3 flow/common/design_files.py designs/dargaville_d0.json files)
+
+$(eval $(call final_equivalence_rules,pipe-d0,telemetry_pipe_d0,$(BUILD)/telemetry_pipe_d0,$(BUILD)/telemetry_pipe_d0,$(PIPE_EQUIV_LIBS),clk))
+$(eval $(call final_equivalence_rules,top-d0,dargaville_d0,$(BUILD)/dargaville_d0,$(BUILD)/dargaville_d0,$(TOP_EQUIV_LIBS) $(BUILD)/telemetry_pipe_d0/telemetry_pipe_slow.lib,clk pclk))
+
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
@@ -97,13 +112,14 @@ $(eval $(call final_equivalence_rules,top-c1,dargaville_c1,$(BUILD)/dargaville_c
 # sign-off run. A0 first: the partition, since the top's levels check reads
 # its run, then the top on the routed partition. Then the B0 ECO rounds from
 # the routed A0 databases, the partition before the top, and their sign-off.
-# Then C0, laid out afresh, the partition before the top, and the C1 ECO
-# rounds on the routed C0 databases. Last of each, the project's own checks.
+# Then C0, laid out afresh, the partition before the top, the C1 ECO
+# rounds on the routed C0 databases, and D0, laid out afresh with spares.
+# Last of each, the project's own checks.
 # Every step runs, and the target fails at the end if any step failed.
 # SIGNOFF_RECORD=1 renews runs/signoff.csv with every level's figures. make
-# signoff-released runs A0 and B0 alone and make signoff-derivatives C0 and
-# C1, so that the two can run side by side; signoff-c0 and signoff-c1 run
-# one revision.
+# signoff-released runs A0 and B0 alone, make signoff-derivatives C0 and
+# C1 and make signoff-d0 D0, so that the three can run side by side;
+# signoff-c0 and signoff-c1 run one revision.
 
 SIGNOFF_RECORD ?=
 SIGNOFF_STEPS_RELEASED := \
@@ -137,13 +153,23 @@ SIGNOFF_STEPS_C1 := \
   "-k equiv-final-pipe-c1 equiv-final-top-c1" \
   "handoff-c1"
 
-signoff:             SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED) $(SIGNOFF_STEPS_C0) $(SIGNOFF_STEPS_C1)
+SIGNOFF_STEPS_D0 := \
+  "pipe-d0 pipe-d0-check-floorplan" \
+  "pipe-d0-signoff PIPE_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
+  "top-d0" \
+  "top-d0-signoff TOP_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
+  "-k checks-d0" \
+  "-k equiv-final-pipe-d0 equiv-final-top-d0" \
+  "handoff-d0"
+
+signoff:             SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED) $(SIGNOFF_STEPS_C0) $(SIGNOFF_STEPS_C1) $(SIGNOFF_STEPS_D0)
 signoff-released:    SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED)
 signoff-c0:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_C0)
 signoff-c1:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_C1)
+signoff-d0:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_D0)
 signoff-derivatives: SIGNOFF_STEPS := $(SIGNOFF_STEPS_C0) $(SIGNOFF_STEPS_C1)
 
-signoff signoff-released signoff-c0 signoff-c1 signoff-derivatives:
+signoff signoff-released signoff-c0 signoff-c1 signoff-d0 signoff-derivatives:
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== make $$step: $$(date -u +%H:%M:%S)"; \
@@ -152,4 +178,4 @@ signoff signoff-released signoff-c0 signoff-c1 signoff-derivatives:
 	echo "== done: $$(date -u +%H:%M:%S)"; \
 	test $$failed -eq 0
 
-.PHONY: signoff signoff-released signoff-c0 signoff-c1 signoff-derivatives
+.PHONY: signoff signoff-released signoff-c0 signoff-c1 signoff-d0 signoff-derivatives

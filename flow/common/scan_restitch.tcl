@@ -174,14 +174,17 @@ dict for {chain tail} $tails {
 }
 
 # Buffers left with nothing to drive, such as repair buffers on old links.
-# The scan input ports' own buffers stay.
+# The scan input ports' own buffers stay, and so do spare cells, whose
+# pattern SPARE_CELLS gives.
 set head_nets [dict values $heads]
+set spare_cells [expr {[info exists ::env(SPARE_CELLS)] ? $::env(SPARE_CELLS) : ""}]
 set removed 0
 set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
     if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    if {$spare_cells ne "" && [string match $spare_cells [$inst getName]]} continue
     set output [$inst findITerm Y]
     set net [$output getNet]
     if {$net ne "NULL"} {
@@ -248,3 +251,16 @@ foreach {clock chains} $scan_trees {
   }
 }
 puts "scan restitch: $removed buffers on old links removed, $cross_leaf links between leaves"
+
+# Spare flops are left free for the tree builder and held from here on, so
+# that no repair sizes or removes them
+if {$spare_cells ne ""} {
+  set held 0
+  foreach inst [$block getInsts] {
+    if {[string match $spare_cells [$inst getName]] && [is_scan_flop $inst]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "scan restitch: $held spare flops held"
+}

@@ -54,6 +54,18 @@ HANDOFF_TOP_PREFIX_c1  := constraints/dargaville_c0
 HANDOFF_PIPE_FUNC_c1   := constraints/telemetry_pipe_c0_func.sdc
 HANDOFF_PIPE_PERIOD_c1 := $(or $(C1_PERIOD),888.9)
 
+HANDOFF_NAME_d0        := D0
+HANDOFF_PIPE_d0        ?= $(BUILD)/telemetry_pipe_d0
+HANDOFF_TOP_d0         ?= $(BUILD)/dargaville_d0
+HANDOFF_PERIOD_d0      := $(or $(D0_PERIOD),888.9)
+HANDOFF_TOP_PREFIX_d0  := constraints/dargaville_c0
+HANDOFF_PIPE_FUNC_d0   := constraints/telemetry_pipe_c0_func.sdc
+HANDOFF_PIPE_PERIOD_d0 := $(or $(D0_PERIOD),888.9)
+
+# D0 hands over the spare map of each level, which its spare check writes
+# from the final layout
+HANDOFF_EXTRA_d0 := telemetry_pipe_spares.csv dargaville_spares.csv
+
 HANDOFF_PIPE_FILES := final.odb final.v
 HANDOFF_TOP_FILES  := final.odb final.v final.gds
 
@@ -80,7 +92,7 @@ HANDOFF_FILES := dargaville.gds dargaville.lef dargaville.v telemetry_pipe.v \
 # ----------------------------------------------------------------------------
 # Rules of one revision
 # ----------------------------------------------------------------------------
-# $(1) revision (a0, b0, c0, c1). Its databases are copied into the work folder at
+# $(1) revision (a0, b0, c0, c1, d0). Its databases are copied into the work folder at
 # the start of each run, so that a rebuild of the flow meanwhile cannot mix
 # two layouts. The stamp follows their content, and the views are made again
 # only when it changed.
@@ -202,7 +214,7 @@ $$(HANDOFF_WORK_$(1))/check_gds.log: $$(HANDOFF_OUT_$(1))/dargaville.gds $$(HAND
 # List and target
 # ----------------------------------------------------------------------------
 
-$$(HANDOFF_OUT_$(1))/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_FILES)) $$(HANDOFF_CHECKS_$(1)) \
+$$(HANDOFF_OUT_$(1))/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_FILES) $(HANDOFF_EXTRA_$(1))) $$(HANDOFF_CHECKS_$(1)) \
     flow/handoff/manifest.py
 	@python3 flow/handoff/manifest.py $$(HANDOFF_OUT_$(1)) $(1) $(HANDOFF_PERIOD_$(1)) \
 	  $$(join $$(addsuffix =,$$(HANDOFF_SOURCES_$(1))),$$(HANDOFF_COPIES_$(1))) -- $$(HANDOFF_CHECKS_$(1))
@@ -227,9 +239,18 @@ $(HANDOFF_DIR)/work/$(1)/check_flat_$(2)_$(3).log: $(HANDOFF_DIR)/$(1)/dargavill
 	@grep '^CHECK' $$@
 endef
 
-$(foreach revision,a0 b0 c0 c1,$(eval $(call handoff_rules,$(revision))))
-$(foreach revision,a0 b0 c0 c1,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+$(foreach revision,a0 b0 c0 c1 d0,$(eval $(call handoff_rules,$(revision))))
+$(foreach revision,a0 b0 c0 c1 d0,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
   $(eval $(call handoff_flat_check,$(revision),$(mode),$(corner))))))
+
+# Spare maps of D0, from the final layouts
+$(HANDOFF_DIR)/d0/telemetry_pipe_spares.csv: $(HANDOFF_DIR)/work/d0/inputs.stamp
+	@test -f $(HANDOFF_PIPE_d0)/spare_map.csv || { echo "handoff-d0: no spare map, run make check-spares CHECKS_REVISION=d0"; exit 1; }
+	@cp $(HANDOFF_PIPE_d0)/spare_map.csv $@
+
+$(HANDOFF_DIR)/d0/dargaville_spares.csv: $(HANDOFF_DIR)/work/d0/inputs.stamp
+	@test -f $(HANDOFF_TOP_d0)/spare_map.csv || { echo "handoff-d0: no spare map, run make check-spares CHECKS_REVISION=d0"; exit 1; }
+	@cp $(HANDOFF_TOP_d0)/spare_map.csv $@
 
 handoff: handoff-a0 handoff-b0
 .PHONY: handoff

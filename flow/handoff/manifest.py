@@ -31,6 +31,12 @@ for level in ("dargaville", "telemetry_pipe"):
     for corner in ("slow", "typical", "fast"):
         CONTENTS.append((f"{level}_{corner}.spef", f"parasitics of {level}, {corner} corner"))
 
+# Revisions with spare cells add their maps
+SPARE_MAPS = [
+    ("dargaville_spares.csv", "spare cells of the top: instance, cell, group, clock, place"),
+    ("telemetry_pipe_spares.csv", "spare cells of the partition: instance, cell, group, clock, place"),
+]
+
 
 def digest(path):
     hashed = hashlib.sha256()
@@ -56,10 +62,11 @@ def main(argv):
     logs = [pathlib.Path(name) for name in argv[split + 1:]]
 
     present = {path.name for path in folder.iterdir() if path.name != "MANIFEST.txt"}
-    missing = [name for name, _ in CONTENTS if name not in present]
+    contents = CONTENTS + [entry for entry in SPARE_MAPS if entry[0] in present]
+    missing = [name for name, _ in contents if name not in present]
     if missing:
         sys.exit(f"manifest.py: {folder}: missing {' '.join(missing)}")
-    unlisted = sorted(present - {name for name, _ in CONTENTS})
+    unlisted = sorted(present - {name for name, _ in contents})
     if unlisted:
         sys.exit(f"manifest.py: {folder}: files not in the hand-off list: {' '.join(unlisted)}")
 
@@ -77,11 +84,11 @@ def main(argv):
 
     lines += ["", "Files", f"  {'File':<28} {'Bytes':>12}  {'SHA-256':<64}  Contents"]
     total = 0
-    for name, contents in CONTENTS:
+    for name, description in contents:
         path = folder / name
         size = path.stat().st_size
         total += size
-        lines.append(f"  {name:<28} {size:>12,}  {digest(path)}  {contents}")
+        lines.append(f"  {name:<28} {size:>12,}  {digest(path)}  {description}")
     lines.append(f"  {'total':<28} {total:>12,}")
 
     lines += ["", "Read-back checks"]

@@ -20,7 +20,7 @@ PIPE_BACKEND_COMMON := flow/pipe/backend.mk flow/pipe/corners.tcl flow/pipe/back
 
 $(PIPE_DIR)/cts.stamp: $(PIPE_DIR)/placed.odb FORCE
 	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/placed.def flow/pipe/cts.tcl $(PIPE_BACKEND_COMMON) \
-	  -- $(BACKEND_THREADS) $(DONT_USE_CELLS)
+	  -- $(BACKEND_THREADS) $(DONT_USE_CELLS) $(PIPE_SPARE_CELLS)
 
 $(PIPE_DIR)/cts.odb: $(PIPE_DIR)/cts.stamp
 	@echo "clock tree: $(PIPE_DIR)/cts.log"

@@ -14,6 +14,14 @@ PIPE_FUNC_SDC  ?= constraints/$(PIPE)_func.sdc
 PIPE_SHIFT_SDC ?= constraints/$(PIPE)_shift.sdc
 PIPE_PLAN_ARGS ?=
 PIPE_DIR       := $(BUILD)/$(PIPE_LEVEL)
+
+# A revision with spare cells names their settings (placed after legal
+# placement) and the pattern of their names, which later stages keep
+PIPE_SPARE_SETTINGS ?=
+PIPE_SPARE_CELLS    ?=
+
+# Settings read before global placement, where a revision has its own
+PIPE_PLACE_SETTINGS ?=
 PIPE_SDC_FILES := $(PIPE_FUNC_SDC) constraints/$(PIPE)_common.sdc
 
 $(eval $(call synthesis_rules,$(PIPE_LEVEL),$(PIPE_DESIGN),$(PIPE_FUNC_SDC),stack_extractor hop_reducer metric_bank pipe_config))
@@ -26,7 +34,9 @@ PIPE_ENV = PIPE_DIR='$(PIPE_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' \
            TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
            MACRO_LEFS='$($(PIPE_LEVEL)_MACRO_LEFS)' SLOW_LIBS='$(SLOW_LIBS)' \
            MACRO_LIBS='$($(PIPE_LEVEL)_MACRO_LIBS)' PIPE_PERIOD='$(PIPE_PERIOD)' \
-           PIPE_FUNC_SDC='$(PIPE_FUNC_SDC)' PIPE_SHIFT_SDC='$(PIPE_SHIFT_SDC)'
+           PIPE_FUNC_SDC='$(PIPE_FUNC_SDC)' PIPE_SHIFT_SDC='$(PIPE_SHIFT_SDC)' \
+           SPARE_SETTINGS='$(PIPE_SPARE_SETTINGS)' SPARE_CELLS='$(PIPE_SPARE_CELLS)' \
+           PIPE_PLACE_SETTINGS='$(PIPE_PLACE_SETTINGS)'
 
 # The core is sized for 50% at placement, so that the routed partition, with
 # its clock tree, hold and repair buffers (+16% of cell area in the first
@@ -62,7 +72,8 @@ pipe-floorplan: $(PIPE_DIR)/floorplan.odb
 
 PIPE_PLACE_SCRIPTS := flow/pipe/pipe.mk flow/pipe/place.tcl flow/pipe/place_checks.tcl flow/pipe/place_reports.tcl \
                       flow/common/scan_stitch.tcl flow/common/report_paths.tcl tools/layout_options.tcl \
-                      $(PIPE_SHIFT_SDC)
+                      $(PIPE_SHIFT_SDC) $(if $(PIPE_SPARE_SETTINGS),$(PIPE_SPARE_SETTINGS) flow/d0/spares.tcl) \
+                      $(PIPE_PLACE_SETTINGS)
 
 $(PIPE_DIR)/place.stamp: $(PIPE_DIR)/floorplan.odb FORCE
 	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/floorplan.def $(PIPE_PLACE_SCRIPTS) \

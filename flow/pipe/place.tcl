@@ -39,6 +39,11 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 
+# Placement settings of a revision that has its own
+if {[info exists ::env(PIPE_PLACE_SETTINGS)] && $::env(PIPE_PLACE_SETTINGS) ne ""} {
+  source $::env(PIPE_PLACE_SETTINGS)
+}
+
 set density 0.65
 global_placement -timing_driven -density $density
 
@@ -67,6 +72,11 @@ repair_design
 # B0 period stays within the ECO's share of cells
 repair_timing -setup -setup_margin 20
 detailed_placement
+
+# Spare cells, in a revision whose settings name them
+if {[info exists ::env(SPARE_SETTINGS)] && $::env(SPARE_SETTINGS) ne ""} {
+  source $::env(SPARE_SETTINGS)
+}
 check_placement
 global_connect
 

@@ -16,6 +16,9 @@ TOP_BACKEND_COMMON := flow/top/setup.tcl $(LAYOUT_TOOL_OPTIONS) flow/top/stage_r
                       $(TOP_SDC_FILES) $(PIPE_VIEW_DIR)/telemetry_pipe_slow.lib \
                       $(PIPE_VIEW_DIR)/telemetry_pipe_fast.lib
 
+# The partition clock lead's settings, given only where a revision sets it
+TOP_CLOCK_LEAD_SETTINGS = $(if $(TOP_PARTITION_CLOCK_LEAD),TOP_PARTITION_CLOCK_LEAD=$(TOP_PARTITION_CLOCK_LEAD) TOP_PARTITION_LATENCY=$(TOP_PARTITION_LATENCY))
+
 # $(1) stage, $(2) script, $(3) input database, $(4) more inputs of the stamp,
 # $(5) settings of the script
 define top_backend_stage
@@ -36,7 +39,7 @@ endef
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-$(eval $(call top_backend_stage,cts,flow/top/cts.tcl,$(TOP_DIR)/placed.odb,flow/top/clock_report.tcl flow/common/repair_slew.tcl flow/common/scan_restitch.tcl,TOP_BALANCE_PARTITIONS=$(TOP_BALANCE_PARTITIONS)))
+$(eval $(call top_backend_stage,cts,flow/top/cts.tcl,$(TOP_DIR)/placed.odb,flow/top/clock_report.tcl flow/common/repair_slew.tcl flow/common/scan_restitch.tcl $(if $(TOP_PARTITION_CLOCK_LEAD),flow/top/view_latency.py),TOP_BALANCE_PARTITIONS=$(TOP_BALANCE_PARTITIONS) $(TOP_CLOCK_LEAD_SETTINGS) $(if $(TOP_SPARE_CELLS),SPARE_CELLS=$(TOP_SPARE_CELLS))))
 $(eval $(call top_backend_stage,groute,flow/top/route.tcl,$(TOP_DIR)/cts.odb,flow/top/clock_report.tcl flow/common/repair_slew.tcl,ROUTE_STEP=global))
 $(eval $(call top_backend_stage,route,flow/top/route.tcl,$(TOP_DIR)/groute.odb,flow/top/clock_report.tcl flow/common/repair_slew.tcl,ROUTE_STEP=detailed))
 $(eval $(call top_backend_stage,eco,flow/top/eco.tcl,$(TOP_DIR)/route.odb,flow/top/clock_report.tcl))

@@ -220,6 +220,227 @@ if {[info exists ::env(TOP_BALANCE_PARTITIONS)] && $::env(TOP_BALANCE_PARTITIONS
   }
 }
 
+# ----------------------------------------------------------------------------
+# Partition clock lead
+# ----------------------------------------------------------------------------
+# The pipe ports' minimum input delay counts from each level's own register
+# mean, so top hold at a pipe pin rests on how long before the top's mean the
+# partition clocks its registers. With TOP_PARTITION_CLOCK_LEAD set (ps), a
+# partition pin whose registers, at its own latency TOP_PARTITION_LATENCY,
+# fall later than the lead before the top's mean at the fast corner gets a
+# chain of buffers of its own beside it, fed from a branch of the clk tree,
+# whose branch, length and size come nearest the lead.
+
+if {[info exists ::env(TOP_PARTITION_CLOCK_LEAD)] && $::env(TOP_PARTITION_CLOCK_LEAD) ne ""} {
+  set lead $::env(TOP_PARTITION_CLOCK_LEAD)
+  set partition_latency $::env(TOP_PARTITION_LATENCY)
+  if {$partition_latency eq ""} {
+    error "partition clock lead: no partition latency"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+
+  # The top's registers on the core clock, through buffers and clock gates,
+  # and the ungated branches of the clk tree
+  proc clock_source {net} {
+    while {[llength [$net getBTerms]] == 0} {
+      set driver [driver_inst $net]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+      }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return ""
+      }
+      set net [$input getNet]
+    }
+    [lindex [$net getBTerms] 0] getName
+  }
+  set register_pins {}
+  set branches {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {[clock_source [[$inst findITerm CLK] getNet]] eq "clk"} {
+        lappend register_pins [get_pins [$inst getName]/CLK]
+      }
+    } elseif {[string match clkbuf* [$inst getName]] && [string match BUF* $master]} {
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [tree_root $net] eq "clk"} {
+        lappend branches $inst
+      }
+    }
+  }
+  proc fast_arrival {pin} {
+    get_property $pin arrival_min_rise
+  }
+  proc partition_offset {name register_pins latency} {
+    set sum 0.0
+    foreach pin $register_pins {
+      set sum [expr {$sum + [fast_arrival $pin]}]
+    }
+    set mean [expr {$sum / [llength $register_pins]}]
+    expr {$mean - [fast_arrival [get_pins $name/clk]] - $latency}
+  }
+  puts [format "partition clock: %d top registers and %d branches on the clk tree" \
+    [llength $register_pins] [llength $branches]]
+
+  # A chain of one to three buffers of one size beside the pin, fed from a
+  # branch early enough for the lead. The tree's branches lie about 35 ps
+  # apart near the partitions, so the chain's length and size take up the
+  # rest.
+  set pin_masters {}
+  foreach size $clock_buffers {
+    lappend pin_masters [[ord::get_db] findMaster $size]
+  }
+  proc connect_chain {chain length feed pin_net} {
+    foreach buffer $chain {
+      foreach pin {A Y} {
+        set iterm [$buffer findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+      }
+    }
+    set previous $feed
+    for {set index 0} {$index < $length} {incr index} {
+      set buffer [lindex $chain $index]
+      [$buffer findITerm A] connect $previous
+      if {$index == $length - 1} {
+        [$buffer findITerm Y] connect $pin_net
+      } else {
+        [$buffer findITerm Y] connect [lindex $::chain_nets $index]
+        set previous [lindex $::chain_nets $index]
+      }
+    }
+  }
+
+  # Falling short of the lead costs twice as much as passing it, and a pin
+  # keeps its branch unless a chain costs less
+  proc lead_cost {offset lead} {
+    expr {$offset < $lead ? 2.0 * ($lead - $offset) : $offset - $lead}
+  }
+
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "telemetry_pipe"} {
+      lappend partitions $inst
+    }
+  }
+  foreach inst $partitions {
+    set name [$inst getName]
+    set iterm [$inst findITerm clk]
+    set start [partition_offset $name $register_pins $partition_latency]
+    if {$start >= $lead} {
+      puts [format "partition clock: %s registers %.1f ps before the top's mean, kept" $name $start]
+      continue
+    }
+
+    # Branches whose output is early enough, latest first, nearest the pin
+    # within 100 um, or within twice that if none is
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set target [expr {[fast_arrival [get_pins $name/clk]] + $start - $lead}]
+    set candidates {}
+    for {set reach 100} {$candidates eq {} && $reach <= 400} {set reach [expr {2 * $reach}]} {
+      foreach driver $branches {
+        lassign [$driver getLocation] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach * $dbu} continue
+        set arrival [fast_arrival [get_pins [$driver getName]/Y]]
+        if {$arrival <= $target} {
+          lappend candidates [list $driver $arrival]
+        }
+      }
+    }
+    if {$candidates eq {}} {
+      error "partition clock lead: no branch of the clk tree early enough for $name/clk"
+    }
+    set candidates [lrange [lsort -real -decreasing -index 1 $candidates] 0 3]
+
+    # The pin's own net, now driven by the chain, and the chain's cells
+    set label [string map {. _} $name]
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    set pin_net [odb::dbNet_create $block clknet_lead_$label]
+    $pin_net setSigType CLOCK
+    $iterm connect $pin_net
+    set chain {}
+    set ::chain_nets {}
+    for {set index 0} {$index < 3} {incr index} {
+      set buffer [odb::dbInst_create $block [lindex $pin_masters end] clkbuf_lead_${label}_$index]
+      $buffer setLocation [expr {$pin_x - (2 + 2 * $index) * $dbu}] $pin_y
+      $buffer setPlacementStatus PLACED
+      lappend chain $buffer
+      if {$index < 2} {
+        set net [odb::dbNet_create $block clknet_lead_${label}_$index]
+        $net setSigType CLOCK
+        lappend ::chain_nets $net
+      }
+    }
+
+    set best {}
+    set best_cost [lead_cost $start $lead]
+    foreach candidate $candidates {
+      set feed [[[lindex $candidate 0] findITerm Y] getNet]
+      foreach master $pin_masters {
+        foreach buffer $chain {
+          $buffer swapMaster $master
+        }
+        for {set length 1} {$length <= 3} {incr length} {
+          connect_chain $chain $length $feed $pin_net
+          estimate_parasitics -placement
+          set offset [partition_offset $name $register_pins $partition_latency]
+          puts [format "partition clock: %s from %s through %d %s: %.1f ps" $name [$feed getName] \
+            $length [$master getName] $offset]
+          if {[lead_cost $offset $lead] < $best_cost} {
+            set best_cost [lead_cost $offset $lead]
+            set best [list $feed $master $length]
+          }
+        }
+      }
+    }
+
+    # Back to the pin's own branch if no chain did better
+    if {$best eq {}} {
+      foreach buffer $chain {
+        odb::dbInst_destroy $buffer
+      }
+      foreach net [concat $::chain_nets [list $pin_net]] {
+        odb::dbNet_destroy $net
+      }
+      $iterm connect $old_net
+      estimate_parasitics -placement
+      puts [format "partition clock: %s registers %.1f ps before the top's mean, kept: no chain does better" $name $start]
+      continue
+    }
+
+    # The chosen chain; unused buffers and nets go
+    lassign $best feed master length
+    foreach buffer $chain {
+      $buffer swapMaster $master
+    }
+    connect_chain $chain $length $feed $pin_net
+    foreach buffer [lrange $chain $length end] {
+      odb::dbInst_destroy $buffer
+    }
+    foreach net [lrange $::chain_nets [expr {$length - 1}] end] {
+      odb::dbNet_destroy $net
+    }
+    if {[llength [$old_net getITerms]] <= 1 && [llength [$old_net getBTerms]] == 0} {
+      set driver [driver_inst $old_net]
+      if {$driver ne "NULL"} {
+        set branches [lsearch -all -inline -not -exact $branches $driver]
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $old_net
+    }
+    estimate_parasitics -placement
+    puts [format "partition clock: %s registers %.1f ps before the top's mean, %.1f ps from %s through %d %s" \
+      $name $start [partition_offset $name $register_pins $partition_latency] [$feed getName] $length [$master getName]]
+  }
+}
+
 puts "\nAfter the tree, before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -66,6 +66,11 @@ repair_design
 # the ECO few cells to change
 repair_timing -setup -setup_margin 20
 detailed_placement
+
+# Spare cells, in a revision whose settings name them
+if {[info exists ::env(SPARE_SETTINGS)] && $::env(SPARE_SETTINGS) ne ""} {
+  source $::env(SPARE_SETTINGS)
+}
 check_placement
 global_connect
 

@@ -94,6 +94,18 @@ TOP_PERIOD ?= 925.9
 # tree (flow/top/cts.tcl); A0 keeps the tree as built
 TOP_BALANCE_PARTITIONS ?= 0
 
+# TOP_PARTITION_CLOCK_LEAD (ps) clocks each partition's registers at least
+# that long before the top's register mean at the fast corner, counting the
+# partition's own latency as its fast view gives it (flow/top/cts.tcl);
+# unset, the tree stays as built
+TOP_PARTITION_CLOCK_LEAD ?=
+TOP_PARTITION_LATENCY     = $(shell python3 flow/top/view_latency.py $(PIPE_VIEW_DIR)/telemetry_pipe_fast.lib 2>/dev/null)
+
+# A revision with spare cells names their settings (placed after legal
+# placement) and the pattern of their names, which later stages keep
+TOP_SPARE_SETTINGS ?=
+TOP_SPARE_CELLS    ?=
+
 TOP_ENV = TOP_BUILD='$(TOP_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' \
           TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' SLOW_LIBS='$(SLOW_LIBS)' \
           MACRO_LEFS='$(call macro_lef,fakeram7_128x64) $(PIPE_ABSTRACT)' \
@@ -101,7 +113,8 @@ TOP_ENV = TOP_BUILD='$(TOP_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' \
           DONT_USE_CELLS='$(DONT_USE_CELLS)' TOP_SDC='$(TOP_FUNC_SDC)' TOP_SHIFT_SDC='$(TOP_SHIFT_SDC)' \
           TOP_NETLIST='$(TOP_DIR)/synth.v' TOP_PLAN='$(TOP_DIR)/plan.tcl' \
           TOP_PINS='$(TOP_DIR)/pins.tcl' CLK_PERIOD='$(TOP_PERIOD)' \
-          TOP_BALANCE_PARTITIONS='$(TOP_BALANCE_PARTITIONS)'
+          TOP_BALANCE_PARTITIONS='$(TOP_BALANCE_PARTITIONS)' \
+          SPARE_SETTINGS='$(TOP_SPARE_SETTINGS)' SPARE_CELLS='$(TOP_SPARE_CELLS)'
 
 TOP_SDC_FILES := $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) constraints/$(TOP)_common.sdc
 
@@ -131,7 +144,8 @@ top-floorplan: $(TOP_DIR)/floorplan.odb
 # ----------------------------------------------------------------------------
 
 TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/place_reports.tcl flow/top/setup.tcl \
-                     flow/top/scan_stitch.tcl flow/common/report_paths.tcl
+                     flow/top/scan_stitch.tcl flow/common/report_paths.tcl \
+                     $(if $(TOP_SPARE_SETTINGS),$(TOP_SPARE_SETTINGS) flow/d0/spares.tcl)
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb FORCE
 	@python3 flow/common/stamp.py $@ $(TOP_DIR)/floorplan.def $(TOP_PLACE_SCRIPTS) $(TOP_SDC_FILES) \
