@@ -318,8 +318,13 @@ if {[info exists ::env(TOP_PARTITION_CLOCK_LEAD)] && $::env(TOP_PARTITION_CLOCK_
   }
 
   # Falling short of the lead costs twice as much as passing it, and a pin
-  # keeps its branch unless a chain costs less
+  # keeps its branch unless a chain costs less. A lead of more than 20 ps
+  # beyond the target is never taken, since it comes off the setup slack of
+  # every path into the partition.
   proc lead_cost {offset lead} {
+    if {$offset > $lead + 20.0} {
+      return 1e30
+    }
     expr {$offset < $lead ? 2.0 * ($lead - $offset) : $offset - $lead}
   }
 
@@ -338,12 +343,12 @@ if {[info exists ::env(TOP_PARTITION_CLOCK_LEAD)] && $::env(TOP_PARTITION_CLOCK_
       continue
     }
 
-    # Branches whose output is early enough, latest first, nearest the pin
-    # within 100 um, or within twice that if none is
+    # The six latest branches whose output is early enough, within 200 um
+    # of the pin, or within twice that if none is
     lassign [$iterm getAvgXY] - pin_x pin_y
     set target [expr {[fast_arrival [get_pins $name/clk]] + $start - $lead}]
     set candidates {}
-    for {set reach 100} {$candidates eq {} && $reach <= 400} {set reach [expr {2 * $reach}]} {
+    for {set reach 200} {$candidates eq {} && $reach <= 400} {set reach [expr {2 * $reach}]} {
       foreach driver $branches {
         lassign [$driver getLocation] x y
         if {abs($x - $pin_x) + abs($y - $pin_y) > $reach * $dbu} continue
@@ -356,7 +361,7 @@ if {[info exists ::env(TOP_PARTITION_CLOCK_LEAD)] && $::env(TOP_PARTITION_CLOCK_
     if {$candidates eq {}} {
       error "partition clock lead: no branch of the clk tree early enough for $name/clk"
     }
-    set candidates [lrange [lsort -real -decreasing -index 1 $candidates] 0 3]
+    set candidates [lrange [lsort -real -decreasing -index 1 $candidates] 0 5]
 
     # The pin's own net, now driven by the chain, and the chain's cells
     set label [string map {. _} $name]
