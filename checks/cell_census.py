@@ -24,6 +24,9 @@ SRAM = re.compile(r"^fakeram")
 SCAN_INPUT = "SI"
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 
+# Spare cells for metal-only changes, by name
+SPARE_NAME = re.compile(r"^spare_")
+
 # Prefixes that layout gives the cells it inserts. Each was matched to the
 # repair commands of the stage whose DEF first holds it.
 HOLD_NAME = re.compile(r"^hold\d+$")
@@ -47,6 +50,7 @@ ROWS = [
     ("hold", "hold cells on scan links"),
     ("hold", "hold cells behind pipe inputs"),
     ("hold", "hold cells, other"),
+    ("spare", "spare cells"),
     ("physical", "tie cells"),
     ("physical", "tap cells"),
     ("macros", "SRAM macros"),
@@ -55,6 +59,7 @@ ROWS = [
 ]
 NOT_STANDARD = {"tap cells", "SRAM macros", "partition instances", "fill and decap"}
 RESIZE_ROW = "resizing of synthesized logic"
+SPARE_ROW = "spare cells"
 
 
 class CensusError(Exception):
@@ -379,6 +384,9 @@ def classify(components, masters, final, synth, pipe_ports):
         if connectivity.masters[name].name != cell:
             raise CensusError(f"component {name} is {cell} in the DEF and "
                               f"{connectivity.masters[name].name} in the netlist")
+        if SPARE_NAME.match(name):
+            cells.append((name, cell, SPARE_ROW, short(cell)))
+            continue
         origin = synth_masters.get(name)
         if kind.startswith("BLOCK"):
             label = "SRAM macros" if SRAM.match(cell) else "partition instances"
@@ -466,6 +474,8 @@ def write_tsv(path, rows, standard):
         handle.write("group\tclass\tcount\tin_sum\tarea_um2\tshare_of_cells_pct\tdetail\n")
         for group, label in ROWS:
             row = rows[label]
+            if label == SPARE_ROW and not row["count"]:
+                continue
             in_sum = label != RESIZE_ROW
             share = f"{100.0 * row['count'] / standard:.2f}" if in_sum and label not in NOT_STANDARD else ""
             details = "; ".join(f"{key} {value}" for key, value in sorted(row["details"].items()))
@@ -519,7 +529,8 @@ def main(argv):
     standard = sum(rows[label]["count"] for _, label in ROWS
                    if label not in NOT_STANDARD and label != RESIZE_ROW)
     synthesized, removed, removed_kinds = reconciliation(cells, synth_masters, masters)
-    added = standard - (synthesized - removed)
+    spares = rows[SPARE_ROW]["count"]
+    added = standard - spares - (synthesized - removed)
 
     # Table
     print(f"Cell census of {final.name} ({options.def_file})")
@@ -528,6 +539,8 @@ def main(argv):
     print(f"{'-' * 14} {'-' * 42} {'-' * 8} {'-' * 11} {'-' * 8}")
     for group, label in ROWS:
         row = rows[label]
+        if label == SPARE_ROW and not row["count"]:
+            continue
         count = f"({row['count']:,})" if label == RESIZE_ROW else f"{row['count']:,}"
         share = "" if label in NOT_STANDARD or label == RESIZE_ROW else f"{100.0 * row['count'] / standard:.2f}"
         print(f"{group:<14} {label:<42} {count:>8} {row['area']:>11.3f} {share:>8}")
@@ -544,7 +557,7 @@ def main(argv):
     # Where the synthesized count went
     print(f"Synthesized standard cells {synthesized:,}, removed by repair {removed:,} "
           f"({', '.join(f'{key} {value:,}' for key, value in sorted(removed_kinds.items())) or 'none'}), "
-          f"added by layout {added:,}, placed {standard:,}")
+          f"added by layout {added:,}, " + (f"spare cells {spares:,}, " if spares else "") + f"placed {standard:,}")
 
     # Masters of the hold classes
     for _, label in ROWS:

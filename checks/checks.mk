@@ -6,9 +6,10 @@
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 
 # CHECKS_REVISION=b0 checks the B0 ECO's results of both levels at the B0
-# period, c0 the C0 layouts and c1 the C1 ECO's results at theirs, each in a
-# folder of its own. C1 keeps C0's constraints and pins, and reads its own
-# patched RTL and design description.
+# period, c0 the C0 layouts, c1 the C1 ECO's results and d0 the D0 layouts at
+# theirs, each in a folder of its own. C1 keeps C0's constraints and pins, and
+# reads its own patched RTL and design description. D0 reads the same RTL on
+# C0's constraints, and its layouts hold spare cells.
 CHECKS_REVISION  ?= a0
 CHECK_SDC_PREFIX := constraints/dargaville
 CHECK_DESIGN     := design.json
@@ -34,6 +35,15 @@ CHECK_SDC_PREFIX := constraints/dargaville_c0
 CHECK_DESIGN     := designs/dargaville_c1.json
 CHECK_RTL        := $(shell python3 flow/common/design_files.py $(CHECK_DESIGN) files)
 PIPE_LEF         ?= $(BUILD)/telemetry_pipe_c1/telemetry_pipe.lef
+else ifeq ($(CHECKS_REVISION),d0)
+CHECK_PIPE       := telemetry_pipe_d0
+CHECK_TOP        := dargaville_d0
+CHECKS_DIR       := $(BUILD)/checks/d0
+CHECK_PERIOD      = $(D0_PERIOD)
+CHECK_SDC_PREFIX := constraints/dargaville_c0
+CHECK_DESIGN     := designs/dargaville_d0.json
+CHECK_RTL        := $(shell python3 flow/common/design_files.py $(CHECK_DESIGN) files)
+PIPE_LEF         ?= $(BUILD)/telemetry_pipe_d0/telemetry_pipe.lef
 else
 CHECK_PIPE   := telemetry_pipe
 CHECK_TOP    := dargaville
@@ -334,11 +344,11 @@ report-congestion:
 # Sign-off runs the counter-write bench on the RTL alone, in its coverage
 # and mutant checks. This runs it on the revision's final netlists: the
 # partition bench on the partition, the top bench on both levels. C1 loads
-# the written value plus the increment; every earlier revision loses the
-# increment.
+# the written value plus the increment, and so does D0, which carries the C1
+# function; every earlier revision loses the increment.
 
 COUNTERS_DIR     := $(CHECKS_DIR)/counters
-COUNTERS_OUTCOME := $(if $(filter c1,$(CHECKS_REVISION)),keep_increment,write_wins)
+COUNTERS_OUTCOME := $(if $(filter c1 d0,$(CHECKS_REVISION)),keep_increment,write_wins)
 
 check-counter-netlists:
 	@mkdir -p $(COUNTERS_DIR)
@@ -370,6 +380,50 @@ check-counter-netlists:
 .PHONY: check-counter-netlists
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A revision whose layouts hold spares lists them at insertion in
+# build/LEVEL/spares.csv. The check compares the routed layout of each level
+# with that list and writes the spare map (build/LEVEL/spare_map.csv), which
+# the reach report reads. SPARES_LEVELS=pipe or top checks one level alone.
+
+SPARES_DIR       := $(CHECKS_DIR)/spares
+SPARES_LEVELS    ?= pipe top
+SPARES_PIPE_DEF  ?= $(BUILD)/$(CHECK_PIPE)/final.def
+SPARES_TOP_DEF   ?= $(BUILD)/$(CHECK_TOP)/final.def
+SPARES_PIPE_LIST ?= $(BUILD)/$(CHECK_PIPE)/spares.csv
+SPARES_TOP_LIST  ?= $(BUILD)/$(CHECK_TOP)/spares.csv
+SPARES_PIPE_MAP  ?= $(BUILD)/$(CHECK_PIPE)/spare_map.csv
+SPARES_TOP_MAP   ?= $(BUILD)/$(CHECK_TOP)/spare_map.csv
+SPARES_LEFS       = $(CELL_LEFS) $(call macro_lef,fakeram_256x64 fakeram7_128x64) \
+                    $(if $(filter top,$(SPARES_LEVELS)),$(PIPE_LEF))
+
+spares_check_pipe = --level $(CHECK_PIPE) $(SPARES_PIPE_DEF) $(SPARES_PIPE_LIST) $(SPARES_PIPE_MAP)
+spares_check_top  = --level $(CHECK_TOP) $(SPARES_TOP_DEF) $(SPARES_TOP_LIST) $(SPARES_TOP_MAP)
+
+# The partition's spare area is its whole core, the top's its east region
+spares_reach_pipe = --level $(CHECK_PIPE) $(SPARES_PIPE_DEF) $(SPARES_PIPE_MAP) core u_config.
+spares_reach_top  = --level $(CHECK_TOP) $(SPARES_TOP_DEF) $(SPARES_TOP_MAP) east u_registers.
+
+check-spares:
+	@mkdir -p $(SPARES_DIR)
+	@python3 checks/spare_check.py check --lef $(SPARES_LEFS) \
+	  $(foreach level,$(SPARES_LEVELS),$(spares_check_$(level))) > $(SPARES_DIR)/check.txt \
+	  || { cat $(SPARES_DIR)/check.txt; exit 1; }
+	@cat $(SPARES_DIR)/check.txt
+
+# A report, not a check: the reach of the grid and the spares beside the
+# configuration block and the register file
+report-spares:
+	@mkdir -p $(SPARES_DIR)
+	@python3 checks/spare_check.py reach --lef $(SPARES_LEFS) \
+	  $(foreach level,$(SPARES_LEVELS),$(spares_reach_$(level))) > $(SPARES_DIR)/reach.txt \
+	  || { cat $(SPARES_DIR)/reach.txt; exit 1; }
+	@cat $(SPARES_DIR)/reach.txt
+
+.PHONY: check-spares report-spares
+
+# ----------------------------------------------------------------------------
 # All of them
 # ----------------------------------------------------------------------------
 
@@ -390,4 +444,9 @@ checks-c1:
 	@failed=0; for target in $(CHECK_TARGETS); do \
 	  $(MAKE) -s $$target CHECKS_REVISION=c1 || failed=1; done; exit $$failed
 
-.PHONY: checks checks-b0 checks-c0 checks-c1
+# D0 runs C1's RTL, and its layouts hold spares
+checks-d0:
+	@failed=0; for target in $(CHECK_TARGETS) check-spares; do \
+	  $(MAKE) -s $$target CHECKS_REVISION=d0 || failed=1; done; exit $$failed
+
+.PHONY: checks checks-b0 checks-c0 checks-c1 checks-d0
