@@ -17,5 +17,4 @@ D0_TOP_VARS := TOP_LEVEL=dargaville_d0 \
                TOP_PARTITION_CLOCK_LEAD=12 \
                TOP_SPARE_SETTINGS=flow/d0/spares_top.tcl \
                TOP_SPARE_CELLS='spare_*' \
-               TOP_PICTURE=doc/layout_dargaville_d0.png \
                PIPE_STAGE=routed

@@ -89,33 +89,36 @@ proc kept_out {x y} {
   expr {$x < $x0 + $margin || $x > $x1 - $margin || $y < $y0 + $margin || $y > $y1 - $margin}
 }
 
-# Row sites inside the spare area, one sample a micron, with the row they
-# lie on
+# Row sites inside the spare area, one sample a micron: every one must lie
+# within reach of a module, and those clear of the keep-outs may hold one
 set samples {}
+set candidates {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
   for {set x [expr {[um [$box xMin]] + 0.5}]} {$x < [um [$box xMax]]} {set x [expr {$x + 1.0}]} {
-    if {[inside $x $y $spare_area] && ![kept_out $x $y]} {
-      lappend samples [list $x $y]
+    if {![inside $x $y $spare_area]} continue
+    lappend samples [list $x $y]
+    if {![kept_out $x $y]} {
+      lappend candidates [list $x $y]
     }
   }
 }
-if {[llength $samples] == 0} {
+if {[llength $candidates] == 0} {
   error "spares: no row site inside $spare_area"
 }
-puts "spares: [llength $samples] row samples inside the spare area"
+puts "spares: [llength $samples] row samples inside the spare area, [llength $candidates] clear of the keep-outs"
 
 # ----------------------------------------------------------------------------
 # Grid points
 # ----------------------------------------------------------------------------
-# Points on the pitch that stand on a row, then points filled in where a row
-# sample is still out of reach (flow/d0/spare_grid.py)
+# Points on the pitch that stand on a row clear of the keep-outs, then points
+# filled in where a row sample is still out of reach (flow/d0/spare_grid.py)
 
 proc nearest_sample {x y} {
   set best {}
   set best_distance 1e30
-  foreach sample $::samples {
+  foreach sample $::candidates {
     lassign $sample sx sy
     set d [expr {hypot($sx - $x, $sy - $y)}]
     if {$d < $best_distance} {
@@ -126,14 +129,17 @@ proc nearest_sample {x y} {
   return $best
 }
 
-set sample_file [file rootname $spare_map]_samples.txt
-set point_file  [file rootname $spare_map]_points.txt
-set sample_out [open $sample_file w]
-foreach sample $samples {
-  puts $sample_out [format "%.3f %.3f" {*}$sample]
+set sample_file    [file rootname $spare_map]_samples.txt
+set candidate_file [file rootname $spare_map]_candidates.txt
+set point_file     [file rootname $spare_map]_points.txt
+foreach {file list} [list $sample_file $samples $candidate_file $candidates] {
+  set handle [open $file w]
+  foreach sample $list {
+    puts $handle [format "%.3f %.3f" {*}$sample]
+  }
+  close $handle
 }
-close $sample_out
-puts [exec python3 flow/d0/spare_grid.py $sample_file $point_file \
+puts [exec python3 flow/d0/spare_grid.py $sample_file $candidate_file $point_file \
   --area {*}$spare_area --pitch {*}[lrange [concat $spare_pitch $spare_pitch] 0 1] --reach $spare_reach]
 set points {}
 set point_in [open $point_file]

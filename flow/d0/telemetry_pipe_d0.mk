@@ -17,5 +17,4 @@ D0_PIPE_VARS := PIPE_LEVEL=telemetry_pipe_d0 \
                 PIPE_SPARE_SETTINGS=flow/d0/spares_pipe.tcl \
                 PIPE_SPARE_CELLS='spare_*' \
                 PIPE_PLACE_SETTINGS=flow/d0/place_pipe.tcl \
-                PIPE_PICTURE=doc/layout_telemetry_pipe_d0.png \
                 PIPE_EARLY_OUT=$(BUILD)/signoff-early-pipe-d0

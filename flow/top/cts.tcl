@@ -444,6 +444,27 @@ if {[info exists ::env(TOP_PARTITION_CLOCK_LEAD)] && $::env(TOP_PARTITION_CLOCK_
     puts [format "partition clock: %s registers %.1f ps before the top's mean, %.1f ps from %s through %d %s" \
       $name $start [partition_offset $name $register_pins $partition_latency] [$feed getName] $length [$master getName]]
   }
+
+  # Tree buffers that the chains left driving nothing
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf* [$inst getName]]} continue
+      set output [$inst findITerm Y]
+      if {$output eq "NULL"} continue
+      set net [$output getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        puts "partition clock: [$inst getName] drives nothing and is removed"
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        set removed 1
+      }
+    }
+  }
+  estimate_parasitics -placement
 }
 
 puts "\nAfter the tree, before repair"
