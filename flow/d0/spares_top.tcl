@@ -20,8 +20,10 @@ set top_dbu  [[ord::get_db_block] getDbUnitsPerMicron]
 set spare_area [list [expr {double($east_edge) / $top_dbu}] [expr {double([$top_core yMin]) / $top_dbu}] \
                      [expr {double([$top_core xMax]) / $top_dbu}] [expr {double([$top_core yMax]) / $top_dbu}]]
 
-# One column along the region's middle
-set spare_pitch {27.0 16.0}
+# One column along the region's middle. At 16 um apart, a module moved west
+# of a score SRAM left the region's east edge out of reach, and 14 modules
+# were filled in along it; at 14 um none is.
+set spare_pitch {27.0 14.0}
 set spare_reach 16.0
 
 # Cluster beside the register file, sized for a change of the C1 class
