@@ -334,6 +334,22 @@ if {[info exists ::env(TOP_PARTITION_CLOCK_LEAD)] && $::env(TOP_PARTITION_CLOCK_
       lappend partitions $inst
     }
   }
+  # The six latest branches within reach of the pin whose output is early
+  # enough for the target arrival
+  proc lead_candidates {reach} {
+    upvar pin_x pin_x pin_y pin_y target target
+    set found {}
+    foreach driver $::branches {
+      lassign [$driver getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach * $::dbu} continue
+      set arrival [fast_arrival [get_pins [$driver getName]/Y]]
+      if {$arrival <= $target} {
+        lappend found [list $driver $arrival]
+      }
+    }
+    lrange [lsort -real -decreasing -index 1 $found] 0 5
+  }
+
   foreach inst $partitions {
     set name [$inst getName]
     set iterm [$inst findITerm clk]
@@ -344,24 +360,10 @@ if {[info exists ::env(TOP_PARTITION_CLOCK_LEAD)] && $::env(TOP_PARTITION_CLOCK_
     }
 
     # The six latest branches whose output is early enough, within 200 um
-    # of the pin, or within twice that if none is
+    # of the pin; then, if no chain from those does better than the pin's own
+    # branch, the six latest within 400 um
     lassign [$iterm getAvgXY] - pin_x pin_y
     set target [expr {[fast_arrival [get_pins $name/clk]] + $start - $lead}]
-    set candidates {}
-    for {set reach 200} {$candidates eq {} && $reach <= 400} {set reach [expr {2 * $reach}]} {
-      foreach driver $branches {
-        lassign [$driver getLocation] x y
-        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach * $dbu} continue
-        set arrival [fast_arrival [get_pins [$driver getName]/Y]]
-        if {$arrival <= $target} {
-          lappend candidates [list $driver $arrival]
-        }
-      }
-    }
-    if {$candidates eq {}} {
-      error "partition clock lead: no branch of the clk tree early enough for $name/clk"
-    }
-    set candidates [lrange [lsort -real -decreasing -index 1 $candidates] 0 5]
 
     # The pin's own net, now driven by the chain, and the chain's cells
     set label [string map {. _} $name]
@@ -386,21 +388,27 @@ if {[info exists ::env(TOP_PARTITION_CLOCK_LEAD)] && $::env(TOP_PARTITION_CLOCK_
 
     set best {}
     set best_cost [lead_cost $start $lead]
-    foreach candidate $candidates {
-      set feed [[[lindex $candidate 0] findITerm Y] getNet]
-      foreach master $pin_masters {
-        foreach buffer $chain {
-          $buffer swapMaster $master
-        }
-        for {set length 1} {$length <= 3} {incr length} {
-          connect_chain $chain $length $feed $pin_net
-          estimate_parasitics -placement
-          set offset [partition_offset $name $register_pins $partition_latency]
-          puts [format "partition clock: %s from %s through %d %s: %.1f ps" $name [$feed getName] \
-            $length [$master getName] $offset]
-          if {[lead_cost $offset $lead] < $best_cost} {
-            set best_cost [lead_cost $offset $lead]
-            set best [list $feed $master $length]
+    set tried {}
+    foreach reach {200 400} {
+      if {$best ne {}} break
+      foreach candidate [lead_candidates $reach] {
+        set feed [[[lindex $candidate 0] findITerm Y] getNet]
+        if {[lsearch -exact $tried $feed] >= 0} continue
+        lappend tried $feed
+        foreach master $pin_masters {
+          foreach buffer $chain {
+            $buffer swapMaster $master
+          }
+          for {set length 1} {$length <= 3} {incr length} {
+            connect_chain $chain $length $feed $pin_net
+            estimate_parasitics -placement
+            set offset [partition_offset $name $register_pins $partition_latency]
+            puts [format "partition clock: %s from %s through %d %s: %.1f ps" $name [$feed getName] \
+              $length [$master getName] $offset]
+            if {[lead_cost $offset $lead] < $best_cost} {
+              set best_cost [lead_cost $offset $lead]
+              set best [list $feed $master $length]
+            }
           }
         }
       }
