@@ -248,3 +248,55 @@ the C0 netlists with the rounds' cells, and each is proved equal to the
 patched RTL by the project's equivalence check, every compare point decided
 (``c1-eco``, section 6).
 
+
+6 Review of the D0 spin with spare cells
+========================================
+
+The plan of D0 (the C1 function synthesized and laid out afresh on the C0
+outlines at 888.9 ps, with spare cells for later metal-only changes,
+specification section 19) was reviewed on the requirements and the released
+specification, scripts and records. The five findings below were checked
+against the released files and the plan was corrected. The review ran no
+flow, so its areas came from the kit's LEF.
+
+===  ========================================================  ========  ====================================================  ================================================
+No.  Failing case                                              Severity  Fix                                                   Covered by
+===  ========================================================  ========  ====================================================  ================================================
+1    After the clock tree the scan restitch deletes every      high      The restitch skips the cells that its                 ``make check-spares``
+     buffer, inverter and delay cell whose output is                     ``SPARE_CELLS`` setting names. The setting is empty   (``checks/spare_check.py``): the spares of each
+     unloaded. Spares inserted before the tree look the same,            for A0 to C1. The spare check compares the routed     routed D0 level by kind against the inserted
+     so all 100 to 124 spare buffers and inverters of a level            spares with the inserted list, kind by kind           list. The release run rebuilds A0 to C1 equal
+     would be lost, or, held as ``dont_touch``, would stop               (section 19.6).                                       to their released layouts
+     the stage with an error.
+2    Every site of the top within 15 um of a module cannot     medium    The reach rule holds in the east region alone, with   ``make report-spares``: worst distance from a
+     hold. About 45% of the top's standard-cell area lies in             35 modules (732 spares, 2.8%). The                    row site of the region to a module centre
+     the west and horizontal channels, which hold no spares,             channels get none, and the specification says that
+     and a site at the west edge is 122 um from the east                 a change there has no spares (section 19.5).
+     region. Within the region, 500 spares give 19 to 23
+     modules over 460 um and a worst reach of about 17.8 um.
+3    A general population of 2%, sized for no named change,    medium    Count and mix follow two named classes of change: a   The spare map of each level against the kinds,
+     reads as cells without a function and would not have                C1-class cluster beside ``u_config`` and beside       counts and places of the C1 record
+     served C1. C1 took 37 AO22, 31 XOR2 and 64 AND gates,               ``u_registers``, with larger drives for the           (specification, section 19.4), and the spares
+     80% of them within 13 by 4 um beside the configuration              threshold swaps, and a grid for fixes of up to        near each block by kind in ``make
+     block, where a general grid had about 7 of each kind.               about 20 gates. The specification states why the      report-spares``
+                                                                         spares exist (sections 19.2 to 19.4).
+4    Spare flops beside the APB bridge took the core clock,    low       Modules within reach of the ``pclk`` flops get a      Scan shift simulation through every chain of
+     though the bridge's half there runs on ``pclk``. A                  ``pclk`` flop on the ``pclk`` chain, and the          the D0 top, and sign-off's clock-domain
+     metal-only change that moved such a flop's clock pin                specification gives each module's clock (section      crossings
+     would put a ``pclk`` flop into a ``clk`` chain, which no            19.6).
+     chain may hold.
+5    The cell census stops on any cell that is neither         low       The census has a class for spares, by name and        ``make report-census`` on both D0 levels
+     synthesized, a hold cell nor a named repair cell. It                kind.
+     refused every spare, so D0's pipe-input hold cells could
+     not be counted against C0's.
+===  ========================================================  ========  ====================================================  ================================================
+
+The review also found these sound: the partition's utilization with the
+spares and the C1 logic, about 55%, inside the band of the targets check,
+with unchanged die-area goals; the partition grid's pitch against its reach;
+spares clear of the SRAM halos and pin margins; the structure and
+equivalence checks on tied spares and on spare flops that feed only scan
+inputs; coverage and mutants, which read the RTL alone; and the clock fix at
+the partition pins for the top's pipe-input hold cells, which changes no
+outline, where a minimum pipe input delay above 0 would break the locked
+budget. The 3% limit on changed cells does not bind a spin laid out afresh.

@@ -14,11 +14,13 @@ Dargaville-INT Integration Notes
 Dargaville-INT is the in-band telemetry aggregator of the switch. It is
 delivered as one hard macro, ``dargaville``, which holds four instances of
 the hardened partition ``telemetry_pipe`` and the top's own logic and SRAMs.
-It is built in ASAP7 and comes in three revisions. A0 runs the core clock at
+It is built in ASAP7 in the revisions below. A0 runs the core clock at
 1.08 GHz (925.9 ps). B0 runs it at 1.125 GHz (888.9 ps) and is a timing ECO
 of A0, so both revisions have the same ports, pins, outline, clock tree and
 power grid. C0 is the same design laid out afresh at 888.9 ps on a smaller
-outline (section 9).
+outline (section 9). C1 is a functional ECO of C0 (section 10). D0 has the
+function and interface of C1 and is laid out afresh on the C0 outline, with
+spare cells for later changes in metal alone (section 13).
 
 The figures below name the run that gave them. Both revisions of both
 levels were built and signed off in release run 1, one ``make signoff`` from
@@ -565,3 +567,116 @@ The target reads the abstract and each timing view back in a fresh session
 and times each view in a wrapper, links both netlists with their SPEF and
 each mode's constraints at the slow and fast corners, and reads the GDS
 back against the abstract. It fails if any of these does not read back.
+
+13 Revision D0
+==============
+
+D0 is the C1 function synthesized and laid out afresh at 888.9 ps on the C0
+outline, with spare cells at both levels for later changes in metal and vias
+alone (Dargaville-INT Specification, section 19). Its interface is that of
+C1: the ports, the register map, the counter outcome of section 10.1, the
+port budgets, the clocks, the resets and the supply scheme. The outline,
+pins and power hook-up are made by the C0 plan from the same outline, and
+sections 9.1 and 9.2 hold for D0 as they stand. The clock trees, the
+placement and the scan chains are D0's own.
+
+13.1 Spare cells
+----------------
+
+The spares serve a later revision that changes metal and vias alone and
+keeps every cell of D0 in place. Until then they have no function. The
+chip sees them as follows.
+
+* Every spare is an instance named ``spare_*`` in the final netlists of both
+  levels. The partition holds 595, so the four instances hold 2,380, and the
+  top holds 732 in its east region (Dargaville-INT Specification, section
+  19.5).
+* Each spare gate has its inputs on a spare ``TIEHI`` or ``TIELO`` cell of
+  its own group, and its output open. Every spare gate and tie cell, and
+  every tie net, is ``dont_touch`` in the layout databases.
+* Each spare flop has its D input tied low, its clock from the ungated tree
+  of its own clock and its place on a scan chain of that clock. ``pclk``
+  spares sit on chain 20. The spare flops are ``dont_touch`` from the scan
+  restitch after the clock tree on.
+* The spares drive nothing that the RTL has. ``make signoff-d0`` proves
+  each final netlist equal to the patched RTL with them in place. In
+  ``func`` mode they add only their leakage and the clock load of the spare
+  flops.
+
+The spare flops lengthen D0's chains against C0's. A chip's scan patterns
+for D0 must take the chain lengths and inversions that the scan check traces
+on the D0 netlists, not those of section 5.
+
+13.2 Spare maps
+---------------
+
+The spare check writes one map a level from the final layout,
+``build/telemetry_pipe_d0/spare_map.csv`` and
+``build/dargaville_d0/spare_map.csv``, and writes it only when every spare
+of the inserted list is in the layout, of its kind, tied and open as above.
+Each line gives one spare with the fields below.
+
+============  ================================================================
+Field         Contents
+============  ================================================================
+``instance``  instance name within the level, ``spare_*``
+``cell``      kit cell, for example ``AO22x1_ASAP7_75t_L``
+``group``     ``gridNN`` for grid module NN, or ``cluster``
+``clock``     clock port of a spare flop (``clk`` or ``pclk``), ``-`` for a
+              gate or tie cell
+``x_um``      lower left corner in the level's own coordinates, um
+``y_um``
+============  ================================================================
+
+The partition's map is in the partition's own coordinates. The four
+instances stand unrotated, so a partition spare lies at its map position
+plus the instance's origin: ``u_pipe0`` at (11.664, 371.52) um, ``u_pipe1``
+at (11.664, 250.56) um, ``u_pipe2`` at (11.664, 129.60) um and ``u_pipe3``
+at (11.664, 8.64) um, as in C0.
+
+13.3 Views
+----------
+
+``make handoff-d0`` writes the D0 views in ``build/handoff/d0/`` from C0's
+constraints, with the names and corners of section 12, and adds the spare
+maps of both levels. The table lists the files.
+
+===================================  ========================================
+File                                 Contents
+===================================  ========================================
+``dargaville.gds``                   merged layout of the top, partitions and
+                                     kit cells included
+``dargaville.lef``                   abstract of the top
+``dargaville_slow.lib``,             timing views of the top, ``func`` mode
+``_typical.lib``, ``_fast.lib``
+``dargaville.v``,                    final netlists of both levels, spares
+``telemetry_pipe.v``                 included
+``dargaville_CORNER.spef``,          parasitics of both levels for each
+``telemetry_pipe_CORNER.spef``       corner
+``dargaville_func.sdc``,             constraints of each mode
+``dargaville_shift.sdc``
+``telemetry_pipe_spares.csv``,       spare maps of both levels, copied from
+``dargaville_spares.csv``            ``build/LEVEL/spare_map.csv``
+``MANIFEST.txt``                     the databases read, every file with its
+                                     size and SHA-256, and the read-back
+                                     checks
+===================================  ========================================
+
+The target fails when a level has no spare map.
+
+13.4 Clock at the partition pins
+--------------------------------
+
+The D0 top feeds each partition's clock pin so that the partition's
+registers are clocked about 12 ps before the top's own registers at the fast
+corner, where C0 evened the partition clock pins out against each other
+(Dargaville-INT Specification, section 19.8). This is
+internal to the macro. The port budgets still count from the mean clock
+arrival at the macro's own registers (section 3), and the timing views give
+D0's insertion at the port registers.
+
+13.5 Figures
+------------
+
+D0's sign-off figures, its chain lengths and the spare counts of its final
+layouts are given in the D0 run record.

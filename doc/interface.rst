@@ -267,7 +267,9 @@ plus the sum of DROPS once no record is in flight.
 A write and an increment can meet at a counter's edge. Up to C0 (A0, B0 and
 C0) the write wins and the increment is lost. In C1 the counter loads the
 written value plus the increment of that edge, modulo 2^32, so a write of 0
-clears it without losing the event. Section 8 gives the cases.
+clears it without losing the event. D0 has the interface of C1, this outcome
+included, and where this specification names C1 it covers D0 as well.
+Section 8 gives the cases.
 
 5.4 Status
 ----------
@@ -361,10 +363,11 @@ Record at a full queue being popped       The record is dropped. Fullness is jud
 Records of several pipes, one partition   Served round-robin. The pointer moves past the source served. Records
                                           from one pipe stay in order. Across pipes the order is otherwise free.
 Counter increment and a write, one cycle  Up to C0 (A0, B0 and C0) the write wins and the increment is lost.
-                                          In C1 the counter loads the written value plus the increment of that
-                                          cycle, modulo 2^32. For DROPS and REPORTS both apply at the counter's
-                                          own edge, one cycle after the drop or report. The C1 sum takes the
-                                          write data of the counter's own access (cases below the table).
+                                          In C1 and D0 the counter loads the written value plus the increment
+                                          of that cycle, modulo 2^32. For DROPS and REPORTS both apply at the
+                                          counter's own edge, one cycle after the drop or report. The C1 sum
+                                          takes the write data of the counter's own access (cases below the
+                                          table).
 Configuration write during traffic        An update whose stage 1 falls at least 3 ``clk`` cycles after the
                                           write reaches the partition uses the new value. At the ports: a stack
                                           whose beat 0 arrives after the write's ``pready`` uses the new value,
@@ -384,7 +387,7 @@ The cases below fix the counter outcome for verification. Each write meets
 the increment shown at the counter's own edge.
 
 ===========================================================================  =========  ===========  ===========
-Access                                                                       Increment  A0, B0, C0   C1
+Access                                                                       Increment  A0, B0, C0   C1 and D0
 ===========================================================================  =========  ===========  ===========
 STACKS write of 0x0000_0000                                                  1 stack    0x0000_0000  0x0000_0001
 ``DROPS[d]`` write of 0x0000_0007                                            1 drop     0x0000_0007  0x0000_0008

@@ -1341,3 +1341,370 @@ therefore an all-layer revision of C0.
 
 The changed cells, the timing and the sign-off results of both C1 rounds are
 given in their run records.
+
+19 D0 spin with spare cells
+===========================
+
+C0 and C1 hold no spare cells, so any later functional change to them takes
+new base layers, as C1 did (section 18.7). D0 is the next all-layer spin. It
+carries the C1 function, synthesized and laid out afresh at 888.9 ps on the
+C0 outlines, and adds spare cells at both levels. D0 is the base of a later
+change D1, which will alter metal and vias alone, keep every cell of D0 in
+place and be planned from D0's spare map. The figures of this section are
+planned, except where a run is named. The D0 run record gives the measured
+results, among them the utilization, the slack and the hold cells.
+
+19.1 Source and differences from C0
+-----------------------------------
+
+The RTL is the C1 function, that is ``rtl/`` with the C1 patch applied to a
+copy, as ``make c1-source`` writes it in ``build/c1/rtl``. Both levels are
+synthesized from it afresh with the C0 settings, so the D0 netlists come
+from a new synthesis and not from C1's rounds on the C0 netlists. The table
+gives what D0 changes against C0.
+
+=================================  ============================================  ===========================================
+Item                               D0                                            C0
+=================================  ============================================  ===========================================
+Function                           a counter write keeps the increment of its    the write wins and the increment is lost
+                                   edge (section 18.2)
+RTL source                         ``build/c1/rtl``, the patched copy            ``rtl/``
+Partition clock pins at the top    each fed so that its registers lead the       sized to even the pins out against each
+                                   top's register mean by about 12 ps at the     other (section 17.4)
+                                   fast corner (section 19.8)
+SRAM channel mouths in the         soft blockages 3 um either side of each       none
+partition                          mouth (section 19.5)
+Spare cells                        at both levels (sections 19.2 to 19.7)        none
+=================================  ============================================  ===========================================
+
+Everything else is that of C0: the outlines, the floorplan and its regions,
+the pins, the power grid and bump list, the clock plan, the settings of each
+flow stage, the mode constraints and port budgets (547 ps on ``pipe_*``) and
+the ``clk`` period of 888.9 ps. The clock plan's one change is that of the
+partition pins above. D0 is laid out afresh and not made by ECO, so
+the 3% limit on changed cells does not apply to it.
+
+19.2 Design basis of the spares
+-------------------------------
+
+Once a block's base layers are taped out, a functional fix that needs only
+metal and vias takes a few new masks instead of a full set, and wafers held
+before the first metal can still take it. A production block therefore
+carries unused cells that such a change can connect. D0's spares serve that
+path alone. They have no function in D0, and they are not added to bring a
+level to a planned size.
+
+Their count and kinds follow from two classes of change.
+
+* A change of the C1 class: one 32-bit datapath patch in the logic that
+  software sees, beside the partition's configuration and counter block
+  (``u_config``) or beside the top's register file (``u_registers``). C1
+  added 178 cells in the partition, 80% of them within 13 by 4 um beside
+  ``u_config``, and 127 cells at the top beside ``u_registers`` ('C1
+  counter-write ECO, rounds of both levels', section 7). Each of the two
+  blocks gets a cluster of spares of those kinds (section 19.4).
+* A small fix of up to about 20 gates anywhere in the standard-cell area. A
+  grid of modules of one fixed mix serves it (section 19.3).
+
+A metal-only change can neither swap a threshold nor resize a cell, since
+both change base layers. C1's partition round swapped 35 cells to a lower
+threshold. The clusters therefore hold part of each kind at a larger drive,
+for the paths where C1 needed a faster cell.
+
+19.3 Grid module
+----------------
+
+Every grid module holds the cells below. All are LVT, the fastest threshold
+that no limit of the specification restricts. Each gate has all of its
+inputs on one of the module's two tie cells, chosen so that each tie cell
+drives 15 inputs.
+
+=======  =====================  ======  =======================
+Kind     Cell                   Count   Inputs tied to
+=======  =====================  ======  =======================
+INV      ``INVx1``              1       TIEHI
+INV      ``INVx4``              1       TIELO
+BUF      ``BUFx2``              1       TIEHI
+BUF      ``BUFx4``              1       TIELO
+NAND2    ``NAND2x1``            1       TIEHI
+NOR2     ``NOR2x1``             1       TIELO
+AND2     ``AND2x2``             1       TIEHI
+OR2      ``OR2x2``              1       TIELO
+AOI21    ``AOI21x1``            1       TIEHI
+OAI21    ``OAI21x1``            1       TIEHI
+AO22     ``AO22x1``             1       TIELO
+XOR2     ``XOR2x1``             1       TIELO
+XNOR2    ``XNOR2x1``            1       TIELO
+MAJ      ``MAJx2``              1       TIEHI
+Flop     ``SDFHx1``             1       TIELO (D)
+Tie      ``TIEHIx1``            1
+Tie      ``TIELOx1``            1
+=======  =====================  ======  =======================
+
+That is 15 spare cells, one of them a scan flop, and one tie cell of each
+polarity, 17 cells and 1.95 um2 a module. A module that reaches flops of
+both clocks holds one more flop (section 19.6).
+
+19.4 Clusters
+-------------
+
+Each cluster holds the kinds that C1 inserted at its level, with part of
+each at a larger drive. The table sets the clusters against the cells that
+C1 added ('C1 counter-write ECO, rounds of both levels', section 7), with
+the count of larger drives in brackets.
+
+=====================  ===========  =====================  ===========  =====================
+Kind                   C1,          D0 cluster,            C1, top      D0 cluster, top
+                       partition    partition
+=====================  ===========  =====================  ===========  =====================
+AO22                   37           36 (8 ``AO22x2``)      42           38 (8 ``AO22x2``)
+XOR2                   31           30 (6 ``XOR2x2``)      33           32 (6 ``XOR2x2``)
+AND2 to AND5           64           59 (14 of ``x2`` and   35           34 (8 of ``x2`` and
+                                    ``x4``)                             ``x4``)
+BUF                    36           30 (10 ``BUFx4``)      4            3 (3 ``BUFx4``)
+INV                    8            8 (4 ``INVx3``)        9            7 (3 ``INVx3``)
+OR2, NOR2, MAJ         1            2                      4            4
+=====================  ===========  =====================  ===========  =====================
+
+In all, C1 added 178 cells in the partition and 127 at the top. A tie pair
+serves every 16 gates of a cluster, and the gates alternate between its high
+and low cell. The partition's cluster is therefore 165 gates and 11 tie
+pairs, 187 cells, and the top's 118 gates and 8 tie pairs, 134 cells. Each
+cluster is a little smaller than C1's insertion. The grid modules within
+reach of its block hold further AO22, XOR2, AND2 and buffers.
+
+A cluster's cells are spread evenly over a box twice as wide as high,
+sized so that they add a tenth to the density of the rows under it. That is
+about 20 by 10 um in the partition and 18 by 9 um at the top. The box is
+centred on the row site nearest the centre of its block's placed cells,
+moved by an offset that the level's settings give. In the partition it
+stands 7 um east and 9 um south of the centre of the 198 counter cells, under
+the outer north SRAM and clear of the channel between the north SRAMs, into
+whose mouth the bank's nets rise (section 19.5). At the top it is centred on
+the register file. D0's placement of ``u_config`` is its own, so the cluster
+follows it and not C1's place in C0.
+
+19.5 Reach and count
+--------------------
+
+The grid is pitched so that every row site of the spare area lies within a
+reach of 16.0 um of a module's centre: the half diagonal of a 22 um grid
+square, 15.66 um, and the few tenths of a micron by which a grid point moves
+onto a row. Grid points that fall on a row within a third of a pitch are
+kept. Where a row site remains out of reach, a point is filled in within
+reach of it, where it covers the most sites still out of reach. Every row
+site of the spare area counts for the reach, but a module's centre keeps
+out of every placement blockage and two row heights inside each core edge,
+where the pin fields stand. ``flow/d0/spare_grid.py`` makes the points.
+
+The partition's grid covers its whole core. The C1 counter logic pushes the
+configuration block west into the mouth of the channel between the two
+north SRAMs, where the bank's nets rise into the channel on M3. With the
+spares, global routing there kept one to four edges a track over, wherever
+the cluster stood (D0 run record). D0 therefore places a soft blockage
+across each end of an SRAM channel that opens onto the core, 3 um to either
+side of the SRAMs' edge, which keeps logic out while repair may still put
+buffers there. The blockages are found from the SRAMs' places and count for
+the reach like any other row site. The table gives the grid's derivation and
+what the insertion placed.
+
+==============================  ==============  ===================================================
+Figure                          Value           Derivation
+==============================  ==============  ===================================================
+Spare area                      109.08 by       the core
+                                112.32 um
+Grid pitch                      22 um           5 by 5 squares of 21.82 by 22.46 um
+Reach                           16.0 um         half the diagonal of a grid square, and the move
+                                                onto a row
+Grid points on a row            21              4 of the 25 fall on the bank SRAMs
+Points filled in                3               beside the SRAMs
+Grid modules                    24              408 cells
+Cluster                         187 cells       beside the counters of ``u_config``
+Spare cells                     595             2.3% of the partition's 26,300 routed cells
+Spare cell area                 about 66 um2    about 0.5 points of utilization on the 12,252
+                                                um2 core
+==============================  ==============  ===================================================
+
+The top's grid covers the east region alone, from the partitions' east edge
+to the core's east edge, with one column of points along its middle. The
+table gives the same figures for it.
+
+==============================  ==============  ===================================================
+Figure                          Value           Derivation
+==============================  ==============  ===================================================
+Spare area                      about 27 by     the east region, x 122.90 um to the core's east
+                                494 um          edge
+Grid pitch                      27 by 14 um     one column of 35 points; at 16 um the column left
+                                                the east edge beside the score SRAMs out of reach
+Reach                           16.0 um         as in the partition
+Grid points on a row            35
+Points filled in                0
+Grid modules                    35              595 cells and 3 ``pclk`` flops
+Cluster                         134 cells       beside ``u_registers`` at the north end
+Spare cells                     732             2.8% of the top's routed cells
+West and horizontal channels    none            wiring, repeaters, port buffers and hold cells only
+==============================  ==============  ===================================================
+
+A change in the top's west channel or in a channel between the partitions
+has no spares and needs new base layers. The spare check's reach report
+(section 19.6) measures the reach again on each routed level, from every row
+site to the centre of the module's cells as routed.
+
+19.6 Clocks, scan and ties
+--------------------------
+
+A module holds one spare flop for each clock that has flops within its
+reach. The clock of every flop is traced back through the tree and any
+clock gate to its port. The spare flop is connected to that port's net
+before the tree is built, so the tree builder gives it a leaf of the ungated
+tree. Its scan enable is that of the nearest flop of the same clock. Every
+module of the partition holds one ``clk`` flop. At the top, the modules at
+the north end that reach the ``pclk`` flops of the APB slave and its half
+of the bridge hold a ``pclk`` flop besides their ``clk`` flop. A ``pclk``
+spare joins the ``pclk`` chain, chain 20, since no chain mixes the clocks
+(section 10).
+
+A spare flop first joins the shortest chain of its clock, after that
+chain's flop nearest to it, so that the chains stitched at placement stay
+within one flop of each other. After the tree the chains are stitched again
+in tree order (section 10), and the spare flops take their places there
+like every other flop. D0's chains are therefore longer than C0's by the
+spare flops.
+
+Every spare gate has its inputs on a spare tie cell and its output open. A
+spare flop has its D input on the module's TIELO cell, and its inverting
+output drives only the scan input of the next flop of its chain. Every
+spare is named ``spare_*``: ``spare_gridNN_KIND`` and
+``spare_gridNN_flop_CLOCK`` in grid module NN, ``spare_cluster_KIND_N`` in a
+cluster, and ``spare_gridNN_tiehi``, ``spare_cluster_tiehiNN`` and their
+low counterparts for the tie cells.
+
+The spares are inserted after legal placement and before the tree, and
+every later stage keeps them. The table gives what holds each kind of cell
+as ``dont_touch``.
+
+=====================  =========================  ==================================================
+Cells                  Held from                  Reason
+=====================  =========================  ==================================================
+Spare gates and tie    insertion                  no repair may size, buffer or remove them
+cells
+Tie nets               insertion, once every      no repair may split or buffer them
+                       input is on them
+Spare flops            the scan restitch after    the tree builder stops on a ``dont_touch`` flop,
+                       the tree                   so the flops are held only once it has run
+=====================  =========================  ==================================================
+
+The scan restitch also removes every buffer, inverter and delay cell that
+drives nothing, which would take each spare buffer and inverter. Its
+``SPARE_CELLS`` setting names the spares that it must skip. The setting is
+empty for A0 to C1, so those revisions rebuild unchanged.
+
+The spare check (``make check-spares CHECKS_REVISION=d0``, part of ``make
+checks-d0``) compares the spares of each routed level with the list written
+at insertion, kind by kind, checks that every gate input is on a spare tie
+and every gate output open, and traces each spare flop's clock and scan
+enable to their ports. It then writes the spare map of the final layout,
+``build/LEVEL/spare_map.csv``. ``make report-spares`` gives the worst reach
+over the spare area and the spares of each kind near ``u_config`` and
+``u_registers``. The cell census counts the spares as a class of their own
+(``make report-census``).
+
+19.7 Use in a metal-only change
+-------------------------------
+
+A metal-only change connects spares in metal and vias. It can move a spare
+gate's inputs from the tie net to logic, take its output, and use a spare
+flop with its D input taken off the tie. The flop keeps its clock and its
+place in the scan chain, and gives only an inverting output, like every
+scan flop of the kit. The tie cells can also tie the inputs of a changed
+cell.
+
+It cannot swap a threshold, resize, move or add a cell, since each of these
+changes base layers. A spare's drive is the one that the mix gives it, and
+its place is the one that insertion gave it. A change in which a path needs
+more speed than an LVT spare of the given drive has, or needs more spares of
+a kind than lie within reach, takes new base layers. A spare flop cannot
+move to the other clock, because it would then sit in a chain of the wrong
+clock.
+
+19.8 Top clock at the partition pins
+------------------------------------
+
+The C0 top put 558 hold cells in front of the partitions' pipe pins, where
+A0's top put none. Both levels count the pipe inputs' minimum input delay of
+0 from their own mean clock arrival (section 12.2), so the top's hold slack
+at a pipe pin rests on how long before the top's register mean the partition
+clocks its own registers. The table gives that lead at the fast corner on
+the C0 top of release run 3, with the hold cells that its pipe pins took
+(run 'dargaville_c0, trials', section 6).
+
+===============  ===========================  ================
+Instance         Registers before the top's   Pipe hold cells
+                 mean, fast corner (ps)
+===============  ===========================  ================
+``u_pipe0``      1.5                          49
+``u_pipe1``      14.3                         0
+``u_pipe2``      7.0                          0
+``u_pipe3``      -3.8                         509
+===============  ===========================  ================
+
+C0's pin sizing evened the partition pins out against each other, while the
+pipe pins need each partition pin placed against the top's registers. A
+minimum input delay above 0 on the pipe ports would also remove the cells,
+but it would break the top's locked port budget, which gives the pipe
+inputs a minimum of 0.
+
+D0 therefore drops the pin sizing and sets ``TOP_PARTITION_CLOCK_LEAD`` to
+12 ps, the least lead that any A0 partition had. Once the top's tree is
+built, the flow adds to each partition pin's fast-corner arrival the
+partition's mean latency as its fast timing view gives it (the mean of the
+view's shortest and longest clock tree paths at the middle of their slew
+range, ``flow/top/view_latency.py``), and compares the sum with the mean
+fast-corner arrival at the top's ``clk`` registers. This is the measure of
+the C0 trials record, and on the C0 top it agrees with that record's figures
+within 0.6 ps. A partition whose registers are clocked less than 12 ps
+before that mean gets a chain of one to three tree buffers of one size at
+its clock pin. Near the partitions the tree's branches lie about 35 ps
+apart, so a single buffer on an earlier branch would overshoot, and the
+chain's length and size take up the rest. The flow tries the six latest
+branches that arrive early enough, within 200 um of the pin, with every
+length and size, and keeps the chain that comes nearest the lead. Where no
+chain from those betters the pin's own branch, it tries the six latest
+within 400 um, which the far partition ``u_pipe3`` needed. Falling
+short costs twice as much as passing it, a lead of more than 32 ps is never
+taken, and the pin keeps its branch if no chain does better. Tree buffers
+that the chains leave driving nothing are removed.
+
+A first version, which fed the pin from the nearest early branch with one
+buffer, put ``u_pipe0`` 49 ps earlier and took the top's setup slack after
+the tree from +41.7 to +6.0 ps, on the paths into ``u_pipe0`` (D0 run
+record). The lead is bounded above by the partition's pipe budget, which
+counts 37 ps for its registers clocked before the top's mean at the slow
+corner (section 12.2). At the tree's ratio of 0.585 between the corners
+(section 17.3), 20 ps at the fast corner is about 34 ps at the slow corner,
+inside that term.
+
+The cost falls on setup of the paths from the top's registers and ports
+into each partition (``record_in_*``, ``config_*``, ``timestamp`` and the
+pipe inputs), whose capture edge comes earlier by the lead's change, and on
+hold of the paths out of it. On the C0 layouts the top's paths into ``u_pipe0`` and
+``u_pipe3`` kept 39.6 and 49.8 ps of setup at the slow corner, and the paths
+out of them 30.8 and 42.1 ps of hold at the fast corner. The D0 run record
+gives the hold cells on D0's pipe pins against C0's 558, and the slack that
+the lead left.
+
+19.9 Sign-off
+-------------
+
+Each level of D0 has its own sign-off configuration. It includes the C0
+locked limits (clock, period, outline and die area), takes the patched RTL,
+runs the locked testbench and the counter-write bench with the C1 outcome,
+and has no frozen table. Each final netlist is proved equal to the patched
+RTL, guided by the stages of D0's own synthesis. The spares drive nothing
+that the RTL has, so the proof does not observe them. ``make signoff-d0``
+builds both levels, signs them off and runs the project's own checks, both
+proofs and the hand-off views.
+
+The utilization check accepts the partition from 53.0% to 57.5% (section
+17.2). C0's 54.23%, 0.58 points of spares and about 0.16 points of C1 logic
+give about 55.0%, planned.
