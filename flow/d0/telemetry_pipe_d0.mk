@@ -5,8 +5,9 @@
 
 D0_PERIOD := 888.9
 
-# C0's outline, constraints and settings, the C1 function, the spares, and
-# soft blockages at the mouths of the SRAM channels
+# C0's outline, constraints and settings, the C1 function, the spares, soft
+# blockages at the mouths of the SRAM channels, and hold repaired once more
+# on the routed wires, to the margin of the earlier stages
 D0_PIPE_VARS := PIPE_LEVEL=telemetry_pipe_d0 \
                 PIPE_DESIGN=designs/telemetry_pipe_d0.json \
                 PIPE_PERIOD=$(D0_PERIOD) \
@@ -17,4 +18,5 @@ D0_PIPE_VARS := PIPE_LEVEL=telemetry_pipe_d0 \
                 PIPE_SPARE_SETTINGS=flow/d0/spares_pipe.tcl \
                 PIPE_SPARE_CELLS='spare_*' \
                 PIPE_PLACE_SETTINGS=flow/d0/place_pipe.tcl \
+                PIPE_ECO_HOLD_MARGIN=10 \
                 PIPE_EARLY_OUT=$(BUILD)/signoff-early-pipe-d0

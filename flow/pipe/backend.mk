@@ -71,13 +71,33 @@ PIPE_CELL_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 PIPE_LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE     ?= /opt/eda/bin/python
 
-$(PIPE_DIR)/final.stamp: $(PIPE_DIR)/routed.odb FORCE
-	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/routed.def flow/pipe/finish.tcl flow/pipe/merge_gds.py \
+# A revision may repair hold once more on the routed wires before the
+# finish (PIPE_ECO_HOLD_MARGIN, ps); the finish then reads that database
+PIPE_ECO_HOLD_MARGIN ?=
+PIPE_FINISH_FROM := $(if $(PIPE_ECO_HOLD_MARGIN),eco,routed)
+
+$(PIPE_DIR)/eco.stamp: $(PIPE_DIR)/routed.odb FORCE
+	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/routed.def flow/pipe/eco.tcl $(PIPE_BACKEND_COMMON) \
+	  -- $(BACKEND_THREADS) $(PIPE_ECO_HOLD_MARGIN)
+
+$(PIPE_DIR)/eco.odb: $(PIPE_DIR)/eco.stamp
+	@echo "hold ECO: $(PIPE_DIR)/eco.log"
+	@$(PIPE_BACKEND_ENV) PIPE_ECO_HOLD_MARGIN='$(PIPE_ECO_HOLD_MARGIN)' \
+	  $(PIPE_BACKEND_RUN) -log $(PIPE_DIR)/eco.log flow/pipe/eco.tcl > /dev/null \
+	  || { tail -40 $(PIPE_DIR)/eco.log; exit 1; }
+	@cat $(PIPE_DIR)/eco_metrics.txt
+
+pipe-eco: $(PIPE_DIR)/eco.odb
+.PHONY: pipe-eco
+
+$(PIPE_DIR)/final.stamp: $(PIPE_DIR)/$(PIPE_FINISH_FROM).odb FORCE
+	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/$(PIPE_FINISH_FROM).def flow/pipe/finish.tcl flow/pipe/merge_gds.py \
 	  $(PIPE_BACKEND_COMMON) -- $(BACKEND_THREADS)
 
 $(PIPE_DIR)/final.odb: $(PIPE_DIR)/final.stamp
 	@echo "finish: $(PIPE_DIR)/final.log"
-	@$(PIPE_BACKEND_ENV) $(PIPE_BACKEND_RUN) -log $(PIPE_DIR)/final.log flow/pipe/finish.tcl > /dev/null \
+	@$(PIPE_BACKEND_ENV) PIPE_FINISH_FROM=$(PIPE_FINISH_FROM) \
+	  $(PIPE_BACKEND_RUN) -log $(PIPE_DIR)/final.log flow/pipe/finish.tcl > /dev/null \
 	  || { tail -40 $(PIPE_DIR)/final.log; exit 1; }
 	@echo "GDS merge: $(PIPE_DIR)/gds.log"
 	@$(PYTHON_EXE) flow/pipe/merge_gds.py --tech $(PIPE_LAYER_TECH) --top $(PIPE) \

@@ -6,7 +6,8 @@
 set out $::env(PIPE_DIR)
 source flow/pipe/corners.tcl
 source flow/pipe/backend_reports.tcl
-read_db $out/routed.odb
+# The routed database, or that of a hold ECO where a revision runs one
+read_db $out/[expr {[info exists ::env(PIPE_FINISH_FROM)] ? $::env(PIPE_FINISH_FROM) : "routed"}].odb
 
 set clk_period $::env(PIPE_PERIOD)
 set ::clock_tree_built 1
