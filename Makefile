@@ -15,6 +15,7 @@ include flow/pipe/pipe.mk
 -include flow/pipe/backend.mk
 -include flow/top/backend.mk
 -include checks/checks.mk
+-include tests/sweep_row/sweep_row.mk
 -include eco/eco.mk
 -include flow/c0/c0.mk
 -include eco/c1/c1.mk
