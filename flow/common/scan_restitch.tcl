@@ -218,8 +218,37 @@ proc last_not_synchronizer {order} {
 }
 
 set cross_leaf 0
+# With SCAN_END_NEAR_PORT set, the flop of the chain nearest its scan output
+# port's buffer ends the chain. Tree order alone can end a chain far from
+# its port: D0's top ended chain 16 on a crossbar flop 560 ps of wire and
+# buffers from scan_out[16].
+proc end_near_port {chain order} {
+  set tail_box [[[dict get $::tails $chain] getInst] getBBox]
+  set tail [list [$tail_box xMin] [$tail_box yMin]]
+  set best -1
+  set best_distance 1e30
+  set index 0
+  foreach inst $order {
+    if {![string match *first_stage* [$inst getName]]} {
+      set d [distance [inst_centre $inst] $tail]
+      if {$d < $best_distance} {
+        set best_distance $d
+        set best $index
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    return $order
+  }
+  concat [lreplace $order $best $best] [list [lindex $order $best]]
+}
+
 proc restitch {chain order} {
   set order [last_not_synchronizer $order]
+  if {[info exists ::env(SCAN_END_NEAR_PORT)] && $::env(SCAN_END_NEAR_PORT) ne ""} {
+    set order [end_near_port $chain $order]
+  }
   set previous [dict get $::heads $chain]
   set previous_leaf ""
   foreach inst $order {

@@ -39,7 +39,7 @@ endef
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-$(eval $(call top_backend_stage,cts,flow/top/cts.tcl,$(TOP_DIR)/placed.odb,flow/top/clock_report.tcl flow/common/repair_slew.tcl flow/common/scan_restitch.tcl $(if $(TOP_PARTITION_CLOCK_LEAD),flow/top/view_latency.py),TOP_BALANCE_PARTITIONS=$(TOP_BALANCE_PARTITIONS) $(TOP_CLOCK_LEAD_SETTINGS) $(if $(TOP_SPARE_CELLS),SPARE_CELLS=$(TOP_SPARE_CELLS))))
+$(eval $(call top_backend_stage,cts,flow/top/cts.tcl,$(TOP_DIR)/placed.odb,flow/top/clock_report.tcl flow/common/repair_slew.tcl flow/common/scan_restitch.tcl $(if $(TOP_PARTITION_CLOCK_LEAD),flow/top/view_latency.py),TOP_BALANCE_PARTITIONS=$(TOP_BALANCE_PARTITIONS) $(TOP_CLOCK_LEAD_SETTINGS) $(if $(TOP_SPARE_CELLS),SPARE_CELLS=$(TOP_SPARE_CELLS)) $(if $(TOP_SCAN_END_NEAR_PORT),SCAN_END_NEAR_PORT=$(TOP_SCAN_END_NEAR_PORT))))
 $(eval $(call top_backend_stage,groute,flow/top/route.tcl,$(TOP_DIR)/cts.odb,flow/top/clock_report.tcl flow/common/repair_slew.tcl,ROUTE_STEP=global))
 $(eval $(call top_backend_stage,route,flow/top/route.tcl,$(TOP_DIR)/groute.odb,flow/top/clock_report.tcl flow/common/repair_slew.tcl,ROUTE_STEP=detailed))
 $(eval $(call top_backend_stage,eco,flow/top/eco.tcl,$(TOP_DIR)/route.odb,flow/top/clock_report.tcl))

@@ -106,6 +106,10 @@ TOP_PARTITION_LATENCY     = $(shell python3 flow/top/view_latency.py $(PIPE_VIEW
 TOP_SPARE_SETTINGS ?=
 TOP_SPARE_CELLS    ?=
 
+# TOP_SCAN_END_NEAR_PORT=1 ends each chain of the top's own flops at the
+# flop nearest its scan output port (flow/common/scan_restitch.tcl)
+TOP_SCAN_END_NEAR_PORT ?=
+
 TOP_ENV = TOP_BUILD='$(TOP_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' \
           TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' SLOW_LIBS='$(SLOW_LIBS)' \
           MACRO_LEFS='$(call macro_lef,fakeram7_128x64) $(PIPE_ABSTRACT)' \
@@ -114,7 +118,8 @@ TOP_ENV = TOP_BUILD='$(TOP_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' \
           TOP_NETLIST='$(TOP_DIR)/synth.v' TOP_PLAN='$(TOP_DIR)/plan.tcl' \
           TOP_PINS='$(TOP_DIR)/pins.tcl' CLK_PERIOD='$(TOP_PERIOD)' \
           TOP_BALANCE_PARTITIONS='$(TOP_BALANCE_PARTITIONS)' \
-          SPARE_SETTINGS='$(TOP_SPARE_SETTINGS)' SPARE_CELLS='$(TOP_SPARE_CELLS)'
+          SPARE_SETTINGS='$(TOP_SPARE_SETTINGS)' SPARE_CELLS='$(TOP_SPARE_CELLS)' \
+          SCAN_END_NEAR_PORT='$(TOP_SCAN_END_NEAR_PORT)'
 
 TOP_SDC_FILES := $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) constraints/$(TOP)_common.sdc
 
