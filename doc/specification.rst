@@ -1374,6 +1374,8 @@ Partition clock pins at the top    each fed so that its registers lead the      
                                    fast corner (section 19.8)
 SRAM channel mouths in the         soft blockages 3 um either side of each       none
 partition                          mouth (section 19.5)
+Partition hold after routing       repaired once more on the routed wires, to    none
+                                   the flow's 10 ps margin
 Spare cells                        at both levels (sections 19.2 to 19.7)        none
 =================================  ============================================  ===========================================
 
@@ -1520,9 +1522,9 @@ Grid points on a row            21              4 of the 25 fall on the bank SRA
 Points filled in                3               beside the SRAMs
 Grid modules                    24              408 cells
 Cluster                         187 cells       beside the counters of ``u_config``
-Spare cells                     595             2.3% of the partition's 26,300 routed cells
-Spare cell area                 about 66 um2    about 0.5 points of utilization on the 12,252
-                                                um2 core
+Spare cells                     595             2.2% of the partition's 26,720 routed cells
+Spare cell area                 67.0 um2        0.55 points of utilization on the 12,252 um2
+                                                core
 ==============================  ==============  ===================================================
 
 The top's grid covers the east region alone, from the partitions' east edge
@@ -1541,14 +1543,16 @@ Grid points on a row            35
 Points filled in                0
 Grid modules                    35              595 cells and 3 ``pclk`` flops
 Cluster                         134 cells       beside ``u_registers`` at the north end
-Spare cells                     732             2.8% of the top's routed cells
+Spare cells                     732             2.9% of the top's 25,588 routed cells
 West and horizontal channels    none            wiring, repeaters, port buffers and hold cells only
 ==============================  ==============  ===================================================
 
 A change in the top's west channel or in a channel between the partitions
 has no spares and needs new base layers. The spare check's reach report
 (section 19.6) measures the reach again on each routed level, from every row
-site to the centre of the module's cells as routed.
+site to the centre of the module's cells as routed: 16.16 um in the
+partition and 16.41 um at the top, at a corner of the core, with 99.5% and
+98.7% of the sites within 15 um (release run 5).
 
 19.6 Clocks, scan and ties
 --------------------------
@@ -1693,6 +1697,14 @@ out of them 30.8 and 42.1 ps of hold at the fast corner. The D0 run record
 gives the hold cells on D0's pipe pins against C0's 558, and the slack that
 the lead left.
 
+The lead also moves the register mean of the flat design, from which the
+top's port budgets count in flat timing, earlier than the top's own mean.
+A top output whose path is long then misses in flat timing though the top's
+own sign-off passes it: D0's chain 16 ended on a crossbar flop 560 ps of
+wire and buffers from ``scan_out[16]``. D0's top therefore ends each chain
+of its own flops at the flop of that chain nearest its scan output port
+(``TOP_SCAN_END_NEAR_PORT``).
+
 19.9 Sign-off
 -------------
 
@@ -1706,5 +1718,5 @@ builds both levels, signs them off and runs the project's own checks, both
 proofs and the hand-off views.
 
 The utilization check accepts the partition from 53.0% to 57.5% (section
-17.2). C0's 54.23%, 0.58 points of spares and about 0.16 points of C1 logic
-give about 55.0%, planned.
+17.2). C0's 54.23%, 0.55 points of spares, the C1 logic and the hold repair
+on the routed wires give 55.24% (release run 5).

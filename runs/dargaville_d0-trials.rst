@@ -4,7 +4,7 @@
 .. ==========================================================================
 
 ========================================
-dargaville_d0, trials 1 to 9
+dargaville_d0, trials 1 to 10
 ========================================
 
 Every trial lays out the C1 function at 888.9 ps on the C0 outline with
@@ -12,11 +12,12 @@ C0's regions, pins and constraints, inserts the spares after legal
 placement, and replaces C0's pin sizing with the partition clock lead
 (specification, sections 19.5 and 19.8). Trials 1 to 4 ran on the C0
 partition's views, trial 5 on those of partition trial 5, trial 6 on those
-of partition trial 9 and trials 7 to 9 on those of partition trial 10. The
-trials ran on the work trees between commits 2714c6b and aa7a324. Trial 8
-is commit ef52c3b, which release run 5 built first and stopped, and trial 9
-is commit aa7a324, which release run 5 rebuilt and signed off
-(``release-5``). Slack is the
+of partition trial 9, trials 7 and 8 on those of partition trial 10 and
+trials 9 and 10 on those of partition trial 11. The trials ran on the work
+trees between commits 2714c6b and 3fb2fb3. Release run 5 built trial 8
+(commit ef52c3b) and stopped it, signed off trial 9 (commit e63bbf5), whose
+flat timing then failed, and rebuilt and signed off trial 10 (commit
+3fb2fb3) (``release-5``). Slack is the
 flow's at 888.9 ps, setup at the slow corner and hold at the fast corner.
 
 1 Results by trial
@@ -28,21 +29,22 @@ after the tree. Trials 2 and 3 count the partition's own latency at its
 port registers and trials 4 on as its timing view does (section 3). The
 table gives the lead for ``u_pipe0`` to ``u_pipe3``.
 
-=======  =================================================  ===============  ========================  =========  =========  ===========
-Trial    Change                                             Stage            Lead after the tree (ps)  Setup,     Pipe hold  Spare cells
-                                                            reached                                    tree       cells
-=======  =================================================  ===============  ========================  =========  =========  ===========
-1        spares, flops by the clock of the nine nearest     placement        n/a                       n/a        n/a        695
-2        lead from one branch higher each pass              clock tree       58.3, 21.4, 35.6, 13.5    -66.8 ps   n/a        698
-3        lead from the nearest early branch, one buffer     clock tree       53.6, 16.6, 8.2, 9.9      n/a        n/a        698
-4        lead of 12 ps by the view's latency, chains        clock tree       8.4, 9.2, 12.8, 1.5       n/a        n/a        698
-5        as 4, on the D0 partition                          clock tree       39.0, 10.6, 10.7, 12.7    +6.0 ps    n/a        698
-6        six branches within 200 um, at most 20 ps over     routed           10.9, 10.3, 10.6, 10.5    +28.0 ps   44         698
-7        as 6, tree buffers left driving nothing removed    routed           9.9, 11.8, 12.2, 5.5      n/a        0          903
-8        as 7, modules 14 um apart                          routed           15.0, 12.6, 13.4, -4.0    +35.4 ps   181        732
-9        as 8, branches within 400 um where 200 fail        release run 5    see release-5             see        see        732
-                                                                                                       release-5  release-5
-=======  =================================================  ===============  ========================  =========  =========  ===========
+=====  ===============================================  =============  ========================  =========  =========  ===========
+Trial  Change                                           Stage          Lead after the tree (ps)  Setup,     Pipe hold  Spare cells
+                                                        reached                                  tree       cells
+=====  ===============================================  =============  ========================  =========  =========  ===========
+1      spares, flops by the clock of the nine nearest   placement      n/a                       n/a        n/a        695
+2      lead from one branch higher each pass            clock tree     58.3, 21.4, 35.6, 13.5    -66.8 ps   n/a        698
+3      lead from the nearest early branch, one buffer   clock tree     53.6, 16.6, 8.2, 9.9      n/a        n/a        698
+4      lead of 12 ps by the view's latency, chains      clock tree     8.4, 9.2, 12.8, 1.5       n/a        n/a        698
+5      as 4, on the D0 partition                        clock tree     39.0, 10.6, 10.7, 12.7    +6.0 ps    n/a        698
+6      six branches within 200 um, at most 20 ps over   routed         10.9, 10.3, 10.6, 10.5    +28.0 ps   44         698
+7      as 6, tree buffers left driving nothing removed  routed         9.9, 11.8, 12.2, 5.5      n/a        0          903
+8      as 7, modules 14 um apart                        routed         15.0, 12.6, 13.4, -4.0    +35.4 ps   181        732
+9      as 8, branches within 400 um where 200 fail      sign-off PASS  10.7, 12.5, 9.4, 9.5      +38.6 ps   0          732
+10     as 9, each chain ends near its scan output port  release run 5  see release-5             see        see        732
+                                                                                                 release-5  release-5
+=====  ===============================================  =============  ========================  =========  =========  ===========
 
 C0's top kept +41.7 ps of setup after the tree and put 558 hold cells on
 the pipe input paths.
@@ -125,15 +127,44 @@ end and farthest from the clock pin, had one early enough branch within
 200 um, and every chain from it led by less than the pin's own branch, at
 best -6.5 ps against -4.0 ps. The pin kept its branch, and 181 hold cells
 went onto ``u_pipe3``'s pipe input paths. Trial 9 widens the search to 400
-um where no branch within 200 um betters the pin's own. ``u_pipe3`` then
-leads by 9.4 ps through one ``BUFx6f`` from ``clknet_1_0_0_clk``, the other
-three partitions are as in trial 8, no hold cell goes onto a pipe input
-path, and the top keeps +34.3 ps of setup after the tree and +29.3 ps
-routed.
+um where no branch within 200 um betters the pin's own. On the same views
+``u_pipe3`` then led by 9.4 ps through one ``BUFx6f`` from
+``clknet_1_0_0_clk``, and no hold cell went onto a pipe input path. Release
+run 5 built trial 9 on partition trial 11's views: the four partitions led
+by 10.7, 12.5, 9.4 and 9.5 ps, no hold cell went onto a pipe input path, the
+flow read +38.6 ps of setup after the tree and +36.9 ps routed, and sign-off
+passed with +32.8 ps of setup and +5.4 ps of hold.
 
-6 Not checked here
+6 Trial 10: the scan output paths
+=================================
+
+Release run 5 signed off trial 9 with SIGNOFF PASS, but the project's flat
+timing of its D0 layouts missed setup at the slow corner on one path:
+
+.. code-block:: text
+
+   FAIL check-flat-timing: setup -14.0 ps in func at slow (flat worst setup -14.0 ps, hold 5.0 ps, propagated clocks)
+
+   u_crossbar.g_destination[0].g_source[3].queue.g_entry[1].storage[33]/CLK   484.5 ps
+   eight slew buffers and the port buffer                                      560.8 ps
+   scan_out[16], required against u_pipe2/u_extractor.flagged_word[133]       1031.3 ps, slack -14.0 ps
+
+Chain 16, which tree order had ended on a crossbar flop at the far end of
+the top from its port on the south edge, took 560 ps to reach
+``scan_out[16]``. In flat timing the port's 250 ps budget counts from the
+register of the flat design's mean arrival, here a partition flop at 400.3
+ps at the slow corner, while the top's own sign-off counts it from the
+top's own registers. The partition clock lead moves that mean earlier, and
+the path, which the top's sign-off passes with margin, misses in flat
+timing. The other three ``clk`` chains of the top kept 97.3 to 259.9 ps.
+
+Trial 10 ends each chain of the top's own flops at the flop of that chain
+nearest its scan output port's buffer (``TOP_SCAN_END_NEAR_PORT``, set for
+D0 alone; the restitch is otherwise unchanged).
+
+7 Not checked here
 ==================
 
 Trials 1 to 8 were not signed off; a whole sign-off of trial 6 was stopped
 once its slack check had passed, and that of trial 8 when trial 9 replaced
-it. Trial 9 is signed off in release run 5.
+it. Trial 10 is signed off in release run 5.

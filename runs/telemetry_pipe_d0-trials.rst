@@ -4,14 +4,16 @@
 .. ==========================================================================
 
 ========================================
-telemetry_pipe_d0, trials 1 to 10
+telemetry_pipe_d0, trials 1 to 11
 ========================================
 
 Every trial lays out the C1 function (the patched RTL of ``make
 c1-source``) at 888.9 ps on the C0 outline with C0's settings, and inserts
 the spares after legal placement (specification, section 19). The trials
-ran on the work trees between commits 2714c6b and 9b71004, trial 10 is
-commit 9b71004, and release run 5 rebuilt it (``release-5``). Slack is the
+ran on the work trees between commits 2714c6b and e63bbf5. Trial 10 is
+commit 9b71004, which release run 5 built and whose sign-off failed, and
+trial 11 is commit e63bbf5, which release run 5 rebuilt and signed off
+(``release-5``). Slack is the
 flow's at 888.9 ps, setup at the slow corner and hold at the fast corner,
 unless marked (s) for the sign-off command's own extraction.
 
@@ -20,21 +22,21 @@ unless marked (s) for the sign-off command's own extraction.
 
 The table gives each trial's change and the stage that decided it.
 
-=====  ===============================================  =============  =========  =========  ========  ===========  ==========
-Trial  Change                                           Stage reached  Setup      Hold       Overflow  Spare cells  Util.
-=====  ===============================================  =============  =========  =========  ========  ===========  ==========
-1      grid points from the farthest row sample         placement      n/a        n/a        n/a       37 modules   n/a
-2      grid by ``spare_grid.py``, tie nets held         placement      n/a        n/a        n/a       629          n/a
-3      spare flops on the chains at insertion           global route   n/a        n/a        1         629          54.72% (t)
-4      cluster spread over 24.6 by 8.2 um               global route   n/a        n/a        4         629          n/a
-5      cluster beside the counters, 6 um east, 4 south  sign-off       +24.1      +10.6      0         629          55.19%
-6      cluster 7 um east, 9 south, reach 16.0 um        global route   n/a        n/a        3         595          n/a
-7      as 6, 80% of M2 and M3 to global routing         global route   n/a        n/a        2         595          n/a
-8      as 6, placement driven by routability            global route   +27.9      n/a        3         595          n/a
-9      as 6, soft blockages at the SRAM channel mouths  sign-off       +25.6 (s)  +9.9 (s)   0         595          55.10%
-10     as 9, every row site counted for the reach       release run 5  see        see        0         595          55.04%
-                                                                       release-5  release-5
-=====  ===============================================  =============  =========  =========  ========  ===========  ==========
+=====  ===============================================  =============  =========  ========  ========  ===========  ==========
+Trial  Change                                           Stage reached  Setup      Hold      Overflow  Spare cells  Util.
+=====  ===============================================  =============  =========  ========  ========  ===========  ==========
+1      grid points from the farthest row sample         placement      n/a        n/a       n/a       37 modules   n/a
+2      grid by ``spare_grid.py``, tie nets held         placement      n/a        n/a       n/a       629          n/a
+3      spare flops on the chains at insertion           global route   n/a        n/a       1         629          54.72% (t)
+4      cluster spread over 24.6 by 8.2 um               global route   n/a        n/a       4         629          n/a
+5      cluster beside the counters, 6 um east, 4 south  sign-off FAIL  +24.1      +10.6     0         629          55.19%
+6      cluster 7 um east, 9 south, reach 16.0 um        global route   n/a        n/a       3         595          n/a
+7      as 6, 80% of M2 and M3 to global routing         global route   n/a        n/a       2         595          n/a
+8      as 6, placement driven by routability            global route   +27.9      n/a       3         595          n/a
+9      as 6, soft blockages at the SRAM channel mouths  sign-off       +25.6 (s)  +9.9 (s)  0         595          55.10%
+10     as 9, every row site counted for the reach       sign-off FAIL  +23.7      -0.2 (s)  0         595          55.04%
+11     as 10, hold repaired on the routed wires         sign-off PASS  +36.5 (s)  +9.8 (s)  0         595          55.24%
+=====  ===============================================  =============  =========  ========  ========  ===========  ==========
 
 (t) after the clock tree.
 
@@ -152,9 +154,42 @@ next worst endpoint reads +8.3 ps. The top drives that pin through its own
 buffers, so flat timing sees more delay on the path than the partition's
 own check.
 
-6 Not checked here
+6 Trial 11: hold on the routed wires
+====================================
+
+Release run 5 signed off trial 10, which missed hold by 0.18 ps at the fast
+corner, in both modes, on that one path:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.000178 ns (at least 0), scan_in[3] to u_extractor.flagged_word[467]$_DFF_P_/SI;
+        1 of 9450 endpoints miss, by 0.000178 ns in all
+
+Trial 11 adds a scripted stage on the routed database (``flow/pipe/eco.tcl``,
+``PIPE_ECO_HOLD_MARGIN`` = 10 ps for D0, unset for A0 to C1). It reads the
+routed wires' extraction, repairs hold to the 10 ps margin of the earlier
+stages with delay cells, legalizes, routes the touched nets again and
+extracts once more. Twelve endpoints stood under the margin, among them
+those of the slow corner at +4.2 ps. The stage adds 420 delay cells and
+routes 796 nets again, with no router marker.
+
+==================================  ==============  ==============
+Figure                              Trial 10        Trial 11
+==================================  ==============  ==============
+Hold, fast corner, flow             +3.1 ps         +12.5 ps
+Hold, slow corner, flow             +4.2 ps         +33.3 ps
+Setup, flow                         +23.7 ps        +23.7 ps
+Hold at sign-off                    -0.2 ps         +9.8 ps
+Setup at sign-off                   n/a             +36.5 ps
+Placed cells                        26,300          26,720
+Utilization                         55.04%          55.24%
+Verdict                             FAIL            PASS
+==================================  ==============  ==============
+
+7 Not checked here
 ==================
 
 Trials 1 to 4 and 6 to 8 were not signed off, and their setup and hold at
-global route were not kept, except where the table gives them. Trial 10 is
-signed off in release run 5.
+global route were not kept, except where the table gives them. Trial 10's
+sign-off stopped at the one hold miss above; trial 11 is signed off in
+release run 5.
