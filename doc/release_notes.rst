@@ -8,7 +8,64 @@
 Dargaville-INT Release Notes
 ==============================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 adds D0, an all-layer spin of the C-series: the C1 function
+synthesized and laid out afresh at 888.9 ps on the C0 outlines, with spare
+cells at both levels for later changes in metal and vias alone
+(specification, section 19). A0, B0, C0 and C1 are those of release 1.2,
+rebuilt equal. The run that signed it off is release run 5
+(``runs/release-5.rst``): ``make signoff-released``, ``make
+signoff-derivatives`` and ``make signoff-d0`` from clean checkouts, side by
+side.
+
+The table gives the ten sign-off verdicts of release run 5 and ``signoff
+run --release`` on the D0 configurations of the same build. A0 to C1 keep
+the ``--release`` results of the release runs whose layouts they equal.
+
+========================  ==========  ==================================  ====================
+Configuration             Period      Verdict                             --release
+========================  ==========  ==================================  ====================
+``telemetry_pipe``        925.9 ps    SIGNOFF PASS, 28 passed             release run 2
+``dargaville``            925.9 ps    SIGNOFF PASS, 29 passed             release run 2
+``telemetry_pipe_b0``     888.9 ps    SIGNOFF PASS, 29 passed             release run 2
+``dargaville_b0``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   release run 2
+``telemetry_pipe_c0``     888.9 ps    SIGNOFF PASS, 28 passed             release run 3
+``dargaville_c0``         888.9 ps    SIGNOFF PASS, 29 passed             release run 3
+``telemetry_pipe_c1``     888.9 ps    SIGNOFF PASS, 29 passed             release run 4
+``dargaville_c1``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   release run 4
+``telemetry_pipe_d0``     888.9 ps    SIGNOFF PASS, 28 passed             PASS, 29 passed
+``dargaville_d0``         888.9 ps    SIGNOFF PASS, 29 passed             PASS, 30 passed
+========================  ==========  ==================================  ====================
+
+Changes in release 1.3:
+
+- D0: spare grid modules of one fixed mix (17 cells, LVT) over the
+  partition's core on a 22 um grid and along the top's east region, 14 um
+  apart, and a cluster of the C1 kinds beside the partition's counters and
+  beside the top's register file: 595 spare cells in each partition (2.3%)
+  and 732 at the top (2.8%). They are inserted after legal placement, kept
+  by every later stage (the scan restitch skips them, repair does not size,
+  buffer or remove them) and listed in a spare map of each level that the
+  hand-off carries.
+- D0's top feeds each partition's clock pin so that the partition's
+  registers lead the top's register mean by about 12 ps at the fast corner,
+  in place of C0's pin sizing: no hold cell on the pipe input paths,
+  against C0's 558.
+- D0's partition keeps logic out of the mouths of its SRAM channels by soft
+  blockages, and repairs hold once more on the routed wires.
+- Every new setting defaults to the released behaviour, so A0 to C1 rebuild
+  equal.
+- ``make check-spares`` and ``make report-spares`` check and report the
+  spares; the cell census counts them as a class of their own.
+- Mutant 100 of the partition, the sweep row loaded on the other read
+  phase, is proved to change no output of the metric bank (``make
+  prove-sweep-row``). Sign-off still counts it a survivor.
+- CI runs D0's partition through placement with its spares and its
+  floorplan check.
+
+2 Release 1.2
 =============
 
 Release 1.2 adds C1, a functional ECO of C0: a counter write that meets an
@@ -60,7 +117,7 @@ Changes in release 1.2:
   clock offsets against the top's registers
   (``runs/dargaville_c0-trials.rst``, section 6).
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 adds C0, a die-shrink derivative of the same frozen RTL,
@@ -103,7 +160,7 @@ Changes in release 1.1:
   pipe input delay (``make report-census``, ``report-congestion``,
   ``report-pipe-budget``).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is commit 353a875, whose code and scripts are those of commit
@@ -130,7 +187,7 @@ Configuration             Period      Verdict                             --rele
 ``dargaville_b0``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   PASS, 31 passed
 ========================  ==========  ==================================  ====================
 
-3 Changes of release 1.0 since the A0 sign-off of the RTL freeze
+5 Changes of release 1.0 since the A0 sign-off of the RTL freeze
 =================================================================
 
 - The top's and the partition's scan chains are stitched again in clock
@@ -145,22 +202,24 @@ Configuration             Period      Verdict                             --rele
 - The B0 ECO: one round on the partition (359 cells, 1.43%) and two on the
   top (39 cells, 0.16%, then one net routed again).
 
-4 Open items
+6 Open items
 ============
 
 The A0 and B0 partition's utilization is 52.57% at A0 and 52.66% at B0,
 under the 53.0% floor of the project's targets check, whose band around the
 specification's 54% is derived in ``checks/README.rst``. The A0 outline is
 frozen. ``signoff/pending`` lists the item, and ``make signoff`` fails on it.
-Every other own check passes on every revision, and C0 meets the target
-(54.23%).
+Every other own check passes on every revision, and C0, C1 and D0 meet the
+target (54.23%, 54.39% and 55.24%).
 
-5 Deliverables
+7 Deliverables
 ==============
 
-``make signoff`` writes the GDS of all three revisions
-(``build/dargaville/final.gds``, ``build/dargaville_b0/final.gds`` and
-``build/dargaville_c0/final.gds``), and ``make handoff`` and ``make
-handoff-c0`` the views that the integration notes list. The ECO scripts are
+``make signoff`` writes the GDS of all five revisions
+(``build/dargaville/final.gds``, ``build/dargaville_b0/final.gds``,
+``build/dargaville_c0/final.gds``, ``build/dargaville_c1/final.gds`` and
+``build/dargaville_d0/final.gds``), and ``make handoff``, ``make
+handoff-c0``, ``make handoff-c1`` and ``make handoff-d0`` the views that the
+integration notes list, D0's with the spare maps of both levels. The ECO scripts are
 in ``eco/``, and the per-round record of slack and changed cells in
 ``runs/b0-eco.rst``.

@@ -1551,7 +1551,7 @@ A change in the top's west channel or in a channel between the partitions
 has no spares and needs new base layers. The spare check's reach report
 (section 19.6) measures the reach again on each routed level, from every row
 site to the centre of the module's cells as routed: 16.16 um in the
-partition and 16.41 um at the top, at a corner of the core, with 99.5% and
+partition and 16.42 um at the top, at a corner of the core, with 99.5% and
 98.7% of the sites within 15 um (release run 5).
 
 19.6 Clocks, scan and ties

@@ -70,6 +70,24 @@ pipe C1         1a     routed         +0.5       0      +11.0      n/a       0  
 pipe C1         1b     routed         +7.3       0      +11.0      n/a       0     12,735 um2  c1-eco (section 2.3)
 pipe C1         1      sign-off       +19.6 (s)  0      +10.0 (s)  n/a       0     12,735 um2  c1-eco (section 5), release-4
 top C1          1-2    sign-off       +13.7 (s)  0      +5.4 (s)   n/a       0     74,901 um2  c1-eco (sections 3, 5), release-4
+pipe D0         1-2    placement      n/a        n/a    n/a        n/a       n/a   12,735 um2  telemetry_pipe_d0-trials (section 2)
+pipe D0         3      global route   n/a        n/a    n/a        1         n/a   12,735 um2  telemetry_pipe_d0-trials (sections 2, 3)
+pipe D0         4      global route   n/a        n/a    n/a        4         n/a   12,735 um2  telemetry_pipe_d0-trials (section 3)
+pipe D0         5      sign-off FAIL  +24.1      0      +10.6      0         0     12,735 um2  telemetry_pipe_d0-trials (sections 3, 4)
+pipe D0         6-8    global route   +27.9      0      n/a        2 to 3    n/a   12,735 um2  telemetry_pipe_d0-trials (section 3)
+pipe D0         9      sign-off       +25.6 (s)  0      +9.9 (s)   0         0     12,735 um2  telemetry_pipe_d0-trials (sections 3, 4)
+pipe D0         10     sign-off FAIL  +23.7      0      -0.2 (s)   0         0     12,735 um2  telemetry_pipe_d0-trials (section 5),
+                                                                                               release-5
+pipe D0         11     sign-off PASS  +36.5 (s)  0      +9.8 (s)   0         0     12,735 um2  release-5
+top D0          1-4    clock tree     n/a        n/a    n/a        n/a       n/a   74,901 um2  dargaville_d0-trials (sections 2, 3)
+top D0          5      clock tree     +6.0 (t)   0      n/a        n/a       n/a   74,901 um2  dargaville_d0-trials (section 3)
+top D0          6      routed         +34.2      0      +5.0       n/a       0     74,901 um2  dargaville_d0-trials (sections 3, 4)
+top D0          7      routed         +13.1      0      +3.3       n/a       0     74,901 um2  dargaville_d0-trials (section 4)
+top D0          8      routed         +27.3      0      +3.8       18        0     74,901 um2  dargaville_d0-trials (section 5)
+top D0          9      sign-off PASS  +32.8 (s)  0      +5.4 (s)   n/a       0     74,901 um2  dargaville_d0-trials (sections 5, 6),
+                                                                                               release-5
+top D0          10     sign-off PASS  +41.7 (s)  0      +5.6 (s)   n/a       0     74,901 um2  dargaville_d0-trials (section 6),
+                                                                                               release-5
 ==============  =====  =============  =========  =====  =========  ========  ====  ==========  ====================================
 
 The rows from partition run 6 and top run 25 on were made at these commits.
@@ -90,6 +108,15 @@ df39bcd. Top trials 1 to 4 and 6 ran on the work trees between commits
 f26d4c7 and ce78884 that ``dargaville_c0-trials`` names, and top trial 5 is
 commit ce78884, which release run 3 rebuilt and signed off with the
 partition's trial 3.
+
+The D0 rows are at 888.9 ps; (t) marks a figure after the clock tree. They
+ran on the work trees between commits 2714c6b and 3fb2fb3 that the two D0
+trial records name. Partition run 10 is commit 9b71004, whose sign-off in
+release run 5 missed hold by 0.2 ps, and run 11 adds the hold repair on the
+routed wires (commit e63bbf5). Top run 9 is that commit's top on run 11's
+partition, whose flat timing missed setup by 14.0 ps, and top run 10 ends
+each chain near its port (commit 3fb2fb3). Release run 5 signed off all
+three (``release-5.rst``).
 
 The C1 rows are the ECO rounds at 888.9 ps on the C0 databases of release
 run 3. Partition tries 1a and 1b, which the round's later rules replaced,

@@ -69,6 +69,23 @@ dargaville_c1,setup_slack_ns,0.013722
 dargaville_c1,synth_cells,15281
 dargaville_c1,timed_endpoints,32111
 dargaville_c1,wire_length_um,345779
+dargaville_d0,bench_cycles,16505
+dargaville_d0,bench_dropped_records,0
+dargaville_d0,bench_latency_cycles,17
+dargaville_d0,bench_records_per_cycle,1
+dargaville_d0,cell_area_um2,4180.83
+dargaville_d0,core_area_um2,74900.5
+dargaville_d0,die_area_um2,74900.5
+dargaville_d0,excepted_endpoints,324
+dargaville_d0,exceptions,16
+dargaville_d0,hold_slack_ns,0.005565
+dargaville_d0,max_delays_ns,0.8889
+dargaville_d0,period_ns,0.8889
+dargaville_d0,power_mw,116.941
+dargaville_d0,setup_slack_ns,0.041651
+dargaville_d0,synth_cells,15164
+dargaville_d0,timed_endpoints,32187
+dargaville_d0,wire_length_um,346948
 telemetry_pipe,bench_cycles,16342
 telemetry_pipe,bench_dropped_records,0
 telemetry_pipe,bench_latency_cycles,17
@@ -135,3 +152,19 @@ telemetry_pipe_c1,setup_slack_ns,0.019646
 telemetry_pipe_c1,synth_cells,21340
 telemetry_pipe_c1,timed_endpoints,19124
 telemetry_pipe_c1,wire_length_um,184537
+telemetry_pipe_d0,bench_cycles,16505
+telemetry_pipe_d0,bench_dropped_records,0
+telemetry_pipe_d0,bench_latency_cycles,17
+telemetry_pipe_d0,bench_records_per_cycle,1
+telemetry_pipe_d0,cell_area_um2,3901.23
+telemetry_pipe_d0,core_area_um2,12251.9
+telemetry_pipe_d0,die_area_um2,12734.8
+telemetry_pipe_d0,excepted_endpoints,0
+telemetry_pipe_d0,exceptions,4
+telemetry_pipe_d0,hold_slack_ns,0.009805
+telemetry_pipe_d0,period_ns,0.8889
+telemetry_pipe_d0,power_mw,24.0956
+telemetry_pipe_d0,setup_slack_ns,0.036486
+telemetry_pipe_d0,synth_cells,21340
+telemetry_pipe_d0,timed_endpoints,19172
+telemetry_pipe_d0,wire_length_um,189015
