@@ -1,0 +1,42 @@
+# ============================================================================
+# lead.mk
+# Partition clock lead from flat timing
+# ============================================================================
+# A report, not a check: how long before the top's register mean each
+# partition instance clocks its registers at the fast corner, on both final
+# netlists with sign-off's extracted wires, beside the clock tree stage's
+# own estimate. CHECKS_REVISION selects the revision as for the checks.
+
+CHECKS_REVISION ?= a0
+
+LEAD_SUFFIX := $(if $(filter a0,$(CHECKS_REVISION)),,_$(CHECKS_REVISION))
+LEAD_PIPE   ?= telemetry_pipe$(LEAD_SUFFIX)
+LEAD_TOP    ?= dargaville$(LEAD_SUFFIX)
+LEAD_DIR    ?= $(BUILD)/checks$(if $(LEAD_SUFFIX),/$(CHECKS_REVISION))/lead
+
+# C0 and every later revision time the top with the C0 constraints
+LEAD_SDC ?= $(if $(filter a0 b0,$(CHECKS_REVISION)),constraints/dargaville_func.sdc,constraints/dargaville_c0_func.sdc)
+
+# The lead that the revision's clock tree stage aims at (D0's top settings),
+# which D1 keeps with D0's tree
+LEAD_TARGET ?= $(if $(filter d0 d1,$(CHECKS_REVISION)),12)
+
+LEAD_PIPE_SPEF ?= $(BUILD)/signoff/$(LEAD_PIPE)/parasitics/FF.spef
+LEAD_TOP_SPEF  ?= $(BUILD)/signoff/$(LEAD_TOP)/parasitics/FF.spef
+# D1 changes metal alone, so its tree and the estimate are D0's
+LEAD_FLOW_LOG  ?= $(BUILD)/$(if $(filter d1,$(CHECKS_REVISION)),dargaville_d0,$(LEAD_TOP))/cts.log
+
+report-partition-lead:
+	@mkdir -p $(LEAD_DIR)
+	@CORNER_LIBS='$(FAST_LIBS)' MACRO_LIBS='$(call macro_liberty,fakeram_256x64 fakeram7_128x64)' \
+	  PIPE_NETLIST=$(BUILD)/$(LEAD_PIPE)/final.v TOP_NETLIST=$(BUILD)/$(LEAD_TOP)/final.v \
+	  PIPE_SPEF=$(LEAD_PIPE_SPEF) TOP_SPEF=$(LEAD_TOP_SPEF) LEAD_SDC=$(LEAD_SDC) \
+	  LEAD_FLOW_LOG=$(LEAD_FLOW_LOG) LEAD_TARGET='$(LEAD_TARGET)' \
+	    timeout 1800 $(PNR_RUN) -log $(LEAD_DIR)/partition_lead.log checks/partition_lead.tcl > /dev/null \
+	  || { grep "^FAIL" $(LEAD_DIR)/partition_lead.log || { tail -5 $(LEAD_DIR)/partition_lead.log; \
+	       echo "FAIL report-partition-lead: the session stopped"; }; exit 1; }
+	@sed -n -E 's/^LEAD ?//p' $(LEAD_DIR)/partition_lead.log | tee $(LEAD_DIR)/partition_lead.txt
+	@grep -q "flat-flow" $(LEAD_DIR)/partition_lead.txt \
+	  || { echo "FAIL report-partition-lead: no lead table in $(LEAD_DIR)/partition_lead.log"; exit 1; }
+
+.PHONY: report-partition-lead
