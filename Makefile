@@ -15,11 +15,13 @@ include flow/pipe/pipe.mk
 -include flow/pipe/backend.mk
 -include flow/top/backend.mk
 -include checks/checks.mk
+-include checks/lead.mk
 -include tests/sweep_row/sweep_row.mk
 -include eco/eco.mk
 -include flow/c0/c0.mk
 -include eco/c1/c1.mk
 -include flow/d0/d0.mk
+-include eco/d1/d1.mk
 -include flow/handoff/handoff.mk
 include model/murphi/model.mk
 
@@ -105,6 +107,16 @@ dargaville_d0_RTL     := $(shell python3 flow/common/design_files.py designs/dar
 
 $(eval $(call final_equivalence_rules,pipe-d0,telemetry_pipe_d0,$(BUILD)/telemetry_pipe_d0,$(BUILD)/telemetry_pipe_d0,$(PIPE_EQUIV_LIBS),clk))
 $(eval $(call final_equivalence_rules,top-d0,dargaville_d0,$(BUILD)/dargaville_d0,$(BUILD)/dargaville_d0,$(TOP_EQUIV_LIBS) $(BUILD)/telemetry_pipe_d0/telemetry_pipe_slow.lib,clk pclk))
+
+# D1's netlists are proved against the D1 RTL, guided by the stages of its
+# reference synthesis
+telemetry_pipe_d1_TOP := telemetry_pipe
+telemetry_pipe_d1_RTL := $(shell python3 flow/common/design_files.py designs/telemetry_pipe_d1.json files)
+dargaville_d1_TOP     := dargaville
+dargaville_d1_RTL     := $(shell python3 flow/common/design_files.py designs/dargaville_d1.json files)
+
+$(eval $(call final_equivalence_rules,pipe-d1,telemetry_pipe_d1,$(BUILD)/telemetry_pipe_d1,$(BUILD)/telemetry_pipe_d1,$(PIPE_EQUIV_LIBS),clk))
+$(eval $(call final_equivalence_rules,top-d1,dargaville_d1,$(BUILD)/dargaville_d1,$(BUILD)/dargaville_d1,$(TOP_EQUIV_LIBS) $(BUILD)/telemetry_pipe_d1/telemetry_pipe_slow.lib,clk pclk))
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
