@@ -24,3 +24,16 @@ set ::eco_setup_options {-skip_cell_moves -skip_remap}
 
 # ECO rounds repair hold only at endpoints that miss it
 set ::eco_hold_options {-hold_missed_only}
+
+# Held-nets routing of a metal-only round: a layer range for the named nets
+# alone, the router's count of opens and dangling wires, and detailed
+# routing without timing-driven choices
+proc route_nets_on_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+proc wiring_faults {args} {
+  check_wiring {*}$args
+}
+
+set ::held_route_options {-no_timing}
