@@ -75,35 +75,27 @@ d1-slack: $(D1_PIPE_DIR)/d0_slack.txt
 # ----------------------------------------------------------------------------
 # Partition round: connections
 # ----------------------------------------------------------------------------
-# The carry nets of each error counter's incrementer, found on D0's netlist
-# while the counter is not written and the partition is out of reset
-
 D1_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
          SLOW_LIBS='$(SLOW_LIBS)' TYP_LIBS='$(TYP_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
          DONT_USE_CELLS='$(DONT_USE_CELLS)' CLK_PERIOD='$(D1_PERIOD)'
 D1_PIPE_ENV = $(D1_ENV) MACRO_LEFS='$(call macro_lef,fakeram_256x64)' \
               MACRO_LIBS='$(call macro_liberty,fakeram_256x64)'
 
-$(D1_PIPE_DIR)/carries.%.txt: $(D1_PIPE_START)/final.v eco/d1/find_nets.py
+# The round passes over spare_cluster_invx1_2: as the inverter of MALFORMED's
+# bit 5 it made the router move that bit's QN wires on M5 and M6, which the
+# metal-only round must keep
+D1_PIPE_SPARE_AVOID ?= spare_cluster_invx1_2
+
+$(D1_PIPE_DIR)/connect.stamp: FORCE
 	@mkdir -p $(@D)
-	@python3 eco/d1/find_nets.py $< $@ --root 'u_config.g_counter[$*].count[31]' \
-	  --target and 'u_config.g_counter[$*].count[{bit}]' 0 30 \
-	  --scenario 'config_valid=0,@reset_n=1' \
-	  --scenario 'config_valid=1,config_write=1,config_addr!=$(shell echo $$((16 + $*))),@reset_n=1' \
-	  --scenario 'config_valid=1,config_write=0,@reset_n=1' \
-	  --lib $(SLOW_LIBS)
+	@python3 flow/common/stamp.py $@ $(D1_PIPE_START)/final.def $(D1_PIPE_START)/spares.csv \
+	  eco/d1/telemetry_pipe_d1.tcl eco/d1/spare_edits.tcl eco/c1/counter_sum.tcl eco/c1/round.tcl \
+	  -- $(D1_PIPE_SPARE_AVOID)
 
-D1_PIPE_CARRIES := $(D1_PIPE_DIR)/carries.2.txt $(D1_PIPE_DIR)/carries.3.txt
-
-$(D1_PIPE_DIR)/connect.stamp: $(D1_PIPE_CARRIES) FORCE
-	@mkdir -p $(@D)
-	@python3 flow/common/stamp.py $@ $(D1_PIPE_START)/final.def $(D1_PIPE_START)/spares.csv $(D1_PIPE_CARRIES) \
-	  eco/d1/telemetry_pipe_d1.tcl eco/d1/spare_edits.tcl eco/c1/counter_sum.tcl eco/c1/round.tcl
-
-$(D1_PIPE_DIR)/connect.odb: $(D1_PIPE_DIR)/connect.stamp $(D1_PIPE_CARRIES)
+$(D1_PIPE_DIR)/connect.odb: $(D1_PIPE_DIR)/connect.stamp
 	@echo "D1 partition connections: $(D1_PIPE_DIR)/connect.log"
 	@$(D1_PIPE_ENV) BACKEND_CORNERS=slow D1_START_DB='$(D1_PIPE_START)/final.odb' \
-	  D1_SPARES='$(D1_PIPE_START)/spares.csv' D1_CARRIES='$(D1_PIPE_DIR)/carries' \
+	  D1_SPARES='$(D1_PIPE_START)/spares.csv' D1_SPARE_AVOID='$(D1_PIPE_SPARE_AVOID)' \
 	  D1_OUTPUT='$(D1_PIPE_DIR)/connect' \
 	  $(D1_RUN) -log $(D1_PIPE_DIR)/connect.log eco/d1/telemetry_pipe_d1.tcl > /dev/null \
 	  || { tail -30 $(D1_PIPE_DIR)/connect.log; exit 1; }
@@ -115,8 +107,13 @@ $(D1_PIPE_DIR)/connect.def $(D1_PIPE_DIR)/connect.nets.txt: $(D1_PIPE_DIR)/conne
 # Top round: connections
 # ----------------------------------------------------------------------------
 
-D1_TOP_ENV = $(D1_ENV) MACRO_LEFS='$(call macro_lef,fakeram7_128x64) $(D1_PIPE_DIR)/$(PIPE).lef' \
-             MACRO_LIBS='$(call macro_liberty,fakeram7_128x64) $(D1_PIPE_DIR)/$(PIPE)_slow.lib'
+# The top is timed by the D1 partition's views
+D1_TOP_ABSTRACT := $(D1_PIPE_DIR)/$(PIPE).lef
+D1_TOP_LEFS     := $(call macro_lef,fakeram7_128x64) $(D1_TOP_ABSTRACT)
+D1_TOP_ENV = $(D1_ENV) TOP_BUILD='$(D1_TOP_DIR)' MACRO_LEFS='$(D1_TOP_LEFS)' \
+             MACRO_LIBS='$(call macro_liberty,fakeram7_128x64) $(D1_PIPE_DIR)/$(PIPE)_slow.lib' \
+             FAST_MACRO_LIBS='$(call macro_liberty,fakeram7_128x64) $(D1_PIPE_DIR)/$(PIPE)_fast.lib' \
+             TOP_SDC='constraints/dargaville_c0_func.sdc'
 
 $(D1_TOP_DIR)/status_hit.txt: $(D1_TOP_START)/final.v eco/d1/find_nets.py
 	@mkdir -p $(@D)
@@ -171,7 +168,7 @@ D1_LAYERS ?= M2-M4
 define d1_routing
 $(1)/route.stamp: $(1)/route.nets.txt FORCE
 	@python3 flow/common/stamp.py $$@ $(1)/connect.def $(1)/route.nets.txt eco/d1/route_held.tcl \
-	  eco/d1/splice_def.py $(3) -- $(D1_LAYERS) $(D1_THREADS)
+	  eco/d1/splice_def.py $(LAYOUT_TOOL_OPTIONS) $(3) -- $(D1_LAYERS) $(D1_THREADS)
 
 $(1)/final.def: $(1)/route.stamp
 	@echo "D1 routing: $(1)/route.log"
@@ -243,3 +240,76 @@ $(D1_PIPE_VIEWS): $(D1_PIPE_DIR)/$(PIPE).lef
 
 pipe-d1: $(D1_PIPE_DIR)/$(PIPE).lef $(D1_PIPE_DIR)/$(PIPE).gds
 .PHONY: pipe-d1
+
+# ----------------------------------------------------------------------------
+# Top results
+# ----------------------------------------------------------------------------
+# The partition's round reroutes nets of its own, so the top's round lists
+# the top wires that come too near the D1 partition's metal, as C1's did,
+# and routes them again with its own changed nets
+
+$(D1_TOP_DIR)/route.nets.txt: $(D1_TOP_DIR)/connect.odb $(D1_TOP_ABSTRACT) eco/partition_overlaps.py
+	@python3 eco/partition_overlaps.py $(D1_TOP_DIR)/connect.def $(D1_TOP_ABSTRACT) $(TECH_LEF) \
+	  $(D1_TOP_DIR)/overlaps.txt
+	@echo "D1 top: $$(grep -vc '^#' $(D1_TOP_DIR)/overlaps.txt) top wires meet the D1 partition's metal"
+	@{ cat $(D1_TOP_DIR)/connect.nets.txt; grep -v '^#' $(D1_TOP_DIR)/overlaps.txt | cut -f1; } | sort -u > $@
+
+$(eval $(call d1_routing,$(D1_TOP_DIR),$(D1_TOP_LEFS),$(D1_TOP_ABSTRACT)))
+
+$(D1_TOP_DIR)/final.odb: $(D1_TOP_DIR)/final.def eco/d1/finish.tcl $(D1_PIPE_VIEWS)
+	@echo "D1 top database: $(D1_TOP_DIR)/finish.log"
+	@$(D1_TOP_ENV) D1_LEVEL=top D1_DEF='$<' \
+	  D1_FREE='$(D1_TOP_DIR)/connect.spare_map.csv' D1_OUTPUT='$(D1_TOP_DIR)' D1_SPEF_NAME=$(TOP).spef \
+	  $(D1_RUN) -log $(D1_TOP_DIR)/finish.log eco/d1/finish.tcl > /dev/null \
+	  || { tail -30 $(D1_TOP_DIR)/finish.log; exit 1; }
+	@cat $(D1_TOP_DIR)/final_metrics.txt
+	@cp $(D1_TOP_DIR)/connect.spares_used.csv $(D1_TOP_DIR)/spares_used.csv
+	@cp $(D1_TOP_DIR)/connect.spare_map.csv $(D1_TOP_DIR)/spares_free.csv
+
+$(D1_TOP_DIR)/final.v $(D1_TOP_DIR)/$(TOP).spef: $(D1_TOP_DIR)/final.odb
+
+$(D1_TOP_DIR)/final.gds: $(D1_TOP_DIR)/final.odb flow/top/merge_gds.py $(D1_PIPE_DIR)/$(PIPE).gds
+	@echo "GDS merge: $(D1_TOP_DIR)/merge_gds.log"
+	@$(PYTHON_EXE) flow/top/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(D1_TOP_LEFS) \
+	  --gds $(filter-out $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds,$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)) \
+	    $(D1_PIPE_DIR)/$(PIPE).gds \
+	  --black-box fakeram7_128x64 \
+	  --def $(D1_TOP_DIR)/final.def --out $@ > $(D1_TOP_DIR)/merge_gds.log 2>&1 \
+	  || { tail -20 $(D1_TOP_DIR)/merge_gds.log; exit 1; }
+	@tail -3 $(D1_TOP_DIR)/merge_gds.log
+
+top-d1: $(D1_TOP_DIR)/final.gds
+.PHONY: top-d1
+
+# ----------------------------------------------------------------------------
+# Layers and supply wiring against D0
+# ----------------------------------------------------------------------------
+# The shapes of every layer, and the special nets, of each level's final DEF
+# against D0's. A record, not a check: sign-off's frozen table holds the
+# layers above M4.
+
+d1-layers: $(D1_PIPE_DIR)/final.def $(D1_TOP_DIR)/final.def
+	@python3 eco/d1/compare_layers.py --lef $(TECH_LEF) $(D1_PIPE_START)/final.def $(D1_PIPE_DIR)/final.def \
+	  | tee $(D1_PIPE_DIR)/layers.txt
+	@python3 eco/d1/compare_layers.py --lef $(TECH_LEF) $(D1_TOP_START)/final.def $(D1_TOP_DIR)/final.def \
+	  | tee $(D1_TOP_DIR)/layers.txt
+.PHONY: d1-layers
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+PIPE_D1_SIGNOFF_RECORD ?=
+TOP_D1_SIGNOFF_RECORD  ?=
+TOP_D1_SIGNOFF_VARS = -D partition_views=$(D1_PIPE_DIR) -D partition_lef=$(D1_TOP_ABSTRACT) \
+                      -D partition_gds=$(D1_PIPE_DIR)/$(PIPE).gds -D d0_top=$(D1_TOP_START)
+
+pipe-d1-signoff: pipe-d1 d1-synth d1-source
+	signoff run signoff/telemetry_pipe_d1.toml -D d0_partition=$(D1_PIPE_START) -j $(PIPE_SIGNOFF_CORES) \
+	  $(if $(PIPE_D1_SIGNOFF_RECORD),--record) --out $(BUILD)/signoff/telemetry_pipe_d1
+
+top-d1-signoff: top-d1 d1-synth d1-source
+	signoff run signoff/dargaville_d1.toml $(TOP_D1_SIGNOFF_VARS) -j $(TOP_SIGNOFF_CORES) \
+	  $(if $(TOP_D1_SIGNOFF_RECORD),--record) --out $(BUILD)/signoff/dargaville_d1
+.PHONY: pipe-d1-signoff top-d1-signoff

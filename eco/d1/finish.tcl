@@ -87,12 +87,20 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out/$::env(D1_SPEF_NAME)
 }
 
+# The worst slack of every path group's worst path
+proc worst_slack {args} {
+  set worst 1e9
+  foreach path [find_timing_paths {*}$args] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
 set handle [open $out/final_metrics.txt w]
 foreach {corner delay} {slow max fast min} {
-  set path [find_timing_paths -path_delay $delay -scenes $corner]
-  set d1_path [find_timing_paths -path_delay $delay -scenes $corner -through [get_nets d1_net_*]]
   puts $handle [format "%-6s %-4s worst %8.1f ps   through the D1 nets %8.1f ps" $corner $delay \
-    [get_property $path slack] [get_property $d1_path slack]]
+    [worst_slack -path_delay $delay -scenes $corner] \
+    [worst_slack -path_delay $delay -scenes $corner -through [get_nets d1_net_*]]]
 }
 close $handle
 puts "\nD1 timing on the flow's extraction"

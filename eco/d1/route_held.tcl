@@ -13,6 +13,7 @@
 # checks placement, wiring and rules (report in D1_HELD_DRC), and writes
 # that database.
 
+source $::env(LAYOUT_TOOL_OPTIONS)
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
@@ -26,7 +27,7 @@ set block [ord::get_db_block]
 
 if {[info exists ::env(D1_HELD_ODB)]} {
   check_placement
-  set wiring_faults [check_wiring]
+  set wiring_faults [wiring_faults]
   if {$wiring_faults > 0} {
     error "[file tail $::env(D1_HELD_DEF)]: $wiring_faults wiring faults"
   }
@@ -128,7 +129,7 @@ proc outside_shapes {net} {
 # A changed net may keep its wiring from the patched DEF, and then only its
 # new pins are joined to it. Its wire outside the range must stay exactly.
 # The router routes anew a net with wire above its top layer, so kept
-# wiring above the range raises that layer; set_net_routing still asks for
+# wiring above the range raises that layer; the nets' own range still asks for
 # the range, and the checks below catch any new wire outside it.
 set kept_outside [dict create]
 set top_layer [lindex $range 1]
@@ -183,11 +184,28 @@ puts "held $held_nets nets with $held_shapes shapes in [expr {[clock seconds] - 
 # ----------------------------------------------------------------------------
 
 set start [clock seconds]
-set_routing_layers -signal $::env(D1_HELD_LAYERS)
-set_net_routing -layers $::env(D1_HELD_LAYERS) [lmap net $changed {$net getName}]
+# A net that keeps wires above the range is given guides up to its own top
+# layer, so that those wires lie inside them and stay; the others keep to
+# the range
+set_routing_layers -signal [lindex $range 0]-$top_layer
+set within {}
+set above {}
+foreach net $changed {
+  if {[dict get $kept_outside [$net getName]] eq {}} {
+    lappend within [$net getName]
+  } else {
+    lappend above [$net getName]
+  }
+}
+if {$within ne {}} {
+  route_nets_on_layers $::env(D1_HELD_LAYERS) $within
+}
+if {$above ne {}} {
+  route_nets_on_layers [lindex $range 0]-$top_layer $above
+}
 global_route -allow_congestion -critical_nets_percentage 0 -verbose
 detailed_route -bottom_routing_layer [lindex $range 0] -top_routing_layer $top_layer \
-  -output_drc $::env(D1_HELD_DRC) -no_timing -verbose 1
+  -output_drc $::env(D1_HELD_DRC) {*}$::held_route_options -verbose 1
 puts "routed [llength $changed] nets in [expr {[clock seconds] - $start}] s"
 
 # ----------------------------------------------------------------------------
@@ -202,7 +220,7 @@ if {$violations > 0} {
 }
 
 # Only the changed nets are regular now, so these checks see them alone
-set wiring_faults [check_wiring -verbose]
+set wiring_faults [wiring_faults -verbose]
 if {$wiring_faults > 0} {
   lappend faults "$wiring_faults wiring faults (opens, dead ends)"
 }

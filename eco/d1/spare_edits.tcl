@@ -11,7 +11,9 @@
 set d1_spares      [dict create]
 set d1_used        {}
 set d1_records     {}
+set d1_avoided     {}
 set d1_changed     [dict create]
+set d1_tie_nets    [dict create]
 set d1_net_counter 0
 
 # ----------------------------------------------------------------------------
@@ -35,6 +37,17 @@ proc read_spares {block file_name} {
     dict set ::d1_spares $name [list $inst $master $group $clock]
   }
   close $handle
+
+  # Spares passed over on purpose, each for a reason that the round's
+  # settings give
+  if {[info exists ::env(D1_SPARE_AVOID)]} {
+    foreach name $::env(D1_SPARE_AVOID) {
+      if {![dict exists $::d1_spares $name]} {
+        error "avoided spare $name is not a spare"
+      }
+      lappend ::d1_avoided $name
+    }
+  }
   puts "D1 round: [dict size $::d1_spares] spares listed"
 }
 
@@ -78,23 +91,33 @@ proc top_wire_layer {net} {
   return $top
 }
 
-# The changed nets are routed again on M1 to M4 alone, so a net whose wires
-# rise above M4 cannot change without changing V4 and the layers above
+# The changed nets get their new wires on M1 to M4 alone. A net whose wires
+# rise above M4 keeps them, but the router is more likely to route it anew,
+# so nets within M4 are preferred wherever there is a choice.
 set d1_top_level 4
 
 proc within_routing_layers {net} {
   expr {[top_wire_layer $net] <= $::d1_top_level}
 }
 
-# The free spare of one of the given cells nearest a point. A spare whose
-# tie net rises above M4 is passed over, since its pin leaving that net
-# would change the net's wires there.
-proc nearest_spare {masters x y} {
+# The free spare of one of the given cells nearest a point, or {} if none
+# is free. A spare whose tie net rises above M4 is passed over, since that
+# net is routed anew once a pin leaves it.
+proc nearest_spare {masters x y {must 1}} {
+  set best [nearest_spare_within $masters $x $y 1]
+  if {$best eq {} && $must} {
+    error "no free spare of $masters"
+  }
+  return $best
+}
+
+proc nearest_spare_within {masters x y low_ties} {
   set best {}
   set best_distance 1e30
   dict for {name entry} $::d1_spares {
     lassign $entry inst master
-    if {[lsearch -exact $masters $master] < 0 || [lsearch -exact $::d1_used $name] >= 0} {
+    if {[lsearch -exact $masters $master] < 0 || [lsearch -exact $::d1_used $name] >= 0
+        || [lsearch -exact $::d1_avoided $name] >= 0} {
       continue
     }
     set tie_high_level 0
@@ -103,7 +126,7 @@ proc nearest_spare {masters x y} {
         set tie_high_level 1
       }
     }
-    if {$tie_high_level} {
+    if {$low_ties && $tie_high_level} {
       continue
     }
     lassign [inst_centre $inst] sx sy
@@ -113,9 +136,6 @@ proc nearest_spare {masters x y} {
       set best_distance $distance
     }
   }
-  if {$best eq {}} {
-    error "no free spare of $masters"
-  }
   return $best
 }
 
@@ -124,9 +144,6 @@ proc nearest_spare {masters x y} {
 # ----------------------------------------------------------------------------
 
 proc mark_changed {net} {
-  if {![within_routing_layers $net]} {
-    error "[$net getName] has wires above M[set ::d1_top_level]; changing it would change the layers above"
-  }
   dict set ::d1_changed [$net getName] $net
 }
 
@@ -150,6 +167,7 @@ proc use_spare {name function inputs {served {}}} {
     set tie [$iterm getNet]
     $tie setDoNotTouch 0
     mark_changed $tie
+    dict set ::d1_tie_nets [$tie getName] $tie
   }
   set connected {}
   foreach {pin net} $inputs {
@@ -159,6 +177,10 @@ proc use_spare {name function inputs {served {}}} {
     }
     if {[$iterm getNet] ne "NULL"} {
       $iterm disconnect
+    }
+    # Another module's tie net is held too
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
     }
     $iterm connect $net
     mark_changed $net
@@ -242,12 +264,14 @@ proc write_spare_lists {used_file free_file} {
   close $handle
 }
 
-# The changed nets lose their wires, to be routed again with every other net
-# held; the list goes to the router's session
+# A tapped net keeps its wires, and the router's session joins the new pins
+# to them, so it keeps its D0 route. A tie net that lost pins is routed anew:
+# its old wire still lands on the pins that left, which shuts them to their
+# new nets. The list goes to the router's session.
 proc write_changed_nets {file_name} {
   set handle [open $file_name w]
   dict for {name net} $::d1_changed {
-    if {[$net getWire] ne "NULL"} {
+    if {[dict exists $::d1_tie_nets $name] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     puts $handle $name

@@ -158,7 +158,8 @@ def main():
         new_block = routed[first:last]
         if connections(old_block) != connections(new_block):
             fail(f"{name}: the routed DEF connects other pins than the patched DEF")
-        if not routing_text(new_block):
+        # A tie net whose every load was taken keeps its one pin and no wire
+        if not routing_text(new_block) and len(connections(new_block)) > 1:
             fail(f"{name}: no wiring in {options.routed}")
         replacements[patched_index[name][0]] = (name, patched_index[name][1], new_block)
         needed_vias |= used_vias(new_block)
