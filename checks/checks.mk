@@ -6,10 +6,13 @@
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 
 # CHECKS_REVISION=b0 checks the B0 ECO's results of both levels at the B0
-# period, c0 the C0 layouts, c1 the C1 ECO's results and d0 the D0 layouts at
-# theirs, each in a folder of its own. C1 keeps C0's constraints and pins, and
-# reads its own patched RTL and design description. D0 reads the same RTL on
-# C0's constraints, and its layouts hold spare cells.
+# period, c0 the C0 layouts, c1 the C1 ECO's results, d0 the D0 layouts and
+# d1 the D1 ECO's results at theirs, each in a folder of its own. C1 keeps
+# C0's constraints and pins, and reads its own patched RTL and design
+# description. D0 reads the same RTL on C0's constraints, and its layouts
+# hold spare cells. D1 is D0's layouts with spares connected in metal alone:
+# it reads its own patched RTL and partition constraints, keeps C0's at the
+# top, and is compared with the D0 layouts as its base.
 CHECKS_REVISION  ?= a0
 CHECK_SDC_PREFIX := constraints/dargaville
 CHECK_DESIGN     := design.json
@@ -44,6 +47,18 @@ CHECK_SDC_PREFIX := constraints/dargaville_c0
 CHECK_DESIGN     := designs/dargaville_d0.json
 CHECK_RTL        := $(shell python3 flow/common/design_files.py $(CHECK_DESIGN) files)
 PIPE_LEF         ?= $(BUILD)/telemetry_pipe_d0/telemetry_pipe.lef
+else ifeq ($(CHECKS_REVISION),d1)
+CHECK_PIPE            := telemetry_pipe_d1
+CHECK_TOP             := dargaville_d1
+CHECKS_DIR            := $(BUILD)/checks/d1
+CHECK_PERIOD           = $(D1_PERIOD)
+CHECK_SDC_PREFIX      := constraints/dargaville_c0
+CHECK_PIPE_SDC_PREFIX := constraints/telemetry_pipe_d1
+CHECK_DESIGN          := designs/dargaville_d1.json
+CHECK_RTL             := $(shell python3 flow/common/design_files.py $(CHECK_DESIGN) files)
+PIPE_LEF              ?= $(BUILD)/telemetry_pipe_d1/telemetry_pipe.lef
+CHECK_BASE_PIPE_DIR    = $(or $(D1_PIPE_START),$(BUILD)/telemetry_pipe_d0)
+CHECK_BASE_TOP_DIR     = $(or $(D1_TOP_START),$(BUILD)/dargaville_d0)
 else
 CHECK_PIPE   := telemetry_pipe
 CHECK_TOP    := dargaville
@@ -100,7 +115,7 @@ XPROP_SOURCES = $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v) \
                 $(shell python3 flow/common/design_files.py $(CHECK_DESIGN) files) \
                 tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv checks/xprop_tb.sv
 
-# The C1 RTL is the patched copy that make writes
+# The C1 and D1 RTL are patched copies that make writes
 check-xprop: $(CHECK_RTL)
 	@mkdir -p $(XPROP_DIR)
 	@printf '%s\n' $(XPROP_SOURCES) > $(XPROP_DIR)/sources.f
@@ -195,14 +210,16 @@ check-flat-timing:
 # Pipe input budget
 # ----------------------------------------------------------------------------
 # A report, not a check: the four terms of the partition's pipe input delay,
-# measured on the final netlists of both levels at the slow corner
+# measured on the final netlists of both levels at the slow corner. The
+# partition's constraints follow the top's name unless the revision has its
+# own (D1).
 
 BUDGET_DIR := $(CHECKS_DIR)/budget
 
 report-pipe-budget:
 	@mkdir -p $(BUDGET_DIR)
 	@FLAT_CORNER=slow FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PERIOD=$(CHECK_PERIOD) \
-	  FLAT_SDC_PREFIX=$(CHECK_SDC_PREFIX) \
+	  FLAT_SDC_PREFIX=$(CHECK_SDC_PREFIX)$(if $(CHECK_PIPE_SDC_PREFIX), PIPE_SDC_PREFIX=$(CHECK_PIPE_SDC_PREFIX)) \
 	  CORNER_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(FLAT_MACRO_LIBS)' \
 	  PIPE_NETLIST='$(PIPE_NETLIST)' TOP_NETLIST='$(TOP_NETLIST)' \
 	  PIPE_SPEF='$(call pipe_spef,slow)' TOP_SPEF='$(call top_spef,slow)' \
@@ -225,12 +242,13 @@ WORKLOAD_STAGE ?= $(if $(and $(wildcard $(BUILD)/$(CHECK_PIPE)/final.v),$(wildca
 WORKLOAD_NETLISTS := $(BUILD)/$(CHECK_PIPE)/$(WORKLOAD_STAGE).v $(BUILD)/$(CHECK_TOP)/$(WORKLOAD_STAGE).v
 WORKLOAD_RUN_DIR  := $(WORKLOAD_DIR)/$(WORKLOAD_STAGE)
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['bench']['files']))")
-BENCH_SOURCES := $(filter-out $(BENCH_FILES),$(wildcard tb/*_pkg.sv)) $(BENCH_FILES)
+# A patched bench replaces the released file of its name
+BENCH_SOURCES := $(filter-out $(addprefix tb/,$(notdir $(BENCH_FILES))),$(wildcard tb/*_pkg.sv)) $(BENCH_FILES)
 
 # The netlists run in the four-state simulator. Verilator reorders the kit's
 # flop primitives against clocks that leave a clock gate, so a flop behind a
 # gate takes the value that its driver loaded on the same edge.
-check-netlist-workload:
+check-netlist-workload: $(filter $(BUILD)/%,$(BENCH_FILES))
 	@mkdir -p $(WORKLOAD_RUN_DIR)
 	@rm -f $(WORKLOAD_RUN_DIR)/*.log $(WORKLOAD_RUN_DIR)/*.status
 	@for netlist in $(WORKLOAD_NETLISTS); do \
@@ -345,21 +363,23 @@ report-congestion:
 # and mutant checks. This runs it on the revision's final netlists: the
 # partition bench on the partition, the top bench on both levels. C1 loads
 # the written value plus the increment, and so does D0, which carries the C1
-# function; every earlier revision loses the increment.
+# function; every earlier revision loses the increment. D1 also stops
+# MALFORMED and DISCARDED at all ones, which only its patched benches know.
 
 COUNTERS_DIR     := $(CHECKS_DIR)/counters
-COUNTERS_OUTCOME := $(if $(filter c1 d0,$(CHECKS_REVISION)),keep_increment,write_wins)
+COUNTERS_OUTCOME := $(if $(filter c1 d0,$(CHECKS_REVISION)),keep_increment,$(if $(filter d1,$(CHECKS_REVISION)),error_stop,write_wins))
+COUNTERS_BENCHES := $(if $(filter d1,$(CHECKS_REVISION)),$(BUILD)/d1/tests/counters,tests/counters)
 
-check-counter-netlists:
+check-counter-netlists: $(filter $(BUILD)/%,$(COUNTERS_BENCHES)/counter_pipe_tb.sv $(COUNTERS_BENCHES)/counter_top_tb.sv)
 	@mkdir -p $(COUNTERS_DIR)
 	@for netlist in $(BUILD)/$(CHECK_PIPE)/final.v $(BUILD)/$(CHECK_TOP)/final.v; do \
 	  test -f $$netlist || { echo "FAIL check-counter-netlists: no netlist $$netlist"; exit 1; }; \
 	done
 	@python3 checks/kit_netlist.py $(COUNTERS_DIR)/pipe $(COUNTERS_DIR)/pipe.f $(CELL_MODELS) \
-	  -- $(BUILD)/$(CHECK_PIPE)/final.v -- tb/models/fakeram_256x64.sv tests/counters/counter_pipe_tb.sv > /dev/null
+	  -- $(BUILD)/$(CHECK_PIPE)/final.v -- tb/models/fakeram_256x64.sv $(COUNTERS_BENCHES)/counter_pipe_tb.sv > /dev/null
 	@python3 checks/kit_netlist.py $(COUNTERS_DIR)/top $(COUNTERS_DIR)/top.f $(CELL_MODELS) \
 	  -- $(BUILD)/$(CHECK_PIPE)/final.v $(BUILD)/$(CHECK_TOP)/final.v \
-	  -- tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv tests/counters/counter_top_tb.sv > /dev/null
+	  -- tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv $(COUNTERS_BENCHES)/counter_top_tb.sv > /dev/null
 	@failed=0; \
 	$(SIM_RUN) --netlist --timeout 1200 counter_pipe_tb $(COUNTERS_DIR)/pipe.f $(COUNTERS_DIR)/pipe.log \
 	  +outcome=$(COUNTERS_OUTCOME) || failed=1; \
@@ -386,9 +406,25 @@ check-counter-netlists:
 # build/LEVEL/spares.csv. The check compares the routed layout of each level
 # with that list and writes the spare map (build/LEVEL/spare_map.csv), which
 # the reach report reads. SPARES_LEVELS=pipe or top checks one level alone.
+# A metal-only revision (D1) keeps its base's list, and its round lists the
+# spares it used and those still free. Its check holds every spare to its
+# place in the base layout, the used ones to their new connections and the
+# free ones to their base connections, and its map gives each spare's status
+# and function. Its reach report counts the free spares alone.
 
 SPARES_DIR       := $(CHECKS_DIR)/spares
 SPARES_LEVELS    ?= pipe top
+ifeq ($(CHECKS_REVISION),d1)
+SPARES_COMMAND   := eco
+SPARES_PIPE_LIST  = $(CHECK_BASE_PIPE_DIR)/spares.csv
+SPARES_TOP_LIST   = $(CHECK_BASE_TOP_DIR)/spares.csv
+else
+SPARES_COMMAND   := check
+endif
+SPARES_PIPE_USED ?= $(BUILD)/$(CHECK_PIPE)/spares_used.csv
+SPARES_TOP_USED  ?= $(BUILD)/$(CHECK_TOP)/spares_used.csv
+SPARES_PIPE_FREE ?= $(BUILD)/$(CHECK_PIPE)/spares_free.csv
+SPARES_TOP_FREE  ?= $(BUILD)/$(CHECK_TOP)/spares_free.csv
 SPARES_PIPE_DEF  ?= $(BUILD)/$(CHECK_PIPE)/final.def
 SPARES_TOP_DEF   ?= $(BUILD)/$(CHECK_TOP)/final.def
 SPARES_PIPE_LIST ?= $(BUILD)/$(CHECK_PIPE)/spares.csv
@@ -400,6 +436,10 @@ SPARES_LEFS       = $(CELL_LEFS) $(call macro_lef,fakeram_256x64 fakeram7_128x64
 
 spares_check_pipe = --level $(CHECK_PIPE) $(SPARES_PIPE_DEF) $(SPARES_PIPE_LIST) $(SPARES_PIPE_MAP)
 spares_check_top  = --level $(CHECK_TOP) $(SPARES_TOP_DEF) $(SPARES_TOP_LIST) $(SPARES_TOP_MAP)
+spares_eco_pipe   = --level $(CHECK_PIPE) $(SPARES_PIPE_DEF) $(SPARES_PIPE_LIST) $(CHECK_BASE_PIPE_DIR)/final.def \
+                    $(SPARES_PIPE_USED) $(SPARES_PIPE_FREE) $(SPARES_PIPE_MAP)
+spares_eco_top    = --level $(CHECK_TOP) $(SPARES_TOP_DEF) $(SPARES_TOP_LIST) $(CHECK_BASE_TOP_DIR)/final.def \
+                    $(SPARES_TOP_USED) $(SPARES_TOP_FREE) $(SPARES_TOP_MAP)
 
 # The partition's spare area is its whole core, the top's its east region
 spares_reach_pipe = --level $(CHECK_PIPE) $(SPARES_PIPE_DEF) $(SPARES_PIPE_MAP) core u_config.
@@ -407,8 +447,8 @@ spares_reach_top  = --level $(CHECK_TOP) $(SPARES_TOP_DEF) $(SPARES_TOP_MAP) eas
 
 check-spares:
 	@mkdir -p $(SPARES_DIR)
-	@python3 checks/spare_check.py check --lef $(SPARES_LEFS) \
-	  $(foreach level,$(SPARES_LEVELS),$(spares_check_$(level))) > $(SPARES_DIR)/check.txt \
+	@python3 checks/spare_check.py $(SPARES_COMMAND) --lef $(SPARES_LEFS) \
+	  $(foreach level,$(SPARES_LEVELS),$(spares_$(SPARES_COMMAND)_$(level))) > $(SPARES_DIR)/check.txt \
 	  || { cat $(SPARES_DIR)/check.txt; exit 1; }
 	@cat $(SPARES_DIR)/check.txt
 
@@ -422,6 +462,25 @@ report-spares:
 	@cat $(SPARES_DIR)/reach.txt
 
 .PHONY: check-spares report-spares
+
+# ----------------------------------------------------------------------------
+# Supply wiring against the base layouts
+# ----------------------------------------------------------------------------
+# A metal-only revision leaves the special nets of both levels exactly as
+# its base layouts have them
+
+check-special-nets:
+	@test -n '$(CHECK_BASE_PIPE_DIR)' \
+	  || { echo "FAIL check-special-nets: revision $(CHECKS_REVISION) has no base layout"; exit 1; }
+	@failed=0; \
+	for pair in $(CHECK_BASE_PIPE_DIR)/final.def=$(BUILD)/$(CHECK_PIPE)/final.def \
+	            $(CHECK_BASE_TOP_DIR)/final.def=$(BUILD)/$(CHECK_TOP)/final.def; do \
+	  base=$${pair%%=*}; layout=$${pair#*=}; \
+	  if test -f $$base -a -f $$layout; then python3 eco/c1/special_nets.py $$base $$layout || failed=1; \
+	  else echo "FAIL check-special-nets: no layout $$base or $$layout"; failed=1; fi; \
+	done; exit $$failed
+
+.PHONY: check-special-nets
 
 # ----------------------------------------------------------------------------
 # All of them
@@ -449,4 +508,10 @@ checks-d0:
 	@failed=0; for target in $(CHECK_TARGETS) check-spares; do \
 	  $(MAKE) -s $$target CHECKS_REVISION=d0 || failed=1; done; exit $$failed
 
-.PHONY: checks checks-b0 checks-c0 checks-c1 checks-d0
+# D1 runs its own RTL on D0's layouts changed in metal alone, so its supply
+# wiring is compared with D0's as well
+checks-d1:
+	@failed=0; for target in $(CHECK_TARGETS) check-spares check-special-nets; do \
+	  $(MAKE) -s $$target CHECKS_REVISION=d1 || failed=1; done; exit $$failed
+
+.PHONY: checks checks-b0 checks-c0 checks-c1 checks-d0 checks-d1

@@ -4,6 +4,7 @@
 # Spare cells of the routed layout and their reach
 # ============================================================================
 """usage: spare_check.py check --lef LEF... --level NAME DEF SPARES MAP [--level ...]
+       spare_check.py eco --lef LEF... --level NAME DEF SPARES BASE_DEF USED FREE MAP [--level ...]
        spare_check.py reach --lef LEF... --level NAME DEF MAP core|east BLOCK [--level ...]"""
 
 import argparse
@@ -25,6 +26,8 @@ import targets
 
 SPARE_PREFIX = "spare_"
 MAP_HEADER = ["instance", "cell", "group", "clock", "x_um", "y_um"]
+STATUS_HEADER = MAP_HEADER + ["status", "function"]
+USED_HEADER = ["instance", "cell", "group", "function", "distance_um"]
 CLOCK_GATE = re.compile(r"^ICG")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 SCAN_ENABLE_PORT = "scan_en"
@@ -117,23 +120,26 @@ class Layout:
             raise SpareError(f"{path}: {len(self.nets)} nets for {section.group(1)} declared")
 
 
-def read_spares(path, label):
-    """Rows of a spare list or map, in file order."""
+def read_spares(path, label, status=False):
+    """Rows of a spare list or map, in file order. A map with status may
+    carry the status and function of each spare."""
     with open(path, newline="") as handle:
         reader = csv.reader(handle)
         header = next(reader, None)
-        if header != MAP_HEADER:
+        if header != MAP_HEADER and not (status and header == STATUS_HEADER):
             raise SpareError(f"{path}: header {header}, {','.join(MAP_HEADER)} expected")
         spares = collections.OrderedDict()
         for number, row in enumerate(reader, 2):
-            if len(row) != len(MAP_HEADER):
+            if len(row) != len(header):
                 raise SpareError(f"{path}:{number}: {len(row)} fields")
-            instance, cell, group, clock, x, y = row
+            instance, cell, group, clock, x, y = row[:len(MAP_HEADER)]
             if not instance.startswith(SPARE_PREFIX):
                 raise SpareError(f"{path}:{number}: {instance} is not named {SPARE_PREFIX}*")
             if instance in spares:
                 raise SpareError(f"{path}:{number}: {instance} listed twice")
             spares[instance] = {"cell": cell, "group": group, "clock": clock, "x": float(x), "y": float(y)}
+            if len(row) > len(MAP_HEADER):
+                spares[instance]["status"] = row[len(MAP_HEADER)]
     if not spares:
         raise SpareError(f"{path}: no {label}")
     return spares
@@ -260,9 +266,22 @@ def check_level(name, def_path, list_path, masters):
         if inserted_kinds[kind] != routed_kinds[kind]:
             faults.append(f"{short(kind)}: {inserted_kinds[kind]} inserted, {routed_kinds[kind]} routed")
 
-    # Tie nets
     present = {instance: spare for instance, spare in inserted.items()
                if instance in routed and routed[instance][0] == spare["cell"]}
+    tie_nets = find_tie_nets(present, masters, netlist, faults)
+    gates, flops = check_tied(present, masters, netlist, tie_nets, faults)
+
+    figures = {
+        "inserted": len(inserted), "routed": len(routed), "gates": gates, "flops": flops,
+        "ties": len(tie_nets), "modules": len({s["group"] for s in inserted.values() if s["group"] != "cluster"}),
+        "cluster": any(s["group"] == "cluster" for s in inserted.values()),
+        "move": max(moves.values(), default=0.0),
+        "moved": max(moves, key=moves.get) if moves else "-",
+    }
+    return layout, inserted, faults, rows, figures
+
+
+def find_tie_nets(present, masters, netlist, faults):
     tie_nets = {}
     for instance, spare in present.items():
         master = masters[spare["cell"]]
@@ -276,10 +295,14 @@ def check_level(name, def_path, list_path, masters):
                 faults.append(f"tie net {net} has {len(netlist.drivers(net))} drivers")
             else:
                 tie_nets[net] = instance
+    return tie_nets
 
-    # Gates: inputs tied, outputs open
+
+def check_tied(spares, masters, netlist, tie_nets, faults):
+    """Gates with their inputs tied and outputs open, and flops with their
+    data tied and clock and scan enable from their ports; returns the counts."""
     gates = flops = 0
-    for instance, spare in present.items():
+    for instance, spare in spares.items():
         master = masters[spare["cell"]]
         role = cell_role(master)
         if role == "gate":
@@ -307,15 +330,7 @@ def check_level(name, def_path, list_path, masters):
                     found = ", ".join(sorted(ports)) or "no port"
                     faults.append(f"flop {instance}/{pin} is reached from {found}, not from {port} alone"
                                   + (f" ({'; '.join(trace_faults[:2])})" if trace_faults else ""))
-
-    figures = {
-        "inserted": len(inserted), "routed": len(routed), "gates": gates, "flops": flops,
-        "ties": len(tie_nets), "modules": len({s["group"] for s in inserted.values() if s["group"] != "cluster"}),
-        "cluster": any(s["group"] == "cluster" for s in inserted.values()),
-        "move": max(moves.values(), default=0.0),
-        "moved": max(moves, key=moves.get) if moves else "-",
-    }
-    return layout, inserted, faults, rows, figures
+    return gates, flops
 
 
 def write_map(path, layout, inserted):
@@ -369,6 +384,243 @@ def check(options, masters):
 
 
 # ----------------------------------------------------------------------------
+# Spare check of a metal-only revision
+# ----------------------------------------------------------------------------
+# The revision starts from the base layout, in which every spare was free.
+# Each spare must stand there still, with its cell and place; a used spare
+# takes its inputs from logic and drives a load, and a free one keeps every
+# pin on its net of the base layout.
+
+def read_used(path, inserted):
+    used = collections.OrderedDict()
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != USED_HEADER:
+            raise SpareError(f"{path}: header {header}, {','.join(USED_HEADER)} expected")
+        for number, row in enumerate(reader, 2):
+            if len(row) != len(USED_HEADER):
+                raise SpareError(f"{path}:{number}: {len(row)} fields")
+            instance, cell, group, function, distance = row
+            if instance not in inserted:
+                raise SpareError(f"{path}:{number}: {instance} is not an inserted spare")
+            if instance in used:
+                raise SpareError(f"{path}:{number}: {instance} listed twice")
+            if (cell, group) != (inserted[instance]["cell"], inserted[instance]["group"]):
+                raise SpareError(f"{path}:{number}: {instance} is {short(cell)} of {group}, "
+                                 f"{short(inserted[instance]['cell'])} of {inserted[instance]['group']} when inserted")
+            if function in ("", "-"):
+                raise SpareError(f"{path}:{number}: {instance} has no function")
+            if float(distance) < 0:
+                raise SpareError(f"{path}:{number}: {instance} at a negative distance")
+            used[instance] = {"function": function, "distance": float(distance)}
+    return used
+
+
+def loads(netlist, net, instance, pin):
+    count = 0
+    for other, other_pin in netlist.others(net, instance, pin):
+        if other == "PIN":
+            count += netlist.layout.port_directions.get(other_pin) == "OUTPUT"
+        else:
+            count += netlist.direction(other, other_pin) == "INPUT"
+    return count
+
+
+def check_used(used, inserted, masters, netlist, tie_nets, faults):
+    """Inputs on driven nets, at least one off the tie nets, outputs on one net with a load.
+
+    A used gate may keep an input on a tie net as a constant: an XOR2 with
+    one input on a tie-high net serves as an inverter."""
+    for instance in used:
+        master = masters[inserted[instance]["cell"]]
+        if cell_role(master) == "tie":
+            faults.append(f"tie {instance} is listed as used")
+            continue
+        inputs = [pin for pin, direction in master.pins.items() if direction == "INPUT"]
+        tied = [pin for pin in sorted(inputs) if netlist.net(instance, pin) in tie_nets]
+        if tied and len(tied) == len(inputs):
+            faults.append(f"used {instance} has every input on a spare tie net, "
+                          + ", ".join(f"{pin} on {netlist.net(instance, pin)}" for pin in tied))
+        for pin, direction in sorted(master.pins.items()):
+            net = netlist.net(instance, pin)
+            if direction == "INPUT":
+                if net is None:
+                    faults.append(f"used input {instance}/{pin} is open")
+                elif net in tie_nets:
+                    continue
+                elif not netlist.drivers(net) and not any(
+                        other == "PIN" and netlist.layout.port_directions.get(port) == "INPUT"
+                        for other, port in netlist.layout.nets.get(net, [])):
+                    faults.append(f"used input {instance}/{pin} is on {net}, which nothing drives")
+            elif direction == "OUTPUT":
+                if net is None:
+                    faults.append(f"used output {instance}/{pin} is open")
+                elif len(netlist.drivers(net)) != 1:
+                    faults.append(f"used output {instance}/{pin} shares {net} with "
+                                  f"{len(netlist.drivers(net)) - 1} other drivers")
+                elif not loads(netlist, net, instance, pin):
+                    faults.append(f"used output {instance}/{pin} drives {net}, which has no load")
+
+
+def eco_level(name, def_path, list_path, base_path, used_path, free_path, masters):
+    """Faults, table rows and figures of one level of a metal-only revision."""
+    inserted = read_spares(list_path, "spares inserted")
+    used = read_used(used_path, inserted)
+    free = read_spares(free_path, "free spares")
+    base = Layout(base_path)
+    layout = Layout(def_path)
+    netlist = Netlist(layout, masters)
+    base_netlist = Netlist(base, masters)
+    faults = []
+
+    # Instances, masters and places against the base layout
+    routed = {instance: entry for instance, entry in layout.components.items()
+              if instance.startswith(SPARE_PREFIX)}
+    moves = {}
+    for instance, spare in inserted.items():
+        if spare["cell"] not in masters:
+            raise SpareError(f"{list_path}: {instance}: master {spare['cell']} has no LEF")
+        if instance not in base.components:
+            raise SpareError(f"{base_path}: inserted spare {instance} is not in the base layout")
+        if instance not in routed:
+            faults.append(f"{instance} ({short(spare['cell'])}) is not in the layout")
+            continue
+        master, location = routed[instance]
+        base_master, base_location = base.components[instance]
+        if master != base_master:
+            faults.append(f"{instance} is {short(master)} in the layout, {short(base_master)} in the base layout")
+        if location is None:
+            faults.append(f"{instance} is not placed")
+            continue
+        moves[instance] = math.hypot(location[0] - base_location[0], location[1] - base_location[1])
+        if moves[instance] > 0 or location[2] != base_location[2]:
+            faults.append(f"{instance} stands at ({location[0]:.3f}, {location[1]:.3f}) {location[2]}, "
+                          f"at ({base_location[0]:.3f}, {base_location[1]:.3f}) {base_location[2]} "
+                          "in the base layout")
+    for instance, (master, _) in routed.items():
+        if instance not in inserted:
+            faults.append(f"{instance} ({short(master)}) is named as a spare but was not inserted")
+
+    # Free list: every inserted spare that is not used, as it stands in the base layout
+    for instance in inserted:
+        if instance not in used and instance not in free:
+            faults.append(f"{instance} is neither used nor free")
+    for instance, spare in free.items():
+        if instance in used:
+            faults.append(f"{instance} is listed both used and free")
+            continue
+        if instance not in inserted:
+            faults.append(f"free {instance} was not inserted")
+            continue
+        listed = inserted[instance]
+        _, (x, y, _) = base.components[instance]
+        if (spare["cell"], spare["group"], spare["clock"]) != (listed["cell"], listed["group"], listed["clock"]):
+            faults.append(f"free {instance} is listed as {short(spare['cell'])} of {spare['group']} on "
+                          f"{spare['clock']}, inserted as {short(listed['cell'])} of {listed['group']} "
+                          f"on {listed['clock']}")
+        if abs(spare["x"] - x) > 5e-4 or abs(spare["y"] - y) > 5e-4:
+            faults.append(f"free {instance} is listed at ({spare['x']:.3f}, {spare['y']:.3f}), "
+                          f"at ({x:.3f}, {y:.3f}) in the base layout")
+
+    # Counts by kind
+    kinds = collections.defaultdict(collections.Counter)
+    for instance, spare in inserted.items():
+        kinds[spare["cell"]]["inserted"] += 1
+        kinds[spare["cell"]]["used" if instance in used else "free"] += 1
+    for master, _ in routed.values():
+        kinds[master]["routed"] += 1
+    rows = []
+    for kind in sorted(kinds, key=short):
+        kind_moves = [moves[i] for i, s in inserted.items() if s["cell"] == kind and i in moves]
+        count = kinds[kind]
+        rows.append((short(kind), count["inserted"], count["routed"], count["used"], count["free"],
+                     max(kind_moves, default=None)))
+        if count["inserted"] != count["routed"]:
+            faults.append(f"{short(kind)}: {count['inserted']} inserted, {count['routed']} routed")
+
+    present = {instance: spare for instance, spare in inserted.items()
+               if instance in routed and routed[instance][0] == spare["cell"]}
+    tie_nets = find_tie_nets(present, masters, netlist, faults)
+
+    # Used spares
+    check_used([i for i in used if i in present], inserted, masters, netlist, tie_nets, faults)
+
+    # Free spares: tied as before, on the nets of the base layout
+    still_free = {instance: spare for instance, spare in present.items() if instance not in used}
+    gates, flops = check_tied(still_free, masters, netlist, tie_nets, faults)
+    for instance, spare in still_free.items():
+        for pin in sorted(masters[spare["cell"]].pins):
+            net = netlist.net(instance, pin)
+            base_net = base_netlist.net(instance, pin)
+            if net != base_net:
+                faults.append(f"free {instance}/{pin} is on {net or 'no net'}, "
+                              f"on {base_net or 'no net'} in the base layout")
+
+    figures = {
+        "inserted": len(inserted), "routed": len(routed), "used": len(used), "free": len(still_free),
+        "gates": gates, "flops": flops, "ties": len(tie_nets),
+        "move": max(moves.values(), default=0.0),
+    }
+    return layout, inserted, used, faults, rows, figures
+
+
+def write_status_map(path, layout, inserted, used):
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+    with open(path, "w", newline="") as handle:
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(STATUS_HEADER)
+        for instance, spare in inserted.items():
+            master, (x, y, _) = layout.components[instance]
+            status, function = ("used", used[instance]["function"]) if instance in used else ("free", "-")
+            writer.writerow([instance, master, spare["group"], spare["clock"], f"{x:.3f}", f"{y:.3f}",
+                             status, function])
+
+
+def eco(options, masters):
+    verdicts = []
+    failed = False
+    for name, def_path, list_path, base_path, used_path, free_path, map_path in options.level:
+        if os.path.exists(map_path):
+            os.remove(map_path)
+        layout, inserted, used, faults, rows, figures = eco_level(
+            name, def_path, list_path, base_path, used_path, free_path, masters)
+
+        print(f"Spare cells of {name} ({def_path}) against {base_path}")
+        print()
+        print(f"{'Kind':<14} {'Inserted':>9} {'Routed':>9} {'Used':>6} {'Free':>6} {'Largest move um':>16}")
+        rule = f"{'-' * 14} {'-' * 9} {'-' * 9} {'-' * 6} {'-' * 6} {'-' * 16}"
+        print(rule)
+        for kind, count_in, count_out, count_used, count_free, move in rows:
+            moved = "-" if move is None else f"{move:.3f}"
+            print(f"{kind:<14} {count_in:>9,} {count_out:>9,} {count_used:>6,} {count_free:>6,} {moved:>16}")
+        print(rule)
+        print(f"{'all':<14} {figures['inserted']:>9,} {figures['routed']:>9,} {figures['used']:>6,} "
+              f"{figures['inserted'] - figures['used']:>6,} {figures['move']:>16.3f}")
+        print()
+        print(f"{counted(figures['used'], 'used spare')} ({used_path}); "
+              f"free: {counted(figures['gates'], 'gate')}, {counted(figures['flops'], 'flop')}, "
+              f"{counted(figures['ties'], 'tie net')}; largest move {figures['move']:.3f} um from the base layout")
+        for instance, entry in used.items():
+            print(f"  used {instance:<28} {short(inserted[instance]['cell']):<12} {entry['function']}")
+        for fault in faults[:20]:
+            print(f"  {fault}")
+        if len(faults) > 20:
+            print(f"  and {len(faults) - 20} more")
+        if faults:
+            failed = True
+            more = f", and {len(faults) - 1} more" if len(faults) > 1 else ""
+            verdicts.append(f"{name}: {faults[0]}{more}")
+        else:
+            write_status_map(map_path, layout, inserted, used)
+            print(f"Spare map {map_path}")
+            verdicts.append(f"{name} {figures['routed']} of {figures['inserted']} spares in place, "
+                            f"{figures['used']} used, {figures['free']} free as the base layout left them")
+        print()
+    return failed, "; ".join(verdicts)
+
+
+# ----------------------------------------------------------------------------
 # Reach report
 # ----------------------------------------------------------------------------
 
@@ -406,7 +658,7 @@ def nearest(points_x, points_y, targets_x, targets_y, chunk=50000):
 
 def reach_level(name, def_path, map_path, region, block, masters, partition, radii):
     layout = Layout(def_path)
-    spares = read_spares(map_path, "spares in the map")
+    spares = read_spares(map_path, "spares in the map", status=True)
     sizes = {master_name: master.size for master_name, master in masters.items()}
     layout.site_height = targets.sizes_site_height(sizes)
 
@@ -422,6 +674,11 @@ def reach_level(name, def_path, map_path, region, block, masters, partition, rad
     def centre(instance):
         x0, y0, x1, y1 = box(layout, instance, masters)
         return (x0 + x1) / 2, (y0 + y1) / 2
+
+    # A map with status reaches with its free spares alone
+    used = sum(spare.get("status") == "used" for spare in spares.values())
+    spares = collections.OrderedDict((instance, spare) for instance, spare in spares.items()
+                                     if spare.get("status", "free") == "free")
 
     # Grid module centres
     members = collections.defaultdict(list)
@@ -470,6 +727,9 @@ def reach_level(name, def_path, map_path, region, block, masters, partition, rad
 
     print(f"Spare reach of {name} ({def_path}, {map_path})")
     print()
+    if used:
+        print(f"{counted(len(spares), 'free spare')} of the map reach, {counted(used, 'used spare')} left out")
+        print()
     print(f"Spare area {area}: {len(sites_x):,} row sites, {len(modules)} grid modules; "
           f"worst distance from a site centre to the nearest module centre {distance[worst]:.2f} um "
           f"at ({sites_x[worst]:.3f}, {sites_y[worst]:.3f}); "
@@ -514,6 +774,10 @@ def main(argv):
     check_parser.add_argument("--lef", nargs="+", required=True)
     check_parser.add_argument("--level", nargs=4, action="append", required=True,
                               metavar=("NAME", "DEF", "SPARES", "MAP"))
+    eco_parser = commands.add_parser("eco")
+    eco_parser.add_argument("--lef", nargs="+", required=True)
+    eco_parser.add_argument("--level", nargs=7, action="append", required=True,
+                            metavar=("NAME", "DEF", "SPARES", "BASE_DEF", "USED", "FREE", "MAP"))
     reach_parser = commands.add_parser("reach")
     reach_parser.add_argument("--lef", nargs="+", required=True)
     reach_parser.add_argument("--level", nargs=5, action="append", required=True,
@@ -522,11 +786,11 @@ def main(argv):
     reach_parser.add_argument("--within", type=float, nargs="+", default=[15.0, 30.0])
     options = parser.parse_args(argv[1:])
 
-    label = "check-spares" if options.command == "check" else "report-spares"
+    label = "report-spares" if options.command == "reach" else "check-spares"
     try:
         masters = cell_census.read_lef(options.lef)
-        if options.command == "check":
-            failed, summary = check(options, masters)
+        if options.command in ("check", "eco"):
+            failed, summary = (check if options.command == "check" else eco)(options, masters)
             print(f"{'FAIL' if failed else 'PASS'} check-spares: {summary}")
             sys.exit(1 if failed else 0)
         reach(options, masters)

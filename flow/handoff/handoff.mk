@@ -14,12 +14,13 @@ HANDOFF_MODES   := func shift
 # ----------------------------------------------------------------------------
 # Revisions
 # ----------------------------------------------------------------------------
-# The routed databases of each revision, as the A0 flow, the B0 ECO and the
-# C0 flow and the C1 ECO name their folders, its functional core period and
-# its mode constraints. B0 is a timing ECO of A0 with the same ports, pins,
-# outline, clock tree and grid, C0 the same design laid out afresh, and C1 a
-# functional ECO of C0 on C0's constraints, so every revision takes the same
-# steps. The partition's views are written at the period and from the
+# The routed databases of each revision, as the A0 flow, the B0 ECO, the C0
+# and D0 flows and the C1 and D1 ECOs name their folders, its functional core
+# period and its mode constraints. B0 is a timing ECO of A0 with the same
+# ports, pins, outline, clock tree and grid, C0 the same design laid out
+# afresh, C1 a functional ECO of C0 on C0's constraints, D0 a fresh layout
+# with spare cells and D1 a metal-only ECO of D0, so every revision takes the
+# same steps. The partition's views are written at the period and from the
 # constraints of its own flow.
 
 HANDOFF_NAME_a0        := A0
@@ -66,6 +67,18 @@ HANDOFF_PIPE_PERIOD_d0 := $(or $(D0_PERIOD),888.9)
 # from the final layout
 HANDOFF_EXTRA_d0 := telemetry_pipe_spares.csv dargaville_spares.csv
 
+# D1 keeps D0's top constraints and has partition constraints of its own.
+# Its spare maps list every spare of D0 as used, with its new function, or
+# as free.
+HANDOFF_NAME_d1        := D1
+HANDOFF_PIPE_d1        ?= $(BUILD)/telemetry_pipe_d1
+HANDOFF_TOP_d1         ?= $(BUILD)/dargaville_d1
+HANDOFF_PERIOD_d1      := $(or $(D1_PERIOD),888.9)
+HANDOFF_TOP_PREFIX_d1  := constraints/dargaville_c0
+HANDOFF_PIPE_FUNC_d1   := constraints/telemetry_pipe_d1_func.sdc
+HANDOFF_PIPE_PERIOD_d1 := $(or $(D1_PERIOD),888.9)
+HANDOFF_EXTRA_d1       := telemetry_pipe_spares.csv dargaville_spares.csv
+
 HANDOFF_PIPE_FILES := final.odb final.v
 HANDOFF_TOP_FILES  := final.odb final.v final.gds
 
@@ -92,7 +105,7 @@ HANDOFF_FILES := dargaville.gds dargaville.lef dargaville.v telemetry_pipe.v \
 # ----------------------------------------------------------------------------
 # Rules of one revision
 # ----------------------------------------------------------------------------
-# $(1) revision (a0, b0, c0, c1, d0). Its databases are copied into the work folder at
+# $(1) revision (a0, b0, c0, c1, d0, d1). Its databases are copied into the work folder at
 # the start of each run, so that a rebuild of the flow meanwhile cannot mix
 # two layouts. The stamp follows their content, and the views are made again
 # only when it changed.
@@ -239,18 +252,22 @@ $(HANDOFF_DIR)/work/$(1)/check_flat_$(2)_$(3).log: $(HANDOFF_DIR)/$(1)/dargavill
 	@grep '^CHECK' $$@
 endef
 
-$(foreach revision,a0 b0 c0 c1 d0,$(eval $(call handoff_rules,$(revision))))
-$(foreach revision,a0 b0 c0 c1 d0,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+$(foreach revision,a0 b0 c0 c1 d0 d1,$(eval $(call handoff_rules,$(revision))))
+$(foreach revision,a0 b0 c0 c1 d0 d1,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
   $(eval $(call handoff_flat_check,$(revision),$(mode),$(corner))))))
 
-# Spare maps of D0, from the final layouts
-$(HANDOFF_DIR)/d0/telemetry_pipe_spares.csv: $(HANDOFF_DIR)/work/d0/inputs.stamp
-	@test -f $(HANDOFF_PIPE_d0)/spare_map.csv || { echo "handoff-d0: no spare map, run make check-spares CHECKS_REVISION=d0"; exit 1; }
-	@cp $(HANDOFF_PIPE_d0)/spare_map.csv $@
+# Spare maps of a revision with spares, from the final layouts. D1's give
+# each spare's status, used or free.
+define handoff_spare_maps
+$(HANDOFF_DIR)/$(1)/telemetry_pipe_spares.csv: $(HANDOFF_DIR)/work/$(1)/inputs.stamp
+	@test -f $(HANDOFF_PIPE_$(1))/spare_map.csv || { echo "handoff-$(1): no spare map, run make check-spares CHECKS_REVISION=$(1)"; exit 1; }
+	@cp $(HANDOFF_PIPE_$(1))/spare_map.csv $$@
 
-$(HANDOFF_DIR)/d0/dargaville_spares.csv: $(HANDOFF_DIR)/work/d0/inputs.stamp
-	@test -f $(HANDOFF_TOP_d0)/spare_map.csv || { echo "handoff-d0: no spare map, run make check-spares CHECKS_REVISION=d0"; exit 1; }
-	@cp $(HANDOFF_TOP_d0)/spare_map.csv $@
+$(HANDOFF_DIR)/$(1)/dargaville_spares.csv: $(HANDOFF_DIR)/work/$(1)/inputs.stamp
+	@test -f $(HANDOFF_TOP_$(1))/spare_map.csv || { echo "handoff-$(1): no spare map, run make check-spares CHECKS_REVISION=$(1)"; exit 1; }
+	@cp $(HANDOFF_TOP_$(1))/spare_map.csv $$@
+endef
+$(foreach revision,d0 d1,$(eval $(call handoff_spare_maps,$(revision))))
 
 handoff: handoff-a0 handoff-b0
 .PHONY: handoff
