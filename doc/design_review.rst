@@ -300,3 +300,69 @@ inputs; coverage and mutants, which read the RTL alone; and the clock fix at
 the partition pins for the top's pipe-input hold cells, which changes no
 outline, where a minimum pipe input delay above 0 would break the locked
 budget. The 3% limit on changed cells does not bind a spin laid out afresh.
+
+7 Review of the D1 metal-only ECO plan
+======================================
+
+The plan of D1 (two fixes that software sees, made on D0's routed databases
+by connecting D0's spares in metal and vias alone, specification section 20)
+was reviewed on the requirements, the released specification, RTL,
+testbenches, scripts and records, and the sign-off command's notes. The
+five findings below were checked against the released files and the plan
+was corrected. The review ran no flow, so its delays were estimates from the
+C1 and D0 records.
+
+===  ========================================================  ========  ====================================================  ================================================
+No.  Failing case                                              Severity  Fix                                                   Covered by
+===  ========================================================  ========  ====================================================  ================================================
+1    The frozen table's ``layers`` entry compares every shape  high      The changed nets are routed by the held-nets method,  The ``frozen`` check of both D1 configurations,
+     of a layer, and the planned reroute could not hold the              with every other net and the grid held as special     and the D1 run record's list of changed layers
+     layers that the plan named. The partition routes                    wiring, aiming at M1 to M4 and V1 to V3. ``layers``   and its special-net comparison with D0
+     signals on M2 to M6 beside its M5 and M6 straps, C1's               names exactly the layers held, V4 and above where
+     round on the same ``config_wdata`` nets rerouted 250                the target is met, and the grid is also compared as
+     nets, every spare is reached through V1 and M2, and the             special nets (sections 20.7 and 20.8).
+     router rips up neighbours and clock trunks whatever
+     their ``dont_touch`` or ``FIXED`` state. The check fails
+     on M2, and on M5 or M6 once a single wire moves.
+2    An all-ones detect of ``config_wdata`` that gates the     high      The write outcome follows D0's measured slack:        The D1 run record's slack table of the tapped
+     write path's increment puts two or more LVT levels and a            saturating writes only with at least 100 ps from      paths on D0 (``make d1-slack``), and D1
+     30 to 60 um trip to the cluster in series with the                  ``config_wdata`` to all six counters at the slow      sign-off's timing and flat timing
+     partition's worst C1 path (-180.3 ps before 35                      corner, else the C1 sum modulo 2^32. The counting
+     threshold swaps), and 32 new loads on nets that feed all            edge stops at all ones through the clock-gate enable
+     six counters. A metal-only change can neither resize nor            in both. D0 keeps 66.6 ps, so D1 takes the C1 sum
+     swap a cell to recover it.                                          (section 20.2).
+3    The plan's top round only read the D1 partition's         medium    The top round runs the overlap listing and its        The top D1 sign-off's routing, DRC and LVS
+     abstract, though the partition reroutes ``config_wdata``            reroute before sign-off, within the held layers       checks
+     buffer outputs in its east pin field. There the B0                  (section 20.7).
+     partition round left a short on M6 against a top wire,
+     which C1 answered with the overlap listing and a top
+     reroute.
+4    The counter benches know only ``write_wins`` and          medium    The counter benches take the D1 outcome               The counter benches with ``+outcome=error_stop``
+     ``keep_increment`` with a linear expected value and lie             ``error_stop`` from a patch in ``eco/d1/``. The       on the RTL and both D1 netlists, and the D1
+     outside ``tb/``, so the testbench patch cannot reach                model stops both error counters at all ones, and the  mutants at ``--release``
+     them, and they would fail on D1 at the MALFORMED wrap               main bench gains a written 0xFFFF_FFFF that a
+     and at DISCARDED in the clear. The plan also missed a               malformed or discarded stack then meets (section
+     third released expectation (partition 1's MALFORMED                 20.4).
+     written as 0xFFFF_FFFD, then three malformed stacks,
+     expects 0). Extra benches do not count for mutants at a
+     release, and the main bench has no error increment on a
+     written 0xFFFF_FFFF, so a mutant of the new detect could
+     survive ``--release``.
+5    D0 holds every spare gate and tie net as                  low       The round lifts the hold from the chosen spares and   The D1 round's log, and the spare check on D1
+     ``dont_touch``, and in D0's own trials the database                 their tie nets alone, and sets it again on the        (spares used and spares still free)
+     refused to change the pins of a held tie net, so the                spares still free (section 20.7).
+     round would stop at its first spare.
+===  ========================================================  ========  ====================================================  ================================================
+
+The review also found these sound: the counting edge's enable (own write,
+event while not all ones, or reset), which gives the stated outcome from
+0xFFFF_FFFE, at all ones, for a written 0xFFFF_FFFF, in reset and in scan
+shift, and leaves the other counters and all four instances alone; the
+STATUS error, which reaches ``pslverr`` through the registered error bit and
+the bridge's acknowledge with reads, resets and access timing unchanged,
+since only registers feed the decode; the spares within 15 um of
+``u_config`` (the cluster and six grid modules), which cover the inversions
+that flops with only an inverted output need, and the few gates at the top,
+which have ample spares; hold, which the new gates cannot worsen since they
+only add delay; and the equivalence of C1's patched partition with its
+reference synthesis, proved in 21 s with every point decided.

@@ -205,14 +205,18 @@ Address               Name                Access  Reset                      Con
 0x100 + 0x40*p + 4*k  COUNTER[p][k]       RW      0x0000_0000                counter k of partition p (section 5.3)
 0x200 + 4*d           DROPS[d]            RW      0x0000_0000                records dropped at a full queue towards partition d
 0x210 + 4*s           REPORTS[s]          RW      0x0000_0000                reports sent by shard s
-0x300                 STATUS              RO      core in reset or clearing
+0x300                 STATUS              RO      core in reset or clearing  bit 0, SRAM clear in progress (section 5.4). A
+                                                                             write is ignored up to D0 and ends with
+                                                                             ``pslverr`` in D1
 ====================  ==================  ======  =========================  ===================================================
 
 Every other address is unmapped: 0x00C, 0x020 to 0x0FC, counter words with
 k = 6 to 15 in each partition's 0x40-byte block, 0x220 to 0x2FC and 0x304 to
 0xFFC. An access to an unmapped address completes with ``pslverr`` 1 and
-``prdata`` 0, and has no effect. A write to STATUS is ignored and completes
-without error.
+``prdata`` 0, and has no effect. Up to D0 a write to STATUS is ignored and
+completes without error. In D1 a write to STATUS ends in the same way as an
+access to an unmapped address, with ``pslverr`` 1 and ``prdata`` 0, and has
+no effect. A read of STATUS completes without error in every revision.
 
 Configuration writes (0x000 to 0x01C) go to all four partitions at once, and
 reads return partition 0's copy. Configuration and counters are reset by the
@@ -241,8 +245,11 @@ otherwise. ``WEIGHT[15]`` is never used.
 5.3 Counters
 ------------
 
-Every counter is 32 bits wide and wraps. A write loads the written value, so
-writing 0 clears it. The counters of each partition are listed by index k.
+Every counter is 32 bits wide. A write loads the written value, so writing 0
+clears it. Up to D0 every counter wraps. In D1 MALFORMED and DISCARDED stop
+at 0xFFFF_FFFF when they count, and an increment without a write that finds
+one of them there is lost. Every other counter still wraps in D1. The
+counters of each partition are listed by index k.
 
 ==  =========  ==================================================================
 k   Name       Counts
@@ -256,8 +263,10 @@ k   Name       Counts
                cancels the notice, but not when an update cancels the write
 ==  =========  ==================================================================
 
-STACKS equals RECORDS + MALFORMED + DISCARDED once no stack is in flight. A
-malformed stack whose beat 0 arrives during the clear counts as DISCARDED.
+STACKS equals RECORDS + MALFORMED + DISCARDED once no stack is in flight. In
+D1 this holds only while neither MALFORMED nor DISCARDED has stopped at
+0xFFFF_FFFF. A malformed stack whose beat 0 arrives during the clear counts
+as DISCARDED.
 ``DROPS[d]`` adds 1 for each record dropped at a full queue towards partition
 d, up to 4 in one cycle. ``REPORTS[s]`` adds 1 for each report on
 ``reportS``. Drops and reports are registered once before these counters, so
@@ -268,8 +277,11 @@ A write and an increment can meet at a counter's edge. Up to C0 (A0, B0 and
 C0) the write wins and the increment is lost. In C1 the counter loads the
 written value plus the increment of that edge, modulo 2^32, so a write of 0
 clears it without losing the event. D0 has the interface of C1, this outcome
-included, and where this specification names C1 it covers D0 as well.
-Section 8 gives the cases.
+included, and where this specification names C1 it covers D0 as well. D1
+keeps the same sum for every counter, MALFORMED and DISCARDED included, so a
+write of 0xFFFF_FFFF that meets an increment of one of them loads 0. Only an
+increment without a write of its own counter stops at 0xFFFF_FFFF. Section 8
+gives the cases.
 
 5.4 Status
 ----------
@@ -317,7 +329,8 @@ Condition                                 Outcome at the ports
 First APB access after ``rst_n`` rises    It either ends with ``pslverr`` and no effect, or completes
                                           normally. An access answered with ``pslverr`` has no effect.
                                           Accesses whose setup phase begins 4 or more ``pclk`` cycles
-                                          after ``rst_n`` rises complete normally.
+                                          after ``rst_n`` rises complete normally. In D1 a STATUS write
+                                          ends with ``pslverr`` in either case (section 8).
 ``presetn`` low                           ``pready`` and ``pslverr`` are 0 and no access is taken. The
                                           data path and the registers are unaffected.
 First APB access after ``presetn`` rises  It completes normally (section 4), with extra wait cycles while
@@ -363,11 +376,15 @@ Record at a full queue being popped       The record is dropped. Fullness is jud
 Records of several pipes, one partition   Served round-robin. The pointer moves past the source served. Records
                                           from one pipe stay in order. Across pipes the order is otherwise free.
 Counter increment and a write, one cycle  Up to C0 (A0, B0 and C0) the write wins and the increment is lost.
-                                          In C1 and D0 the counter loads the written value plus the increment
+                                          In C1, D0 and D1 the counter loads the written value plus the increment
                                           of that cycle, modulo 2^32. For DROPS and REPORTS both apply at the
                                           counter's own edge, one cycle after the drop or report. The C1 sum
                                           takes the write data of the counter's own access (cases below the
                                           table).
+Error counter increment at 0xFFFF_FFFF    Applies to MALFORMED and DISCARDED with no write of the same counter
+                                          at that edge. Up to D0 the counter wraps to 0. In D1 it stays at
+                                          0xFFFF_FFFF and the increment is lost, also while another word is
+                                          written in the same cycle.
 Configuration write during traffic        An update whose stage 1 falls at least 3 ``clk`` cycles after the
                                           write reaches the partition uses the new value. At the ports: a stack
                                           whose beat 0 arrives after the write's ``pready`` uses the new value,
@@ -379,22 +396,39 @@ Core reset and acknowledge, one cycle     The reset wins and the transfer ends w
                                           have been performed, and the core reset clears it (section 7).
 APB access during an APB reset            Not taken. ``pready`` stays 0 until the slave leaves reset.
 Unmapped address                          ``pslverr`` 1, ``prdata`` 0, no effect.
+STATUS write                              Up to D0 the write is ignored and completes without error. In D1 it
+                                          ends with ``pslverr`` 1 and ``prdata`` 0 and has no effect. Its wait
+                                          states are those of every core register access in both.
+STATUS read                               Completes without error and returns STATUS in every revision.
+STATUS write, first ``pclk`` cycle after  Up to D0 it ends with ``pslverr`` and no effect or completes without
+``rst_n`` rises                           error, as any access in that cycle may (section 7). In D1 it ends
+                                          with ``pslverr`` 1 and ``prdata`` 0 and has no effect either way.
 Reports of several shards                 Each shard has its own port, so reports of different ports have no
                                           mutual order. Within one port, reports follow the shard's scores.
 ========================================  ======================================================================
 
-The cases below fix the counter outcome for verification. Each write meets
-the increment shown at the counter's own edge.
+The cases below fix the counter outcome for verification. Each row gives the
+value of the named counter after the edge of the increment shown. A write
+meets that increment at the counter's own edge, and "no access" means that
+no APB access meets it.
 
-===========================================================================  =========  ===========  ===========
-Access                                                                       Increment  A0, B0, C0   C1 and D0
-===========================================================================  =========  ===========  ===========
-STACKS write of 0x0000_0000                                                  1 stack    0x0000_0000  0x0000_0001
-``DROPS[d]`` write of 0x0000_0007                                            1 drop     0x0000_0007  0x0000_0008
-``DROPS[d]`` write of 0xFFFF_FFFF                                            4 drops    0xFFFF_FFFF  0x0000_0003
-``REPORTS[s]`` write of 0x0000_0000 after an AGE_LIMIT write of 0x0000_1000  1 report   0x0000_0000  0x0000_0001
-===========================================================================  =========  ===========  ===========
+==============================================================================  =================  ===========  ===========  ===========
+Access                                                                          Increment          A0, B0, C0   C1 and D0    D1
+==============================================================================  =================  ===========  ===========  ===========
+STACKS write of 0x0000_0000                                                     1 stack            0x0000_0000  0x0000_0001  0x0000_0001
+``DROPS[d]`` write of 0x0000_0007                                               1 drop             0x0000_0007  0x0000_0008  0x0000_0008
+``DROPS[d]`` write of 0xFFFF_FFFF                                               4 drops            0xFFFF_FFFF  0x0000_0003  0x0000_0003
+``REPORTS[s]`` write of 0x0000_0000 after an AGE_LIMIT write of 0x0000_1000     1 report           0x0000_0000  0x0000_0001  0x0000_0001
+No access, MALFORMED at 0xFFFF_FFFE                                             1 malformed stack  0xFFFF_FFFF  0xFFFF_FFFF  0xFFFF_FFFF
+No access, MALFORMED at 0xFFFF_FFFF                                             1 malformed stack  0x0000_0000  0x0000_0000  0xFFFF_FFFF
+No access, DISCARDED at 0xFFFF_FFFF                                             1 discarded stack  0x0000_0000  0x0000_0000  0xFFFF_FFFF
+DISCARDED at 0xFFFF_FFFF, MALFORMED written with 0x0000_0000                    1 discarded stack  0x0000_0000  0x0000_0000  0xFFFF_FFFF
+DISCARDED write of 0xFFFF_FFFF                                                  1 discarded stack  0xFFFF_FFFF  0x0000_0000  0x0000_0000
+MALFORMED write of 0xFFFF_FFFE                                                  1 malformed stack  0xFFFF_FFFE  0xFFFF_FFFF  0xFFFF_FFFF
+MALFORMED write of 0x0000_0005                                                  1 malformed stack  0x0000_0005  0x0000_0006  0x0000_0006
+No access, UPDATES at 0xFFFF_FFFF                                               1 update           0x0000_0000  0x0000_0000  0x0000_0000
+==============================================================================  =================  ===========  ===========  ===========
 
 The top counters take the write data of their own access. The configuration
-bus still holds the AGE_LIMIT data in the last case, and a counter must
-never load it (0x0000_1001).
+bus still holds the AGE_LIMIT data in the ``REPORTS[s]`` case, and a counter
+must never load it (0x0000_1001).

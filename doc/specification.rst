@@ -249,7 +249,8 @@ following cases.
 
 Every stack whose beat 0 arrives outside reset adds 1 to STACKS on that beat.
 It then adds 1 to exactly one of RECORDS, MALFORMED or DISCARDED, so that
-STACKS equals their sum.
+STACKS equals their sum. In D1 the sum holds only while neither error
+counter has stopped at all ones (section 20.1).
 
 5 Record and reduction
 ======================
@@ -550,9 +551,11 @@ no reset, because the handshake qualifies them.
 
 Configuration holds the weight table (16 weights of 8 bits), the age limit
 (13 bits, ticks), the age-out enable and the three score shifts. A write goes
-to all four partitions at once. Counters are 32 bits, wrap and are loaded by a
-write. The partition counts stacks, records, malformed and discarded stacks,
-updates and age-outs, and its counters are read over the configuration bus.
+to all four partitions at once. Counters are 32 bits and are loaded by a
+write. Up to D0 every counter wraps. In D1 the partition's MALFORMED and
+DISCARDED stop at all ones, and the others still wrap (section 20). The
+partition counts stacks, records, malformed and discarded stacks, updates
+and age-outs, and its counters are read over the configuration bus.
 The top counts drops by destination partition and reports by shard. The
 interface specification gives the register map, the bus timing and the outcome
 of every access that meets another event.
@@ -1350,9 +1353,10 @@ new base layers, as C1 did (section 18.7). D0 is the next all-layer spin. It
 carries the C1 function, synthesized and laid out afresh at 888.9 ps on the
 C0 outlines, and adds spare cells at both levels. D0 is the base of a later
 change D1, which will alter metal and vias alone, keep every cell of D0 in
-place and be planned from D0's spare map. The figures of this section are
-planned, except where a run is named. The D0 run record gives the measured
-results, among them the utilization, the slack and the hold cells.
+place and be planned from D0's spare map (section 20). The figures of this
+section are planned, except where a run is named. The D0 run record gives
+the measured results, among them the utilization, the slack and the hold
+cells.
 
 19.1 Source and differences from C0
 -----------------------------------
@@ -1720,3 +1724,289 @@ proofs and the hand-off views.
 The utilization check accepts the partition from 53.0% to 57.5% (section
 17.2). C0's 54.23%, 0.55 points of spares, the C1 logic and the hold repair
 on the routed wires give 55.24% (release run 5).
+
+20 D1 metal-only ECO
+====================
+
+D1 is a metal-only ECO of D0 and the block's first change made in metal and
+vias alone. It starts from D0's routed databases at both levels and keeps
+every cell of D0 in its place, with its size and threshold, the fill and tie
+cells included. It makes two fixes that were requested after D0's base
+layers had been taken as final, by connecting D0's spare cells (section 19).
+The figures of this section are planned, except the slack of section 20.2,
+which was measured on D0's routed partition. The D1 run record gives the
+results of both rounds.
+
+20.1 Fixes
+----------
+
+The first fix is in each partition. The error counters MALFORMED and
+DISCARDED stop at 0xFFFF_FFFF when they count, instead of wrapping to 0, so
+that software can tell a large error count from one that has wrapped. An
+increment without a write that finds one of them at 0xFFFF_FFFF is lost.
+STACKS, RECORDS, UPDATES and AGEOUTS in the partition, and ``DROPS[d]`` and
+``REPORTS[s]`` at the top, still wrap.
+
+The second fix is at the top. A write to STATUS, which is read-only, ends
+with ``pslverr`` 1 and ``prdata`` 0 and has no effect, as an access to an
+unmapped address does. D0 ignores such a write and completes it without
+error. A read of STATUS, every other access, the reset behaviour and the
+wait states of every access stay as in D0.
+
+The table sets the changed outcomes against D0, where W is the written value
+and n the increment. The interface specification gives the register map in
+section 5 and the cases that verification checks in section 8.
+
+==============================================  ==========================  ==========================
+Case                                            D0                          D1
+==============================================  ==========================  ==========================
+MALFORMED or DISCARDED at 0xFFFF_FFFF, an       wraps to 0x0000_0000        stays at 0xFFFF_FFFF, the
+increment without a write                                                   increment is lost
+Write to MALFORMED or DISCARDED that meets one  (W + n) mod 2^32            (W + n) mod 2^32
+of its increments                                                           (section 20.2)
+Any other counter at 0xFFFF_FFFF, an increment  wraps to 0x0000_0000        wraps to 0x0000_0000
+Write to STATUS                                 ignored, no error           ``pslverr`` 1, ``prdata``
+                                                                            0, no effect
+Read of STATUS                                  the status, no error        as in D0
+==============================================  ==========================  ==========================
+
+Every stack still adds 1 to STACKS and to exactly one of RECORDS, MALFORMED
+and DISCARDED (section 4.3). Up to D0, STACKS therefore equals RECORDS +
+MALFORMED + DISCARDED modulo 2^32 once no stack is in flight. In D1 this
+holds only while neither error counter has stopped. Software that checks the
+sum must treat a value of 0xFFFF_FFFF in either error counter as a count
+that may have stopped.
+
+No register, flip-flop, port, clock gate, SRAM or clock is added, so the scan
+chains are D0's.
+
+20.2 Write outcome
+------------------
+
+A write to an error counter that meets one of its increments can take one of
+two outcomes in D1.
+
+* Outcome (A) loads the written value plus the increment, except that a
+  write of 0xFFFF_FFFF that meets an increment loads 0xFFFF_FFFF, so that a
+  write saturates like the count.
+* Outcome (C) loads the written value plus the increment modulo 2^32, as in
+  C1 and D0.
+
+Outcome (A) needs an all-ones detect of ``config_wdata`` in the write path.
+That puts 32 new loads on nets that feed all six counters, and two or more
+gate levels and a trip to the spare cluster in series with the C1 sum. C1's
+partition round needed 35 threshold swaps to close that path (section 19.2),
+and a metal-only change can neither swap a threshold nor resize a cell. (A)
+was therefore to be taken only if D0's routed partition kept at least 100 ps
+of setup slack from ``config_wdata`` to the count flops of all six counters.
+
+The table gives the slack measured on D0's routed partition in ``func`` mode
+at the slow corner, with sign-off's extracted wires (``make d1-slack``). The
+last column is the slack into the clock gates' enables of the two error
+counters, which carry the stop at all ones (section 20.3). Every worst path
+from any start begins at a ``config_addr`` bit.
+
+===========  ======================  ======================  =====================
+Counter      From ``config_wdata``   From any start to the   From any start to the
+             to the count flops      count flops (ps)        clock-gate enable
+             (ps)                                            (ps)
+===========  ======================  ======================  =====================
+STACKS       95.7                    55.2
+RECORDS      92.8                    63.8
+MALFORMED    97.0                    51.1                    163.5
+DISCARDED    89.8                    44.4                    223.7
+UPDATES      66.6                    55.3
+AGEOUTS      85.1                    60.1
+===========  ======================  ======================  =====================
+
+The worst slack from ``config_wdata`` is 66.6 ps, at UPDATES, well short of
+the 100 ps rule. Outcome (A) would put the detect in series with that path,
+since the one sum feeds every counter's load path (section 18.3), and no
+choice of spares or routes can win back what sizing and threshold swaps
+recovered in C1. D1 therefore takes outcome (C).
+
+A write to MALFORMED or DISCARDED that meets one of its increments loads the
+written value plus the increment modulo 2^32, as in C1. A write of
+0xFFFF_FFFE that meets an increment loads 0xFFFF_FFFF, and a write of
+0xFFFF_FFFF that meets an increment loads 0, from which the counter counts on.
+Only an increment without a write of its own counter stops at all ones. An
+increment that finds its counter at all ones while another word is written
+is lost, as it is without any access.
+
+20.3 Logic
+----------
+
+In the partition, each error counter's clock gate is enabled by the
+counter's own write, by its event while its bits are not all ones, or by the
+reset. Up to D0 the event enables it at any value. With the enable low the
+count flops keep their value, so the count stops there, while the load path
+and its C1 sum stay as in D0. The new term lies on the clock-gate enable,
+which has the most slack in the table above, and adds no load to
+``config_wdata``.
+
+The all-ones detect of each error counter's own 32 bits is built from spare
+cells. D0's synthesis shares one carry chain between the C1 write sum and
+the increment, so no net of the netlist holds the carry into bit 31 alone.
+One net equals the AND of bits 0 to 30 while the counter is not written,
+and a write opens the clock gate whatever the detect says, so the first
+round reused it. Its arrival follows ``config_addr`` through the write
+select, however, and the clock gate's enable missed setup by 115.8 ps. The
+detect therefore ANDs the 32 bits' true values in a tree of spare AND gates.
+The kit's scan flops give only an inverted output (section 19.7), and the
+true value is taken from an inverter of D0's own where one exists (21 bits
+of MALFORMED, 15 of DISCARDED). The other 28 bits take a spare inverter or a
+spare XOR2 with one input on a tie-high net. With one inverter and one AND2
+a counter for the enable term, the two detects take 63 spares, 58 of them
+from the cluster beside ``u_config`` (section 19.4) and 5 from two grid
+modules.
+
+At the top, the register file's registered error bit of the access,
+``read_error``, also takes ``status_hit & access_write``. A STATUS write then
+returns its error through the bridge's acknowledge like an access to an
+unmapped address, with the same wait states. The decode's inputs are
+registers. The STATUS hit enters the OR of the address misses that feeds
+``read_error``, and that one input moves to ``status_hit &
+~access_write``, from one spare AND2 beside ``u_registers`` whose other
+input is an inverted copy of ``access_write`` that D0 already buffers
+there. The hit's other loads, the read data among them, keep the plain
+hit.
+
+20.4 Source and testbench
+-------------------------
+
+The RTL is ``rtl/`` with the C1 patch (``eco/c1/rtl.patch``) and then
+``eco/d1/rtl.patch`` applied to a copy, which ``make d1-source`` writes in
+``build/d1/rtl``. The same target applies ``eco/d1/tb.patch`` to a copy of
+``tb/`` and ``eco/d1/counters.patch`` to a copy of the counter benches.
+``rtl/``, ``tb/`` and ``tests/`` stay as released.
+
+The patched reference model stops both error counters at all ones. That
+changes three released expectations of the testbench.
+
+* A STATUS write ends with ``pslverr``.
+* DISCARDED written as 0xFFFF_FFFF stays there on its next discard.
+* Partition 1's MALFORMED, written as 0xFFFF_FFFD and then counting three
+  malformed stacks, ends at 0xFFFF_FFFF instead of 0.
+
+The main bench also gains a case in which a written 0xFFFF_FFFF then meets a
+malformed or a discarded stack, because only the main bench counts for
+mutants at a release. The counter benches take a third outcome,
+``+outcome=error_stop``, besides ``write_wins`` and ``keep_increment``.
+
+20.5 Kept from D0
+-----------------
+
+The table lists what D1 keeps from D0 and how each item is held.
+
+======================================  =============================================================
+Item                                    Held by
+======================================  =============================================================
+Outline, ports, pins and pin order      the frozen table against D0's routed database
+Every cell with its place, size and     the round changes no cell, so sign-off counts no cell added,
+threshold, fill and tie cells included  removed, resized or moved
+Clock tree                              the frozen table
+Base layers and the held metal layers   the frozen table (section 20.8)
+Power grid                              the held layers, and the run record compares the special nets
+                                        of D0 and D1
+SRAMs                                   the round adds, removes and moves none
+Scan chains                             the round adds no flip-flop
+Constraints                             D0's, except the partition's pipe-input budget (below)
+======================================  =============================================================
+
+D1's partition constraints take the input delay on ``pipe_*`` that ``make
+report-pipe-budget`` measures on D0's routed layouts, in place of the C0
+figure of 547 ps that D0 kept (section 19.1). The worst instance pin,
+``u_pipe3/pipe_data[5]``, takes 550.1 ps there, and its four terms rounded
+up to whole picoseconds, as C0's were, give 551 ps. D1 changes no clock or
+pipe-input wire, so the figure stands for D1's layouts too.
+
+20.6 Rules of a metal-only change
+---------------------------------
+
+A metal-only change can do the following.
+
+* Move a spare gate's inputs from its tie net to logic, and connect its
+  output.
+* Reroute the nets that it changes.
+* Mend the timing of a changed net with spare buffers.
+
+It cannot add, remove, move or resize a cell, swap a threshold, or add fill
+or tie cells, since each of these changes base layers. Timing is therefore
+recovered only by the choice of spares and by their routes. A change in the
+top's west channel or in a horizontal channel between partitions has no
+spares (section 19.5) and needs new base layers. Section 19.7 gives what
+each kind of spare offers.
+
+20.7 ECO round
+--------------
+
+One script for each level reads D0's routed database and finds by query the
+nets that it taps (the error counters' bits and clock-gate enables in the
+partition, the data input of ``read_error`` at the top) and the nearest free
+spares of each kind. D0 holds every spare gate and tie net as
+``dont_touch``, and the database refuses to change the pins of a held tie
+net, as D0's first insertions showed. The round therefore lifts the hold
+from the chosen spares and their tie nets alone, moves the inputs, connects
+the outputs, and sets the hold again on the spares still free. It places,
+legalizes, sizes, buffers and removes no cell.
+
+The router rips up neighbouring nets and clock trunks whatever their
+``dont_touch`` or ``FIXED`` state, so a reroute on the database would not
+hold the other layers. The changed nets are routed by the held-nets method
+instead. In a scratch session read from the DEF, every other net and the
+grid are held as special wiring, the changed nets are routed on M2 to M4,
+and their wiring is spliced into the patched DEF. A tapped net keeps its D0
+wires and gains a branch to its new pin. A tie net that loses pins is routed
+anew, since its old wire still lands on them, so a spare whose tie net rises
+above M4 is passed over. The round writes the spares that it
+used, with instance, kind and new function, and the spare map of those still
+free, which the hand-off carries.
+
+The partition round is made once and serves all four instances. The top
+round takes the D1 partition's abstract and timing views. The partition's
+reroute can reach its east pin field, where the B0 partition round left a
+short against a top wire (section 16). The top round therefore lists the
+overlaps between its wires and the D1 partition's metal, and reroutes those
+nets within the held layers before sign-off, as C1's top round did (section
+18.6).
+
+20.8 Mask layers
+----------------
+
+The target is a change confined to M1 to M4 and vias V1 to V3 at both
+levels. V4 and every layer above it then stay as in D0, and with them the
+partition's supply straps on M5 and M6 and the top's mesh on M7 to M9. The
+frozen table of each sign-off configuration holds ``base_layers`` and names
+the held layers in ``layers``.
+
+The rounds meet the target. The table gives the layers whose shapes differ
+from D0's, compared shape by shape by ``make d1-layers``.
+
+=========  ===========================  ===========================  ==================
+Level      Changed layers               Held layers (``layers``)     Nets with changes
+=========  ===========================  ===========================  ==================
+Partition  M1 to M4, V1 to V3           V4, M5, V5, M6               146
+Top        M1 to M3, V1 and V2          V4 and every layer to M9     4
+=========  ===========================  ===========================  ==================
+
+The masks of D1 therefore differ from D0's in M1 to M4 and V1 to V3 alone,
+the cell layers and every layer from V4 up being D0's.
+
+20.9 Sign-off
+-------------
+
+Each level of D1 has its own sign-off configuration,
+``signoff/telemetry_pipe_d1.toml`` and ``signoff/dargaville_d1.toml``. Each
+includes the C0 locked limits (clock, period, outline and die area), takes
+the D1 RTL with its reference synthesis for the equivalence check, and runs
+the patched testbench and the counter benches with ``+outcome=error_stop``.
+Its frozen table against D0's routed database keeps ``ports``, ``pins``,
+``pin_order``, ``outline``, ``clock_tree`` and ``base_layers``, and its
+``layers`` entry names the held layers. Cells added, removed, resized and
+moved are 0 by construction.
+
+Each D1 netlist is proved equal to the D1 RTL, every compare point decided.
+The run record compares the special nets with D0's. D1's own checks are
+D0's, with flat timing at 888.9 ps, the netlist workload and the counter
+benches on both D1 netlists, and the spare check on D1, which counts the
+spares used and those still free.
