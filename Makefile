@@ -126,13 +126,15 @@ $(eval $(call final_equivalence_rules,top-d1,dargaville_d1,$(BUILD)/dargaville_d
 # its run, then the top on the routed partition. Then the B0 ECO rounds from
 # the routed A0 databases, the partition before the top, and their sign-off.
 # Then C0, laid out afresh, the partition before the top, the C1 ECO
-# rounds on the routed C0 databases, and D0, laid out afresh with spares.
-# Last of each, the project's own checks.
+# rounds on the routed C0 databases, D0, laid out afresh with spares, and the
+# D1 metal-only rounds on the routed D0 databases. Last of each, the
+# project's own checks.
 # Every step runs, and the target fails at the end if any step failed.
 # SIGNOFF_RECORD=1 renews runs/signoff.csv with every level's figures. make
 # signoff-released runs A0 and B0 alone, make signoff-derivatives C0 and
-# C1 and make signoff-d0 D0, so that the three can run side by side;
-# signoff-c0 and signoff-c1 run one revision.
+# C1 and make signoff-spares D0 and then the D1 rounds on the D0 databases
+# of the same build, so that the three can run side by side; signoff-c0,
+# signoff-c1, signoff-d0 and signoff-d1 run one revision.
 
 SIGNOFF_RECORD ?=
 SIGNOFF_STEPS_RELEASED := \
@@ -175,14 +177,29 @@ SIGNOFF_STEPS_D0 := \
   "-k equiv-final-pipe-d0 equiv-final-top-d0" \
   "handoff-d0"
 
-signoff:             SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED) $(SIGNOFF_STEPS_C0) $(SIGNOFF_STEPS_C1) $(SIGNOFF_STEPS_D0)
+# D1 starts from the D0 databases of the same build, and its release bars
+# run in folders of their own
+SIGNOFF_STEPS_D1 := \
+  "d1-slack pipe-d1 pipe-d1-picture" \
+  "pipe-d1-signoff PIPE_D1_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
+  "top-d1 top-d1-picture" \
+  "top-d1-signoff TOP_D1_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
+  "-k checks-d1 d1-layers" \
+  "-k equiv-final-pipe-d1 equiv-final-top-d1" \
+  "handoff-d1" \
+  "pipe-d1-release" \
+  "top-d1-release"
+
+signoff:             SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED) $(SIGNOFF_STEPS_C0) $(SIGNOFF_STEPS_C1) $(SIGNOFF_STEPS_D0) $(SIGNOFF_STEPS_D1)
 signoff-released:    SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED)
 signoff-c0:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_C0)
 signoff-c1:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_C1)
 signoff-d0:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_D0)
+signoff-d1:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_D1)
+signoff-spares:      SIGNOFF_STEPS := $(SIGNOFF_STEPS_D0) $(SIGNOFF_STEPS_D1)
 signoff-derivatives: SIGNOFF_STEPS := $(SIGNOFF_STEPS_C0) $(SIGNOFF_STEPS_C1)
 
-signoff signoff-released signoff-c0 signoff-c1 signoff-d0 signoff-derivatives:
+signoff signoff-released signoff-c0 signoff-c1 signoff-d0 signoff-d1 signoff-spares signoff-derivatives:
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== make $$step: $$(date -u +%H:%M:%S)"; \
@@ -191,4 +208,4 @@ signoff signoff-released signoff-c0 signoff-c1 signoff-d0 signoff-derivatives:
 	echo "== done: $$(date -u +%H:%M:%S)"; \
 	test $$failed -eq 0
 
-.PHONY: signoff signoff-released signoff-c0 signoff-c1 signoff-d0 signoff-derivatives
+.PHONY: signoff signoff-released signoff-c0 signoff-c1 signoff-d0 signoff-d1 signoff-spares signoff-derivatives

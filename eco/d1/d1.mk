@@ -313,3 +313,35 @@ top-d1-signoff: top-d1 d1-synth d1-source
 	signoff run signoff/dargaville_d1.toml $(TOP_D1_SIGNOFF_VARS) -j $(TOP_SIGNOFF_CORES) \
 	  $(if $(TOP_D1_SIGNOFF_RECORD),--record) --out $(BUILD)/signoff/dargaville_d1
 .PHONY: pipe-d1-signoff top-d1-signoff
+
+# The release bars of both levels, each in a folder of its own
+pipe-d1-release: pipe-d1 d1-synth d1-source
+	signoff run signoff/telemetry_pipe_d1.toml -D d0_partition=$(D1_PIPE_START) -j $(PIPE_SIGNOFF_CORES) \
+	  --release --out $(BUILD)/signoff-release/telemetry_pipe_d1
+
+top-d1-release: top-d1 d1-synth d1-source
+	signoff run signoff/dargaville_d1.toml $(TOP_D1_SIGNOFF_VARS) -j $(TOP_SIGNOFF_CORES) \
+	  --release --out $(BUILD)/signoff-release/dargaville_d1
+.PHONY: pipe-d1-release top-d1-release
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+# Placement of each level with the spares that D1 connected marked apart
+# from those still free, drawn by KLayout from the final DEF
+
+D1_PIPE_PICTURE := doc/layout_telemetry_pipe_d1.png
+D1_TOP_PICTURE  := doc/layout_dargaville_d1.png
+
+$(D1_PIPE_PICTURE): $(D1_PIPE_DIR)/final.def $(D1_PIPE_DIR)/final.odb flow/d0/spare_picture.py
+	$(PYTHON_EXE) flow/d0/spare_picture.py --def $< --lef $(CELL_LEFS) $(call macro_lef,fakeram_256x64) \
+	  --used $(D1_PIPE_DIR)/spares_used.csv --out $@
+
+$(D1_TOP_PICTURE): $(D1_TOP_DIR)/final.def $(D1_TOP_DIR)/final.odb flow/d0/spare_picture.py
+	$(PYTHON_EXE) flow/d0/spare_picture.py --def $< --width 200 \
+	  --lef $(CELL_LEFS) $(call macro_lef,fakeram7_128x64) $(D1_TOP_ABSTRACT) \
+	  --used $(D1_TOP_DIR)/spares_used.csv --out $@
+
+pipe-d1-picture: $(D1_PIPE_PICTURE)
+top-d1-picture: $(D1_TOP_PICTURE)
+.PHONY: pipe-d1-picture top-d1-picture
