@@ -48,6 +48,11 @@ ci-signoff-c1: c1-source
 	signoff run signoff/dargaville_c1.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff-ci-c1
 
+# D1's sources and benches, on the RTL and testbench that D1's patches write
+ci-signoff-d1: d1-source
+	signoff run signoff/dargaville_d1.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff-ci-d1
+
 ci-top-early: $(TOP_EARLY_INPUT) $(TOP_EARLY_DEPS)
 	signoff run signoff/dargaville.toml --early $(TOP_EARLY_INPUT) -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff-early-top
@@ -62,7 +67,7 @@ ci-d0-place:
 	$(MAKE) --no-print-directory pipe-d0-place pipe-d0-check-floorplan
 
 CI_STEPS := ci-signoff-top ci-signoff-pipe ci-pipe-place ci-pipe-equiv \
-            ci-pipe-early ci-pipe-floorplan ci-top-early ci-signoff-c1 ci-d0-place
+            ci-pipe-early ci-pipe-floorplan ci-top-early ci-signoff-c1 ci-signoff-d1 ci-d0-place
 
 ci: $(CI_STEPS)
 
