@@ -680,3 +680,72 @@ D0's insertion at the port registers.
 
 D0's sign-off figures, its chain lengths and the spare counts of its final
 layouts are given in the D0 run record.
+
+14 Revision D1
+==============
+
+D1 is D0 with two fixes made in metal and vias alone (Dargaville-INT
+Specification, section 20). In each partition the error counters MALFORMED
+and DISCARDED stop at 0xFFFF_FFFF, and at the top a write to STATUS ends
+with ``pslverr`` 1. Every other outcome, the ports, the register map's
+addresses, the port budgets at the top, the clocks, the resets, the scan
+chains and the supply scheme are D0's. The interface specification gives the
+D1 outcomes beside those of earlier revisions in its counters section, its
+register map and its table of requests that meet.
+
+14.1 What D1 keeps
+------------------
+
+D1 keeps every cell of D0 in its place with its size and threshold, fill
+and tie cells included, so the base layers of both levels are D0's. Its
+outline, pins, pin order and ports are D0's, and sign-off's frozen table
+holds them against D0's routed databases, with the clock trees. The
+partition's abstract has D0's outline and pins, and its obstructions differ
+only where the partition's round rerouted nets on M1 to M4 inside it. The
+top's abstract is D0's. The power grid's special nets of both levels are
+byte-equal to D0's (``make checks-d1``).
+
+The partition's own constraints take a pipe-input budget of 551 ps,
+measured on D0's layouts, in place of the 547 ps that C0 and D0 used
+(Dargaville-INT Specification, section 20.5). The top's budgets and its
+constraints are D0's.
+
+14.2 Masks
+----------
+
+The table gives the layers whose shapes differ from D0's. Every other mask,
+the cell layers and every layer from V4 up among them, is D0's.
+
+==========  ===========================  ======================================
+Level       Layers that differ from D0   Change
+==========  ===========================  ======================================
+Partition   M1, V1, M2, V2, M3, V3, M4   63 spare gates connected, 146 nets
+                                         with new wiring, beside the counters
+Top         M1, V1, M2, V2, M3           one spare AND2 connected, 4 nets with
+                                         new wiring beside ``u_registers``
+==========  ===========================  ======================================
+
+A chip that carries D0 can take D1 by the masks of M1 to M4 and V1 to V3
+alone. The merged GDS of D1 holds both levels as one layout, as D0's does.
+
+14.3 Spare maps
+---------------
+
+The round of each level writes the spares that it used, with their new
+function (``build/LEVEL/spares_used.csv``), and the spares still free
+(``build/LEVEL/spares_free.csv``). The spare check reads both against D0's
+inserted list and writes the level's spare map, ``build/LEVEL/spare_map.csv``,
+with the fields of section 13.2 and two more: ``status`` (``used`` or
+``free``) and ``function``, the new function of a used spare. The free
+spares keep D0's ties and ``dont_touch``, and serve a later metal-only
+change as D0's did, 532 in each partition and 731 at the top.
+
+14.4 Views
+----------
+
+``make handoff-d1`` writes the D1 views in ``build/handoff/d1/`` with the
+names of section 13.3: the merged GDS, the top's LEF, Liberty of the top at
+the slow, typical and fast corners, the final netlists of both levels, the
+SPEF of both levels at each corner, the SDC of each mode and the spare maps
+of both levels with their ``status`` column. The partition's timing views
+within the top are written from D1's own partition constraints.
