@@ -701,8 +701,10 @@ and tie cells included, so the base layers of both levels are D0's. Its
 outline, pins, pin order and ports are D0's, and sign-off's frozen table
 holds them against D0's routed databases, with the clock trees. The
 partition's abstract has D0's outline and pins, and its obstructions differ
-only where the partition's round rerouted nets on M1 to M4 inside it. The
-top's abstract is D0's. The power grid's special nets of both levels are
+only where the partition's round rerouted nets on M4 inside it (its M1 to
+M3 obstructions are merged into one shape a layer). The top's abstract in
+the hand-off has D0's 2,583 pins with their shapes and D0's obstructions;
+only the place of the two supply pins in the file differs. The power grid's special nets of both levels are
 byte-equal to D0's (``make checks-d1``).
 
 The partition's own constraints take a pipe-input budget of 551 ps,
