@@ -8,7 +8,67 @@
 Dargaville-INT Release Notes
 ==============================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 adds D1, the first change made in metal and vias alone: on
+D0's routed databases, spare cells stop each partition's error counters
+MALFORMED and DISCARDED at 0xFFFF_FFFF and give a STATUS write its error at
+the top (specification, section 20). A0, B0, C0, C1 and D0 are those of
+release 1.3, rebuilt equal. The run that signed it off is release run 6
+(``runs/release-6.rst``): ``make signoff-released``, ``make
+signoff-derivatives`` and ``make signoff-d0`` with ``make signoff-d1`` in
+the D0 build, from clean checkouts of commit a7e9c80, side by side.
+
+The table gives the twelve sign-off verdicts of release run 6 and ``signoff
+run --release`` on the D1 configurations of the same build. A0 to D0 keep
+the ``--release`` results of the release runs whose layouts they equal.
+
+========================  ==========  ==================================  ====================
+Configuration             Period      Verdict                             --release
+========================  ==========  ==================================  ====================
+``telemetry_pipe``        925.9 ps    SIGNOFF PASS, 28 passed             release run 2
+``dargaville``            925.9 ps    SIGNOFF PASS, 29 passed             release run 2
+``telemetry_pipe_b0``     888.9 ps    SIGNOFF PASS, 29 passed             release run 2
+``dargaville_b0``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   release run 2
+``telemetry_pipe_c0``     888.9 ps    SIGNOFF PASS, 28 passed             release run 3
+``dargaville_c0``         888.9 ps    SIGNOFF PASS, 29 passed             release run 3
+``telemetry_pipe_c1``     888.9 ps    SIGNOFF PASS, 29 passed             release run 4
+``dargaville_c1``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   release run 4
+``telemetry_pipe_d0``     888.9 ps    SIGNOFF PASS, 28 passed             release run 5
+``dargaville_d0``         888.9 ps    SIGNOFF PASS, 29 passed             release run 5
+``telemetry_pipe_d1``     888.9 ps    SIGNOFF PASS, 29 passed             PASS, 30 passed
+``dargaville_d1``         888.9 ps    SIGNOFF PASS, 30 passed             PASS, 31 passed
+========================  ==========  ==================================  ====================
+
+Changes in release 1.4:
+
+- D1: in each partition, each error counter's clock-gate enable becomes its
+  write, or its event while its bits are not all ones, or the reset. The
+  all-ones detect is a tree of 63 spare gates on the count bits, D0's own
+  inverters serving 36 of the 64 bits. A write that meets an increment keeps
+  the C1 sum, since D0's 66.6 ps from ``config_wdata`` to the counters lie
+  under the 100 ps that a saturating write needs. At the top one spare AND2
+  takes the STATUS hit out of the address decode for writes.
+- D1 changes M1 to M4 and V1 to V3 alone: no cell is added, removed, moved,
+  resized or swapped, every layer from V4 up is D0's, and sign-off's frozen
+  table holds the base layers and those layers against D0.
+- The D1 rounds route their changed nets with every other net and the grid
+  held as special wiring, in a scratch session from the DEF, and splice the
+  new wiring into D0's DEF.
+- ``eco/d1/rtl.patch``, ``eco/d1/tb.patch`` and ``eco/d1/counters.patch``
+  give D1's RTL, testbench and counter benches (``+outcome=error_stop``);
+  ``rtl/``, ``tb/`` and ``tests/`` stay as released.
+- D1's partition takes a pipe-input budget of 551 ps, measured on D0's
+  layouts.
+- The spare check tells used from free spares, the spare maps carry that
+  status, and ``make checks-d1`` compares the special nets with D0's.
+- ``make report-partition-lead`` measures the partition clock lead from
+  flat timing (13.2 to 25.4 ps on D0), and D0's record gives its routed
+  hold repair by endpoint.
+- CI runs D1's sources and benches.
+
+2 Release 1.3
 =============
 
 Release 1.3 adds D0, an all-layer spin of the C-series: the C1 function
@@ -65,7 +125,7 @@ Changes in release 1.3:
 - CI runs D0's partition through placement with its spares and its
   floorplan check.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 adds C1, a functional ECO of C0: a counter write that meets an
@@ -117,7 +177,7 @@ Changes in release 1.2:
   clock offsets against the top's registers
   (``runs/dargaville_c0-trials.rst``, section 6).
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 adds C0, a die-shrink derivative of the same frozen RTL,
@@ -160,7 +220,7 @@ Changes in release 1.1:
   pipe input delay (``make report-census``, ``report-congestion``,
   ``report-pipe-budget``).
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is commit 353a875, whose code and scripts are those of commit
@@ -187,7 +247,7 @@ Configuration             Period      Verdict                             --rele
 ``dargaville_b0``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   PASS, 31 passed
 ========================  ==========  ==================================  ====================
 
-5 Changes of release 1.0 since the A0 sign-off of the RTL freeze
+6 Changes of release 1.0 since the A0 sign-off of the RTL freeze
 =================================================================
 
 - The top's and the partition's scan chains are stitched again in clock
@@ -202,24 +262,25 @@ Configuration             Period      Verdict                             --rele
 - The B0 ECO: one round on the partition (359 cells, 1.43%) and two on the
   top (39 cells, 0.16%, then one net routed again).
 
-6 Open items
+7 Open items
 ============
 
 The A0 and B0 partition's utilization is 52.57% at A0 and 52.66% at B0,
 under the 53.0% floor of the project's targets check, whose band around the
 specification's 54% is derived in ``checks/README.rst``. The A0 outline is
 frozen. ``signoff/pending`` lists the item, and ``make signoff`` fails on it.
-Every other own check passes on every revision, and C0, C1 and D0 meet the
-target (54.23%, 54.39% and 55.24%).
+Every other own check passes on every revision, and C0, C1, D0 and D1 meet
+the target (54.23%, 54.39%, 55.24% and 55.24%).
 
-7 Deliverables
+8 Deliverables
 ==============
 
-``make signoff`` writes the GDS of all five revisions
+``make signoff`` writes the GDS of all six revisions
 (``build/dargaville/final.gds``, ``build/dargaville_b0/final.gds``,
-``build/dargaville_c0/final.gds``, ``build/dargaville_c1/final.gds`` and
-``build/dargaville_d0/final.gds``), and ``make handoff``, ``make
-handoff-c0``, ``make handoff-c1`` and ``make handoff-d0`` the views that the
-integration notes list, D0's with the spare maps of both levels. The ECO scripts are
-in ``eco/``, and the per-round record of slack and changed cells in
-``runs/b0-eco.rst``.
+``build/dargaville_c0/final.gds``, ``build/dargaville_c1/final.gds``,
+``build/dargaville_d0/final.gds`` and ``build/dargaville_d1/final.gds``),
+and ``make handoff``, ``make handoff-c0``, ``make handoff-c1``, ``make
+handoff-d0`` and ``make handoff-d1`` the views that the integration notes
+list, D0's and D1's with the spare maps of both levels. The ECO scripts are
+in ``eco/``, and the per-round records of slack and changed cells in
+``runs/b0-eco.rst``, ``runs/c1-eco.rst`` and ``runs/d1-eco.rst``.

@@ -88,6 +88,12 @@ top D0          9      sign-off PASS  +32.8 (s)  0      +5.4 (s)   n/a       0  
                                                                                                release-5
 top D0          10     sign-off PASS  +41.7 (s)  0      +5.6 (s)   n/a       0     74,901 um2  dargaville_d0-trials (section 6),
                                                                                                release-5
+pipe D1         1a     routed         n/a        n/a    n/a        n/a       0     12,735 um2  d1-eco (section 3): V4 and M5 changed
+pipe D1         1b     routed         -115.8     n/a    +12.0      n/a       0     12,735 um2  d1-eco (section 3)
+pipe D1         2      routing        n/a        n/a    n/a        n/a       n/a   12,735 um2  d1-eco (section 3): no access point
+pipe D1         3      routing        n/a        n/a    n/a        n/a       n/a   12,735 um2  d1-eco (section 3): M5, M6 moved
+pipe D1         4      sign-off PASS  +36.5 (s)  0      +9.8 (s)   n/a       0     12,735 um2  d1-eco (sections 3, 7), release-6
+top D1          1      sign-off PASS  +36.8 (s)  0      +5.6 (s)   n/a       0     74,901 um2  d1-eco (sections 4, 7), release-6
 ==============  =====  =============  =========  =====  =========  ========  ====  ==========  ====================================
 
 The rows from partition run 6 and top run 25 on were made at these commits.
@@ -117,6 +123,13 @@ routed wires (commit e63bbf5). Top run 9 is that commit's top on run 11's
 partition, whose flat timing missed setup by 14.0 ps, and top run 10 ends
 each chain near its port (commit 3fb2fb3). Release run 5 signed off all
 three (``release-5.rst``).
+
+The D1 rows are the metal-only rounds at 888.9 ps on the D0 databases of
+release run 5, which change no cell. Partition trial 1a ran at commit
+559cd82 and the later trials on the work trees up to commit af14288, which
+holds trial 4; release run 6 rebuilt trial 4 and the top's round from
+commit a7e9c80 (``release-6.rst``). The routed figures of trials 1b and 4
+are the flow's extraction after the splice.
 
 The C1 rows are the ECO rounds at 888.9 ps on the C0 databases of release
 run 3. Partition tries 1a and 1b, which the round's later rules replaced,

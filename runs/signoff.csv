@@ -168,3 +168,38 @@ telemetry_pipe_d0,setup_slack_ns,0.036486
 telemetry_pipe_d0,synth_cells,21340
 telemetry_pipe_d0,timed_endpoints,19172
 telemetry_pipe_d0,wire_length_um,189015
+dargaville_d1,bench_cycles,16505
+dargaville_d1,bench_dropped_records,0
+dargaville_d1,bench_latency_cycles,17
+dargaville_d1,bench_records_per_cycle,1
+dargaville_d1,cell_area_um2,4180.83
+dargaville_d1,core_area_um2,74900.5
+dargaville_d1,die_area_um2,74900.5
+dargaville_d1,eco_changed_cells_pct,0
+dargaville_d1,excepted_endpoints,324
+dargaville_d1,exceptions,16
+dargaville_d1,hold_slack_ns,0.005565
+dargaville_d1,max_delays_ns,0.8889
+dargaville_d1,period_ns,0.8889
+dargaville_d1,power_mw,116.945
+dargaville_d1,setup_slack_ns,0.036837
+dargaville_d1,synth_cells,15153
+dargaville_d1,timed_endpoints,32187
+dargaville_d1,wire_length_um,346963
+telemetry_pipe_d1,bench_cycles,16505
+telemetry_pipe_d1,bench_dropped_records,0
+telemetry_pipe_d1,bench_latency_cycles,17
+telemetry_pipe_d1,bench_records_per_cycle,1
+telemetry_pipe_d1,cell_area_um2,3901.23
+telemetry_pipe_d1,core_area_um2,12251.9
+telemetry_pipe_d1,die_area_um2,12734.8
+telemetry_pipe_d1,eco_changed_cells_pct,0
+telemetry_pipe_d1,excepted_endpoints,0
+telemetry_pipe_d1,exceptions,4
+telemetry_pipe_d1,hold_slack_ns,0.009818
+telemetry_pipe_d1,period_ns,0.8889
+telemetry_pipe_d1,power_mw,24.0966
+telemetry_pipe_d1,setup_slack_ns,0.036489
+telemetry_pipe_d1,synth_cells,21328
+telemetry_pipe_d1,timed_endpoints,19172
+telemetry_pipe_d1,wire_length_um,190200
