@@ -1733,9 +1733,9 @@ vias alone. It starts from D0's routed databases at both levels and keeps
 every cell of D0 in its place, with its size and threshold, the fill and tie
 cells included. It makes two fixes that were requested after D0's base
 layers had been taken as final, by connecting D0's spare cells (section 19).
-The figures of this section are planned, except the slack of section 20.2,
-which was measured on D0's routed partition. The D1 run record gives the
-results of both rounds.
+The slack of section 20.2 was measured on D0's routed partition, and the
+counts of sections 20.3, 20.5 and 20.8 come from the D1 rounds that release
+run 6 built. The D1 run record gives the results of both rounds.
 
 20.1 Fixes
 ----------

@@ -242,8 +242,49 @@ the 551 ps pipe budget measured on D0's layouts
 (``telemetry_pipe_d1-budget``), 4 ps above the 547 ps that D0's own
 sign-off used.
 
-8 Not done or unchecked
-=======================
+8 Benches on D0's and D1's RTL
+==============================
+
+The patched benches were run by the simulator on D0's RTL (the C1 RTL) and
+on D1's, each test alone, before the rounds. The table gives the verdicts.
+The released benches pass on D0's RTL in every case.
+
+==========================================================  ===============  ==============
+Bench                                                       D1 RTL           D0 RTL
+==========================================================  ===============  ==============
+Main bench, ``+test=registers``                             BENCH PASS       BENCH FAIL
+Main bench, the other ten tests                             BENCH PASS       BENCH PASS
+``counter_pipe_tb +outcome=error_stop``                     BENCH PASS       BENCH FAIL
+``counter_top_tb +group=top +outcome=error_stop``           BENCH PASS       BENCH FAIL
+``counter_top_tb +group=partition +outcome=error_stop``     BENCH PASS       BENCH FAIL
+Both counter benches, ``+outcome=keep_increment``            n/a              BENCH PASS
+==========================================================  ===============  ==============
+
+On D0's RTL the registers test fails only at the three changed
+expectations and the new case:
+
+::
+
+   write to STATUS: pslverr 0 prdata 00000000 aborted 0, expected pslverr and 0
+   after the wrap read of 148 gave 00000000, expected ffffffff
+   MALFORMED of partition 0 read 00000001 after two malformed stacks at all ones
+   after stacks discarded while clearing read of 10c gave 00000001, expected ffffffff
+
+Sign-off's bench, coverage and mutant checks then ran the patched benches
+on D1's RTL in release run 6: coverage 100% of lines and branches at both
+levels. Of the partition's 54 mutants, 49 were caught, four were set aside
+by sign-off, and one survived: the sweep-row mutant (101 in D1's draw,
+README known gap 3), which ``make prove-sweep-row`` proves to change no
+output. The partition's draw holds one mutant of the new
+logic, ``u_config.g_counter[2].counter_stopped`` inverted (93), which
+``+test=malformed`` catches. The top's draws leave the two survivors that
+every revision leaves (README known gaps 1 and 2), and drew none in the
+STATUS error's logic, which ``+test=registers`` and the counter bench's
+STATUS case check. The netlist runs of the counter benches
+(``check-counter-netlists``) pass on both D1 netlists.
+
+9 Not done or unchecked
+========================
 
 The development build's sign-off run of the partition was not recorded
 (``--record``), so its only failure was the missing record row, and its run

@@ -135,6 +135,13 @@ The project's own checks on D1 (``make checks-d1``):
    PASS special nets: 70815 lines equal (91927ea94b87) in build/dargaville_d0/final.def and
         build/dargaville_d1/final.def
 
+D1's flat timing has its worst setup path at
+``u_pipe1/u_bank.s1_weight[0]`` (func, slow corner, +31.3 ps, as D0's) and
+its worst hold path at ``u_pipe0/u_extractor.beat1_data[100]`` (func, fast
+corner, +5.5 ps; D0's worst was ``u_apb_slave.address_q[8]`` at +5.6 ps,
+which D1 keeps). Shift mode keeps +691.8 ps of setup at the slow corner and
++5.5 ps of hold at the fast corner.
+
 The own checks pass on C0, C1 and D0 too, and on A0 and B0 all but the
 targets check, whose partition utilization of 52.57% (52.66% at B0) is the
 one pending item. ``make handoff-d1`` wrote D1's views and read them back;
