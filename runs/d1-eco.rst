@@ -207,9 +207,10 @@ partition  146                      M1 to M4, V1 to V3  V4 and above
 top        4                        M1 to M3, V1, V2    M4, V3 and above
 =========  =======================  ==================  =====================
 
-The partition's 146 nets are the 63 outputs of the used spares, the 64
-tapped logic nets (count bits, D0's inverter outputs, the two events) and
-the tie nets that lost pins. The sign-off configurations hold V4, M5, V5
+The partition's 146 nets are the 63 outputs of the used spares, 66 tapped
+logic nets (28 QN nets of count bits, 36 outputs of D0's own inverters of
+count bits and the two events) and 17 tie nets that lost pins or gained
+them. The sign-off configurations hold V4, M5, V5
 and M6 at the partition and V4 to M9 at the top (``layers`` of the frozen
 table).
 
