@@ -22,6 +22,7 @@ include flow/pipe/pipe.mk
 -include eco/c1/c1.mk
 -include flow/d0/d0.mk
 -include eco/d1/d1.mk
+-include flow/e0/e0.mk
 -include flow/handoff/handoff.mk
 include model/murphi/model.mk
 
@@ -122,6 +123,16 @@ dargaville_d1_RTL     := $(shell python3 flow/common/design_files.py designs/dar
 
 $(eval $(call final_equivalence_rules,pipe-d1,telemetry_pipe_d1,$(BUILD)/telemetry_pipe_d1,$(BUILD)/telemetry_pipe_d1,$(PIPE_EQUIV_LIBS),clk))
 $(eval $(call final_equivalence_rules,top-d1,dargaville_d1,$(BUILD)/dargaville_d1,$(BUILD)/dargaville_d1,$(TOP_EQUIV_LIBS) $(BUILD)/telemetry_pipe_d1/telemetry_pipe_slow.lib,clk pclk))
+
+# E0's netlists are proved against the E0 RTL (D1's, with no patch of its
+# own), guided by the stages of E0's own synthesis
+telemetry_pipe_e0_TOP := telemetry_pipe
+telemetry_pipe_e0_RTL := $(shell python3 flow/common/design_files.py designs/telemetry_pipe_e0.json files)
+dargaville_e0_TOP     := dargaville
+dargaville_e0_RTL     := $(shell python3 flow/common/design_files.py designs/dargaville_e0.json files)
+
+$(eval $(call final_equivalence_rules,pipe-e0,telemetry_pipe_e0,$(BUILD)/telemetry_pipe_e0,$(BUILD)/telemetry_pipe_e0,$(PIPE_EQUIV_LIBS),clk))
+$(eval $(call final_equivalence_rules,top-e0,dargaville_e0,$(BUILD)/dargaville_e0,$(BUILD)/dargaville_e0,$(TOP_EQUIV_LIBS) $(BUILD)/telemetry_pipe_e0/telemetry_pipe_slow.lib,clk pclk))
 
 # ----------------------------------------------------------------------------
 # Whole sign-off

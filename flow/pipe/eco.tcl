@@ -37,8 +37,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# D0 repaired every endpoint here and padded 409 that met the margin; from
+# E0 on, PIPE_ECO_HOLD_MISSED_ONLY=1 repairs only those that miss it
+set hold_options {}
+if {[info exists ::env(PIPE_ECO_HOLD_MISSED_ONLY)] && $::env(PIPE_ECO_HOLD_MISSED_ONLY) eq "1"} {
+  set hold_options $::eco_hold_options
+}
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(PIPE_ECO_HOLD_MARGIN) -max_buffer_percent 5
+repair_timing -hold -hold_margin $::env(PIPE_ECO_HOLD_MARGIN) -max_buffer_percent 5 {*}$hold_options
 detailed_placement
 check_placement
 

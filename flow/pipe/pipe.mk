@@ -22,6 +22,9 @@ PIPE_SPARE_CELLS    ?=
 
 # Settings read before global placement, where a revision has its own
 PIPE_PLACE_SETTINGS ?=
+
+# Settings read before global routing, where a revision has its own
+PIPE_ROUTE_SETTINGS ?=
 PIPE_SDC_FILES := $(PIPE_FUNC_SDC) constraints/$(PIPE)_common.sdc
 
 $(eval $(call synthesis_rules,$(PIPE_LEVEL),$(PIPE_DESIGN),$(PIPE_FUNC_SDC),stack_extractor hop_reducer metric_bank pipe_config))
@@ -36,7 +39,7 @@ PIPE_ENV = PIPE_DIR='$(PIPE_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' \
            MACRO_LIBS='$($(PIPE_LEVEL)_MACRO_LIBS)' PIPE_PERIOD='$(PIPE_PERIOD)' \
            PIPE_FUNC_SDC='$(PIPE_FUNC_SDC)' PIPE_SHIFT_SDC='$(PIPE_SHIFT_SDC)' \
            SPARE_SETTINGS='$(PIPE_SPARE_SETTINGS)' SPARE_CELLS='$(PIPE_SPARE_CELLS)' \
-           PIPE_PLACE_SETTINGS='$(PIPE_PLACE_SETTINGS)'
+           PIPE_PLACE_SETTINGS='$(PIPE_PLACE_SETTINGS)' PIPE_ROUTE_SETTINGS='$(PIPE_ROUTE_SETTINGS)'
 
 # The core is sized for 50% at placement, so that the routed partition, with
 # its clock tree, hold and repair buffers (+16% of cell area in the first

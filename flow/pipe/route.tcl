@@ -46,6 +46,9 @@ set_global_routing_layer_adjustment M2-M6 0.25
 # tree). The horizontal pin layers keep a little more of their tracks.
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M6 0.20
+if {$::env(PIPE_ROUTE_SETTINGS) ne ""} {
+  source $::env(PIPE_ROUTE_SETTINGS)
+}
 
 set metrics [dict create]
 set block [ord::get_db_block]

@@ -1,0 +1,102 @@
+{
+  "top": "dargaville",
+  "files": [
+    "build/d1/rtl/clock_gate.sv",
+    "build/d1/rtl/sync_2ff.sv",
+    "build/d1/rtl/sram_256x64.sv",
+    "build/d1/rtl/stack_extractor.sv",
+    "build/d1/rtl/hop_reducer.sv",
+    "build/d1/rtl/metric_bank.sv",
+    "build/d1/rtl/pipe_config.sv",
+    "build/d1/rtl/telemetry_pipe.sv",
+    "build/d1/rtl/reset_sync.sv",
+    "build/d1/rtl/sram_128x64.sv",
+    "build/d1/rtl/record_queue.sv",
+    "build/d1/rtl/record_crossbar.sv",
+    "build/d1/rtl/score_shard.sv",
+    "build/d1/rtl/apb_slave.sv",
+    "build/d1/rtl/apb_core_bridge.sv",
+    "build/d1/rtl/register_file.sv",
+    "build/d1/rtl/reset_pipeline.sv",
+    "build/d1/rtl/dargaville.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dargaville_tb",
+    "files": [
+      "build/d1/tb/dargaville_pkg.sv",
+      "build/d1/tb/dargaville_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=rate",
+      "+test=fields",
+      "+test=lanes",
+      "+test=malformed",
+      "+test=registers",
+      "+test=forwarding",
+      "+test=expiry",
+      "+test=resets",
+      "+test=transfer_resets"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/run.py",
+  "macros": [
+    {
+      "name": "fakeram_256x64",
+      "model": "tb/models/fakeram_256x64.sv"
+    },
+    {
+      "name": "fakeram7_128x64",
+      "model": "tb/models/fakeram7_128x64.sv"
+    },
+    {
+      "name": "telemetry_pipe",
+      "model": "build/d1/rtl/telemetry_pipe.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/e0/e0.mk",
+    "sdc": [
+      "constraints/dargaville_e0_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
