@@ -138,90 +138,75 @@ $(eval $(call final_equivalence_rules,top-e0,dargaville_e0,$(BUILD)/dargaville_e
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Every level of every revision from a clean checkout to GDS and its whole
-# sign-off run. A0 first: the partition, since the top's levels check reads
-# its run, then the top on the routed partition. Then the B0 ECO rounds from
-# the routed A0 databases, the partition before the top, and their sign-off.
-# Then C0, laid out afresh, the partition before the top, the C1 ECO
-# rounds on the routed C0 databases, D0, laid out afresh with spares, and the
-# D1 metal-only rounds on the routed D0 databases. Last of each, the
-# project's own checks.
-# Every step runs, and the target fails at the end if any step failed.
-# SIGNOFF_RECORD=1 renews runs/signoff.csv with every level's figures. make
-# signoff-released runs A0 and B0 alone, make signoff-derivatives C0 and
-# C1 and make signoff-spares D0 and then the D1 rounds on the D0 databases
-# of the same build, so that the three can run side by side; signoff-c0,
-# signoff-c1, signoff-d0 and signoff-d1 run one revision.
+# sign-off run, in four parts: A0 and B0, C0 and C1, D0 and D1, E0. Each
+# part runs in stages (flow/common/run_steps.py): stages one after another,
+# the branches of a stage side by side, the steps of a branch one after
+# another. A partition is signed off before its top, since the top's levels
+# check reads the partition's run. An ECO round reads sign-off's extracted
+# wires of the level it starts from, written by a run of the parasitics
+# check alone, so that it need not wait for the whole run of its start.
+# D1 and E0 end with their --release runs, which compare the figures that
+# their recorded runs wrote. Last of each part, the project's own checks,
+# the equivalence proofs of the final netlists and the hand-off.
+# Every step runs, and a part fails at the end if any step failed; each
+# stage and part prints its peak resident memory.
+# SIGNOFF_RECORD=1 renews runs/signoff.csv with every level's figures.
+# make signoff runs the four parts one after another; make
+# signoff-released, signoff-derivatives, signoff-spares and signoff-e0 run
+# one part each, so that the four can run side by side in four checkouts
+# of one commit.
 
 SIGNOFF_RECORD ?=
-SIGNOFF_STEPS_RELEASED := \
+R := $(SIGNOFF_RECORD)
+
+SIGNOFF_STAGES_RELEASED := \
   "pipe-final pipe-views pipe-picture" \
-  "pipe-signoff PIPE_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
-  "top-final top-picture top-b0 PIPE_STAGE=routed" \
-  "top-signoff PIPE_STAGE=routed TOP_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
-  "pipe-b0" \
-  "pipe-b0-signoff PIPE_B0_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
-  "top-b0-eco PIPE_STAGE=routed" \
-  "top-b0-signoff PIPE_STAGE=routed TOP_B0_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
-  "-k checks PIPE_STAGE=routed" \
-  "-k checks-b0 PIPE_STAGE=routed" \
-  "-k equiv-final-pipe-a0 equiv-final-top-a0 equiv-final-pipe-b0 equiv-final-top-b0" \
-  "handoff PIPE_STAGE=routed"
-SIGNOFF_STEPS_C0 := \
+  "pipe-signoff PIPE_SIGNOFF_RECORD=$(R) \
+   | top-final top-picture top-b0 PIPE_STAGE=routed ; top-parasitics PIPE_STAGE=routed ; pipe-b0 \
+   ; top-b0-eco PIPE_STAGE=routed ; pipe-b0-signoff PIPE_B0_SIGNOFF_RECORD=$(R)" \
+  "top-signoff PIPE_STAGE=routed TOP_SIGNOFF_RECORD=$(R) \
+   | top-b0-signoff PIPE_STAGE=routed TOP_B0_SIGNOFF_RECORD=$(R)" \
+  "-k checks PIPE_STAGE=routed ; -k checks-b0 PIPE_STAGE=routed \
+   | -k equiv-final-pipe-a0 equiv-final-top-a0 equiv-final-pipe-b0 equiv-final-top-b0 ; handoff PIPE_STAGE=routed"
+
+SIGNOFF_STAGES_DERIVATIVES := \
   "pipe-c0 pipe-c0-check-floorplan" \
-  "pipe-c0-signoff PIPE_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
-  "top-c0" \
-  "top-c0-signoff TOP_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
-  "-k checks-c0" \
-  "-k equiv-final-pipe-c0 equiv-final-top-c0" \
-  "handoff-c0"
+  "pipe-c0-signoff PIPE_SIGNOFF_RECORD=$(R) \
+   | top-c0 ; top-c0-parasitics ; pipe-c1 pipe-c1-picture ; top-c1 top-c1-picture \
+   ; pipe-c1-signoff PIPE_C1_SIGNOFF_RECORD=$(R)" \
+  "top-c0-signoff TOP_SIGNOFF_RECORD=$(R) | top-c1-signoff TOP_C1_SIGNOFF_RECORD=$(R)" \
+  "-k checks-c0 ; -k checks-c1 c1-special-nets \
+   | -k equiv-final-pipe-c0 equiv-final-top-c0 equiv-final-pipe-c1 equiv-final-top-c1 ; handoff-c0 ; handoff-c1"
 
-SIGNOFF_STEPS_C1 := \
-  "pipe-c1 pipe-c1-picture" \
-  "pipe-c1-signoff PIPE_C1_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
-  "top-c1 top-c1-picture" \
-  "top-c1-signoff TOP_C1_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
-  "-k checks-c1 c1-special-nets" \
-  "-k equiv-final-pipe-c1 equiv-final-top-c1" \
-  "handoff-c1"
-
-SIGNOFF_STEPS_D0 := \
+SIGNOFF_STAGES_SPARES := \
   "pipe-d0 pipe-d0-check-floorplan" \
-  "pipe-d0-signoff PIPE_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
-  "top-d0" \
-  "top-d0-signoff TOP_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
-  "-k checks-d0" \
-  "-k equiv-final-pipe-d0 equiv-final-top-d0" \
-  "handoff-d0"
+  "pipe-d0-signoff PIPE_SIGNOFF_RECORD=$(R) \
+   | pipe-d0-parasitics ; top-d0 ; top-d0-parasitics ; d1-slack pipe-d1 pipe-d1-picture ; top-d1 top-d1-picture \
+   ; pipe-d1-signoff PIPE_D1_SIGNOFF_RECORD=$(R)" \
+  "top-d0-signoff TOP_SIGNOFF_RECORD=$(R) \
+   | top-d1-signoff TOP_D1_SIGNOFF_RECORD=$(R) ; top-d1-release \
+   | pipe-d1-release" \
+  "-k checks-d0 ; -k checks-d1 d1-layers \
+   | -k equiv-final-pipe-d0 equiv-final-top-d0 equiv-final-pipe-d1 equiv-final-top-d1 ; handoff-d0 ; handoff-d1"
 
-# D1 starts from the D0 databases of the same build, and its release bars
-# run in folders of their own
-SIGNOFF_STEPS_D1 := \
-  "d1-slack pipe-d1 pipe-d1-picture" \
-  "pipe-d1-signoff PIPE_D1_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
-  "top-d1 top-d1-picture" \
-  "top-d1-signoff TOP_D1_SIGNOFF_RECORD=$(SIGNOFF_RECORD)" \
-  "-k checks-d1 d1-layers" \
-  "-k equiv-final-pipe-d1 equiv-final-top-d1" \
-  "handoff-d1" \
-  "pipe-d1-release" \
-  "top-d1-release"
+SIGNOFF_STAGES_E0 := \
+  "pipe-e0 pipe-e0-check-floorplan" \
+  "pipe-e0-signoff PIPE_SIGNOFF_RECORD=$(R) | top-e0" \
+  "top-e0-signoff TOP_SIGNOFF_RECORD=$(R) ; top-e0-release | pipe-e0-release" \
+  "-k checks-e0 | -k equiv-final-pipe-e0 equiv-final-top-e0 ; handoff-e0"
 
-signoff:             SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED) $(SIGNOFF_STEPS_C0) $(SIGNOFF_STEPS_C1) $(SIGNOFF_STEPS_D0) $(SIGNOFF_STEPS_D1)
-signoff-released:    SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED)
-signoff-c0:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_C0)
-signoff-c1:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_C1)
-signoff-d0:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_D0)
-signoff-d1:          SIGNOFF_STEPS := $(SIGNOFF_STEPS_D1)
-signoff-spares:      SIGNOFF_STEPS := $(SIGNOFF_STEPS_D0) $(SIGNOFF_STEPS_D1)
-signoff-derivatives: SIGNOFF_STEPS := $(SIGNOFF_STEPS_C0) $(SIGNOFF_STEPS_C1)
+SIGNOFF_PARTS := released derivatives spares e0
+signoff-released:    SIGNOFF_STAGES := $(SIGNOFF_STAGES_RELEASED)
+signoff-derivatives: SIGNOFF_STAGES := $(SIGNOFF_STAGES_DERIVATIVES)
+signoff-spares:      SIGNOFF_STAGES := $(SIGNOFF_STAGES_SPARES)
+signoff-e0:          SIGNOFF_STAGES := $(SIGNOFF_STAGES_E0)
 
-signoff signoff-released signoff-c0 signoff-c1 signoff-d0 signoff-d1 signoff-spares signoff-derivatives:
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== make $$step: $$(date -u +%H:%M:%S)"; \
-	  $(MAKE) --no-print-directory $$step || { failed=1; echo "== failed: make $$step"; }; \
-	done; \
-	echo "== done: $$(date -u +%H:%M:%S)"; \
-	test $$failed -eq 0
+$(addprefix signoff-,$(SIGNOFF_PARTS)): c1-source d1-source
+	@python3 flow/common/run_steps.py --label $@ --make $(MAKE) $(SIGNOFF_STAGES)
 
-.PHONY: signoff signoff-released signoff-c0 signoff-c1 signoff-d0 signoff-d1 signoff-spares signoff-derivatives
+signoff:
+	@failed=0; for part in $(SIGNOFF_PARTS); do \
+	  $(MAKE) --no-print-directory signoff-$$part || failed=1; \
+	done; test $$failed -eq 0
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_PARTS))

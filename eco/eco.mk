@@ -134,9 +134,10 @@ TOP_B0_COMMON := flow/top/setup.tcl flow/top/stage_report.tcl flow/top/clock_rep
                  flow/common/report_paths.tcl tools/layout_options.tcl $(TOP_SDC_FILES) $(TOP_B0_ABSTRACT) \
                  $(PIPE_B0_DIR)/$(PIPE)_slow.lib $(PIPE_B0_DIR)/$(PIPE)_fast.lib
 
-# The top's round reads the wires that the A0 top's sign-off run extracted:
-# the flow's own extraction read the long port paths up to 17 ps faster
-TOP_B0_START_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
+# The top's round reads the wires that sign-off extracts from the A0 top
+# (make top-parasitics): the flow's own extraction read the long port paths
+# up to 17 ps faster
+TOP_B0_START_SPEF ?= $(BUILD)/signoff-parasitics/$(TOP)/parasitics/SS.spef
 
 $(eval $(call b0_round,$(TOP_B0_DIR),$(TOP),1,$(TOP_B0_START)/final.odb,$(TOP_B0_START)/final.def,$(TOP_B0_START_SPEF),$(TOP_B0_ENV),$(TOP_B0_COMMON)))
 

@@ -148,10 +148,11 @@ pipe-c1-signoff: $(C1_PIPE_DIR)/final.odb $(C1_PIPE_DIR)/$(PIPE).lef c1-synth
 # Top rounds
 # ----------------------------------------------------------------------------
 # C1_TOP_START is the folder of the routed C0 top. The round reads the wires
-# that the C0 top's sign-off run extracted, as the B0 top's did.
+# that sign-off extracts from the C0 top (make top-c0-parasitics), as the B0
+# top's did.
 
 C1_TOP_START      ?= $(BUILD)/dargaville_c0
-C1_TOP_START_SPEF ?= $(BUILD)/signoff/dargaville_c0/parasitics/SS.spef
+C1_TOP_START_SPEF ?= $(BUILD)/signoff-parasitics/dargaville_c0/parasitics/SS.spef
 C1_TOP_DIR        := $(BUILD)/dargaville_c1
 C1_TOP_ABSTRACT   := $(C1_PIPE_DIR)/$(PIPE).lef
 

@@ -46,9 +46,9 @@ d1-source: $(D1_RTL) $(D1_TB) $(D1_COUNTERS)
 .PHONY: d1-source
 
 D1_PIPE_START      ?= $(BUILD)/telemetry_pipe_d0
-D1_PIPE_START_SPEF ?= $(BUILD)/signoff/telemetry_pipe_d0/parasitics/SS.spef
+D1_PIPE_START_SPEF ?= $(BUILD)/signoff-parasitics/telemetry_pipe_d0/parasitics/SS.spef
 D1_TOP_START       ?= $(BUILD)/dargaville_d0
-D1_TOP_START_SPEF  ?= $(BUILD)/signoff/dargaville_d0/parasitics/SS.spef
+D1_TOP_START_SPEF  ?= $(BUILD)/signoff-parasitics/dargaville_d0/parasitics/SS.spef
 D1_PIPE_DIR        := $(BUILD)/telemetry_pipe_d1
 D1_TOP_DIR         := $(BUILD)/dargaville_d1
 

@@ -79,6 +79,17 @@ HANDOFF_PIPE_FUNC_d1   := constraints/telemetry_pipe_d1_func.sdc
 HANDOFF_PIPE_PERIOD_d1 := $(or $(D1_PERIOD),888.9)
 HANDOFF_EXTRA_d1       := telemetry_pipe_spares.csv dargaville_spares.csv
 
+# E0 is laid out afresh with constraints of its own at both levels, and
+# hands over the spare map of each level as D0 does
+HANDOFF_NAME_e0        := E0
+HANDOFF_PIPE_e0        ?= $(BUILD)/telemetry_pipe_e0
+HANDOFF_TOP_e0         ?= $(BUILD)/dargaville_e0
+HANDOFF_PERIOD_e0      := $(or $(E0_PERIOD),833.3)
+HANDOFF_TOP_PREFIX_e0  := constraints/dargaville_e0
+HANDOFF_PIPE_FUNC_e0   := constraints/telemetry_pipe_e0_func.sdc
+HANDOFF_PIPE_PERIOD_e0 := $(or $(E0_PERIOD),833.3)
+HANDOFF_EXTRA_e0       := telemetry_pipe_spares.csv dargaville_spares.csv
+
 HANDOFF_PIPE_FILES := final.odb final.v
 HANDOFF_TOP_FILES  := final.odb final.v final.gds
 
@@ -252,8 +263,8 @@ $(HANDOFF_DIR)/work/$(1)/check_flat_$(2)_$(3).log: $(HANDOFF_DIR)/$(1)/dargavill
 	@grep '^CHECK' $$@
 endef
 
-$(foreach revision,a0 b0 c0 c1 d0 d1,$(eval $(call handoff_rules,$(revision))))
-$(foreach revision,a0 b0 c0 c1 d0 d1,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+$(foreach revision,a0 b0 c0 c1 d0 d1 e0,$(eval $(call handoff_rules,$(revision))))
+$(foreach revision,a0 b0 c0 c1 d0 d1 e0,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
   $(eval $(call handoff_flat_check,$(revision),$(mode),$(corner))))))
 
 # Spare maps of a revision with spares, from the final layouts. D1's give
@@ -267,7 +278,7 @@ $(HANDOFF_DIR)/$(1)/dargaville_spares.csv: $(HANDOFF_DIR)/work/$(1)/inputs.stamp
 	@test -f $(HANDOFF_TOP_$(1))/spare_map.csv || { echo "handoff-$(1): no spare map, run make check-spares CHECKS_REVISION=$(1)"; exit 1; }
 	@cp $(HANDOFF_TOP_$(1))/spare_map.csv $$@
 endef
-$(foreach revision,d0 d1,$(eval $(call handoff_spare_maps,$(revision))))
+$(foreach revision,d0 d1 e0,$(eval $(call handoff_spare_maps,$(revision))))
 
 handoff: handoff-a0 handoff-b0
 .PHONY: handoff

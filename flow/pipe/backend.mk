@@ -166,3 +166,11 @@ pipe-signoff: $(PIPE_DIR)/final.odb $(PIPE_DIR)/$(PIPE).lef
 	signoff run signoff/$(PIPE_LEVEL).toml -j $(PIPE_SIGNOFF_CORES) $(if $(PIPE_SIGNOFF_RECORD),--record) \
 	  --out $(BUILD)/signoff/$(PIPE_LEVEL)
 .PHONY: pipe-signoff
+
+# Sign-off's extracted wires alone, for an ECO round that starts from this
+# level. The run writes the same SPEF as the whole run (its date line aside)
+# in a few minutes, so the round need not wait for the rest.
+pipe-parasitics: $(PIPE_DIR)/final.odb $(PIPE_DIR)/$(PIPE).lef
+	signoff run signoff/$(PIPE_LEVEL).toml --only parasitics -j 2 \
+	  --out $(BUILD)/signoff-parasitics/$(PIPE_LEVEL)
+.PHONY: pipe-parasitics

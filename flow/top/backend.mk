@@ -106,6 +106,15 @@ top-signoff: $(TOP_DIR)/final.gds
 	  --out $(BUILD)/signoff/$(TOP_LEVEL)
 .PHONY: top-signoff
 
+# Sign-off's extracted wires alone, for an ECO round that starts from this
+# level (see pipe-parasitics)
+top-parasitics: $(TOP_DIR)/final.gds
+	@test "$(PIPE_STAGE)" = routed \
+	  || { echo "top-parasitics: sign-off reads the routed partition, so PIPE_STAGE=routed"; exit 1; }
+	signoff run signoff/$(TOP_LEVEL).toml $(TOP_SIGNOFF_VARS) --only parasitics -j 2 \
+	  --out $(BUILD)/signoff-parasitics/$(TOP_LEVEL)
+.PHONY: top-parasitics
+
 # ----------------------------------------------------------------------------
 # Endpoints and cells that miss the B0 period on the routed A0 top
 # ----------------------------------------------------------------------------
