@@ -87,10 +87,15 @@ module counter_top_tb;
     clk_ps      = longint'($rtoi(period_ns * 1000.0 + 0.5));
     clk_high_ps = (clk_ps + 1) / 2;
     ratio_pclk  = 0;
-    for (int m = 1; m <= 16 && ratio_pclk == 0; m++) begin
+    // An even nearest N gives way to the odd count beside it on the side of
+    // the exact ratio, as at 833 ps, where the nearest N is 12M for every M
+    // up to 104. N clk periods then stay within one clk period of M pclk
+    // periods, so 32 periods fit every clk up to 1.6 ns.
+    for (int m = 1; m <= 32 && ratio_pclk == 0; m++) begin
       int n;
       n = int'((10_000 * m + clk_ps / 2) / clk_ps);
-      if (n % 2 == 1 && (n * clk_ps - 10_000 * m) * 200 <= 10_000 * m &&
+      if (n % 2 == 0) n = (n * clk_ps < 10_000 * m) ? n + 1 : n - 1;
+      if ((n * clk_ps - 10_000 * m) * 200 <= 10_000 * m &&
           (10_000 * m - n * clk_ps) * 200 <= 10_000 * m) begin
         ratio_pclk = m;
         ratio_clk  = n;
