@@ -12,7 +12,9 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 # description. D0 reads the same RTL on C0's constraints, and its layouts
 # hold spare cells. D1 is D0's layouts with spares connected in metal alone:
 # it reads its own patched RTL and partition constraints, keeps C0's at the
-# top, and is compared with the D0 layouts as its base.
+# top, and is compared with the D0 layouts as its base. E0 is the D1
+# function laid out afresh at 833.3 ps with constraints of its own at both
+# levels, spares on a finer grid, and D0's pins and outlines.
 CHECKS_REVISION  ?= a0
 CHECK_SDC_PREFIX := constraints/dargaville
 CHECK_DESIGN     := design.json
@@ -59,6 +61,23 @@ CHECK_RTL             := $(shell python3 flow/common/design_files.py $(CHECK_DES
 PIPE_LEF              ?= $(BUILD)/telemetry_pipe_d1/telemetry_pipe.lef
 CHECK_BASE_PIPE_DIR    = $(or $(D1_PIPE_START),$(BUILD)/telemetry_pipe_d0)
 CHECK_BASE_TOP_DIR     = $(or $(D1_TOP_START),$(BUILD)/dargaville_d0)
+else ifeq ($(CHECKS_REVISION),e0)
+CHECK_PIPE            := telemetry_pipe_e0
+CHECK_TOP             := dargaville_e0
+CHECKS_DIR            := $(BUILD)/checks/e0
+CHECK_PERIOD           = $(E0_PERIOD)
+CHECK_SDC_PREFIX      := constraints/dargaville_e0
+CHECK_PIPE_SDC_PREFIX := constraints/telemetry_pipe_e0
+CHECK_DESIGN          := designs/dargaville_e0.json
+CHECK_RTL             := $(shell python3 flow/common/design_files.py $(CHECK_DESIGN) files)
+PIPE_LEF              ?= $(BUILD)/telemetry_pipe_e0/telemetry_pipe.lef
+CHECK_PINS_PIPE_BASE  ?= $(BUILD)/telemetry_pipe_d0
+CHECK_PINS_TOP_BASE   ?= $(BUILD)/dargaville_d0
+CHECK_BENCH_PERIOD     = $(shell awk 'BEGIN { print $(E0_PERIOD) / 1000 }')
+CHECK_SLVT_RULE       := E0 20
+CHECK_SLVT_BINDING    := 1
+CHECK_SPARE_REACH     := 15
+CHECK_BUDGET_MARGIN   := 0
 else
 CHECK_PIPE   := telemetry_pipe
 CHECK_TOP    := dargaville
@@ -138,11 +157,16 @@ PIPE_LEF ?= $(BUILD)/telemetry_pipe/telemetry_pipe_placed.lef
 UTILIZATION_BELOW := 1.0
 UTILIZATION_ABOVE := 3.5
 
+# Every revision reports its SLVT share against A0's planned 20% as well as
+# the specification's 32%. E0 plans 20% itself and fails above it.
+CHECK_SLVT_RULE ?= A0 20
+SLVT_OPTIONS    := --slvt-max 32 --slvt-rule $(CHECK_SLVT_RULE) $(if $(CHECK_SLVT_BINDING),--slvt-rule-binding)
+
 check-targets:
 	@python3 checks/targets.py --pipe-def $(PIPE_DEF) --top-def $(TOP_DEF) \
 	  --lef $(CELL_LEFS) $(call macro_lef,fakeram_256x64 fakeram7_128x64) $(PIPE_LEF) \
 	  --sdc $(wildcard constraints/*.sdc) --utilization 54 \
-	  --below $(UTILIZATION_BELOW) --above $(UTILIZATION_ABOVE) --slvt-max 32 --slvt-a0 20 --channel-max 12
+	  --below $(UTILIZATION_BELOW) --above $(UTILIZATION_ABOVE) $(SLVT_OPTIONS) --channel-max 12
 
 .PHONY: check-targets
 
@@ -209,24 +233,34 @@ check-flat-timing:
 # ----------------------------------------------------------------------------
 # Pipe input budget
 # ----------------------------------------------------------------------------
-# A report, not a check: the four terms of the partition's pipe input delay,
-# measured on the final netlists of both levels at the slow corner. The
+# A report: the four terms of the partition's pipe input delay, measured on
+# the final netlists of both levels at the slow corner. The
 # partition's constraints follow the top's name unless the revision has its
-# own (D1).
+# own (D1, E0). A revision with a budget margin (E0) fails where the
+# partition's pipe_input_delay less an instance's worst effective delay is
+# below it.
 
 BUDGET_DIR := $(CHECKS_DIR)/budget
 
 report-pipe-budget:
 	@mkdir -p $(BUDGET_DIR)
+	@rm -f $(BUDGET_DIR)/pipe_budget.log $(BUDGET_DIR)/pipe_budget.txt
+	@test -n '$(call pipe_spef,slow)' -a -n '$(call top_spef,slow)' \
+	  || { echo "FAIL report-pipe-budget: no slow-corner parasitics for $(PIPE_NETLIST) and $(TOP_NETLIST)" \
+	       "(sign-off writes $(BUILD)/signoff/LEVEL/parasitics/SS.spef)"; exit 1; }
 	@FLAT_CORNER=slow FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PERIOD=$(CHECK_PERIOD) \
 	  FLAT_SDC_PREFIX=$(CHECK_SDC_PREFIX)$(if $(CHECK_PIPE_SDC_PREFIX), PIPE_SDC_PREFIX=$(CHECK_PIPE_SDC_PREFIX)) \
+	  $(if $(CHECK_BUDGET_MARGIN),BUDGET_MARGIN=$(CHECK_BUDGET_MARGIN)) \
 	  CORNER_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(FLAT_MACRO_LIBS)' \
 	  PIPE_NETLIST='$(PIPE_NETLIST)' TOP_NETLIST='$(TOP_NETLIST)' \
 	  PIPE_SPEF='$(call pipe_spef,slow)' TOP_SPEF='$(call top_spef,slow)' \
-	    timeout 1800 $(PNR_RUN) -log $(BUDGET_DIR)/pipe_budget.log checks/pipe_budget.tcl > /dev/null \
-	  || { grep "^FAIL" $(BUDGET_DIR)/pipe_budget.log || { tail -5 $(BUDGET_DIR)/pipe_budget.log; \
-	       echo "FAIL report-pipe-budget: the session stopped"; }; exit 1; }
-	@sed -n -E 's/^BUDGET ?//p' $(BUDGET_DIR)/pipe_budget.log | tee $(BUDGET_DIR)/pipe_budget.txt
+	    timeout 1800 $(PNR_RUN) -log $(BUDGET_DIR)/pipe_budget.log checks/pipe_budget.tcl > /dev/null; \
+	status=$$?; \
+	sed -n -E 's/^BUDGET ?//p' $(BUDGET_DIR)/pipe_budget.log | tee $(BUDGET_DIR)/pipe_budget.txt; \
+	grep -E "^(PASS|FAIL) report-pipe-budget" $(BUDGET_DIR)/pipe_budget.log \
+	  || { test $$status -eq 0 || { tail -5 $(BUDGET_DIR)/pipe_budget.log; \
+	       echo "FAIL report-pipe-budget: the session stopped"; }; }; \
+	exit $$status
 
 .PHONY: report-pipe-budget
 
@@ -236,6 +270,11 @@ report-pipe-budget:
 
 WORKLOAD_DIR     := $(CHECKS_DIR)/workload
 WORKLOAD_TIMEOUT ?= 3600
+
+# The benches take the revision's period where it asks for one (E0), and
+# run at their own default of 925.9 ps otherwise
+BENCH_PERIOD_PLUSARG = $(if $(CHECK_BENCH_PERIOD),+period_ns=$(CHECK_BENCH_PERIOD))
+BENCH_PERIOD_NOTE    = $(if $(CHECK_BENCH_PERIOD), at $(CHECK_PERIOD) ps)
 
 # Final netlists once both levels have one, synthesized ones until then
 WORKLOAD_STAGE ?= $(if $(and $(wildcard $(BUILD)/$(CHECK_PIPE)/final.v),$(wildcard $(BUILD)/$(CHECK_TOP)/final.v)),final,synth)
@@ -260,11 +299,11 @@ check-netlist-workload: $(filter $(BUILD)/%,$(BENCH_FILES))
 	@for test in workload latency; do \
 	  ( start=$$(date +%s); \
 	    $(SIM_RUN) --netlist --timeout $(WORKLOAD_TIMEOUT) dargaville_tb $(WORKLOAD_RUN_DIR)/sources.f \
-	      $(WORKLOAD_RUN_DIR)/$$test.log +test=$$test; \
+	      $(WORKLOAD_RUN_DIR)/$$test.log +test=$$test $(BENCH_PERIOD_PLUSARG); \
 	    status=$$?; echo $$status > $(WORKLOAD_RUN_DIR)/$$test.status; \
 	    echo "$$test run: $$(( $$(date +%s) - start )) s, exit $$status" ) & \
 	done; wait
-	@python3 checks/workload_verdict.py "$(WORKLOAD_STAGE) netlists" \
+	@python3 checks/workload_verdict.py "$(WORKLOAD_STAGE) netlists$(BENCH_PERIOD_NOTE)" \
 	  $(WORKLOAD_RUN_DIR)/workload.log $$(cat $(WORKLOAD_RUN_DIR)/workload.status) \
 	  $(WORKLOAD_RUN_DIR)/latency.log $$(cat $(WORKLOAD_RUN_DIR)/latency.status)
 
@@ -364,11 +403,12 @@ report-congestion:
 # partition bench on the partition, the top bench on both levels. C1 loads
 # the written value plus the increment, and so does D0, which carries the C1
 # function; every earlier revision loses the increment. D1 also stops
-# MALFORMED and DISCARDED at all ones, which only its patched benches know.
+# MALFORMED and DISCARDED at all ones, which only its patched benches know,
+# and E0 carries D1's function.
 
 COUNTERS_DIR     := $(CHECKS_DIR)/counters
-COUNTERS_OUTCOME := $(if $(filter c1 d0,$(CHECKS_REVISION)),keep_increment,$(if $(filter d1,$(CHECKS_REVISION)),error_stop,write_wins))
-COUNTERS_BENCHES := $(if $(filter d1,$(CHECKS_REVISION)),$(BUILD)/d1/tests/counters,tests/counters)
+COUNTERS_OUTCOME := $(if $(filter c1 d0,$(CHECKS_REVISION)),keep_increment,$(if $(filter d1 e0,$(CHECKS_REVISION)),error_stop,write_wins))
+COUNTERS_BENCHES := $(if $(filter d1 e0,$(CHECKS_REVISION)),$(BUILD)/d1/tests/counters,tests/counters)
 
 check-counter-netlists: $(filter $(BUILD)/%,$(COUNTERS_BENCHES)/counter_pipe_tb.sv $(COUNTERS_BENCHES)/counter_top_tb.sv)
 	@mkdir -p $(COUNTERS_DIR)
@@ -382,19 +422,19 @@ check-counter-netlists: $(filter $(BUILD)/%,$(COUNTERS_BENCHES)/counter_pipe_tb.
 	  -- tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv $(COUNTERS_BENCHES)/counter_top_tb.sv > /dev/null
 	@failed=0; \
 	$(SIM_RUN) --netlist --timeout 1200 counter_pipe_tb $(COUNTERS_DIR)/pipe.f $(COUNTERS_DIR)/pipe.log \
-	  +outcome=$(COUNTERS_OUTCOME) || failed=1; \
+	  +outcome=$(COUNTERS_OUTCOME) $(BENCH_PERIOD_PLUSARG) || failed=1; \
 	for group in top partition; do \
 	  $(SIM_RUN) --netlist --timeout 1800 counter_top_tb $(COUNTERS_DIR)/top.f $(COUNTERS_DIR)/$$group.log \
-	    +group=$$group +outcome=$(COUNTERS_OUTCOME) || failed=1; \
+	    +group=$$group +outcome=$(COUNTERS_OUTCOME) $(BENCH_PERIOD_PLUSARG) || failed=1; \
 	done; \
 	for log in pipe top partition; do \
 	  grep -q '^BENCH PASS' $(COUNTERS_DIR)/$$log.log || failed=1; \
 	  echo "  $$log: $$(grep -m1 '^trials' $(COUNTERS_DIR)/$$log.log), $$(tail -1 $(COUNTERS_DIR)/$$log.log)"; \
 	done; \
 	if [ $$failed -eq 0 ]; then \
-	  echo "PASS check-counter-netlists: $(CHECK_PIPE) and $(CHECK_TOP) final netlists, outcome $(COUNTERS_OUTCOME)"; \
+	  echo "PASS check-counter-netlists: $(CHECK_PIPE) and $(CHECK_TOP) final netlists$(BENCH_PERIOD_NOTE), outcome $(COUNTERS_OUTCOME)"; \
 	else \
-	  echo "FAIL check-counter-netlists: $(CHECK_PIPE) and $(CHECK_TOP) final netlists, outcome $(COUNTERS_OUTCOME)"; exit 1; \
+	  echo "FAIL check-counter-netlists: $(CHECK_PIPE) and $(CHECK_TOP) final netlists$(BENCH_PERIOD_NOTE), outcome $(COUNTERS_OUTCOME)"; exit 1; \
 	fi
 
 .PHONY: check-counter-netlists
@@ -410,7 +450,10 @@ check-counter-netlists: $(filter $(BUILD)/%,$(COUNTERS_BENCHES)/counter_pipe_tb.
 # spares it used and those still free. Its check holds every spare to its
 # place in the base layout, the used ones to their new connections and the
 # free ones to their base connections, and its map gives each spare's status
-# and function. Its reach report counts the free spares alone.
+# and function. Its reach report counts the free spares alone. A revision
+# with a design reach (E0) also fails where a row site of a level's spare
+# area lies farther than that from the nearest grid module of the routed
+# layout.
 
 SPARES_DIR       := $(CHECKS_DIR)/spares
 SPARES_LEVELS    ?= pipe top
@@ -444,10 +487,17 @@ spares_eco_top    = --level $(CHECK_TOP) $(SPARES_TOP_DEF) $(SPARES_TOP_LIST) $(
 # The partition's spare area is its whole core, the top's its east region
 spares_reach_pipe = --level $(CHECK_PIPE) $(SPARES_PIPE_DEF) $(SPARES_PIPE_MAP) core u_config.
 spares_reach_top  = --level $(CHECK_TOP) $(SPARES_TOP_DEF) $(SPARES_TOP_MAP) east u_registers.
+spares_area_pipe  = --area $(CHECK_PIPE) core u_config.
+spares_area_top   = --area $(CHECK_TOP) east u_registers.
+
+# The design reach of the spare grid, in um; D0 and D1 report theirs alone
+SPARES_REACH   ?= $(CHECK_SPARE_REACH)
+SPARES_OPTIONS := $(if $(SPARES_REACH),--reach $(SPARES_REACH) \
+                    $(foreach level,$(SPARES_LEVELS),$(spares_area_$(level))))
 
 check-spares:
 	@mkdir -p $(SPARES_DIR)
-	@python3 checks/spare_check.py $(SPARES_COMMAND) --lef $(SPARES_LEFS) \
+	@python3 checks/spare_check.py $(SPARES_COMMAND) --lef $(SPARES_LEFS) $(SPARES_OPTIONS) \
 	  $(foreach level,$(SPARES_LEVELS),$(spares_$(SPARES_COMMAND)_$(level))) > $(SPARES_DIR)/check.txt \
 	  || { cat $(SPARES_DIR)/check.txt; exit 1; }
 	@cat $(SPARES_DIR)/check.txt
@@ -483,6 +533,51 @@ check-special-nets:
 .PHONY: check-special-nets
 
 # ----------------------------------------------------------------------------
+# Pins and outlines against the base layouts
+# ----------------------------------------------------------------------------
+# A revision laid out afresh on another's pins (E0 on D0's) keeps that
+# revision's die area and every pin of both levels: name, direction, use,
+# layers, shapes and the order along each edge
+
+PINS_DIR           := $(CHECKS_DIR)/pins
+PINS_PIPE_DEF      ?= $(BUILD)/$(CHECK_PIPE)/final.def
+PINS_TOP_DEF       ?= $(BUILD)/$(CHECK_TOP)/final.def
+PINS_PIPE_BASE_DEF ?= $(CHECK_PINS_PIPE_BASE)/final.def
+PINS_TOP_BASE_DEF  ?= $(CHECK_PINS_TOP_BASE)/final.def
+
+check-pins:
+	@test -n '$(CHECK_PINS_PIPE_BASE)' -a -n '$(CHECK_PINS_TOP_BASE)' \
+	  || { echo "FAIL check-pins: revision $(CHECKS_REVISION) has no base for its pins"; exit 1; }
+	@mkdir -p $(PINS_DIR)
+	@python3 checks/pin_compare.py \
+	  --level $(CHECK_PIPE) $(notdir $(CHECK_PINS_PIPE_BASE)) $(PINS_PIPE_BASE_DEF) $(PINS_PIPE_DEF) \
+	  --level $(CHECK_TOP) $(notdir $(CHECK_PINS_TOP_BASE)) $(PINS_TOP_BASE_DEF) $(PINS_TOP_DEF) \
+	  > $(PINS_DIR)/pins.txt || { cat $(PINS_DIR)/pins.txt; exit 1; }
+	@cat $(PINS_DIR)/pins.txt
+
+# The comparison must pass a small DEF against itself, and refuse a copy of
+# it with one pin moved along its edge and a DEF that does not exist (no
+# file of that name is kept)
+PINS_CASE_BASE   := tests/cases/pins_base_def.txt
+PINS_CASE_MOVED  := tests/cases/pins_moved_def.txt
+PINS_CASE_ABSENT := tests/cases/pins_absent_def.txt
+
+check-pins-case:
+	@python3 checks/pin_compare.py --level base base $(PINS_CASE_BASE) $(PINS_CASE_BASE) > /dev/null \
+	  || { echo "FAIL check-pins-case: $(PINS_CASE_BASE) differs from itself"; exit 1; }
+	@out=$$(python3 checks/pin_compare.py --level moved base $(PINS_CASE_BASE) $(PINS_CASE_MOVED)); \
+	status=$$?; echo "$$out"; \
+	test $$status -eq 1 && echo "$$out" | grep -q '^FAIL check-pins: moved: pipe_data\[1\] at ' \
+	  || { echo "FAIL check-pins-case: the moved pin of $(PINS_CASE_MOVED) is not refused"; exit 1; }
+	@out=$$(python3 checks/pin_compare.py --level absent base $(PINS_CASE_BASE) $(PINS_CASE_ABSENT)); \
+	status=$$?; echo "$$out"; \
+	test $$status -eq 1 && echo "$$out" | grep -q '^FAIL check-pins: .*$(notdir $(PINS_CASE_ABSENT))' \
+	  || { echo "FAIL check-pins-case: a missing DEF is not refused"; exit 1; }
+	@echo "PASS check-pins-case: $(PINS_CASE_MOVED) and a missing DEF are refused"
+
+.PHONY: check-pins check-pins-case
+
+# ----------------------------------------------------------------------------
 # All of them
 # ----------------------------------------------------------------------------
 
@@ -514,4 +609,12 @@ checks-d1:
 	@failed=0; for target in $(CHECK_TARGETS) check-spares check-special-nets; do \
 	  $(MAKE) -s $$target CHECKS_REVISION=d1 || failed=1; done; exit $$failed
 
-.PHONY: checks checks-b0 checks-c0 checks-c1 checks-d0 checks-d1
+# E0 runs D1's RTL on layouts of its own at 833.3 ps. They hold spares and
+# keep D0's pins, and the partition's pipe input delay must cover what every
+# instance sees.
+checks-e0:
+	@failed=0; for target in $(CHECK_TARGETS) check-spares check-pins report-pipe-budget \
+	  report-partition-lead; do \
+	  $(MAKE) -s $$target CHECKS_REVISION=e0 || failed=1; done; exit $$failed
+
+.PHONY: checks checks-b0 checks-c0 checks-c1 checks-d0 checks-d1 checks-e0

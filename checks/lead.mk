@@ -14,12 +14,13 @@ LEAD_PIPE   ?= telemetry_pipe$(LEAD_SUFFIX)
 LEAD_TOP    ?= dargaville$(LEAD_SUFFIX)
 LEAD_DIR    ?= $(BUILD)/checks$(if $(LEAD_SUFFIX),/$(CHECKS_REVISION))/lead
 
-# C0 and every later revision time the top with the C0 constraints
-LEAD_SDC ?= $(if $(filter a0 b0,$(CHECKS_REVISION)),constraints/dargaville_func.sdc,constraints/dargaville_c0_func.sdc)
+# C0 to D1 time the top with the C0 constraints, E0 with its own
+LEAD_SDC ?= $(if $(filter a0 b0,$(CHECKS_REVISION)),constraints/dargaville_func.sdc,$(if \
+              $(filter e0,$(CHECKS_REVISION)),constraints/dargaville_e0_func.sdc,constraints/dargaville_c0_func.sdc))
 
 # The lead that the revision's clock tree stage aims at (D0's top settings),
-# which D1 keeps with D0's tree
-LEAD_TARGET ?= $(if $(filter d0 d1,$(CHECKS_REVISION)),12)
+# which D1 keeps with D0's tree and E0 takes over
+LEAD_TARGET ?= $(if $(filter d0 d1 e0,$(CHECKS_REVISION)),12)
 
 LEAD_PIPE_SPEF ?= $(BUILD)/signoff/$(LEAD_PIPE)/parasitics/FF.spef
 LEAD_TOP_SPEF  ?= $(BUILD)/signoff/$(LEAD_TOP)/parasitics/FF.spef

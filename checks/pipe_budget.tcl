@@ -2,10 +2,11 @@
 # pipe_budget.tcl
 # Measured terms of the partition's pipe input delay
 # ============================================================================
-# A report, not a check. The partition is timed alone against its own
-# constraints, then linked flat under the top, one corner a session. Every
-# effective input delay is counted from the partition's own mean clock
-# arrival, so it compares directly with pipe_input_delay.
+# A report, and a check where BUDGET_MARGIN is set. The partition is timed
+# alone against its own constraints, then linked flat under the top, one
+# corner a session. Every effective input delay is counted from the
+# partition's own mean clock arrival, so it compares directly with
+# pipe_input_delay.
 
 proc fail {message} {
   puts "FAIL report-pipe-budget: $message"
@@ -21,6 +22,10 @@ foreach name {FLAT_CORNER FLAT_PERIOD FLAT_SDC_PREFIX CORNER_LIBS MACRO_LIBS
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "$name is not set"
   }
+}
+set margin_floor [expr {[info exists ::env(BUDGET_MARGIN)] ? [string trim $::env(BUDGET_MARGIN)] : ""}]
+if {$margin_floor ne "" && ![string is double -strict $margin_floor]} {
+  fail "BUDGET_MARGIN is '$margin_floor', not a number"
 }
 if {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS) ne "propagated"} {
   fail "the clock terms need a built tree, and the clocks are $::env(FLAT_CLOCKS)"
@@ -446,6 +451,7 @@ puts "BUDGET effective delay is the sum of the four terms, the timed one the del
 puts "BUDGET partition alone the flat slack."
 puts [format "BUDGET %-10s %-16s %5s %8s %6s %7s %6s %7s %7s %7s %9s %5s %7s %7s" instance pin top \
         "top path" model "at pin" edge "term 2" "term 3" "term 4" effective sdc margin timed]
+set instance_worst {}
 dict for {instance figures} $results {
   set worst_name ""
   dict for {name pin} [dict get $figures pins] {
@@ -455,6 +461,7 @@ dict for {instance figures} $results {
     }
   }
   set pin [dict get $figures pins $worst_name]
+  dict set instance_worst $instance [list $worst_name $worst_effective]
   puts [format "BUDGET %-10s %-16s %5.0f %8.1f %6.1f %7.1f %6.1f %7.1f %7.1f %7.1f %9.1f %5s %7.1f %7.1f" \
           $instance $worst_name [dict get $pin budget] [dict get $pin top_path] [dict get $pin model] \
           [dict get $pin wire] [dict get $pin edge] [dict get $pin term] [dict get $figures early_clock] \
@@ -472,4 +479,31 @@ dict for {instance figures} $results {
     lappend columns [format "%6.1f %6.1f %6.1f" {*}[min_mean_max $values]]
   }
   puts [format "BUDGET %-10s %6d %22s %22s %22s" $instance [dict size $pins] {*}$columns]
+}
+
+# ----------------------------------------------------------------------------
+# Margin
+# ----------------------------------------------------------------------------
+
+if {$margin_floor ne ""} {
+  set least ""
+  set short {}
+  dict for {instance worst} $instance_worst {
+    lassign $worst name effective
+    set margin [expr {$pipe_input_delay - $effective}]
+    if {$least eq "" || $margin < [lindex $least 1]} {
+      set least [list $instance $margin $name]
+    }
+    if {$margin < $margin_floor} {
+      lappend short [format "%s %.1f ps at %s" $instance $margin $name]
+    }
+  }
+  lassign $least instance margin name
+  if {$short ne ""} {
+    puts [format "FAIL report-pipe-budget: pipe_input_delay %s ps leaves a margin below %s ps at %s" \
+            $pipe_input_delay $margin_floor [join $short ", "]]
+    exit 1
+  }
+  puts [format "PASS report-pipe-budget: pipe_input_delay %s ps, least margin %.1f ps at %s/%s (floor %s ps)" \
+          $pipe_input_delay $margin $instance $name $margin_floor]
 }

@@ -4,7 +4,9 @@
 # Spare cells of the routed layout and their reach
 # ============================================================================
 """usage: spare_check.py check --lef LEF... --level NAME DEF SPARES MAP [--level ...]
+                             [--reach UM --area NAME core|east BLOCK [--area ...]]
        spare_check.py eco --lef LEF... --level NAME DEF SPARES BASE_DEF USED FREE MAP [--level ...]
+                           [--reach UM --area NAME core|east BLOCK [--area ...]]
        spare_check.py reach --lef LEF... --level NAME DEF MAP core|east BLOCK [--level ...]"""
 
 import argparse
@@ -380,6 +382,7 @@ def check(options, masters):
             verdicts.append(f"{name} {figures['routed']} of {figures['inserted']} spares, "
                             f"largest move {figures['move']:.3f} um")
         print()
+        failed |= design_reach(options, name, def_path, map_path, masters, verdicts, bool(faults))
     return failed, "; ".join(verdicts)
 
 
@@ -617,7 +620,37 @@ def eco(options, masters):
             verdicts.append(f"{name} {figures['routed']} of {figures['inserted']} spares in place, "
                             f"{figures['used']} used, {figures['free']} free as the base layout left them")
         print()
+        failed |= design_reach(options, name, def_path, map_path, masters, verdicts, bool(faults))
     return failed, "; ".join(verdicts)
+
+
+# ----------------------------------------------------------------------------
+# Design reach
+# ----------------------------------------------------------------------------
+# A revision whose grid is laid out for a reach holds every row site of the
+# routed spare area within it. The reach is measured on the map that the
+# check has just written, so a level that fails the check is not measured.
+
+def design_reach(options, name, def_path, map_path, masters, verdicts, failed):
+    if options.reach is None:
+        return False
+    areas = {area_name: (region, block) for area_name, region, block in options.area or []}
+    if name not in areas:
+        raise SpareError(f"{name}: no --area for the reach")
+    region, block = areas[name]
+    if region not in ("core", "east"):
+        raise SpareError(f"{name}: region {region}, core or east expected")
+    if failed:
+        print(f"Reach of {name} not measured: the spare check failed")
+        print()
+        return False
+    _, worst, (x, y) = reach_level(name, def_path, map_path, region, block, masters, options.partition,
+                                   options.within)
+    if worst > options.reach + 1e-9:
+        verdicts.append(f"{name}: worst reach {worst:.2f} um at ({x:.3f}, {y:.3f}) over {options.reach:g} um")
+        return True
+    verdicts.append(f"{name} worst reach {worst:.2f} um within {options.reach:g} um")
+    return False
 
 
 # ----------------------------------------------------------------------------
@@ -753,8 +786,9 @@ def reach_level(name, def_path, map_path, region, block, masters, partition, rad
     print(rule)
     print(f"{'all':<14} {len(spare_names):>7,}" + "".join(f" {t:>14,}" for t in totals))
     print()
-    return (f"{name} worst reach {distance[worst]:.2f} um over {len(modules)} modules, "
-            + ", ".join(f"{t} spares within {r:g} um of {block}*" for t, r in zip(totals, radii)))
+    summary = (f"{name} worst reach {distance[worst]:.2f} um over {len(modules)} modules, "
+               + ", ".join(f"{t} spares within {r:g} um of {block}*" for t, r in zip(totals, radii)))
+    return summary, float(distance[worst]), (float(sites_x[worst]), float(sites_y[worst]))
 
 
 def reach(options, masters):
@@ -763,7 +797,7 @@ def reach(options, masters):
         if region not in ("core", "east"):
             raise SpareError(f"{name}: region {region}, core or east expected")
         lines.append(reach_level(name, def_path, map_path, region, block, masters, options.partition,
-                                 options.within))
+                                 options.within)[0])
     print("Spare reach: " + "; ".join(lines))
 
 
@@ -778,6 +812,11 @@ def main(argv):
     eco_parser.add_argument("--lef", nargs="+", required=True)
     eco_parser.add_argument("--level", nargs=7, action="append", required=True,
                             metavar=("NAME", "DEF", "SPARES", "BASE_DEF", "USED", "FREE", "MAP"))
+    for command_parser in (check_parser, eco_parser):
+        command_parser.add_argument("--reach", type=float)
+        command_parser.add_argument("--area", nargs=3, action="append", metavar=("NAME", "REGION", "BLOCK"))
+        command_parser.add_argument("--partition", default="telemetry_pipe")
+        command_parser.add_argument("--within", type=float, nargs="+", default=[15.0, 30.0])
     reach_parser = commands.add_parser("reach")
     reach_parser.add_argument("--lef", nargs="+", required=True)
     reach_parser.add_argument("--level", nargs=5, action="append", required=True,

@@ -4,8 +4,8 @@
 # Vt share, utilization, channels and clock slew limit
 # ============================================================================
 """usage: targets.py --pipe-def DEF --top-def DEF --lef LEF... --sdc SDC...
-                  [--slvt-max PCT] [--slvt-a0 PCT] [--utilization PCT]
-                  [--below POINTS] [--above POINTS] [--channel-max UM]"""
+                  [--slvt-max PCT] [--slvt-rule NAME PCT] [--slvt-rule-binding]
+                  [--utilization PCT] [--below POINTS] [--above POINTS] [--channel-max UM]"""
 
 import argparse
 import gzip
@@ -181,7 +181,8 @@ def main(argv):
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--partition", default="telemetry_pipe")
     parser.add_argument("--slvt-max", type=float, default=32.0)
-    parser.add_argument("--slvt-a0", type=float, default=20.0)
+    parser.add_argument("--slvt-rule", nargs=2, metavar=("NAME", "PCT"), default=["A0", "20"])
+    parser.add_argument("--slvt-rule-binding", action="store_true")
     parser.add_argument("--utilization", type=float, default=54.0)
     parser.add_argument("--below", type=float, default=1.0)
     parser.add_argument("--above", type=float, default=3.5)
@@ -195,14 +196,18 @@ def main(argv):
         faults = []
         lines = []
 
-        # Vt share of each level
+        # Vt share of each level, against the specification's limit and the
+        # revision's planned rule, which only E0 is held to
+        rule_name, rule = options.slvt_rule[0], float(options.slvt_rule[1])
         for level, layout in ((options.partition, pipe), ("dargaville", top)):
             cells, share = vt_share(layout, level)
-            a0 = "within" if share <= options.slvt_a0 else "over"
+            within = "within" if share <= rule else "over"
             lines.append(f"{level} SLVT {share:.2f}% of {cells} cells "
-                         f"(limit {options.slvt_max:g}%, {a0} the A0 rule of {options.slvt_a0:g}%)")
+                         f"(limit {options.slvt_max:g}%, {within} the {rule_name} rule of {rule:g}%)")
             if share > options.slvt_max:
                 faults.append(f"{level} SLVT {share:.2f}% over {options.slvt_max:g}%")
+            if options.slvt_rule_binding and share > rule:
+                faults.append(f"{level} SLVT {share:.2f}% over the {rule_name} rule of {rule:g}%")
 
         # Partition utilization
         percent, core = utilization(pipe, sizes, options.partition)
@@ -237,7 +242,8 @@ def main(argv):
 
     for line in lines:
         print(f"  {line}")
-    figures = (f"SLVT {vt_share(pipe, 'p')[1]:.2f}% and {vt_share(top, 't')[1]:.2f}%, "
+    rule = f" against the {options.slvt_rule[0]} rule of {options.slvt_rule[1]}%" if options.slvt_rule_binding else ""
+    figures = (f"SLVT {vt_share(pipe, 'p')[1]:.2f}% and {vt_share(top, 't')[1]:.2f}%{rule}, "
                f"utilization {percent:.2f}%, widest channel {widest:.3f} um")
     if faults:
         fail("; ".join(faults) + f" ({figures})")
