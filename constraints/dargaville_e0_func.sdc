@@ -19,9 +19,10 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Test inputs: scan enable and test mode held low
+# Test inputs
 # ----------------------------------------------------------------------------
 
+# Functional mode: scan enable and test mode are both held low
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # ----------------------------------------------------------------------------

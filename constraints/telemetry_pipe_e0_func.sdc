@@ -13,9 +13,10 @@ if {![info exists clk_period]} {
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # ----------------------------------------------------------------------------
-# Test interface: held low in functional operation
+# Test interface
 # ----------------------------------------------------------------------------
 
+# Scan enable and test mode are held low in functional operation
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -27,7 +28,7 @@ set_case_analysis 0 [get_ports test_mode]
 # extraction (make report-pipe-budget CHECKS_REVISION=e0). The top's share
 # of the scan ports follows E0's own run from the south scan ports.
 
-set pipe_input_delay 545
+set pipe_input_delay 550
 set scan_port_share  0.66
 
 # Every other port keeps the specification's share of the period, every

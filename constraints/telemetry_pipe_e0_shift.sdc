@@ -11,9 +11,10 @@ set clk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # ----------------------------------------------------------------------------
-# Test interface: every flop is on a chain and every clock gate is open
+# Test interface
 # ----------------------------------------------------------------------------
 
+# Every flop is on a chain and every clock gate is open while shifting
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -27,7 +28,7 @@ set_case_analysis 1 [get_ports test_mode]
 # keep their functional values in shift mode: the pipe inputs in ps, the
 # scan ports as a share of the 10 ns period.
 
-set pipe_input_delay 545
+set pipe_input_delay 550
 set scan_port_share  0.66
 
 # Every other port keeps the specification's share of the period, every

@@ -42,7 +42,7 @@ load_ff = 3
 
 [[timing.port]]
 name = "pipe_*"
-input_ns = [0.0, 0.545]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "timestamp*"

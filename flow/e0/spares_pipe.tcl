@@ -6,7 +6,7 @@
 # Grid over the whole core; the rows already stop at the SRAM halos. The
 # reach is half the diagonal of a grid square.
 set spare_pitch 18.5
-set spare_reach 15.0
+set spare_reach 14.3
 
 # Cluster beside the counters, sized for a change of the C1 class: its
 # kinds, with larger drives in place of threshold swaps. It stands south and

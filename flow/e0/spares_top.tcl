@@ -24,7 +24,7 @@ set spare_area [list [expr {double($east_edge) / $top_dbu}] [expr {double([$top_
 # of a score SRAM left the region's east edge out of reach, and 14 modules
 # were filled in along it; at 14 um none is.
 set spare_pitch {13.5 25.0}
-set spare_reach 15.0
+set spare_reach 14.3
 
 # Cluster beside the register file, sized for a change of the C1 class
 set spare_anchor u_registers.*

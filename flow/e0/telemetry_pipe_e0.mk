@@ -7,8 +7,8 @@ E0_PERIOD := 833.3
 
 # C0's outline and settings, D0's pins, floorplan and soft blockages at the
 # SRAM channel mouths, the D1 function, E0's own constraints and spare grid,
-# and hold repaired once more on the routed wires only at the endpoints that
-# miss the margin
+# hold repaired only at the endpoints that miss the margin, once more on the
+# routed wires
 E0_PIPE_VARS := PIPE_LEVEL=telemetry_pipe_e0 \
                 PIPE_DESIGN=designs/telemetry_pipe_e0.json \
                 PIPE_PERIOD=$(E0_PERIOD) \
@@ -21,5 +21,5 @@ E0_PIPE_VARS := PIPE_LEVEL=telemetry_pipe_e0 \
                 PIPE_PLACE_SETTINGS=flow/d0/place_pipe.tcl \
                 PIPE_ROUTE_SETTINGS=flow/e0/route_pipe.tcl \
                 PIPE_ECO_HOLD_MARGIN=10 \
-                PIPE_ECO_HOLD_MISSED_ONLY=1 \
+                PIPE_HOLD_MISSED_ONLY=1 \
                 PIPE_EARLY_OUT=$(BUILD)/signoff-early-pipe-e0

@@ -5,9 +5,14 @@
 
 BACKEND_THREADS := 6
 
+# PIPE_HOLD_MISSED_ONLY=1 limits every hold repair to the endpoints that
+# miss its margin, so that none that meets it gets a cell (from E0 on)
+PIPE_HOLD_MISSED_ONLY ?=
+
 # Every back-end session loads the slow and fast corners unless it names one
 PIPE_BACKEND_ENV = $(PIPE_ENV) TYP_LIBS='$(TYP_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
-                   BACKEND_CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)'
+                   BACKEND_CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+                   PIPE_HOLD_MISSED_ONLY='$(PIPE_HOLD_MISSED_ONLY)'
 PIPE_BACKEND_RUN = $(PNR) -exit -no_splash -threads $(BACKEND_THREADS)
 
 PIPE_BACKEND_COMMON := flow/pipe/backend.mk flow/pipe/corners.tcl flow/pipe/backend_reports.tcl flow/common/repair_slew.tcl \
@@ -20,7 +25,7 @@ PIPE_BACKEND_COMMON := flow/pipe/backend.mk flow/pipe/corners.tcl flow/pipe/back
 
 $(PIPE_DIR)/cts.stamp: $(PIPE_DIR)/placed.odb FORCE
 	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/placed.def flow/pipe/cts.tcl $(PIPE_BACKEND_COMMON) \
-	  -- $(BACKEND_THREADS) $(DONT_USE_CELLS) $(PIPE_SPARE_CELLS)
+	  -- $(BACKEND_THREADS) $(DONT_USE_CELLS) $(PIPE_SPARE_CELLS) $(PIPE_HOLD_MISSED_ONLY)
 
 $(PIPE_DIR)/cts.odb: $(PIPE_DIR)/cts.stamp
 	@echo "clock tree: $(PIPE_DIR)/cts.log"
@@ -37,7 +42,7 @@ pipe-cts: $(PIPE_DIR)/cts.odb
 
 $(PIPE_DIR)/groute.stamp: $(PIPE_DIR)/cts.odb FORCE
 	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/cts.def flow/pipe/route.tcl $(PIPE_BACKEND_COMMON) \
-	  $(PIPE_ROUTE_SETTINGS) -- $(BACKEND_THREADS)
+	  $(PIPE_ROUTE_SETTINGS) -- $(BACKEND_THREADS) $(PIPE_HOLD_MISSED_ONLY)
 
 $(PIPE_DIR)/groute.odb: $(PIPE_DIR)/groute.stamp
 	@echo "global route: $(PIPE_DIR)/groute.log"
@@ -48,7 +53,7 @@ $(PIPE_DIR)/groute.odb: $(PIPE_DIR)/groute.stamp
 
 $(PIPE_DIR)/route.stamp: $(PIPE_DIR)/groute.odb FORCE
 	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/groute.def flow/pipe/route.tcl $(PIPE_BACKEND_COMMON) \
-	  $(PIPE_ROUTE_SETTINGS) -- $(BACKEND_THREADS)
+	  $(PIPE_ROUTE_SETTINGS) -- $(BACKEND_THREADS) $(PIPE_HOLD_MISSED_ONLY)
 
 $(PIPE_DIR)/routed.odb: $(PIPE_DIR)/route.stamp
 	@echo "detailed route: $(PIPE_DIR)/route.log"
@@ -72,21 +77,17 @@ PIPE_LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE     ?= /opt/eda/bin/python
 
 # A revision may repair hold once more on the routed wires before the
-# finish (PIPE_ECO_HOLD_MARGIN, ps); the finish then reads that database.
-# PIPE_ECO_HOLD_MISSED_ONLY=1 limits that repair to the endpoints that miss
-# the margin, so that no endpoint that meets it gets a cell (from E0 on).
+# finish (PIPE_ECO_HOLD_MARGIN, ps); the finish then reads that database
 PIPE_ECO_HOLD_MARGIN ?=
-PIPE_ECO_HOLD_MISSED_ONLY ?=
 PIPE_FINISH_FROM := $(if $(PIPE_ECO_HOLD_MARGIN),eco,routed)
 
 $(PIPE_DIR)/eco.stamp: $(PIPE_DIR)/routed.odb FORCE
 	@python3 flow/common/stamp.py $@ $(PIPE_DIR)/routed.def flow/pipe/eco.tcl $(PIPE_BACKEND_COMMON) \
-	  -- $(BACKEND_THREADS) $(PIPE_ECO_HOLD_MARGIN) $(PIPE_ECO_HOLD_MISSED_ONLY)
+	  -- $(BACKEND_THREADS) $(PIPE_ECO_HOLD_MARGIN) $(PIPE_HOLD_MISSED_ONLY)
 
 $(PIPE_DIR)/eco.odb: $(PIPE_DIR)/eco.stamp
 	@echo "hold ECO: $(PIPE_DIR)/eco.log"
 	@$(PIPE_BACKEND_ENV) PIPE_ECO_HOLD_MARGIN='$(PIPE_ECO_HOLD_MARGIN)' \
-	  PIPE_ECO_HOLD_MISSED_ONLY='$(PIPE_ECO_HOLD_MISSED_ONLY)' \
 	  $(PIPE_BACKEND_RUN) -log $(PIPE_DIR)/eco.log flow/pipe/eco.tcl > /dev/null \
 	  || { tail -40 $(PIPE_DIR)/eco.log; exit 1; }
 	@cat $(PIPE_DIR)/eco_metrics.txt

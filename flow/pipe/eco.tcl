@@ -38,9 +38,9 @@ foreach inst [$block getInsts] {
 }
 
 # D0 repaired every endpoint here and padded 409 that met the margin; from
-# E0 on, PIPE_ECO_HOLD_MISSED_ONLY=1 repairs only those that miss it
+# E0 on, PIPE_HOLD_MISSED_ONLY=1 repairs only those that miss it
 set hold_options {}
-if {[info exists ::env(PIPE_ECO_HOLD_MISSED_ONLY)] && $::env(PIPE_ECO_HOLD_MISSED_ONLY) eq "1"} {
+if {[info exists ::env(PIPE_HOLD_MISSED_ONLY)] && $::env(PIPE_HOLD_MISSED_ONLY) eq "1"} {
   set hold_options $::eco_hold_options
 }
 global_route -start_incremental

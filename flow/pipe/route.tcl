@@ -11,6 +11,15 @@ source flow/pipe/corners.tcl
 source flow/pipe/backend_reports.tcl
 source $::env(LAYOUT_TOOL_OPTIONS)
 source flow/common/repair_slew.tcl
+
+# From E0 on (PIPE_HOLD_MISSED_ONLY=1), hold is repaired only at endpoints
+# that miss the margin: without that, the repair also pads endpoints that
+# meet it narrowly
+set hold_options {}
+if {[info exists ::env(PIPE_HOLD_MISSED_ONLY)] && $::env(PIPE_HOLD_MISSED_ONLY) eq "1"} {
+  set hold_options $::eco_hold_options
+}
+
 if {$step eq "global"} {
   read_db $out/cts.odb
 } else {
@@ -97,7 +106,7 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_slew
   repair_timing -setup -setup_margin 20
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 10 {*}$hold_options
   repair_timing -setup -setup_margin 20
   repair_slew
   detailed_placement
