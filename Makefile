@@ -141,8 +141,11 @@ $(eval $(call final_equivalence_rules,top-e0,dargaville_e0,$(BUILD)/dargaville_e
 # sign-off run, in four parts: A0 and B0, C0 and C1, D0 and D1, E0. Each
 # part runs in stages (flow/common/run_steps.py): stages one after another,
 # the branches of a stage side by side, the steps of a branch one after
-# another. A partition is signed off before its top, since the top's levels
-# check reads the partition's run. An ECO round reads sign-off's extracted
+# another. Layout comes first and sign-off after it, at most two runs of a
+# part at once, so that the four parts side by side hold at most six (a
+# partition's run peaked at 10 GiB of the machine's 47). A partition is
+# signed off before its top, since the top's levels check reads the
+# partition's run. An ECO round reads sign-off's extracted
 # wires of the level it starts from, written by a run of the parasitics
 # check alone, so that it need not wait for the whole run of its start.
 # D1 and E0 end with their --release runs, which compare the figures that
@@ -160,40 +163,33 @@ SIGNOFF_RECORD ?=
 R := $(SIGNOFF_RECORD)
 
 SIGNOFF_STAGES_RELEASED := \
-  "pipe-final pipe-views pipe-picture" \
-  "pipe-signoff PIPE_SIGNOFF_RECORD=$(R) \
-   | top-final top-picture top-b0 PIPE_STAGE=routed ; top-parasitics PIPE_STAGE=routed ; pipe-b0 \
-   ; top-b0-eco PIPE_STAGE=routed ; pipe-b0-signoff PIPE_B0_SIGNOFF_RECORD=$(R)" \
-  "top-signoff PIPE_STAGE=routed TOP_SIGNOFF_RECORD=$(R) \
-   | top-b0-signoff PIPE_STAGE=routed TOP_B0_SIGNOFF_RECORD=$(R)" \
+  "pipe-final pipe-views pipe-picture ; top-final top-picture top-b0 PIPE_STAGE=routed \
+   ; top-parasitics PIPE_STAGE=routed ; pipe-b0 ; top-b0-eco PIPE_STAGE=routed" \
+  "pipe-signoff PIPE_SIGNOFF_RECORD=$(R) ; top-signoff PIPE_STAGE=routed TOP_SIGNOFF_RECORD=$(R) \
+   ; pipe-b0-signoff PIPE_B0_SIGNOFF_RECORD=$(R) ; top-b0-signoff PIPE_STAGE=routed TOP_B0_SIGNOFF_RECORD=$(R)" \
   "-k checks PIPE_STAGE=routed ; -k checks-b0 PIPE_STAGE=routed \
    | -k equiv-final-pipe-a0 equiv-final-top-a0 equiv-final-pipe-b0 equiv-final-top-b0 ; handoff PIPE_STAGE=routed"
 
 SIGNOFF_STAGES_DERIVATIVES := \
-  "pipe-c0 pipe-c0-check-floorplan" \
-  "pipe-c0-signoff PIPE_SIGNOFF_RECORD=$(R) \
-   | top-c0 ; top-c0-parasitics ; pipe-c1 pipe-c1-picture ; top-c1 top-c1-picture \
-   ; pipe-c1-signoff PIPE_C1_SIGNOFF_RECORD=$(R)" \
-  "top-c0-signoff TOP_SIGNOFF_RECORD=$(R) | top-c1-signoff TOP_C1_SIGNOFF_RECORD=$(R)" \
+  "pipe-c0 pipe-c0-check-floorplan ; top-c0 ; top-c0-parasitics ; pipe-c1 pipe-c1-picture ; top-c1 top-c1-picture" \
+  "pipe-c0-signoff PIPE_SIGNOFF_RECORD=$(R) ; top-c0-signoff TOP_SIGNOFF_RECORD=$(R) \
+   ; pipe-c1-signoff PIPE_C1_SIGNOFF_RECORD=$(R) ; top-c1-signoff TOP_C1_SIGNOFF_RECORD=$(R)" \
   "-k checks-c0 ; -k checks-c1 c1-special-nets \
    | -k equiv-final-pipe-c0 equiv-final-top-c0 equiv-final-pipe-c1 equiv-final-top-c1 ; handoff-c0 ; handoff-c1"
 
 SIGNOFF_STAGES_SPARES := \
-  "pipe-d0 pipe-d0-check-floorplan" \
-  "pipe-d0-signoff PIPE_SIGNOFF_RECORD=$(R) \
-   | pipe-d0-parasitics ; top-d0 ; top-d0-parasitics ; d1-slack pipe-d1 pipe-d1-picture ; top-d1 top-d1-picture \
-   ; pipe-d1-signoff PIPE_D1_SIGNOFF_RECORD=$(R)" \
-  "top-d0-signoff TOP_SIGNOFF_RECORD=$(R) \
-   | top-d1-signoff TOP_D1_SIGNOFF_RECORD=$(R) ; top-d1-release \
-   | pipe-d1-release" \
-  "-k checks-d0 ; -k checks-d1 d1-layers \
-   | -k equiv-final-pipe-d0 equiv-final-top-d0 equiv-final-pipe-d1 equiv-final-top-d1 ; handoff-d0 ; handoff-d1"
+  "pipe-d0 pipe-d0-check-floorplan ; top-d0 ; pipe-d0-parasitics ; top-d0-parasitics \
+   ; d1-slack pipe-d1 pipe-d1-picture ; top-d1 top-d1-picture" \
+  "pipe-d0-signoff PIPE_SIGNOFF_RECORD=$(R) ; top-d0-signoff TOP_SIGNOFF_RECORD=$(R) \
+   | pipe-d1-signoff PIPE_D1_SIGNOFF_RECORD=$(R) ; top-d1-signoff TOP_D1_SIGNOFF_RECORD=$(R)" \
+  "pipe-d1-release ; -k checks-d0 ; -k checks-d1 d1-layers \
+   ; -k equiv-final-pipe-d0 equiv-final-top-d0 equiv-final-pipe-d1 equiv-final-top-d1 ; handoff-d0 ; handoff-d1 \
+   | top-d1-release"
 
 SIGNOFF_STAGES_E0 := \
-  "pipe-e0 pipe-e0-check-floorplan" \
-  "pipe-e0-signoff PIPE_SIGNOFF_RECORD=$(R) | top-e0" \
-  "top-e0-signoff TOP_SIGNOFF_RECORD=$(R) ; top-e0-release | pipe-e0-release" \
-  "-k checks-e0 | -k equiv-final-pipe-e0 equiv-final-top-e0 ; handoff-e0"
+  "pipe-e0 pipe-e0-check-floorplan ; top-e0" \
+  "pipe-e0-signoff PIPE_SIGNOFF_RECORD=$(R) ; top-e0-signoff TOP_SIGNOFF_RECORD=$(R)" \
+  "pipe-e0-release ; -k checks-e0 ; -k equiv-final-pipe-e0 equiv-final-top-e0 ; handoff-e0 | top-e0-release"
 
 SIGNOFF_PARTS := released derivatives spares e0
 signoff-released:    SIGNOFF_STAGES := $(SIGNOFF_STAGES_RELEASED)
