@@ -149,7 +149,8 @@ $(eval $(call final_equivalence_rules,top-e0,dargaville_e0,$(BUILD)/dargaville_e
 # wires of the level it starts from, written by a run of the parasitics
 # check alone, so that it need not wait for the whole run of its start.
 # D1 and E0 end with their --release runs, which compare the figures that
-# their recorded runs wrote. Last of each part, the project's own checks,
+# their recorded runs wrote. The E0 part lays out D0 as well, since E0's pins
+# and outlines are checked against D0's. Last of each part, the project's own checks,
 # the equivalence proofs of the final netlists and the hand-off.
 # Every step runs, and a part fails at the end if any step failed; each
 # stage and part prints its peak resident memory.
@@ -187,7 +188,7 @@ SIGNOFF_STAGES_SPARES := \
    | top-d1-release"
 
 SIGNOFF_STAGES_E0 := \
-  "pipe-e0 pipe-e0-check-floorplan ; top-e0" \
+  "pipe-d0 ; top-d0 ; pipe-e0 pipe-e0-check-floorplan ; top-e0" \
   "pipe-e0-signoff PIPE_SIGNOFF_RECORD=$(R) ; top-e0-signoff TOP_SIGNOFF_RECORD=$(R)" \
   "pipe-e0-release ; -k checks-e0 ; -k equiv-final-pipe-e0 equiv-final-top-e0 ; handoff-e0 | top-e0-release"
 
