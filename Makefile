@@ -58,6 +58,11 @@ ci-top-early: $(TOP_EARLY_INPUT) $(TOP_EARLY_DEPS)
 	signoff run signoff/dargaville.toml --early $(TOP_EARLY_INPUT) -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff-early-top
 
+# E0's sources and benches at 833.3 ps, on the D1 RTL and testbench
+ci-signoff-e0: d1-source
+	signoff run signoff/dargaville_e0.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff-ci-e0
+
 ci-pipe-place: pipe-place
 ci-pipe-equiv: equiv-telemetry_pipe
 ci-pipe-early: pipe-early
@@ -67,8 +72,14 @@ ci-pipe-floorplan: pipe-check-floorplan
 ci-d0-place:
 	$(MAKE) --no-print-directory pipe-d0-place pipe-d0-check-floorplan
 
+# E0's partition through placement, spares included, its floorplan check,
+# and the pin comparison seen to refuse a moved pin
+ci-e0-place:
+	$(MAKE) --no-print-directory pipe-e0-place pipe-e0-check-floorplan check-pins-case
+
 CI_STEPS := ci-signoff-top ci-signoff-pipe ci-pipe-place ci-pipe-equiv \
-            ci-pipe-early ci-pipe-floorplan ci-top-early ci-signoff-c1 ci-signoff-d1 ci-d0-place
+            ci-pipe-early ci-pipe-floorplan ci-top-early ci-signoff-c1 ci-signoff-d1 ci-d0-place \
+            ci-signoff-e0 ci-e0-place
 
 ci: $(CI_STEPS)
 
