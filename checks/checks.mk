@@ -265,6 +265,51 @@ report-pipe-budget:
 .PHONY: report-pipe-budget
 
 # ----------------------------------------------------------------------------
+# Partition timing views
+# ----------------------------------------------------------------------------
+# A report, not a check: the worst slack of each port group of the
+# partition on its final netlist with sign-off's extracted wires, beside the
+# same through its own Liberty view, setup at the slow corner and hold at
+# the fast one. It fails only on a missing or unreadable input.
+
+VIEWS_DIR      ?= $(CHECKS_DIR)/views
+VIEWS_PIPE_DIR ?= $(BUILD)/$(CHECK_PIPE)
+VIEWS_SPEF_DIR ?= $(BUILD)/signoff/$(CHECK_PIPE)/parasitics
+VIEWS_SDC      ?= $(or $(CHECK_PIPE_SDC_PREFIX),$(subst dargaville,telemetry_pipe,$(CHECK_SDC_PREFIX)))_func.sdc
+
+view_spef = $(VIEWS_SPEF_DIR)/$(call sign_off_corner,$(1)).spef
+
+# $(1) corner, $(2) netlist or view
+define view_session
+@VIEW_MODE=$(2) VIEW_CORNER=$(1) VIEW_PERIOD=$(CHECK_PERIOD) VIEW_SDC=$(VIEWS_SDC) \
+	  CORNER_LIBS='$(call corner_libs,$(1))' MACRO_LIBS='$(call macro_liberty,fakeram_256x64)' \
+	  PIPE_NETLIST=$(VIEWS_PIPE_DIR)/final.v PIPE_SPEF=$(call view_spef,$(1)) \
+	  PIPE_VIEW=$(VIEWS_PIPE_DIR)/telemetry_pipe_$(1).lib VIEW_WRAPPER=$(VIEWS_DIR)/wrapper_$(1).v \
+	  VIEW_TABLE=$(VIEWS_DIR)/$(1)_$(2).tsv \
+	    timeout 1800 $(PNR_RUN) -log $(VIEWS_DIR)/$(1)_$(2).log checks/view_timing.tcl > /dev/null \
+	  || { grep "^FAIL" $(VIEWS_DIR)/$(1)_$(2).log || { tail -5 $(VIEWS_DIR)/$(1)_$(2).log; \
+	       echo "FAIL report-view-timing: the $(1) $(2) session stopped"; }; exit 1; }
+
+endef
+
+report-view-timing:
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $(VIEWS_DIR)/*_netlist.* $(VIEWS_DIR)/*_view.* $(VIEWS_DIR)/view_timing.txt
+	@for file in $(VIEWS_PIPE_DIR)/final.v $(VIEWS_PIPE_DIR)/telemetry_pipe_slow.lib \
+	             $(VIEWS_PIPE_DIR)/telemetry_pipe_fast.lib $(VIEWS_SDC); do \
+	  test -f $$file || { echo "FAIL report-view-timing: no file $$file"; exit 1; }; \
+	done
+	@for file in $(call view_spef,slow) $(call view_spef,fast); do \
+	  test -f $$file || { echo "FAIL report-view-timing: no sign-off parasitics $$file" \
+	    "(sign-off writes $(BUILD)/signoff/LEVEL/parasitics/SS.spef and FF.spef)"; exit 1; }; \
+	done
+	$(foreach corner,slow fast,$(foreach mode,netlist view,$(call view_session,$(corner),$(mode))))
+	@python3 checks/view_table.py $(CHECK_PIPE) $(VIEWS_DIR) > $(VIEWS_DIR)/view_timing.txt; \
+	status=$$?; cat $(VIEWS_DIR)/view_timing.txt; exit $$status
+
+.PHONY: report-view-timing
+
+# ----------------------------------------------------------------------------
 # Sustained workload on the netlists of both levels
 # ----------------------------------------------------------------------------
 
