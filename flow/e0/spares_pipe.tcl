@@ -4,7 +4,8 @@
 # ============================================================================
 
 # Grid over the whole core; the rows already stop at the SRAM halos. The
-# reach is half the diagonal of a grid square.
+# squares' half diagonal is 13.1 um, and the reach is aimed at 14.3 um so
+# that the routed reach stays within 15 um.
 set spare_pitch 18.5
 set spare_reach 14.3
 

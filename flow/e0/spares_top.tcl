@@ -20,9 +20,9 @@ set top_dbu  [[ord::get_db_block] getDbUnitsPerMicron]
 set spare_area [list [expr {double($east_edge) / $top_dbu}] [expr {double([$top_core yMin]) / $top_dbu}] \
                      [expr {double([$top_core xMax]) / $top_dbu}] [expr {double([$top_core yMax]) / $top_dbu}]]
 
-# One column along the region's middle. At 16 um apart, a module moved west
-# of a score SRAM left the region's east edge out of reach, and 14 modules
-# were filled in along it; at 14 um none is.
+# Two columns across the region's 27 um, rows 25 um apart: the squares'
+# half diagonal is 14.2 um, where one column reaches 15.2 um at best. The
+# reach is aimed at 14.3 um so that the routed reach stays within 15 um.
 set spare_pitch {13.5 25.0}
 set spare_reach 14.3
 
