@@ -366,3 +366,75 @@ that flops with only an inverted output need, and the few gates at the top,
 which have ample spares; hold, which the new gates cannot worsen since they
 only add delay; and the equivalence of C1's patched partition with its
 reference synthesis, proved in 21 s with every point decided.
+
+8 Review of the E0 speed-grade plan
+===================================
+
+The plan of E0 (the D1 function laid out afresh at 833.3 ps on the C0
+outlines, with D0's pins and spare cells, specification section 21) was
+reviewed on the requirements and the released specification, constraints,
+sign-off configurations, benches and records. The five findings below were
+checked against the released files and the plan was corrected. The review
+ran no flow, so its slacks at 833.3 ps were D0's sign-off figures less the
+55.6 ps by which the period falls. The fix of each finding is given as E0
+made it.
+
+===  ========================================================  ========  ====================================================  ================================================
+No.  Failing case                                              Severity  Fix                                                   Covered by
+===  ========================================================  ========  ====================================================  ================================================
+1    The top counter bench took the nearest whole number n of  high      The counter benches are not locked. An even nearest   The counter bench at 833.3 ps, seen to stop
+     ``clk`` periods to m ``pclk`` periods and needed n odd.             n gives way to the odd count beside it on the side    before the fix and to pass after it, with the
+     At 833 ps n is 12m for every m up to 16, so the bench               of the exact ratio, for m up to 32, which gives 16    pairs at 925.9 and 888.9 ps unchanged. Rerun
+     stopped with "no pclk within 0.5% of 10 ns fits clk 833             ``pclk`` periods in 193 ``clk`` periods at 833.3 ps.  with the mended bench in the development build,
+     ps". Sign-off passes the period to every bench, so                  Every check and expected value stays as released,     the 36 released counter bench runs of A0 to D1
+     coverage and mutants of the E0 top would fail. At 925.9             and the testbench and its D1 patch stay locked        gave logs equal to those of release run 6, apart
+     and 888.9 ps it finds 4:43 and 4:45. The plan had locked            (section 21.1).                                       from run times, memory lines and the line number
+     that bench.                                                                                                               of the bench's finish. ``make
+                                                                                                                               check-counter-netlists`` on both E0 netlists at
+                                                                                                                               833.3 ps: pass
+2    D0's count and a routed reach of 15 um cannot both hold.  medium    The count and arrangement follow from a routed reach  ``make check-spares`` on both E0 levels, which
+     The partition's 22 um grid has a half diagonal of 15.7              of 15 um, with insertion aimed at 14.3 um: a          fails beyond 15 um: 14.86 um and 14.59 um. The
+     um before legalization (16.16 um routed), and one column            partition grid of 18.5 um (half diagonal 13.1 um)     count is derived in section 21.6.
+     along the top's 27 um east region reaches 15.2 um at a              and two columns on a 13.5 by 25 um pitch along the
+     14 um pitch at best (16.42 um routed).                              top's east region (half diagonal 14.2 um). The
+                                                                         strips beside the score SRAMs use 59 to 68% of their
+                                                                         global-route capacity and take one module each, as
+                                                                         in D0 (section 21.6).
+3    The top's worst path at D0, ``u_pipe0`` to                medium    The one crossbar flight register that the pipeline    Top E0 sign-off timing, +26.8 ps
+     ``u_crossbar.drop_count[4]``, is about -13.9 ps at 833.3            section reserves was allowed if the crossbar paths    in release run 7 (+35.8 ps at the first E0 top's
+     ps, and the plan allowed only retiming between two                  could not close otherwise. Neither it nor any other   development sign-off, 'E0, development runs',
+     stages of one unit. No such move exists on that path: it            RTL change was needed: every path closed in layout    section 1), and the latency goal on the RTL and
+     starts at the partition's bare ``record_out`` register,             (section 21.7).                                       both netlists, 17 cycles
+     and moving the drop count shifts DROPS by a cycle.
+4    E0 was called a drop-in for D0 and D1, but it carries     medium    E0 replaces D1. The integration notes list, for a     Dargaville-INT Integration Notes, section 15,
+     D1's function: a STATUS write ends with ``pslverr`` 1 (0            chip that uses D0, the two outcomes that differ,      and ``make check-pins`` (pins, pin order and die
+     on D0), and MALFORMED at 0xFFFF_FFFF plus a malformed               E0's chain lengths and its clock insertion at the     area of both levels against D0's):
+     stack reads 0xFFFF_FFFF (0 on D0). Its scan chain                   port registers.                                       pass
+     lengths change with the spares, and a chip's scan
+     patterns depend on them.
+5    Budget levers that do not hold at 833.3 ps. Trimming      low       The pipe input delay is the four-term sum measured    ``make report-pipe-budget`` with a margin of at
+     every partition lead to 12 ps takes about 2 ps off the              on E0's final layouts with sign-off's extraction,     least 0 at every instance,
+     worst instance's term 3 and leaves about -1.6 ps on the             550 ps. The clock tree stage aims the lead at 2 ps,   +18.8, +11.9, +11.7 and +25.2 ps; the
+     pipe inputs. Shortening the top's branch to one                     since its estimate read 9.5 to 18.9 ps below flat     partition E0 sign-off's port budgets; flat
+     partition pin by X cuts term 4 by about 0.1X but raises             timing, and term 4 is left to the tree as a whole.    timing, +14.7 and +1.7 ps
+     that instance's lead by X. The C0 top's run to the south            The scan ports' share is 66%, from E0's top layout
+     scan ports, 296 ps besides 250 ps outside, needs 4.4 ps             (sections 21.2 and 21.3).
+     more than 65% of 833.3 ps.
+===  ========================================================  ========  ====================================================  ================================================
+
+The review also found these sound: the port shares at 833.3 ps and the
+257.3 ps that the plan left to the beat capture registers; the SRAM paths,
+which keep over 500 ps in the bank's read-data register and in the shard's
+read-to-write cycle with the 10% derate of the typical view; hold repair at
+missed endpoints, which took 12 cells on D0's database; SLVT planned at 20% against the 32% limit, and the partition inside its
+utilization band with 409 fewer delay cells; static IR drops expected near
+0.54% and 1.73%; shift mode at 10 ns, the 80 ns minimum reset (96 ``clk``
+cycles at 833.3 ps) and the bridge's 12 ``clk`` edges in each ``pclk``
+cycle; the locked files, which equal their released copies, so that A0 to D1
+are unaffected once the two E0 limits files are added; and the main bench,
+which takes its period by plusarg and has no hierarchical references.
+It also took a lead of at least 12 ps as enough, on the ground that C0 put
+no hold cell on the pipe pins at a lead of 7.0 ps. C0's released top has
+558 hold cells on its pipe inputs (README, section 1), so that ground does
+not hold. On E0 the top put none on them at leads of 2.1 to 21.2 ps
+(specification, section 21.3).

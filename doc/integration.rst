@@ -20,7 +20,10 @@ of A0, so both revisions have the same ports, pins, outline, clock tree and
 power grid. C0 is the same design laid out afresh at 888.9 ps on a smaller
 outline (section 9). C1 is a functional ECO of C0 (section 10). D0 has the
 function and interface of C1 and is laid out afresh on the C0 outline, with
-spare cells for later changes in metal alone (section 13).
+spare cells for later changes in metal alone (section 13). D1 is D0 with two
+fixes made in metal and vias alone (section 14). E0 is the D1 function laid
+out afresh with the core clock at 1.2 GHz (833.3 ps) on the same outline,
+and replaces D1 at the chip (section 15).
 
 The figures below name the run that gave them. Both revisions of both
 levels were built and signed off in release run 1, one ``make signoff`` from
@@ -751,3 +754,174 @@ the slow, typical and fast corners, the final netlists of both levels, the
 SPEF of both levels at each corner, the SDC of each mode and the spare maps
 of both levels with their ``status`` column. The partition's timing views
 within the top are written from D1's own partition constraints.
+
+15 Revision E0
+==============
+
+E0 is the 1.2 GHz speed grade: the D1 function synthesized and laid out
+afresh with ``clk`` at 833.3 ps on the C0 outline (Dargaville-INT
+Specification, section 21). It replaces D1 at the chip. Its function, ports,
+pins, pin order, outline, register map, port budgets at the top, resets,
+scan structure and supply scheme are those of D0 and D1, and sections 9.1
+and 9.2 hold for E0 as they stand. The core clock is faster, and the clock
+trees, placement, scan chains, spares and timing views are E0's own. The
+project's pin comparison holds the pins, pin order and die area of both
+levels to D0's (``make check-pins``: 864 pins of the partition and 2,583
+of the top, with D0's dies, in release run 7).
+
+E0's sign-off is open on one test of the locked testbench, the rate test at
+833 ps, whose counter check races an age-out notice while the RTL behaves as
+the interface specification requires (specification, section 21.8).
+
+15.1 What software sees
+-----------------------
+
+A chip that carries D1 sees the same function in E0. For a chip that uses D0
+the two outcomes below differ, and every other access, read value and reset
+is the same in D0, D1 and E0 (Dargaville-INT Interface, sections 5 and 8).
+
+============================================  ======================  ==============================
+Case                                          D0                      D1 and E0
+============================================  ======================  ==============================
+STATUS write                                  ignored, completes      ``pslverr`` 1, ``prdata`` 0,
+                                              without error           no effect
+MALFORMED at 0xFFFF_FFFF, a malformed stack   reads 0x0000_0000       reads 0xFFFF_FFFF, the
+                                                                      increment is lost
+DISCARDED at 0xFFFF_FFFF, a discarded stack   reads 0x0000_0000       reads 0xFFFF_FFFF, the
+                                                                      increment is lost
+============================================  ======================  ==============================
+
+An error counter at 0xFFFF_FFFF also loses an increment while another word
+is written. A write to a counter that meets one of its increments loads the
+written value plus the increment, modulo 2^32, in all three revisions
+(section 10.1). Software that checks STACKS against RECORDS + MALFORMED +
+DISCARDED must treat 0xFFFF_FFFF in either error counter as a count that may
+have stopped.
+
+15.2 Clocks and port budgets
+----------------------------
+
+The table gives E0's clocks. Their uncertainty is that of section 4.1.
+
+========  ======================  ==========  ==================================
+Clock     func                    shift       Drives
+========  ======================  ==========  ==================================
+``clk``   833.3 ps (1.2 GHz)      10 ns       partitions and the top's core
+``pclk``  10 ns                   10 ns       APB slave and bridge half
+========  ======================  ==========  ==================================
+
+The bridge sees about 12 ``clk`` edges in every ``pclk`` cycle. The minimum
+reset of 8 ``pclk`` cycles (80 ns) is unchanged and lasts 96 ``clk`` cycles
+in E0. The port budgets of section 3 hold as they stand: 440 ps on the pipe
+inputs, 360 ps on ``timestamp``, 340 ps on the reports and 4 ns each way on
+APB, with the scan ports at 250 ps in ``func`` mode and 2 ns in ``shift``
+mode. They count from the mean clock arrival at the macro's own registers
+(section 15.3). The written constraints bound each crossing between the
+clocks, and each reset input, by one ``clk`` cycle, 833.3 ps in both modes.
+
+Inside the macro each partition takes its budgets as the specification's
+shares of the 833.3 ps cycle, with its pipe input delay measured on E0's
+layouts (specification, section 21.2). They are internal to the hard macro.
+The table gives them beside D0's, for a chip that times the partition's
+netlist in place.
+
+====================  ============  ============
+Partition port        E0 (ps)       D0 (ps)
+====================  ============  ============
+``pipe_*``            550           547
+``timestamp``         500           533
+``record_out_*``      542           578
+``record_in_*``       375           400
+``record_in_ready``   417           444
+``score_*``           417           444
+``config_*``          292           311
+``config_rdata``      500           533
+``busy``              500           533
+``rst_n``             417           444
+``scan_in``           550 (66%)     578 (65%)
+``scan_out``          550 (66%)     578 (65%)
+====================  ============  ============
+
+15.3 Clock insertion at the port registers
+------------------------------------------
+
+A chip register that exchanges data with the macro is balanced against the
+macro's port registers, not its clock pin (section 3). E0's clock tree is
+its own, so its insertion differs from D0's. The table gives the ``clk``
+insertion at the top's port registers of E0 in release run 7, which the
+timing views carry as their clock tree path, beside D0's.
+
+========  ============================================  ========================================
+Corner    E0                                            D0
+========  ============================================  ========================================
+slow      416.7 to 434.1 ps (flow)                      441.3 to 450.9 ps (flow, release run 6)
+fast      248.1 to 262.5 ps (flow)                      266.5 to 272.0 ps (flow, release run 6)
+========  ============================================  ========================================
+
+The E0 top feeds each partition's clock pin so that the partition's
+registers lead the top's register mean at the fast corner, with a target of
+2 ps in its clock tree stage, which gave leads of 2.1 to 21.2 ps in flat
+timing (specification, section 21.3). This is internal to the macro, as at D0 (section 13.4).
+
+15.4 Scan chains
+----------------
+
+E0 keeps the 21 chains and their port bits (section 5). Its spare flops
+change the chain lengths against D0's, so a chip's scan patterns for E0 must
+take the lengths and inversions that the scan check traces on the E0
+netlists. The table gives the lengths of release run 7 beside those of D0,
+which D1 keeps (release runs 5 and 6).
+
+==============================  ======  ======================  ======================
+Chains                          Clock   E0                      D0 and D1
+==============================  ======  ======================  ======================
+``[4p+3:4p]`` of partition *p*  clk     1,145 to 1,146 a chain  1,144 to 1,145 a chain
+``[19:16]``, top                clk     1,567 to 1,568 a chain  1,566 to 1,567 a chain
+``[20]``, top                   pclk    136                     135
+All 21 chains                           24,739 flops            24,709 flops
+==============================  ======  ======================  ======================
+
+15.5 Spare cells
+----------------
+
+E0 carries spare cells by D0's design basis, on grids laid out for a routed
+reach of 15 um (specification, section 21.6). The chip sees them as section
+13.1 describes, and every spare is free. The partition holds
+697, so the four instances hold 2,788, and the top holds 818 in its east
+region. The spare check writes one map a
+level with the fields of section 13.2, and the partition instances stand at
+the origins given there.
+
+15.6 Views
+----------
+
+``make handoff-e0`` writes the E0 views in ``build/handoff/e0/`` with the
+names and corners of section 13.3, the spare maps of both levels included,
+from E0's constraints (``constraints/dargaville_e0_func.sdc`` and
+``_shift.sdc``). They differ from D1's in the period (833.3 ps in ``func``
+mode), in the crossing bounds of both modes, which follow it, in the
+insertion of section 15.3 and in every arc, since the layouts are new. The
+partition's timing views within the top are written from the E0 partition's
+constraints.
+
+15.7 Figures
+------------
+
+The table gives E0's sign-off figures of release run 7 beside D1's of
+release run 6. Setup is at each revision's own period and the slow corner,
+hold at the slow and fast corners.
+
+=====================================  ====================  ====================================
+Figure                                 D1 (888.9 ps)         E0 (833.3 ps)
+=====================================  ====================  ====================================
+Setup slack, partition                 +36.5 ps              +13.7 ps
+Setup slack, top                       +36.8 ps              +26.8 ps
+Hold slack, partition                  +9.8 ps               +6.3 ps
+Hold slack, top                        +5.6 ps               +6.4 ps
+Flat timing, setup and hold            +31.3 and +5.5 ps     +14.7 and +1.7 ps
+Power on the workload, TT, top         116.9 mW              122.8 mW
+Static IR drop, worst rail, partition  0.50%                 0.54%
+Static IR drop, worst rail, top        1.61%                 1.69%
+SLVT share, partition and top          5.58% and 7.95%       9.45% and 12.21%
+Sign-off verdict, both levels          PASS                  OPEN on the rate test, 24 passed
+=====================================  ====================  ====================================

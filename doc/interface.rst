@@ -280,8 +280,9 @@ clears it without losing the event. D0 has the interface of C1, this outcome
 included, and where this specification names C1 it covers D0 as well. D1
 keeps the same sum for every counter, MALFORMED and DISCARDED included, so a
 write of 0xFFFF_FFFF that meets an increment of one of them loads 0. Only an
-increment without a write of its own counter stops at 0xFFFF_FFFF. Section 8
-gives the cases.
+increment without a write of its own counter stops at 0xFFFF_FFFF. E0 has
+the interface of D1, and where this specification names D1 it covers E0 as
+well. Section 8 gives the cases.
 
 5.4 Status
 ----------
@@ -385,6 +386,12 @@ Error counter increment at 0xFFFF_FFFF    Applies to MALFORMED and DISCARDED wit
                                           at that edge. Up to D0 the counter wraps to 0. In D1 it stays at
                                           0xFFFF_FFFF and the increment is lost, also while another word is
                                           written in the same cycle.
+Counter read and an increment             The read returns the counter's value at the edge that section 4 names,
+                                          the first ``clk`` edge after the access pulse for DROPS and REPORTS
+                                          and the third for a partition counter. An increment that the counter
+                                          takes after that edge shows at the next read, even when its event
+                                          comes before ``pready``. DROPS and REPORTS take each drop or report
+                                          one cycle after it (section 5.3).
 Configuration write during traffic        An update whose stage 1 falls at least 3 ``clk`` cycles after the
                                           write reaches the partition uses the new value. At the ports: a stack
                                           whose beat 0 arrives after the write's ``pready`` uses the new value,
@@ -413,7 +420,7 @@ meets that increment at the counter's own edge, and "no access" means that
 no APB access meets it.
 
 ==============================================================================  =================  ===========  ===========  ===========
-Access                                                                          Increment          A0, B0, C0   C1 and D0    D1
+Access                                                                          Increment          A0, B0, C0   C1 and D0    D1 and E0
 ==============================================================================  =================  ===========  ===========  ===========
 STACKS write of 0x0000_0000                                                     1 stack            0x0000_0000  0x0000_0001  0x0000_0001
 ``DROPS[d]`` write of 0x0000_0007                                               1 drop             0x0000_0007  0x0000_0008  0x0000_0008

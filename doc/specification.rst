@@ -2010,3 +2010,483 @@ The run record compares the special nets with D0's. D1's own checks are
 D0's, with flat timing at 888.9 ps, the netlist workload and the counter
 benches on both D1 netlists, and the spare check on D1, which counts the
 spares used and those still free.
+
+21 E0 speed grade
+=================
+
+E0 is a faster speed grade of the block, with ``clk`` at 1.2 GHz (833.3 ps).
+It is the D1 function (section 20), synthesized and laid out afresh on the
+C0 outlines with D0's pins, pin order and floorplan at both levels, with
+spare cells by D0's design basis (section 19). It replaces D1 at the chip
+with the same function, pins and outline and a faster clock, and adds no
+function. D0 and D1 stay exactly as released. The figures of this section
+are planned or derived unless a run is named. Figures of the development
+build come from its E0 trials ('E0, development runs'), and the measured
+figures from release run 7.
+
+21.1 Source and differences from D0 and D1
+------------------------------------------
+
+The RTL is that of D1, ``rtl/`` with the C1 patch and then the D1 patch
+applied to a copy, which ``make d1-source`` writes in ``build/d1/rtl``. Both
+levels are synthesized from it afresh at 833.3 ps, and E0 has no RTL patch
+of its own (section 21.7). E0 runs the D1 testbench patch and the counter
+benches with ``+outcome=error_stop``, as D1 does. The table gives what E0
+changes against D0 and D1.
+
+=================================  ============================================  ===========================================
+Item                               E0                                            D0 and D1
+=================================  ============================================  ===========================================
+``clk`` period                     833.3 ps from synthesis on                    888.9 ps
+Function                           D1's (section 20.1)                           C1's at D0, D1's at D1
+Layout                             afresh, on D0's pins, pin order and           afresh at D0, D0's cells with changed metal
+                                   floorplan                                     at D1
+Mode constraints                   E0's, at both levels (section 21.2)           C0's, except D1's partition
+Input delay of ``pipe_*``          550 ps                                        547 ps at D0, 551 ps at D1
+Top share of the scan ports        66%                                           65%
+Partition clock lead target        2 ps in the top's clock tree stage, for a     12 ps
+                                   lead of 12 ps in flat timing (section 21.3)
+SLVT share                         at most 20% at each level (section 21.4)      at most 32%
+Partition hold repair              only at endpoints that miss the margin, at    also pads endpoints that meet the margin
+                                   every stage (section 21.5)                    narrowly
+Partition routing, M3 and M5       0.15 of the tracks held back                  0.25 held back
+Spare grids                        18.5 um in the partition, two columns at the  22 um in the partition, one column at the
+                                   top, for a routed reach of 15 um (section     top, for 16.0 um
+                                   21.6)
+Top counter bench                  clock choice mended (below)                   as released
+=================================  ============================================  ===========================================
+
+Everything else is that of D0: the C0 outlines, the floorplan with its
+regions and soft blockages, the pins and pin order, the power grid and bump
+list, the clock plan apart from the lead's target, the settings of every
+flow stage apart from those above, ``pclk`` and the scan shift clock at
+10 ns, 25 ps setup and 8 ps hold uncertainty, and 5% OCV. E0 is laid out
+afresh, so the 3% limit on changed cells does not apply, and its sign-off
+has no frozen table.
+
+The top's counter bench (``tests/counters/counter_top_tb.sv``) runs m
+``pclk`` periods in n ``clk`` periods, with n odd and the ``pclk`` period
+within 0.5% of 10 ns. As released it tried only the nearest whole n, which
+at 833 ps is 12m, an even count, for every m up to 104, so the bench stopped
+at 833.3 ps before its first check. E0 mends that choice: an even nearest n
+gives way to the odd count beside it on the side of the exact ratio, for m
+up to 32. At 833.3 ps the bench then takes 16 ``pclk`` periods in 193
+``clk`` periods, a ``pclk`` period of 10.048 ns (0.48% long). At 925.9 and
+888.9 ps it keeps 4 in 43 and 4 in 45, and every check and expected value
+stays as released. The testbench and its D1 patch are locked and unchanged.
+
+21.2 Clock and port budgets
+---------------------------
+
+``clk`` is 833.3 ps in ``func`` mode, 0.8333 ns in the E0 locked limits.
+``pclk`` and the scan shift clock stay at 10 ns. The bridge sees about 12
+``clk`` edges in each ``pclk`` cycle, and the minimum reset of 80 ns
+(section 2.4) lasts 96 ``clk`` cycles. The top bounds each crossing between
+``clk`` and ``pclk``, and each reset pin to its synchronizer, by one core
+period, 833.3 ps in both modes, as C0 does at 888.9 ps (section 17.6).
+
+The top's port delays stay in ps: 440 ps on the pipe inputs, 360 ps on
+``timestamp``, 340 ps on the reports and 4 ns each way on APB. The scan
+ports take 250 ps outside the top in ``func`` mode and 2 ns in ``shift``
+mode.
+
+The partition's ports other than ``pipe_*`` and the scan ports keep the
+shares of section 12.2. The table gives E0's delays beside D0's, in ps.
+Every minimum delay is 0, and in ``shift`` mode the shares apply to the
+10 ns period.
+
+====================  =====  =====  ===========  ===========
+Partition port        Dir.   Top    E0 delay     D0 delay
+                             share  (833.3 ps)   (888.9 ps)
+====================  =====  =====  ===========  ===========
+``pipe_*``            in     fixed  550          547
+``timestamp``         in     60%    500          533
+``record_out_*``      out    65%    542          578
+``record_in_*``       in     45%    375          400
+``record_in_ready``   out    50%    417          444
+``score_*``           out    50%    417          444
+``config_*``          in     35%    292          311
+``config_rdata``      out    60%    500          533
+``busy``              out    60%    500          533
+``rst_n``             in     50%    417          444
+``scan_in``           in     66%    550          578 (65%)
+``scan_out``          out    66%    550          578 (65%)
+====================  =====  =====  ===========  ===========
+
+The partition therefore keeps 833.3 - 542 = 291 ps from its ``record_out``
+register to its pins, for example, and 833.3 - 292 = 541 ps from the
+``config_*`` pins to its registers.
+
+The input delay on ``pipe_*`` is the sum of the four terms of section 12.2,
+measured on E0's final layouts of both levels at the slow corner with
+sign-off's extraction (``make report-pipe-budget CHECKS_REVISION=e0``). The
+partition's sign-off takes a delay at least as large as the worst effective
+delay of every instance, and a rebuild that raises that figure lays the
+partition out again with it. E0 takes 550 ps, which leaves the partition
+833.3 - 550 - 25 = 258.3 ps from the pipe pins to the beat capture registers
+and to the enable of the capture clock gate, which ``pipe_valid`` reaches
+through one or two gates. The report fails where the margin of an instance,
+550 ps less its worst effective delay, is below 0. The table gives the terms
+at each instance's worst pin on the layouts of release run 7, in ps.
+
+==========  ====================  ======  ======  ======  ======  =========  ======
+Instance    Worst pin             Term 1  Term 2  Term 3  Term 4  Effective  Margin
+==========  ====================  ======  ======  ======  ======  =========  ======
+u_pipe0     ``pipe_data[238]``    440     35.9    29.8    25.5    531.2      +18.8
+u_pipe1     ``pipe_offset[4]``    440     34.1    39.4    24.6    538.1      +11.9
+u_pipe2     ``pipe_time[16]``     440     32.2    41.5    24.6    538.3      +11.7
+u_pipe3     ``pipe_data[488]``    440     46.4    11.9    26.5    524.8      +25.2
+==========  ====================  ======  ======  ======  ======  =========  ======
+
+Term 1 is the parser budget at the top port. Term 2, the top's port buffer
+and west channel less the driver that the partition's own timing models,
+comes to 32 to 36 ps at three instances against D0's 42.5 to 44.7 ps,
+because the top's repair at 833.3 ps moved 1,930 of the 2,336 pipe port
+buffers to LVT, where D0 kept 2,238 in RVT. Term 3, the time by which
+the partition's registers are clocked before the top's register mean at the
+slow corner, follows the partition clock lead (section 21.3). Term 4, the
+derates on the top's clock path to the partition pin, falls only with a
+shorter top tree as a whole, since a shorter branch to one partition pin
+raises that instance's lead by as much.
+
+The scan ports' share is set from E0's top layout, as C0's was. C0's run
+from ``u_pipe0`` to the south scan ports takes 296 ps besides the 250 ps
+outside, 4.4 ps more than 65% of 833.3 ps. E0 therefore gives the top 66% of
+the scan ports' cycle, 550 ps at 833.3 ps and 6,600 ps in ``shift`` mode. On
+E0's top that run takes 261.6 ps besides the 250 ps outside, from
+``u_pipe0``'s ``scan_out[1]`` pin to the port, 61.4% of the period, and
+flat timing keeps 128.9 ps of slack there. The rounded sum of the worst
+pin's terms, 440 + 33 + 42 + 25 = 540 ps, lies under the 550 ps that the
+partition was laid out with, so E0 keeps 550 ps.
+
+21.3 Partition clock lead
+-------------------------
+
+Both levels count the pipe inputs' minimum input delay of 0 from their own
+mean clock arrival, so the top's hold slack at a pipe pin rests on how long
+before the top's register mean the partition clocks its own registers at the
+fast corner (section 19.8). The same lead at the slow corner is term 3 of
+the pipe budget. The plan keeps D0's lead of 12 ps in flat timing at every
+instance, never less, so that no hold cell returns to the pipe inputs, and
+no more than the pipe budget allows.
+
+The top's clock tree stage sets the lead with D0's chains of one to three
+tree buffers at each partition clock pin (section 19.8), judged on the
+stage's estimate after the tree. On the first E0 top, with D0's target of
+12 ps, ``u_pipe0`` led by 6.4 ps in flat timing, the top's hold repair put a
+``BUFx2`` hold cell on each of its 324 pipe inputs, and its effective pipe
+delay rose to 577.8 ps. On the final partition the stage's estimate read 9.5
+to 18.9 ps below flat timing with sign-off's extraction, so the same target
+put three instances at 18.8 to 30.3 ps in flat timing and left ``u_pipe2``
+0.04 ps over the budget of 550 ps. E0 therefore gives the stage a target of
+2 ps (``TOP_PARTITION_CLOCK_LEAD``), which aims at 12 ps in flat timing. In
+the same trials that target gave leads of 8.4, 19.2, 22.1 and 5.2 ps on the
+flow's wires, with no hold cell on a pipe input (E0 trials of the
+development build, 'E0, development runs', sections 1 and 3). Trials that
+chose the chains otherwise, by a wider search or again after the tree's
+clean-up, moved the top's register mean once the unused branch buffers were
+removed, and were dropped.
+
+The table gives the lead of each instance in flat timing at the fast corner
+with sign-off's extraction (``make report-partition-lead``), and the hold
+cells that the top put on its pipe inputs, beside D0's leads.
+
+==========  ======================  ================  ================
+Instance    Lead, E0 (ps)           Pipe hold cells   Lead, D0 (ps)
+==========  ======================  ================  ================
+u_pipe0     8.5                     0                 13.2
+u_pipe1     20.4                    0                 25.4
+u_pipe2     21.2                    0                 16.4
+u_pipe3     2.1                     0                 16.5
+==========  ======================  ================  ================
+
+The rule of a lead of at least 12 ps at every instance fails at
+``u_pipe0`` (8.5 ps) and ``u_pipe3`` (2.1 ps). Their pipe inputs still took
+no hold cell of the top, since the partition's own repair already delays
+each pipe input (section 21.5), and the top's hold at those pins passes
+sign-off. The failure stands as a known gap.
+
+21.4 Threshold voltage rule
+---------------------------
+
+Flops and clock buffers are LVT, as at every revision: the flow keeps RVT
+and SLVT flops out of synthesis, and both clock trees are built of LVT
+buffers. Synthesis and repair choose among LVT, RVT and SLVT for every other
+cell, as before. E0 plans at most 20% SLVT at each level, so that a later
+timing ECO keeps room below the 32% limit, and the targets check holds each
+level to both figures. The table gives the shares.
+
+=========  ======================  ==========================  ======================
+Level      D0 (release run 6)      E0 first layouts (trials)   E0 (release run 7)
+=========  ======================  ==========================  ======================
+Partition  5.58%                   10.86%                      9.45%
+Top        7.95%                   13.36%                      12.21%
+=========  ======================  ==========================  ======================
+
+21.5 Hold repair
+----------------
+
+In the partition, hold is repaired to the flow's margin of 10 ps, and E0
+repairs only the endpoints that miss that margin, at every stage
+(``PIPE_HOLD_MISSED_ONLY``). Without that option the repair also pads
+endpoints that already meet the margin narrowly: D0's repair on the routed
+wires added 420 delay cells, 409 of them at endpoints that met it. In the E0
+trials the option cut the partition's inserted hold cells from 1,619, with
+the option at the routed stage alone, to 795 ('E0, development runs',
+section 2).
+
+The top keeps D0's repair, with its padding on global routes. In a trial,
+repair at missed endpoints alone at every top stage left the top's routed
+repair 1,937 hold cells, 1,081 of them on pipe inputs, and 7 endpoints
+failing by up to 5.6 ps, since the padding on global routes is what keeps
+that last repair small. The table gives the hold cells by class in the hold
+census of release run 7 (``make report-hold``, inserted cells and cells
+sized down to delay cells, on sign-off's fast wires) beside D0's of release
+run 6.
+
+======================================  ==============  ==============
+Hold cells                              E0              D0
+======================================  ==============  ==============
+Partition, all                          1,703           2,785
+Partition, behind the pipe inputs       1,051           1,623
+Partition, register to register         268             629
+Partition, on scan links                13              41
+Partition, added on the routed wires    28              420
+Top, all                                591             613
+Top, on the partitions' pipe inputs     0               0
+======================================  ==============  ==============
+
+The routed repair found 27 endpoints under the margin and added 28 cells,
+one or two at each, where D0's added 420 for 12 such endpoints.
+
+21.6 Spares
+-----------
+
+The spares keep D0's design basis and module mix, its clusters, and its
+rules for clocks, scan, ties, names and ``dont_touch`` (sections 19.2 to
+19.4 and 19.6), and a metal-only change uses them as section 19.7 gives.
+Their count and arrangement follow from a routed reach of 15 um instead of
+from D0's count. D0's grids could not reach it: the partition's 22 um pitch
+has a half diagonal of 15.7 um before legalization, one column along the
+top's east region reaches 15.2 um at best, and the routed D0 layouts reach
+16.16 um and 16.42 um (section 19.5). Legalization moves a module's cells,
+so insertion aims at 14.3 um. In the E0 trials an insertion reach of 15.0 um
+left a routed reach of 15.47 um in the partition, where a spare flop was
+legalized 22 um from its point, and 15.21 um at the top. The spare check
+fails on E0 where a row site of a level's spare area lies more than 15 um
+from the centre of the nearest grid module on the routed layout (``make
+check-spares CHECKS_REVISION=e0``).
+
+The table gives the partition's grid and what release run 7 placed.
+
+==============================  ==============  ===================================================
+Figure                          Value           Derivation
+==============================  ==============  ===================================================
+Spare area                      109.08 by       the core
+                                112.32 um
+Grid pitch                      18.5 um         6 by 6 squares of 18.18 by 18.72 um
+Reach at insertion              14.3 um         half the diagonal of a grid square, 13.1 um, and
+                                                the move onto a row
+Grid points on a row            28              8 of the 36 fall on the bank SRAMs and halos
+Points filled in                2               beside the SRAMs
+Grid modules                    30              17 cells each, 510 cells
+Cluster                         187 cells       beside the counters of ``u_config``, as in D0
+Spare cells                     697             2.7% of the partition's 25,680 routed cells
+Routed reach                    14.86 um        worst row site to the nearest module, at most 15 um
+==============================  ==============  ===================================================
+
+The partition holds 30 grid modules and 697 spare cells against D0's 24
+modules and 595 cells.
+
+At the top D0 placed one column of modules on a 27 by 14 um pitch. At a
+14 um pitch one column reaches 15.2 um at best across the region's width, so
+E0 sets two columns 13.5 um apart, with rows 25 um apart, which the squares'
+half diagonal of 14.2 um allows. The table gives the same figures for the
+top.
+
+==============================  ==============  ===================================================
+Figure                          Value           Derivation
+==============================  ==============  ===================================================
+Spare area                      east region     from the partitions' east edge to the core's east
+                                                edge, as in D0
+Grid pitch                      13.5 by 25 um   two columns, each square's half diagonal 14.2 um
+Reach at insertion              14.3 um         as in the partition
+Grid points on a row            37              3 of the 40 fall on the score SRAMs
+Points filled in                3               beside them
+Grid modules                    40              680 cells and 4 ``pclk`` flops
+Cluster                         134 cells       beside ``u_registers`` at the north end, as in D0
+Spare cells                     818             3.1% of the top's 25,995 routed cells
+Routed reach                    14.59 um        worst row site of the region to the nearest module,
+                                                at most 15 um
+West and horizontal channels    none            wiring, repeaters, port buffers and hold cells only
+==============================  ==============  ===================================================
+
+The strips between each score SRAM and the partitions' east edge carry most
+of the region's vertical wiring below M5 (section 17.4), so their congestion
+is read before modules go there. On the E0 top's global routes the strips
+beside the score SRAMs of shards 0 to 2 use 59 to 68% of their capacity
+(M3, M5 and M7 at 82 to 89%), against 29% over the whole east region, and
+the strip of shard 3, at the south end, 17%. Each strip takes one module of
+the west column, as each took one of D0's column, and the east column's
+points that fall on the SRAMs are filled in beside them. The E0 top routes
+with no violation, so the strips take their modules.
+
+21.7 RTL
+--------
+
+E0 has no RTL patch of its own. The plan allowed a retiming patch, applied
+after D1's, for a path that layout could not close at its cause, and the one
+register that section 3 reserves in the crossbar flight within the bound of
+18 cycles, if the top's crossbar paths could not close otherwise. Neither
+was needed, since every path closed in layout. The top's worst path family
+is D0's, from ``u_pipe0`` to ``u_crossbar.drop_count``, which D0's sign-off
+put at about -13.9 ps when scaled to 833.3 ps. The first E0 top met it with
++35.8 ps of setup slack at its development sign-off (E0 trials). The
+pipeline of section 3 is unchanged, and the latency on both E0 netlists is
+17 cycles, as on the RTL. In release run 7 the top's sign-off reads +26.8 ps
+of setup slack and flat timing +14.7 ps.
+
+21.8 The rate test at 833 ps
+----------------------------
+
+The locked testbench's rate test (``+test=rate``) fails at 833.3 ps on the
+RTL and on every netlist of both levels. Its read of ``REPORTS[3]`` (address
+0x21C) after the rate run returns 0x0000_1582 where the testbench's model
+expects 0x0000_1583. The RTL behaves as specified, and the check races an
+age-out notice.
+
+The rate test leaves age-out on (CONTROL = 1, AGE_LIMIT = 40 ticks) while it
+reads the counters at its end. The testbench compares each read with its
+model when the APB transfer ends, about 50 ``clk`` cycles after the register
+file samples the counter. A read of a top register returns the value at the
+first ``clk`` edge after the access pulse (interface specification, section
+4), and ``REPORTS[s]`` counts a report one cycle after it (interface
+specification, section 5.3). At 833.3 ps an age-out notice of shard 3 leaves
+its report port three cycles after the ``REPORTS[3]`` read sampled, and the
+counter takes it one cycle later. The read returns the value before the
+notice, the model has counted the notice by the end of the transfer, and no
+report is lost. The interface specification gives this case in its table of
+requests that meet (section 8, a counter read and an increment). The
+released RTL without the C1 and D1 patches fails in the same way.
+
+Whether a notice falls inside one of the test's read windows depends on the
+period. The table gives the rate test on the RTL at ten periods, from the E0
+trials of the development build.
+
+===========  =========
+Period       Rate test
+===========  =========
+750 ps       fails
+800 ps       passes
+820 ps       passes
+830 ps       passes
+833.3 ps     fails
+840 ps       fails
+850 ps       fails
+860 ps       passes
+888.9 ps     passes
+925.9 ps     passes
+===========  =========
+
+The passes at 888.9 and 925.9 ps, the periods of A0 to D1, come from where
+the notices fall, not from a margin. The fix belongs in the testbench: for
+example, write CONTROL = 0 and wait 64 cycles before the last counter check,
+so that no notice is in flight, or compare each read with the model's value
+at the edge that samples it. The testbench and its D1 patch are locked, so
+the fix is not applied, and E0's items on the rate test stand open (section
+21.9).
+
+21.9 Sign-off and own checks
+----------------------------
+
+Each level of E0 has its own sign-off configuration,
+``signoff/telemetry_pipe_e0.toml`` and ``signoff/dargaville_e0.toml``. Each
+includes the E0 locked limits (``clk`` at 0.8333 ns in ``func`` mode, the C0
+die areas, the top's port delays by mode and its throughput and latency
+goals), takes the D1 RTL with E0's synthesis of it as the reference, runs
+the D1-patched testbench and the counter benches with
+``+outcome=error_stop`` at 833.3 ps, and has no frozen table. Each E0
+netlist is proved equal to the D1 RTL, every compare point decided (``make
+equiv-final-pipe-e0`` and ``equiv-final-top-e0``). ``make signoff-e0`` lays
+out D0 and both E0 levels, signs E0 off, and runs its ``--release`` runs,
+the project's checks, both proofs and the hand-off (``make handoff-e0``).
+
+Because of the rate test (section 21.8), the items below stand in
+``signoff/pending``, each with its reason. Sign-off reports them as open,
+E0's verdict is SIGNOFF OPEN at both levels, and ``--release`` fails on the
+open items.
+
+========================  ============================================
+Level                     Pending items
+========================  ============================================
+``telemetry_pipe_e0``     ``bench:run/test=rate``, ``coverage``,
+                          ``mutants``, ``gatesim:*/test=rate``
+``dargaville_e0``         ``bench:run/test=rate``, ``coverage``,
+                          ``mutants``, ``gatesim:*/test=rate``
+========================  ============================================
+
+``make checks-e0`` runs the project's own checks on E0's final layouts at
+833.3 ps with E0's constraints. The table gives what each holds on E0 and
+its result in release run 7.
+
+============================  ====================================================  ==============
+Check                         Holds on E0                                           Release run 7
+============================  ====================================================  ==============
+``check-scan``                every chain traced and shifted through, every flop    pass
+                              on a chain
+``check-xprop``               no unknown control output after reset                 pass
+``check-targets``             SLVT at most 20% and 32% at each level, partition     pass
+                              utilization 53.0% to 57.5%, channels at most 12 um
+``check-flat-timing``         setup and hold in both modes at both corners, at      pass
+                              833.3 ps
+``check-netlist-workload``    the workload on both E0 netlists at 833.3 ps          pass
+``check-counter-netlists``    the counter benches on both E0 netlists at 833.3 ps,  pass
+                              ``error_stop``
+``check-spares``              spares by kind, ties, clocks and scan enables, and a  pass
+                              routed reach of 15 um
+``check-pins``                pins, pin order and die area of both levels against   pass
+                              D0's
+``report-pipe-budget``        a margin of at least 0 at every instance              pass, +11.7 ps
+``report-partition-lead``     each instance's flat lead against 12 ps, as a report  2.1 to 21.2 ps
+============================  ====================================================  ==============
+
+``check-pins`` is new with E0. It was seen to fail on a DEF with
+``pipe_data[1]`` moved along its edge and on a DEF that does not exist
+(``make check-pins-case``). The netlist workload and counter benches of B0
+to D1 still run at the benches' default of 925.9 ps, since those revisions
+pass them no period.
+
+21.10 Planned and measured figures
+----------------------------------
+
+The table compares D0 and D1 as release run 6 built them with the E0 plan
+and with E0 as release run 7 built it (commit fe7a5d2).
+
+======================================  ============================  ======================  ======================
+Figure                                  D0 and D1                     E0 planned              E0 measured
+======================================  ============================  ======================  ======================
+``clk`` period                          888.9 ps                      833.3 ps                833.3 ps
+Setup slack, partition                  +36.5 ps                      0 ps or more            +13.7 ps
+Setup slack, top                        +41.7 ps (D0), +36.8 ps (D1)  0 ps or more            +26.8 ps
+Hold slack, partition and top           +9.8 and +5.6 ps              0 ps or more            +6.3 and +6.4 ps
+Flat timing, setup and hold             +31.3 and +5.6 ps (D0)        0 ps or more            +14.7 and +1.7 ps
+Input delay of ``pipe_*``               547 ps (D0), 551 ps (D1)      550 ps                  550 ps
+Worst pipe budget margin                n/a                           0 ps or more            +11.7 ps
+Partition clock lead, flat timing       13.2 to 25.4 ps (D0)          12 ps or more           2.1 to 21.2 ps
+Hold cells on pipe inputs, top          0 (D0)                        0                       0
+Hold cells, partition                   2,785 (D0)                    fewer than D0's         1,703
+SLVT share, partition and top           5.58% and 7.95%               20% at most             9.45% and 12.21%
+Partition utilization                   55.24%                        53.0% to 57.5%          54.91%
+Routed cells, partition and top         26,720 and 25,438             n/a                     25,680 and 25,995
+Spare cells, partition and top          595 and 732                   section 21.6            697 and 818
+Spare reach, partition and top          16.16 and 16.42 um            15 um at most           14.86 and 14.59 um
+Records per cycle, workload             1.00                          0.99 or more            1.00
+Dropped records, workload               0                             0                       0
+Latency, first beat to report           17 cycles                     18 cycles at most       17 cycles
+Power on the workload, TT, top          116.9 mW                      about 7% more           122.8 mW (+5.1%)
+Static IR drop, partition and top       0.50% and 1.61%               1.0% and 2.0%           0.54% and 1.69%
+Sign-off verdict, both levels           PASS                          PASS                    OPEN, 24 passed
+======================================  ============================  ======================  ======================
+
+E0's verdict is open on the rate test of the locked testbench (section
+21.8).
