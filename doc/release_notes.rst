@@ -8,7 +8,70 @@
 Dargaville-INT Release Notes
 ==============================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 adds E0, a speed grade of the D-series at 1.2 GHz: the D1
+function synthesized and laid out afresh at 833.3 ps on the C0 outlines,
+with D0's pins, pin order and floorplan and spare cells by D0's design
+basis (specification, section 21). E0 replaces D1 at the chip. A0 to D1 are
+those of release 1.4, rebuilt equal. The run that signed it off is release
+run 7 (``runs/release-7.rst``): ``make signoff-released``, ``make
+signoff-derivatives``, ``make signoff-spares`` and ``make signoff-e0``
+from clean checkouts of commit fe7a5d2, side by side.
+
+E0 is not signed off. Its verdict at both levels is SIGNOFF OPEN, and
+``signoff run --release`` fails on it, because the locked testbench's rate
+test fails at 833.3 ps (specification, section 21.8). Every other check of
+E0 passes.
+
+The table gives the fourteen verdicts of release run 7 and ``signoff run
+--release`` on the D1 and E0 configurations of the same build. A0 to D0
+keep the ``--release`` results of the release runs whose layouts they
+equal.
+
+========================  ==========  ==================================  ====================
+Configuration             Period      Verdict                             --release
+========================  ==========  ==================================  ====================
+``telemetry_pipe``        925.9 ps    SIGNOFF PASS, 28 passed             release run 2
+``dargaville``            925.9 ps    SIGNOFF PASS, 29 passed             release run 2
+``telemetry_pipe_b0``     888.9 ps    SIGNOFF PASS, 29 passed             release run 2
+``dargaville_b0``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   release run 2
+``telemetry_pipe_c0``     888.9 ps    SIGNOFF PASS, 28 passed             release run 3
+``dargaville_c0``         888.9 ps    SIGNOFF PASS, 29 passed             release run 3
+``telemetry_pipe_c1``     888.9 ps    SIGNOFF PASS, 29 passed             release run 4
+``dargaville_c1``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   release run 4
+``telemetry_pipe_d0``     888.9 ps    SIGNOFF PASS, 28 passed             release run 5
+``dargaville_d0``         888.9 ps    SIGNOFF PASS, 29 passed             release run 5
+``telemetry_pipe_d1``     888.9 ps    SIGNOFF PASS, 29 passed             PASS, 30 passed
+``dargaville_d1``         888.9 ps    SIGNOFF PASS, 30 passed             PASS, 31 passed
+``telemetry_pipe_e0``     833.3 ps    SIGNOFF OPEN, 24 passed             FAIL, 25 passed
+``dargaville_e0``         833.3 ps    SIGNOFF OPEN, 24 passed             FAIL, 25 passed
+========================  ==========  ==================================  ====================
+
+Changes in release 1.5:
+
+- E0 at both levels: clock 833.3 ps in ``func`` mode, its own mode
+  constraints, the partition's pipe input budget of 550 ps from its own
+  layouts and the top's share of the scan ports of 66%.
+- E0's partition repairs hold only at endpoints that miss the margin, at
+  every stage: 1,703 hold cells against D0's 2,785.
+- E0's top aims the partition clock lead at 2 ps in its clock tree stage,
+  whose estimate reads 9.5 to 18.9 ps below flat timing.
+- E0's spare grids aim at a routed reach of 15 um: an 18.5 um grid in the
+  partition (697 spare cells) and two columns at the top (818).
+- The top counter bench chooses its clocks so that it runs at 833.3 ps; its
+  pairs at 925.9 and 888.9 ps and every check and expected value stay as
+  released.
+- ``make signoff`` runs in four parts of stages, each printing its peak
+  memory, and the ECO rounds of B0, C1 and D1 read sign-off's extraction of
+  their start from a run of the parasitics check alone.
+- New own checks: ``checks-e0``, ``check-pins`` (E0's pins, pin order and
+  outlines against D0's) and ``report-view-timing`` (a partition's views
+  against its netlist on sign-off's wires).
+- CI runs E0's sources and benches and E0's partition through placement.
+
+2 Release 1.4
 =============
 
 Release 1.4 adds D1, the first change made in metal and vias alone: on
@@ -68,7 +131,7 @@ Changes in release 1.4:
   hold repair by endpoint.
 - CI runs D1's sources and benches.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 adds D0, an all-layer spin of the C-series: the C1 function
@@ -125,7 +188,7 @@ Changes in release 1.3:
 - CI runs D0's partition through placement with its spares and its
   floorplan check.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 adds C1, a functional ECO of C0: a counter write that meets an
@@ -177,7 +240,7 @@ Changes in release 1.2:
   clock offsets against the top's registers
   (``runs/dargaville_c0-trials.rst``, section 6).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 adds C0, a die-shrink derivative of the same frozen RTL,
@@ -220,7 +283,7 @@ Changes in release 1.1:
   pipe input delay (``make report-census``, ``report-congestion``,
   ``report-pipe-budget``).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is commit 353a875, whose code and scripts are those of commit
