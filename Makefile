@@ -22,6 +22,7 @@ include flow/pipe/pipe.mk
 -include eco/c1/c1.mk
 -include flow/d0/d0.mk
 -include eco/d1/d1.mk
+-include eco/e0/bench.mk
 -include flow/e0/e0.mk
 -include flow/handoff/handoff.mk
 include model/murphi/model.mk
@@ -58,8 +59,8 @@ ci-top-early: $(TOP_EARLY_INPUT) $(TOP_EARLY_DEPS)
 	signoff run signoff/dargaville.toml --early $(TOP_EARLY_INPUT) -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff-early-top
 
-# E0's sources and benches at 833.3 ps, on the D1 RTL and testbench
-ci-signoff-e0: d1-source
+# E0's sources and benches at 833.3 ps, on the D1 RTL and E0's testbench
+ci-signoff-e0: e0-source
 	signoff run signoff/dargaville_e0.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff-ci-e0
 
@@ -209,7 +210,7 @@ signoff-derivatives: SIGNOFF_STAGES := $(SIGNOFF_STAGES_DERIVATIVES)
 signoff-spares:      SIGNOFF_STAGES := $(SIGNOFF_STAGES_SPARES)
 signoff-e0:          SIGNOFF_STAGES := $(SIGNOFF_STAGES_E0)
 
-$(addprefix signoff-,$(SIGNOFF_PARTS)): c1-source d1-source
+$(addprefix signoff-,$(SIGNOFF_PARTS)): c1-source d1-source e0-source
 	@python3 flow/common/run_steps.py --label $@ --make $(MAKE) $(SIGNOFF_STAGES)
 
 signoff:

@@ -48,8 +48,8 @@
   "bench": {
     "top": "dargaville_tb",
     "files": [
-      "build/d1/tb/dargaville_pkg.sv",
-      "build/d1/tb/dargaville_tb.sv"
+      "build/e0/tb/dargaville_pkg.sv",
+      "build/e0/tb/dargaville_tb.sv"
     ],
     "inc": [],
     "data": [],

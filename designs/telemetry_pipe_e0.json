@@ -38,8 +38,8 @@
       "build/d1/rtl/reset_pipeline.sv",
       "build/d1/rtl/dargaville.sv",
       "tb/models/fakeram7_128x64.sv",
-      "build/d1/tb/dargaville_pkg.sv",
-      "build/d1/tb/dargaville_tb.sv"
+      "build/e0/tb/dargaville_pkg.sv",
+      "build/e0/tb/dargaville_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -6,7 +6,8 @@
 # out afresh at 833.3 ps on the C0 outlines, with D0's pins, pin order,
 # floorplan and clock plan, E0's own constraints and spare cells at both
 # levels. It runs the A0 flow with the settings of the two files below,
-# into build/telemetry_pipe_e0 and build/dargaville_e0.
+# into build/telemetry_pipe_e0 and build/dargaville_e0. Its testbench is the
+# copy that make e0-source writes.
 
 include flow/e0/telemetry_pipe_e0.mk
 include flow/e0/dargaville_e0.mk
@@ -19,11 +20,11 @@ E0_MAKE = $(MAKE) --no-print-directory
 # make pipe-e0-STAGE runs the partition's STAGE (place, cts, groute, route,
 # final, views, early, signoff) with E0's settings
 
-pipe-e0: d1-source
+pipe-e0: e0-source
 	$(E0_MAKE) pipe-final pipe-views $(E0_PIPE_VARS)
 	$(E0_MAKE) $(E0_PIPE_PICTURE)
 
-pipe-e0-%: d1-source FORCE
+pipe-e0-%: e0-source FORCE
 	$(E0_MAKE) pipe-$* $(E0_PIPE_VARS)
 
 # ----------------------------------------------------------------------------
@@ -32,13 +33,13 @@ pipe-e0-%: d1-source FORCE
 # E0 keeps the C0 outline, so its bump supply points are C0's. They are
 # written again from E0's plan into the same file, which must not change.
 
-top-e0: d1-source
+top-e0: e0-source
 	$(E0_MAKE) top-final $(E0_PIPE_VARS) $(E0_TOP_VARS)
 	$(E0_MAKE) $(E0_TOP_PICTURE)
 	python3 flow/top/bump_sources.py $(BUILD)/dargaville_e0/plan.tcl $(C0_BUMPS)
 	git diff --exit-code $(C0_BUMPS)
 
-top-e0-%: d1-source FORCE
+top-e0-%: e0-source FORCE
 	$(E0_MAKE) top-$* $(E0_PIPE_VARS) $(E0_TOP_VARS)
 
 # ----------------------------------------------------------------------------
@@ -47,12 +48,12 @@ top-e0-%: d1-source FORCE
 # Each level's --release run, in a folder of its own, on the layouts and
 # views of its sign-off run, whose recorded figures it compares
 
-pipe-e0-release: d1-source FORCE
+pipe-e0-release: e0-source FORCE
 	$(E0_MAKE) pipe-final pipe-views $(E0_PIPE_VARS)
 	signoff run signoff/telemetry_pipe_e0.toml -j $(PIPE_SIGNOFF_CORES) --release \
 	  --out $(BUILD)/signoff-release/telemetry_pipe_e0
 
-top-e0-release: d1-source FORCE
+top-e0-release: e0-source FORCE
 	$(E0_MAKE) top-final $(E0_PIPE_VARS) $(E0_TOP_VARS)
 	signoff run signoff/dargaville_e0.toml -D partition_views=$(BUILD)/telemetry_pipe_e0 \
 	  -D partition_lef=$(BUILD)/telemetry_pipe_e0/telemetry_pipe.lef \
