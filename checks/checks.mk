@@ -73,7 +73,6 @@ CHECK_RTL             := $(shell python3 flow/common/design_files.py $(CHECK_DES
 PIPE_LEF              ?= $(BUILD)/telemetry_pipe_e0/telemetry_pipe.lef
 CHECK_PINS_PIPE_BASE  ?= $(BUILD)/telemetry_pipe_d0
 CHECK_PINS_TOP_BASE   ?= $(BUILD)/dargaville_d0
-CHECK_BENCH_PERIOD     = $(shell awk 'BEGIN { print $(E0_PERIOD) / 1000 }')
 CHECK_SLVT_RULE       := E0 20
 CHECK_SLVT_BINDING    := 1
 CHECK_SPARE_REACH     := 15
@@ -84,6 +83,9 @@ CHECK_TOP    := dargaville
 CHECKS_DIR   := $(BUILD)/checks
 CHECK_PERIOD := 925.9
 endif
+
+# The netlist benches run at the revision's own period
+CHECK_BENCH_PERIOD = $(shell awk 'BEGIN { print $(CHECK_PERIOD) / 1000 }')
 
 # Each level is checked on its final netlist once layout writes one, and on
 # the placed netlist until then
@@ -316,10 +318,8 @@ report-view-timing:
 WORKLOAD_DIR     := $(CHECKS_DIR)/workload
 WORKLOAD_TIMEOUT ?= 3600
 
-# The benches take the revision's period where it asks for one (E0), and
-# run at their own default of 925.9 ps otherwise
-BENCH_PERIOD_PLUSARG = $(if $(CHECK_BENCH_PERIOD),+period_ns=$(CHECK_BENCH_PERIOD))
-BENCH_PERIOD_NOTE    = $(if $(CHECK_BENCH_PERIOD), at $(CHECK_PERIOD) ps)
+BENCH_PERIOD_PLUSARG = +period_ns=$(CHECK_BENCH_PERIOD)
+BENCH_PERIOD_NOTE    = at $(CHECK_PERIOD) ps
 
 # Final netlists once both levels have one, synthesized ones until then
 WORKLOAD_STAGE ?= $(if $(and $(wildcard $(BUILD)/$(CHECK_PIPE)/final.v),$(wildcard $(BUILD)/$(CHECK_TOP)/final.v)),final,synth)
@@ -348,7 +348,7 @@ check-netlist-workload: $(filter $(BUILD)/%,$(BENCH_FILES))
 	    status=$$?; echo $$status > $(WORKLOAD_RUN_DIR)/$$test.status; \
 	    echo "$$test run: $$(( $$(date +%s) - start )) s, exit $$status" ) & \
 	done; wait
-	@python3 checks/workload_verdict.py "$(WORKLOAD_STAGE) netlists$(BENCH_PERIOD_NOTE)" \
+	@python3 checks/workload_verdict.py "$(WORKLOAD_STAGE) netlists $(BENCH_PERIOD_NOTE)" \
 	  $(WORKLOAD_RUN_DIR)/workload.log $$(cat $(WORKLOAD_RUN_DIR)/workload.status) \
 	  $(WORKLOAD_RUN_DIR)/latency.log $$(cat $(WORKLOAD_RUN_DIR)/latency.status)
 
@@ -477,9 +477,9 @@ check-counter-netlists: $(filter $(BUILD)/%,$(COUNTERS_BENCHES)/counter_pipe_tb.
 	  echo "  $$log: $$(grep -m1 '^trials' $(COUNTERS_DIR)/$$log.log), $$(tail -1 $(COUNTERS_DIR)/$$log.log)"; \
 	done; \
 	if [ $$failed -eq 0 ]; then \
-	  echo "PASS check-counter-netlists: $(CHECK_PIPE) and $(CHECK_TOP) final netlists$(BENCH_PERIOD_NOTE), outcome $(COUNTERS_OUTCOME)"; \
+	  echo "PASS check-counter-netlists: $(CHECK_PIPE) and $(CHECK_TOP) final netlists $(BENCH_PERIOD_NOTE), outcome $(COUNTERS_OUTCOME)"; \
 	else \
-	  echo "FAIL check-counter-netlists: $(CHECK_PIPE) and $(CHECK_TOP) final netlists$(BENCH_PERIOD_NOTE), outcome $(COUNTERS_OUTCOME)"; exit 1; \
+	  echo "FAIL check-counter-netlists: $(CHECK_PIPE) and $(CHECK_TOP) final netlists $(BENCH_PERIOD_NOTE), outcome $(COUNTERS_OUTCOME)"; exit 1; \
 	fi
 
 .PHONY: check-counter-netlists
@@ -655,11 +655,12 @@ checks-d1:
 	  $(MAKE) -s $$target CHECKS_REVISION=d1 || failed=1; done; exit $$failed
 
 # E0 runs D1's RTL on layouts of its own at 833.3 ps. They hold spares and
-# keep D0's pins, and the partition's pipe input delay must cover what every
-# instance sees.
+# keep D0's pins, the partition's pipe input delay must cover what every
+# instance sees, and each instance's clock lead must keep the top's hold at
+# its pipe inputs.
 checks-e0:
 	@failed=0; for target in $(CHECK_TARGETS) check-spares check-pins report-pipe-budget \
-	  report-partition-lead; do \
+	  report-partition-lead report-partition-lead-case; do \
 	  $(MAKE) -s $$target CHECKS_REVISION=e0 || failed=1; done; exit $$failed
 
 .PHONY: checks checks-b0 checks-c0 checks-c1 checks-d0 checks-d1 checks-e0

@@ -2,10 +2,11 @@
 # lead.mk
 # Partition clock lead from flat timing
 # ============================================================================
-# A report, not a check: how long before the top's register mean each
-# partition instance clocks its registers at the fast corner, on both final
-# netlists with sign-off's extracted wires, beside the clock tree stage's
-# own estimate. CHECKS_REVISION selects the revision as for the checks.
+# How long before the top's register mean each partition instance clocks its
+# registers at the fast corner, on both final netlists with sign-off's
+# extracted wires, beside the clock tree stage's own estimate. For E0 it is a
+# check against each instance's floor, derived from the top's hold at its
+# pipe inputs. CHECKS_REVISION selects the revision as for the checks.
 
 CHECKS_REVISION ?= a0
 
@@ -18,9 +19,10 @@ LEAD_DIR    ?= $(BUILD)/checks$(if $(LEAD_SUFFIX),/$(CHECKS_REVISION))/lead
 LEAD_SDC ?= $(if $(filter a0 b0,$(CHECKS_REVISION)),constraints/dargaville_func.sdc,$(if \
               $(filter e0,$(CHECKS_REVISION)),constraints/dargaville_e0_func.sdc,constraints/dargaville_c0_func.sdc))
 
-# The lead that the revision's clock tree stage aims at (D0's top settings),
-# which D1 keeps with D0's tree and E0 takes over
-LEAD_TARGET ?= $(if $(filter d0 d1 e0,$(CHECKS_REVISION)),12)
+# The lead that the revision's clock tree stage aims at: D0's top settings,
+# which D1 keeps with D0's tree, and E0's own
+LEAD_TARGET ?= $(if $(filter d0 d1,$(CHECKS_REVISION)),12,$(if $(filter e0,$(CHECKS_REVISION)),$(E0_TOP_PARTITION_CLOCK_LEAD)))
+LEAD_FLOOR  ?= $(if $(filter e0,$(CHECKS_REVISION)),derived)
 
 LEAD_PIPE_SPEF ?= $(BUILD)/signoff/$(LEAD_PIPE)/parasitics/FF.spef
 LEAD_TOP_SPEF  ?= $(BUILD)/signoff/$(LEAD_TOP)/parasitics/FF.spef
@@ -32,12 +34,38 @@ report-partition-lead:
 	@CORNER_LIBS='$(FAST_LIBS)' MACRO_LIBS='$(call macro_liberty,fakeram_256x64 fakeram7_128x64)' \
 	  PIPE_NETLIST=$(BUILD)/$(LEAD_PIPE)/final.v TOP_NETLIST=$(BUILD)/$(LEAD_TOP)/final.v \
 	  PIPE_SPEF=$(LEAD_PIPE_SPEF) TOP_SPEF=$(LEAD_TOP_SPEF) LEAD_SDC=$(LEAD_SDC) \
-	  LEAD_FLOW_LOG=$(LEAD_FLOW_LOG) LEAD_TARGET='$(LEAD_TARGET)' \
+	  LEAD_FLOW_LOG=$(LEAD_FLOW_LOG) LEAD_TARGET='$(LEAD_TARGET)' LEAD_FLOOR='$(LEAD_FLOOR)' \
 	    timeout 1800 $(PNR_RUN) -log $(LEAD_DIR)/partition_lead.log checks/partition_lead.tcl > /dev/null \
-	  || { grep "^FAIL" $(LEAD_DIR)/partition_lead.log || { tail -5 $(LEAD_DIR)/partition_lead.log; \
+	  || { sed -n -E 's/^LEAD ?//p' $(LEAD_DIR)/partition_lead.log | tee $(LEAD_DIR)/partition_lead.txt; \
+	       grep "^FAIL" $(LEAD_DIR)/partition_lead.log || { tail -5 $(LEAD_DIR)/partition_lead.log; \
 	       echo "FAIL report-partition-lead: the session stopped"; }; exit 1; }
 	@sed -n -E 's/^LEAD ?//p' $(LEAD_DIR)/partition_lead.log | tee $(LEAD_DIR)/partition_lead.txt
 	@grep -q "flat-flow" $(LEAD_DIR)/partition_lead.txt \
 	  || { echo "FAIL report-partition-lead: no lead table in $(LEAD_DIR)/partition_lead.log"; exit 1; }
+	@sed -n '/^PASS report-partition-lead/p' $(LEAD_DIR)/partition_lead.log
 
 .PHONY: report-partition-lead
+
+# ----------------------------------------------------------------------------
+# Failing case
+# ----------------------------------------------------------------------------
+# The E0 check again with 2 ps more hold uncertainty in the top's constraints,
+# which lifts every floor by as much. u_pipe3's lead of 2.1 ps at +1.7 ps of
+# hold slack then lies under its floor, so the check must fail.
+
+LEAD_CASE_DIR := $(BUILD)/checks/e0/lead_case
+
+report-partition-lead-case:
+	@mkdir -p $(LEAD_CASE_DIR)
+	@sed -E 's/^set_clock_uncertainty -hold +8 /set_clock_uncertainty -hold 10 /' constraints/dargaville_e0_func.sdc \
+	  > $(LEAD_CASE_DIR)/dargaville_e0_func.sdc
+	@grep -q '^set_clock_uncertainty -hold 10 ' $(LEAD_CASE_DIR)/dargaville_e0_func.sdc \
+	  || { echo "FAIL report-partition-lead-case: no hold uncertainty of 8 ps to raise"; exit 1; }
+	@out=$$($(MAKE) --no-print-directory report-partition-lead CHECKS_REVISION=e0 LEAD_DIR=$(LEAD_CASE_DIR) \
+	  LEAD_SDC=$(LEAD_CASE_DIR)/dargaville_e0_func.sdc 2>&1); status=$$?; \
+	echo "$$out" | grep -E 'below floor|^FAIL'; \
+	test $$status -ne 0 && echo "$$out" | grep -q '^u_pipe.* below floor$$' \
+	  || { echo "FAIL report-partition-lead-case: a lead under its floor is not refused"; exit 1; }
+	@echo "PASS report-partition-lead-case: 2 ps more hold uncertainty puts a lead under its floor, and it is refused"
+
+.PHONY: report-partition-lead-case

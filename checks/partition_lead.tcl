@@ -2,12 +2,17 @@
 # partition_lead.tcl
 # Partition clock lead over the top's registers, flat
 # ============================================================================
-# A report, not a check. The lead of a partition instance is the mean early
-# clock arrival at the top's own registers less that at the instance's
-# registers, both rising edges of clk at the fast corner, as the top's clock
-# tree stage estimates it. Here the partition's netlist is linked into every
-# instance with sign-off's extracted wires, and the flow's estimate is read
-# from the clock tree log beside it.
+# The lead of a partition instance is the mean early clock arrival at the
+# top's own registers less that at the instance's registers, both rising
+# edges of clk at the fast corner, as the top's clock tree stage estimates
+# it. Here the partition's netlist is linked into every instance with
+# sign-off's extracted wires, and the flow's estimate is read from the clock
+# tree log beside it.
+#
+# With LEAD_FLOOR=derived the report is a check. An instance's floor is the
+# lead at which the worst hold slack through its pipe inputs would reach 0:
+# a smaller lead clocks the capture registers later by as much. It holds
+# only where no hold cell of the top stands on those inputs.
 
 proc fail {message} {
   puts "FAIL report-partition-lead: $message"
@@ -30,6 +35,10 @@ foreach file [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS) $::env(PIPE_NETLIST)
   }
 }
 set target [expr {[info exists ::env(LEAD_TARGET)] ? $::env(LEAD_TARGET) : ""}]
+set floor_rule [expr {[info exists ::env(LEAD_FLOOR)] ? $::env(LEAD_FLOOR) : ""}]
+if {$floor_rule ni {"" derived}} {
+  fail "LEAD_FLOOR is $floor_rule, not derived"
+}
 
 # ----------------------------------------------------------------------------
 # Flat design
@@ -174,3 +183,58 @@ foreach instance $instances lead $leads {
     puts [format "LEAD %-10s %10s %10.1f %10s" $instance n/a $lead n/a]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Floor from hold at the pipe inputs
+# ----------------------------------------------------------------------------
+
+if {$floor_rule eq ""} {
+  exit 0
+}
+
+proc is_hold_cell {cell} {
+  expr {[regexp {^hold[0-9]+$} [get_full_name $cell]] || [string match HB* [get_property $cell ref_name]]}
+}
+
+puts "LEAD"
+puts [format "LEAD %-10s %10s %10s %10s %10s %10s  %s" instance "pipe pins" "hold cells" "hold slack" \
+        floor lead verdict]
+set misses 0
+foreach instance $instances lead $leads {
+  set pins [get_pins -quiet $instance/pipe_*]
+  if {$pins eq ""} {
+    fail "no pipe pins on $instance"
+  }
+
+  # Hold cells of the top between its registers and the pins
+  set hold_cells 0
+  foreach cell [get_fanin -to $pins -flat -only_cells -trace_arcs timing] {
+    if {[string first / [get_full_name $cell]] < 0 && [is_hold_cell $cell]} {
+      incr hold_cells
+    }
+  }
+
+  set paths [find_timing_paths -path_delay min -through $pins -group_path_count 1 -sort_by_slack]
+  if {$paths eq ""} {
+    fail "no hold path through the pipe pins of $instance"
+  }
+  set slack [expr {[get_property [lindex $paths 0] slack]}]
+  set floor [expr {$lead - $slack}]
+  if {$hold_cells > 0} {
+    set verdict "no floor, hold cells of the top on the pipe inputs"
+    incr misses
+  } elseif {$lead < $floor} {
+    set verdict "below floor"
+    incr misses
+  } else {
+    set verdict "met"
+  }
+  puts [format "LEAD %-10s %10d %10d %10.1f %10.1f %10.1f  %s" $instance [llength $pins] $hold_cells $slack \
+          $floor $lead $verdict]
+}
+
+if {$misses > 0} {
+  puts "FAIL report-partition-lead: $misses instances below their derived floor or without one"
+  exit 1
+}
+puts "PASS report-partition-lead: every instance's lead at or above its derived floor"
