@@ -99,11 +99,11 @@ pipe E0         2      sign-off FAIL  +18.1 (s)  0      +9.1 (s)   0         0  
 pipe E0         3      routed         +10.2      0      +10.0      0         0     12,735 um2  e0-trials (section 2)
 pipe E0         4      routed         +10.7      0      +10.1      0         0     12,735 um2  e0-trials (section 2)
 pipe E0         5      global route   n/a        n/a    n/a        1         n/a   12,735 um2  e0-trials (section 2)
-pipe E0         6      sign-off OPEN  +13.7 (s)  0      +6.3 (s)   0         0     12,735 um2  e0-trials (sections 2, 4), release-7
+pipe E0         6      sign-off PASS  +13.7 (s)  0      +6.3 (s)   0         0     12,735 um2  e0-trials (sections 2, 4), release-9
 top E0          1      sign-off FAIL  +35.8 (s)  0      +5.7 (s)   n/a       0     74,901 um2  e0-trials (sections 1, 3, 4)
 top E0          2-4    routed         n/a        n/a    n/a        n/a       0     74,901 um2  e0-trials (section 3): lead trials
 top E0          5-6    routed         n/a        n/a    n/a        n/a       0     74,901 um2  e0-trials (section 3): lead targets
-top E0          7      sign-off OPEN  +26.8 (s)  0      +6.4 (s)   n/a       0     74,901 um2  e0-trials (section 3), release-7
+top E0          7      sign-off PASS  +26.8 (s)  0      +6.4 (s)   n/a       0     74,901 um2  e0-trials (section 3), release-9
 ==============  =====  =============  =========  =====  =========  ========  ====  ==========  ====================================
 
 The rows from partition run 6 and top run 25 on were made at these commits.
@@ -147,9 +147,12 @@ top run 7 from commit fe7a5d2 with equal layouts (``release-7.rst``). The
 sign-off verdicts of partition run 2 and top run 1 failed on the rate test
 and on the reasons of two case analyses, which the later constraints give,
 and the top's also on its levels item, since the partition's run had
-failed, and on its record item, since no run had been recorded yet. The
-rate test's items then stand in ``signoff/pending``, so runs 6 and 7 read
-OPEN.
+failed, and on its record item, since no run had been recorded yet. In
+release run 7 the rate test's items stood in ``signoff/pending``, so runs 6
+and 7 read OPEN. Release run 9 rebuilt both from commit 3e783fe with equal
+layouts and E0's own testbench patch, and signed them off
+(``release-9.rst``); release run 8, from the same commit, stopped on a full
+disk (``release-8.rst``).
 
 The C1 rows are the ECO rounds at 888.9 ps on the C0 databases of release
 run 3. Partition tries 1a and 1b, which the round's later rules replaced,
