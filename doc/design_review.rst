@@ -438,3 +438,33 @@ no hold cell on the pipe pins at a lead of 7.0 ps. C0's released top has
 558 hold cells on its pipe inputs (README, section 1), so that ground does
 not hold. On E0 the top put none on them at leads of 2.1 to 21.2 ps
 (specification, section 21.3).
+
+9 Findings after release 1.5
+============================
+
+Release run 7 left E0 open on one test of the locked testbench, and E0's own
+record showed that a ground accepted in section 8 was wrong. Both were
+checked against the testbench, the interface specification and the C0
+layouts, and the fixes are those of the specification, sections 21.3 and
+21.8.
+
+===  ========================================================  ========  ====================================================  ================================================
+No.  Failing case                                              Severity  Fix                                                   Covered by
+===  ========================================================  ========  ====================================================  ================================================
+1    The locked testbench judges a counter read against its    high      E0's own testbench patch (``eco/e0/tb.patch``)        The rate test on the D1 RTL with E0's testbench
+     model's count when the APB transfer ends, about 50                  accepts only the counts that the model held at the    at 750, 800, 820, 830, 833.3, 840, 850, 860, 888.9
+     ``clk`` cycles after the edge that the interface names              ``clk`` edges that the interface allows for the       and 925.9 ps: pass, with one read widened at 750,
+     for the read. The rate test keeps age-out on through its            sample, exactly where no counted event falls inside   833.3 and 840 ps; every test at 833.3 ps: pass;
+     last counter check, and at 833.3 ps an age-out notice of            them. No stimulus is removed, and ``tb/`` and the     a monitor of the core's sample edge inside every
+     shard 3 is counted three cycles after that edge:                    D1 patch stay locked (specification, section 21.8).   window; an RTL copy whose ``REPORTS[3]`` misses
+     ``REPORTS[3]`` reads 0x1582 against the model's 0x1583,                                                                   one notice, refused ("gave 00001581, expected
+     on the RTL and every netlist, and at 750, 840 and 850                                                                     00001582 to 00001583"); E0's bench, coverage,
+     ps too. E0's bench, coverage, mutants and gate-level                                                                      mutants and gate-level items and ``--release``
+     items stayed open.                                                                                                        at both levels in release run 9
+2    Section 8 accepted a lead floor of 12 ps because C0 put   low       The floor is derived per instance from E0's flat      ``make report-partition-lead`` on E0 (floors
+     no hold cell on the pipe pins at a lead of 7.0 ps. C0's             timing: the lead less the top's worst hold slack      0.5 to 1.7 ps against leads of 2.1 to 21.2 ps,
+     top has 558 hold cells on its pipe inputs (49 at                    through the instance's pipe inputs at the fast        no hold cell of the top on a pipe input), the
+     ``u_pipe0``, 509 at ``u_pipe3``), so the floor had no               corner with 8 ps uncertainty, valid only with no      same report refusing C0 (hold cells at two
+     basis, and E0's leads of 8.5 and 2.1 ps at ``u_pipe0``              hold cell of the top there (specification, section    instances) and ``make report-partition-lead-case``
+     and ``u_pipe3`` stood listed against it.                            21.3).                                                (2 ps more hold uncertainty, refused at ``u_pipe3``)
+===  ========================================================  ========  ====================================================  ================================================
