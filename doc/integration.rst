@@ -767,11 +767,20 @@ and 9.2 hold for E0 as they stand. The core clock is faster, and the clock
 trees, placement, scan chains, spares and timing views are E0's own. The
 project's pin comparison holds the pins, pin order and die area of both
 levels to D0's (``make check-pins``: 864 pins of the partition and 2,583
-of the top, with D0's dies, in release run 7).
+of the top, with D0's dies, in release runs 7 and 9).
 
-E0's sign-off is open on one test of the locked testbench, the rate test at
-833 ps, whose counter check races an age-out notice while the RTL behaves as
-the interface specification requires (specification, section 21.8).
+E0 is signed off at both levels in release run 9. Its testbench is the
+released one with D1's patch and then E0's own, which judges each counter
+read at the ``clk`` edges at which the core may sample it. The released
+check compared a read with the model's count at the end of the APB
+transfer, about 50 ``clk`` cycles later, so an event counted in between
+failed the read, although the interface gives that outcome
+(Dargaville-INT Interface, section 8). At 833.3 ps the
+rate test's last ``REPORTS[3]`` read meets such an age-out notice. The same
+check stands in the testbench with which A0 to D1 were signed off, where no
+counted event falls inside a read at 925.9 or 888.9 ps. A chip-level bench
+that reads the counters while traffic or age-out runs must accept the same
+span (specification, section 21.8).
 
 15.1 What software sees
 -----------------------
@@ -861,7 +870,9 @@ fast      248.1 to 262.5 ps (flow)                      266.5 to 272.0 ps (flow,
 The E0 top feeds each partition's clock pin so that the partition's
 registers lead the top's register mean at the fast corner, with a target of
 2 ps in its clock tree stage, which gave leads of 2.1 to 21.2 ps in flat
-timing (specification, section 21.3). This is internal to the macro, as at D0 (section 13.4).
+timing, each at or above the floor that the top's hold at that instance's
+pipe inputs sets, 0.5 to 1.7 ps (specification, section 21.3). This is
+internal to the macro, as at D0 (section 13.4).
 
 15.4 Scan chains
 ----------------

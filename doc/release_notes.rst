@@ -8,7 +8,66 @@
 Dargaville-INT Release Notes
 ==============================
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Release 1.6 signs E0 off. A0 to E0 are the layouts of release 1.5,
+rebuilt equal. E0 runs the D1 testbench with a patch of its own,
+``eco/e0/tb.patch``, which judges each counter read against the counts that
+the model held at the ``clk`` edges at which the core may sample it
+(specification, section 21.8). The run that signed it off is release run 9
+(``runs/release-9.rst``): ``make signoff-released``, ``make
+signoff-derivatives``, ``make signoff-spares`` and ``make signoff-e0`` from
+clean checkouts of commit 3e783fe, side by side. Release run 8, from the
+same commit, stopped when the machine's disk filled and reached no verdict
+(``runs/release-8.rst``).
+
+The released testbench compares a counter read with its model when the APB
+transfer ends, about 50 ``clk`` cycles after the core samples the counter.
+In release 1.5 the rate test failed at 833.3 ps on a read of ``REPORTS[3]``
+that met an age-out notice counted in between, although the RTL returned
+the value that the interface specifies. The same check stands in the
+testbench of A0 to D1, which keep the bench that signed them off. It met no
+such event at 925.9 and 888.9 ps, so their verdicts stand.
+
+The table gives the fourteen verdicts of release run 9 and ``signoff run
+--release`` on the D1 and E0 configurations of the same build. A0 to D0
+keep the ``--release`` results of the release runs whose layouts they
+equal.
+
+========================  ==========  ==================================  ====================
+Configuration             Period      Verdict                             --release
+========================  ==========  ==================================  ====================
+``telemetry_pipe``        925.9 ps    SIGNOFF PASS, 28 passed             release run 2
+``dargaville``            925.9 ps    SIGNOFF PASS, 29 passed             release run 2
+``telemetry_pipe_b0``     888.9 ps    SIGNOFF PASS, 29 passed             release run 2
+``dargaville_b0``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   release run 2
+``telemetry_pipe_c0``     888.9 ps    SIGNOFF PASS, 28 passed             release run 3
+``dargaville_c0``         888.9 ps    SIGNOFF PASS, 29 passed             release run 3
+``telemetry_pipe_c1``     888.9 ps    SIGNOFF PASS, 29 passed             release run 4
+``dargaville_c1``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   release run 4
+``telemetry_pipe_d0``     888.9 ps    SIGNOFF PASS, 28 passed             release run 5
+``dargaville_d0``         888.9 ps    SIGNOFF PASS, 29 passed             release run 5
+``telemetry_pipe_d1``     888.9 ps    SIGNOFF PASS, 29 passed             PASS, 30 passed
+``dargaville_d1``         888.9 ps    SIGNOFF PASS, 30 passed             PASS, 31 passed
+``telemetry_pipe_e0``     833.3 ps    SIGNOFF PASS, 28 passed             PASS, 29 passed
+``dargaville_e0``         833.3 ps    SIGNOFF PASS, 29 passed             PASS, 30 passed
+========================  ==========  ==================================  ====================
+
+Changes in release 1.6:
+
+- E0's testbench patch (``eco/e0/tb.patch``, applied after D1's to a copy
+  in ``build/e0/tb``). ``tb/`` and D1's patch are unchanged.
+- The partition clock lead's floor of 12 ps gives way to a floor derived
+  per instance from the top's hold at its pipe inputs. ``make
+  report-partition-lead`` fails E0 on a lead below it or on a hold cell of
+  the top there, and ``make report-partition-lead-case`` shows it failing.
+  E0's leads of 2.1 to 21.2 ps meet floors of 0.5 to 1.7 ps.
+- The project's netlist workload and counter benches run at each revision's
+  own period: B0 to D1 at 888.9 ps, where they ran at 925.9 ps.
+- No layout, constraint or RTL changes.
+
+2 Release 1.5
 =============
 
 Release 1.5 adds E0, a speed grade of the D-series at 1.2 GHz: the D1
@@ -71,7 +130,7 @@ Changes in release 1.5:
   against its netlist on sign-off's wires).
 - CI runs E0's sources and benches and E0's partition through placement.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 adds D1, the first change made in metal and vias alone: on
@@ -131,7 +190,7 @@ Changes in release 1.4:
   hold repair by endpoint.
 - CI runs D1's sources and benches.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 adds D0, an all-layer spin of the C-series: the C1 function
@@ -188,7 +247,7 @@ Changes in release 1.3:
 - CI runs D0's partition through placement with its spares and its
   floorplan check.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 adds C1, a functional ECO of C0: a counter write that meets an
@@ -240,7 +299,7 @@ Changes in release 1.2:
   clock offsets against the top's registers
   (``runs/dargaville_c0-trials.rst``, section 6).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 adds C0, a die-shrink derivative of the same frozen RTL,
@@ -283,7 +342,7 @@ Changes in release 1.1:
   pipe input delay (``make report-census``, ``report-congestion``,
   ``report-pipe-budget``).
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit 353a875, whose code and scripts are those of commit
@@ -310,8 +369,8 @@ Configuration             Period      Verdict                             --rele
 ``dargaville_b0``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   PASS, 31 passed
 ========================  ==========  ==================================  ====================
 
-6 Changes of release 1.0 since the A0 sign-off of the RTL freeze
-=================================================================
+8 Changes of release 1.0 since the A0 sign-off of the RTL freeze
+================================================================
 
 - The top's and the partition's scan chains are stitched again in clock
   tree order once the tree is built. Hold cells fell from 5,898 to 504 at
@@ -325,25 +384,26 @@ Configuration             Period      Verdict                             --rele
 - The B0 ECO: one round on the partition (359 cells, 1.43%) and two on the
   top (39 cells, 0.16%, then one net routed again).
 
-7 Open items
+9 Open items
 ============
 
 The A0 and B0 partition's utilization is 52.57% at A0 and 52.66% at B0,
 under the 53.0% floor of the project's targets check, whose band around the
 specification's 54% is derived in ``checks/README.rst``. The A0 outline is
 frozen. ``signoff/pending`` lists the item, and ``make signoff`` fails on it.
-Every other own check passes on every revision, and C0, C1, D0 and D1 meet
-the target (54.23%, 54.39%, 55.24% and 55.24%).
+Every other own check passes on every revision, and C0, C1, D0, D1 and E0
+meet the target (54.23%, 54.39%, 55.24%, 55.24% and 54.91%).
 
-8 Deliverables
-==============
+10 Deliverables
+===============
 
-``make signoff`` writes the GDS of all six revisions
+``make signoff`` writes the GDS of all seven revisions
 (``build/dargaville/final.gds``, ``build/dargaville_b0/final.gds``,
 ``build/dargaville_c0/final.gds``, ``build/dargaville_c1/final.gds``,
-``build/dargaville_d0/final.gds`` and ``build/dargaville_d1/final.gds``),
-and ``make handoff``, ``make handoff-c0``, ``make handoff-c1``, ``make
-handoff-d0`` and ``make handoff-d1`` the views that the integration notes
-list, D0's and D1's with the spare maps of both levels. The ECO scripts are
+``build/dargaville_d0/final.gds``, ``build/dargaville_d1/final.gds`` and
+``build/dargaville_e0/final.gds``), and ``make handoff``, ``make
+handoff-c0``, ``make handoff-c1``, ``make handoff-d0``, ``make handoff-d1``
+and ``make handoff-e0`` the views that the integration notes list, D0's, D1's
+and E0's with the spare maps of both levels. The ECO scripts are
 in ``eco/``, and the per-round records of slack and changed cells in
 ``runs/b0-eco.rst``, ``runs/c1-eco.rst`` and ``runs/d1-eco.rst``.
