@@ -59,7 +59,7 @@ ci-top-early: $(TOP_EARLY_INPUT) $(TOP_EARLY_DEPS)
 	signoff run signoff/dargaville.toml --early $(TOP_EARLY_INPUT) -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff-early-top
 
-# E0's sources and benches at 833.3 ps, on the D1 RTL and E0's testbench
+# E0's sources and benches at 833.3 ps, on E0's RTL and testbench
 ci-signoff-e0: e0-source
 	signoff run signoff/dargaville_e0.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff-ci-e0

@@ -1,13 +1,13 @@
 {
   "top": "telemetry_pipe",
   "files": [
-    "build/d1/rtl/clock_gate.sv",
-    "build/d1/rtl/sram_256x64.sv",
-    "build/d1/rtl/stack_extractor.sv",
-    "build/d1/rtl/hop_reducer.sv",
-    "build/d1/rtl/metric_bank.sv",
-    "build/d1/rtl/pipe_config.sv",
-    "build/d1/rtl/telemetry_pipe.sv"
+    "build/e0/rtl/clock_gate.sv",
+    "build/e0/rtl/sram_256x64.sv",
+    "build/e0/rtl/stack_extractor.sv",
+    "build/e0/rtl/hop_reducer.sv",
+    "build/e0/rtl/metric_bank.sv",
+    "build/e0/rtl/pipe_config.sv",
+    "build/e0/rtl/telemetry_pipe.sv"
   ],
   "inc": [],
   "clocks": [
@@ -26,17 +26,17 @@
   "bench": {
     "top": "dargaville_tb",
     "files": [
-      "build/d1/rtl/sync_2ff.sv",
-      "build/d1/rtl/reset_sync.sv",
-      "build/d1/rtl/sram_128x64.sv",
-      "build/d1/rtl/record_queue.sv",
-      "build/d1/rtl/record_crossbar.sv",
-      "build/d1/rtl/score_shard.sv",
-      "build/d1/rtl/apb_slave.sv",
-      "build/d1/rtl/apb_core_bridge.sv",
-      "build/d1/rtl/register_file.sv",
-      "build/d1/rtl/reset_pipeline.sv",
-      "build/d1/rtl/dargaville.sv",
+      "build/e0/rtl/sync_2ff.sv",
+      "build/e0/rtl/reset_sync.sv",
+      "build/e0/rtl/sram_128x64.sv",
+      "build/e0/rtl/record_queue.sv",
+      "build/e0/rtl/record_crossbar.sv",
+      "build/e0/rtl/score_shard.sv",
+      "build/e0/rtl/apb_slave.sv",
+      "build/e0/rtl/apb_core_bridge.sv",
+      "build/e0/rtl/register_file.sv",
+      "build/e0/rtl/reset_pipeline.sv",
+      "build/e0/rtl/dargaville.sv",
       "tb/models/fakeram7_128x64.sv",
       "build/e0/tb/dargaville_pkg.sv",
       "build/e0/tb/dargaville_tb.sv"
@@ -56,7 +56,8 @@
       "+test=forwarding",
       "+test=expiry",
       "+test=resets",
-      "+test=transfer_resets"
+      "+test=transfer_resets",
+      "+test=forced_slots"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,8 +16,8 @@ partition_views = "build/telemetry_pipe_e0"
 partition_lef   = "build/telemetry_pipe_e0/telemetry_pipe.lef"
 partition_gds   = "build/telemetry_pipe_e0/telemetry_pipe.gds"
 
-# The reference netlist is the D1 RTL synthesized at 833.3 ps; the layout
-# is E0's own, laid out afresh with its spare cells
+# The reference netlist is the E0 RTL (D1's with the metric bank's mend)
+# synthesized at 833.3 ps; the layout is E0's own, with its spare cells
 [files]
 synth = "build/dargaville_e0/synth.v"
 def = "build/dargaville_e0/final.def"

@@ -9,8 +9,8 @@ include = "signoff/telemetry_pipe_e0.limits.toml"
 # outline's die area; the E0 design description sets the same target.
 design = "designs/telemetry_pipe_e0.json"
 
-# The reference netlist is the D1 RTL synthesized at 833.3 ps; the layout
-# is E0's own, laid out afresh with its spare cells
+# The reference netlist is the E0 RTL (D1's with the metric bank's mend)
+# synthesized at 833.3 ps; the layout is E0's own, with its spare cells
 [files]
 synth = "build/telemetry_pipe_e0/synth.v"
 def = "build/telemetry_pipe_e0/final.def"
@@ -131,11 +131,6 @@ reason = "the partition's flops have synchronous resets from the top, so test mo
 # ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
-
-[[coverage.exclude]]
-module = "metric_bank"
-text = ["end else if (sweep_skips[op0_sweep_macro] != 5'(SWEEP_WAIT)) begin"]
-reason = "a skip count at SWEEP_WAIT forces the macro's next sweep slot idle, so no update can cancel that operation and the count never passes SWEEP_WAIT"
 
 [[coverage.exclude]]
 module = "pipe_config"

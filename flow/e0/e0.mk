@@ -2,12 +2,12 @@
 # e0.mk
 # E0 speed grade of both levels at 1.2 GHz
 # ============================================================================
-# E0 is the D1 function (the patched copy that make d1-source writes) laid
-# out afresh at 833.3 ps on the C0 outlines, with D0's pins, pin order,
-# floorplan and clock plan, E0's own constraints and spare cells at both
-# levels. It runs the A0 flow with the settings of the two files below,
-# into build/telemetry_pipe_e0 and build/dargaville_e0. Its testbench is the
-# copy that make e0-source writes.
+# E0 is the D1 function with the metric bank's mend (the patched copy that
+# make e0-source writes) laid out afresh at 833.3 ps on the C0 outlines,
+# with D0's pins, pin order, floorplan and clock plan, E0's own constraints
+# and spare cells at both levels. It runs the A0 flow with the settings of
+# the two files below, into build/telemetry_pipe_e0 and build/dargaville_e0.
+# Its testbench is the copy that make e0-source writes.
 
 include flow/e0/telemetry_pipe_e0.mk
 include flow/e0/dargaville_e0.mk

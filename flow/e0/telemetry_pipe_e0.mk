@@ -6,9 +6,9 @@
 E0_PERIOD := 833.3
 
 # C0's outline and settings, D0's pins, floorplan and soft blockages at the
-# SRAM channel mouths, the D1 function, E0's own constraints and spare grid,
-# hold repaired only at the endpoints that miss the margin, once more on the
-# routed wires
+# SRAM channel mouths, the D1 function with the metric bank's mend, E0's
+# own constraints and spare grid, hold repaired only at the endpoints that
+# miss the margin, once more on the routed wires
 E0_PIPE_VARS := PIPE_LEVEL=telemetry_pipe_e0 \
                 PIPE_DESIGN=designs/telemetry_pipe_e0.json \
                 PIPE_PERIOD=$(E0_PERIOD) \
