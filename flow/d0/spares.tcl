@@ -325,11 +325,33 @@ proc spare_gate {name master_name tie_net group} {
   return $inst
 }
 
+# Input pins on a net
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # A flop's D onto the low tie, its clock onto the port's net and its scan
-# enable onto the nearest flop's
+# enable onto the nearest flop's. A revision that sets spare_scan_fanout
+# takes the nearest flop whose enable net is still below that bound, so the
+# spare keeps the scan_en tree within the placement's fanout bound.
 proc spare_flop {name master_name tie_net group port x y} {
   set inst [odb::dbInst_create $::block [master $master_name] $name]
   set nearest [lindex [nearest_flops $x $y $port 1] 0 0]
+  if {[info exists ::spare_scan_fanout]} {
+    foreach entry [nearest_flops $x $y $port 100000] {
+      set candidate [lindex $entry 0]
+      if {[net_loads [[$candidate findITerm SE] getNet]] < $::spare_scan_fanout} {
+        set nearest $candidate
+        break
+      }
+    }
+  }
   [$inst findITerm CLK] connect [[$::block findBTerm $port] getNet]
   [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
   [$inst findITerm D] connect $tie_net

@@ -39,4 +39,8 @@ set spare_cluster {
 set spare_cluster_density 0.1
 
 set spare_map $::env(PIPE_DIR)/spares.csv
+
+# A spare flop's scan enable stays within the placement's fanout bound
+set spare_scan_fanout 24
+
 source flow/d0/spares.tcl
