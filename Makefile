@@ -23,6 +23,7 @@ include flow/pipe/pipe.mk
 -include flow/d0/d0.mk
 -include eco/d1/d1.mk
 -include eco/e0/bench.mk
+-include tests/sweep_pass/sweep_pass.mk
 -include flow/e0/e0.mk
 -include flow/handoff/handoff.mk
 include model/murphi/model.mk
@@ -202,7 +203,7 @@ SIGNOFF_STAGES_SPARES := \
 SIGNOFF_STAGES_E0 := \
   "pipe-d0 ; top-d0 ; pipe-e0 pipe-e0-check-floorplan ; top-e0" \
   "pipe-e0-signoff PIPE_SIGNOFF_RECORD=$(R) ; top-e0-signoff TOP_SIGNOFF_RECORD=$(R)" \
-  "pipe-e0-release ; -k checks-e0 ; -k equiv-final-pipe-e0 equiv-final-top-e0 ; handoff-e0 | top-e0-release"
+  "pipe-e0-release ; -k checks-e0 ; -k sweep-pass ; -k equiv-final-pipe-e0 equiv-final-top-e0 ; handoff-e0 | top-e0-release"
 
 SIGNOFF_PARTS := released derivatives spares e0
 signoff-released:    SIGNOFF_STAGES := $(SIGNOFF_STAGES_RELEASED)

@@ -19,28 +19,30 @@ def pass_cycles(load, seed):
     pointer = 0
     slot = 0
     last_issue = -2
+    last_update = False
 
     while min(rows) < ROWS:
         update_macro = rng.randrange(MACROS) if rng.random() < load else None
-        forced = [m for m in range(MACROS) if skips[m] >= SWEEP_WAIT]
-        if forced:
-            macro = forced[0]
-            update_macro = None
-        else:
-            macro = pointer
+        macro = pointer
 
         if rows[macro] >= ROWS:
             pointer = (pointer + 1) % MACROS
         elif slot - last_issue >= 2:
+            # A macro at its wait is swept in a forced slot after a slot that
+            # took an update; otherwise the round-robin stays on it
+            if skips[macro] >= SWEEP_WAIT and last_update:
+                update_macro = None
             # A cancelled operation is no issue, so the next slot may try again
             if update_macro == macro:
-                skips[macro] += 1
-                pointer = (pointer + 1) % MACROS
+                if skips[macro] < SWEEP_WAIT:
+                    skips[macro] += 1
+                    pointer = (pointer + 1) % MACROS
             else:
                 rows[macro] += 1
                 skips[macro] = 0
                 last_issue = slot
                 pointer = (macro + 1) % MACROS
+        last_update = update_macro is not None
         slot += 1
 
     return 2 * slot

@@ -22,8 +22,13 @@ const
   SWEEP_WAIT      : 2;
   HEAD_WAIT_LIMIT : 1;
   NOTICE_LIMIT    : 4;
+  LATE_SKIP_LIMIT : 1;
   AGEOUT_ONLY     : true;
-  PLANTED_FAULT   : 0;   -- 0 none, 1 no forwarding, 2 sweep write not cancelled
+
+  -- 0 none, 1 no forwarding, 2 sweep write not cancelled, 3 sweep slot forced
+  -- on the skip count alone, 4 notice slot forced on the wait alone, 5 no
+  -- sweep hold, 6 faults 3 to 5 together (the A0 to D1 rule)
+  PLANTED_FAULT   : 0;
 
 type
   macro_t   : 0 .. MACRO_COUNT - 1;
@@ -79,7 +84,12 @@ type
     pending : boolean;
     index   : index_t;
     wait    : 0 .. NOTICE_LIMIT;
-    forced  : boolean;
+  end;
+
+  -- read edges since a notice slot was forced, checked against its send
+  forced_notice_t : record
+    active : boolean;
+    edges  : 0 .. 2;
   end;
 
   sweep_plan_t : record
@@ -119,6 +129,10 @@ var
   sweep_plan    : sweep_plan_t;
 
   notice : notice_t;
+
+  -- observers for the forced slot checks
+  late_skips    : array [macro_t] of 0 .. LATE_SKIP_LIMIT;
+  forced_notice : forced_notice_t;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -241,6 +255,7 @@ ruleset enable : boolean do
     for m : macro_t do
       sweep_pointer[m] := 0;
       skip_count[m] := 0;
+      late_skips[m] := 0;
     endfor;
     sweep_next := 0;
     undefine sweep_plan;
@@ -248,6 +263,8 @@ ruleset enable : boolean do
 
     undefine notice;
     notice.pending := false;
+    undefine forced_notice;
+    forced_notice.active := false;
   end;
 endruleset;
 
@@ -261,9 +278,24 @@ rule "read edge"
 var
   index : index_t;
   macro : macro_t;
+  hold  : boolean;
+  sent  : boolean;
 begin
+  -- Forced idle slot. It must follow a read edge that took a record, and a
+  -- notice slot must follow two.
+  if !record_ready then
+    if forced_notice.active & forced_notice.edges = 0 then
+      assert update_read.active & update_copy.active
+        "notice slot forced idle without records at the two read edges before";
+    else
+      assert update_read.active
+        "sweep slot forced idle after a read edge that took no record";
+    endif;
+  endif;
+
   -- Score register. Each score must show the entry as committed, so the
   -- shard sees one entry's scores in update order.
+  sent := false;
   if score_out.active then
     assert score_out.score = score_of(sram[score_out.index])
       "score does not match the committed entry";
@@ -276,6 +308,20 @@ begin
       "notice sent while an update to the entry is in flight";
     undefine notice;
     notice.pending := false;
+    sent := true;
+  endif;
+
+  -- A forced notice slot sends its notice at its own score edge, two read
+  -- edges on, unless an update has cancelled the notice since.
+  if forced_notice.active then
+    assert sent = (forced_notice.edges = 2)
+      "forced notice slot does not send its notice";
+    if forced_notice.edges = 2 then
+      undefine forced_notice;
+      forced_notice.active := false;
+    else
+      forced_notice.edges := forced_notice.edges + 1;
+    endif;
   endif;
 
   if notice.pending then
@@ -303,10 +349,6 @@ begin
     update_read.sample := head.sample;
     update_read.time := head.time;
     update_read.data := sram[head.index];
-    if notice.pending & notice.index = head.index then
-      undefine notice;
-      notice.pending := false;
-    endif;
     undefine head;
     head.valid := false;
     head_wait := 0;
@@ -315,13 +357,21 @@ begin
     head_wait := head_wait + 1;
   endif;
 
-  -- Sweep read in its planned macro unless the update took it
+  -- Sweep read in its planned macro unless the update took it. A macro
+  -- skipped again at its wait keeps the round-robin, so that its next slot
+  -- follows a read edge that took a record and is forced.
   if sweep_plan.active then
     macro := sweep_plan.macro;
+    hold := false;
     if update_read.active & macro_of(update_read.index) = macro then
       assert !sweep_plan.forced "update read in a forced idle slot";
       if skip_count[macro] < SWEEP_WAIT then
         skip_count[macro] := skip_count[macro] + 1;
+      else
+        assert late_skips[macro] < LATE_SKIP_LIMIT
+          "sweep skipped too often after its wait";
+        late_skips[macro] := late_skips[macro] + 1;
+        hold := PLANTED_FAULT != 5 & PLANTED_FAULT != 6;
       endif;
     else
       index := sweep_pointer[macro] * MACRO_COUNT + macro;
@@ -330,8 +380,11 @@ begin
       sweep_read.data := sram[index];
       sweep_pointer[macro] := (sweep_pointer[macro] + 1) % ROW_COUNT;
       skip_count[macro] := 0;
+      late_skips[macro] := 0;
     endif;
-    sweep_next := (macro + 1) % MACRO_COUNT;
+    if !hold then
+      sweep_next := (macro + 1) % MACRO_COUNT;
+    endif;
   endif;
   undefine sweep_plan;
   sweep_plan.active := false;
@@ -357,14 +410,14 @@ ruleset arrival : 0 .. RECORD_ENTRIES; sample : sample_t; tick : boolean do
     (arrival != RECORD_ENTRIES -> !head.valid)
   ==>
   var
-    index     : index_t;
-    old       : entry_t;
-    result    : entry_t;
-    age       : time_t;
-    cancelled : boolean;
-    force     : boolean;
-    chosen    : macro_t;
-    found     : boolean;
+    index         : index_t;
+    old           : entry_t;
+    result        : entry_t;
+    age           : time_t;
+    cancelled     : boolean;
+    force         : boolean;
+    notice_cancel : boolean;
+    notice_force  : boolean;
   begin
     clear_copy(update_copy);
     clear_copy(sweep_copy);
@@ -409,7 +462,6 @@ ruleset arrival : 0 .. RECORD_ENTRIES; sample : sample_t; tick : boolean do
             notice.pending := true;
             notice.index := index;
             notice.wait := 0;
-            notice.forced := false;
           elsif age >= AGE_CLAMP then
             result.time := (sweep_stage1.now + TIME_WRAP - AGE_CLAMP) % TIME_WRAP;
             sram[index] := result;
@@ -437,30 +489,40 @@ ruleset arrival : 0 .. RECORD_ENTRIES; sample : sample_t; tick : boolean do
       timestamp := (timestamp + 1) % TIME_WRAP;
     endif;
 
-    -- Forced idle slots and the sweep plan for the next read edge
-    force := false;
-    if notice.pending & notice.wait >= NOTICE_WAIT & !notice.forced then
-      force := true;
-      notice.forced := true;
+    -- Notice slot for the next read edge. An update read at the edge before
+    -- cancels the notice at this edge, and update_copy holds the update read
+    -- at the edge before that.
+    notice_cancel := notice.pending & update_read.active & update_read.index = notice.index;
+    if PLANTED_FAULT = 4 | PLANTED_FAULT = 6 then
+      notice_force := notice.pending & notice.wait = NOTICE_WAIT;
+    else
+      notice_force := notice.pending & notice.wait >= NOTICE_WAIT &
+                      update_read.active & update_copy.active & !notice_cancel;
+    endif;
+    force := notice_force;
+
+    -- Sweep plan for the next read edge. A notice cancelled at this edge
+    -- still holds the sweep back, as the pending flag is only cleared here.
+    if !notice.pending & !sweep_read.active then
+      sweep_plan.active := true;
+      sweep_plan.macro := sweep_next;
+      if PLANTED_FAULT = 3 | PLANTED_FAULT = 6 then
+        sweep_plan.forced := skip_count[sweep_next] = SWEEP_WAIT;
+      else
+        sweep_plan.forced := skip_count[sweep_next] = SWEEP_WAIT & update_read.active;
+      endif;
+      force := force | sweep_plan.forced;
     endif;
 
-    if !notice.pending & !sweep_read.active then
-      found := false;
-      for m : macro_t do
-        if !found & skip_count[m] = SWEEP_WAIT then
-          found := true;
-          chosen := m;
-        endif;
-      endfor;
-      sweep_plan.active := true;
-      if found then
-        sweep_plan.macro := chosen;
-        sweep_plan.forced := true;
-        force := true;
-      else
-        sweep_plan.macro := sweep_next;
-        sweep_plan.forced := false;
-      endif;
+    if notice_cancel then
+      undefine notice;
+      notice.pending := false;
+      undefine forced_notice;
+      forced_notice.active := false;
+    endif;
+    if notice_force then
+      forced_notice.active := true;
+      forced_notice.edges := 0;
     endif;
 
     record_ready := !force;

@@ -9,8 +9,10 @@ MODEL_NAMES   := apb_bridge bank_pipeline
 MODEL_TIMEOUT := 300
 MODEL_FLAGS   := --threads 2
 
-# Each model also runs with its planted fault and must fail there
-MODEL_FAULTS  := apb_bridge:1 bank_pipeline:1 bank_pipeline:2
+# Each model also runs with each of its planted faults and must fail there
+MODEL_FAULTS  := apb_bridge:1 \
+                 bank_pipeline:1 bank_pipeline:2 bank_pipeline:3 \
+                 bank_pipeline:4 bank_pipeline:5 bank_pipeline:6
 
 .PHONY: model
 
