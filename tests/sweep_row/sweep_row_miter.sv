@@ -220,6 +220,19 @@ module sweep_row_miter (
   // Invariants that make the proof inductive
   // ==========================================================================
 
+  // The round-robin moves on at a read edge with a sweep attempt, except
+  // where a bank holds it on a macro that an update skips at its wait
+  logic sweep_advanced;
+
+  always_ff @(posedge clk) begin
+    if (released.read_phase) begin
+      sweep_advanced <= released.sweep_issue
+                      & ~((released.sweep_skips[released.sweep_macro] == 5'd16)
+                          & record_in_valid & released_ready
+                          & (record_in_path[1:0] == released.sweep_macro));
+    end
+  end
+
   // Only the sweep row and what it feeds may differ between the banks. The
   // mutated row is loaded at the write edge, so it equals the released row
   // in a read-phase cycle and lags it by one sweep choice in a write-phase
@@ -254,7 +267,8 @@ module sweep_row_miter (
       end
     end
     if (settled) begin
-      assert (released.sweep_macro == released.op0_sweep_macro + 2'(released.op0_sweep_attempt));
+      assert (released.sweep_macro == released.op0_sweep_macro + 2'(sweep_advanced));
+      assert (!sweep_advanced || released.op0_sweep_attempt);
     end
 
     // read-phase cycle
