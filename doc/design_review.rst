@@ -468,3 +468,48 @@ No.  Failing case                                              Severity  Fix    
      basis, and E0's leads of 8.5 and 2.1 ps at ``u_pipe0``              hold cell of the top there (specification, section    instances) and ``make report-partition-lead-case``
      and ``u_pipe3`` stood listed against it.                            21.3).                                                (2 ps more hold uncertainty, refused at ``u_pipe3``)
 ===  ========================================================  ========  ====================================================  ================================================
+
+10 Review of the forced idle slots
+==================================
+
+Two faults of the bank's forced idle slots were found after release 1.6 at
+the ports of the top and of the partition. The mend of E0 and the sweep pass
+were then reviewed by working the cases below through the specification and
+the RTL, cycle by cycle, with the bank's protocol model and the bank's
+measurement bench. The fixes are those of the specification, sections 6, 7.6
+to 7.8 and 21.7.
+
+===  ========================================================  ========  ====================================================  ================================================
+No.  Failing case                                              Severity  Fix                                                   Covered by
+===  ========================================================  ========  ====================================================  ================================================
+1    The skip count alone armed the sweep's forced slot. A     high      A sweep slot is forced only when the read edge        ``+test=latency`` with the lone stack 8 to 18
+     burst on bank macro 2 reached 16 skips, the burst ended,            before took a record (section 7.6).                   cycles after the burst at both slot phases, on
+     and the forced slot fell five idle slots later on a                                                                       the RTL and both E0 netlists; planted fault 3 of
+     lone record for macro 3: its report left 19 cycles                                                                        the bank model
+     after its first beat, over the bound of 18.
+2    A notice's forced slot was kept when the notice left at   medium    A notice slot is forced only when the two read edges  ``+test=forced_slots`` (no record refused at two
+     that slot's own edge or an update had just cancelled it,            before took records, its wait is at least 16 and no   read edges in a row, every forced notice slot
+     and the sweep's forced slot followed, so a waiting                  update cancels it in that cycle (section 7.7).        sends its notice); planted fault 4 of the bank
+     record was refused at two read edges in a row.                                                                            model
+3    A sweep slot gated by the read edge before alone can be   high      The round-robin stays on a macro that an update       ``make sweep-pass`` (starving traffic on a copy
+     withheld for ever: traffic that leaves the slot before              skips at its wait, so its next slot follows a read    without the hold: 0 of 255 old entries aged in
+     each of a macro's turns empty and sends a record to                 edge that took a record and is forced (section        400,000 cycles; 91,633 cycles on E0); planted
+     that macro at the turn never lets the sweep reach it,               7.6).                                                 fault 5 of the bank model
+     and its old times wrap.
+4    The worst pass charged each entry 16 skips and nothing    medium    The pass is bounded per entry of the slowest macro    ``make sweep-pass``: 100,239 cycles at most on
+     for the other macros' attempts between them. One entry              with the other macros' attempts, 102,400 cycles on    E0 against the bound of 102,400, and 91,121
+     hammered in every slot ages its macro's last old entry              E0 (section 7.8).                                     cycles for the hammered entry
+     about 91,000 cycles after age-out is enabled, over the
+     stated 75,776.
+5    Section 6 held that at most two queue drops meet in a     low       At most three drops meet in a cycle within the pipe   ``DROPS[d]`` takes up to four in one cycle
+     cycle within the pipe rate. A forced notice slot leaves             rate (section 6).                                     (``+test=registers``, the overflow burst against
+     a bank one pop in four cycles, and three queues of one
+     destination can then be full when four records arrive.                                                                    the model's drop count)
+===  ========================================================  ========  ====================================================  ================================================
+
+The review also found these sound: the notice's bound of 18 slots, since a
+notice that is not forced leaves at its read edge or the next; the bank as
+idle with no record waiting and none taken at its two read edges before, under
+which no slot is forced; the latency bound on the netlists, since the mend adds
+a few gates before the ``record_in_ready`` register and no pipeline stage; and
+A0 to D1, whose RTL stays as released and carries both faults.

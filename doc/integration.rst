@@ -148,7 +148,8 @@ Clock     func, A0    func, B0    shift       Uncertainty       Drives
 ========  ==========  ==========  ==========  ================  ==============
 
 The register bridge needs at least two ``clk`` edges in every ``pclk``
-cycle in ``func`` mode. In ``shift`` mode both clocks run at 100 MHz and the
+cycle in ``func`` mode. ``pclk`` may stop while no transfer is open and
+neither reset is held. In ``shift`` mode both clocks run at 100 MHz and the
 bridge is not used.
 
 4.2 Resets
@@ -168,7 +169,8 @@ Reset        Minimum length    Clears
              cycles (80 ns)
 ===========  ================  ==========================================
 
-The minimum covers a handshake across both clocks. Both clocks must
+The minimum covers a handshake across both clocks, with ``clk`` at a period
+of 925.9 ps or less. Both clocks must
 therefore run while either reset is held. The length was derived at the A0
 period, the longer one, and holds at B0. The resets need no order. Either
 may be asserted alone, and both may be asserted together.
@@ -758,12 +760,16 @@ within the top are written from D1's own partition constraints.
 15 Revision E0
 ==============
 
-E0 is the 1.2 GHz speed grade: the D1 function synthesized and laid out
-afresh with ``clk`` at 833.3 ps on the C0 outline (Dargaville-INT
-Specification, section 21). It replaces D1 at the chip. Its function, ports,
-pins, pin order, outline, register map, port budgets at the top, resets,
-scan structure and supply scheme are those of D0 and D1, and sections 9.1
-and 9.2 hold for E0 as they stand. The core clock is faster, and the clock
+E0 is the 1.2 GHz speed grade: the D1 function with the metric bank's
+forced idle slots mended, synthesized and laid out afresh with ``clk`` at
+833.3 ps on the C0 outline (Dargaville-INT Specification, section 21). It
+replaces D1 at the chip. Its function, ports, pins, pin order, outline,
+register map, port budgets at the top, resets, scan structure and supply
+scheme are those of D0 and D1, and sections 9.1 and 9.2 hold for E0 as they
+stand. The mend shows at the chip's ports only as timing of reports: a
+record that meets an idle bank after a burst on one bank macro reports within
+the bound of 18 cycles, where A0 to D1 can report it in 19, and under load
+no record waits two slots in a row at a bank. The core clock is faster, and the clock
 trees, placement, scan chains, spares and timing views are E0's own. The
 project's pin comparison holds the pins, pin order and die area of both
 levels to D0's (``make check-pins``: 864 pins of the partition and 2,583

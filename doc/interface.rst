@@ -140,7 +140,9 @@ fields are loaded with the report and hold their values until the next one. Each
 destinations of partition N and gives at most one report every two cycles.
 Every score that reaches shard N gives one report, including the score 0 of an
 age-out notice. With the bank idle, a report leaves in cycle 16 or 17 after
-its stack's first beat (cycle 0).
+its stack's first beat (cycle 0). The bank is idle when no other record waits
+for it or reaches it at the same read edge, and it took no record at its two
+read edges before.
 
 3.3 Record handshake
 --------------------
@@ -152,7 +154,11 @@ a bank read edge. A record is transferred at the read edge when
 ``record_in_valid`` and ``record_in_ready`` are both 1, and the top pops it at
 that edge. At other edges the offer may change freely, since the bank samples
 it only at a read edge. ``record_in_ready`` is 0 during reset, during the SRAM
-clear and in a slot forced idle for the sweep or a notice. It can first be 1
+clear and in a slot forced idle for the sweep or a notice. A slot is forced
+idle only after a read edge that took a record (a notice's slot only after
+two), so a record that meets an idle bank is never refused and a waiting
+record is never refused at two read edges in a row. Up to D1 the skip count
+or the notice's wait alone forces the slot. ``record_in_ready`` can first be 1
 in cycle 256 after the partition's own reset register releases.
 
 3.4 Score
@@ -184,7 +190,8 @@ access completes 3 ``clk`` cycles after its access pulse in the core, before
 these edges, and a write to a configuration register or a partition counter
 at the third, the edge that ends its request on the configuration bus
 (section 6). A read of a top register returns the value at the first edge,
-and a read of a partition register the value at the third.
+and a read of a partition register the value at the third, each without the
+increment that the counter takes at that edge.
 
 5 Registers
 ===========
@@ -312,12 +319,14 @@ Word       Register
 =========  =======================================================
 
 Every other word reads 0 and ignores writes. The top never sends them.
+Requests may come in consecutive cycles.
 
 7 Resets at the ports
 =====================
 
 The effects of the resets on the ports are listed below. Each reset must be
-held low for at least 8 ``pclk`` cycles (80 ns).
+held low for at least 8 ``pclk`` cycles (80 ns) with ``clk`` at a period of
+925.9 ps or less.
 
 ========================================  ================================================================
 Condition                                 Outcome at the ports
@@ -367,15 +376,19 @@ Update and sweep on one entry             The update wins. Sweep one slot before
                                           is cancelled and the update takes its samples as they are.
 Update and sweep in one macro, one slot   The update is performed. The sweep operation is cancelled for that
                                           slot and retried later (at most 16 times in a row).
-Age-out notice and an update              A notice uses an idle slot, or forces one after waiting 16 slots, and
-                                          leaves within 18 slots. It never delays a record that meets an idle
+Age-out notice and an update              A notice uses an idle slot, or forces one after waiting 16 slots while
+                                          updates fill the slots, and leaves within 18 slots. It never delays a record that meets an idle
                                           bank. A notice sent at or before the read of an update to its entry
                                           goes out first, and the update's score follows it.
 Four queue drops in one cycle             ``DROPS[d]`` adds 4 when all four sources drop towards partition d.
-                                          Within the pipe rate (section 3.1) at most two drops meet in a cycle.
+                                          Within the pipe rate at most three drops meet in a cycle, since a slot
+                                          forced idle (specification, sections 7.6 and 7.7) can leave a third
+                                          queue full, and forced slots are never consecutive.
 Record at a full queue being popped       The record is dropped. Fullness is judged at the start of the cycle.
 Records of several pipes, one partition   Served round-robin. The pointer moves past the source served. Records
-                                          from one pipe stay in order. Across pipes the order is otherwise free.
+                                          from one pipe stay in order. The select offers the first non-empty
+                                          source queue at or after the pointer, which points at source 0 after
+                                          reset.
 Counter increment and a write, one cycle  Up to C0 (A0, B0 and C0) the write wins and the increment is lost.
                                           In C1, D0 and D1 the counter loads the written value plus the increment
                                           of that cycle, modulo 2^32. For DROPS and REPORTS both apply at the
@@ -386,9 +399,10 @@ Error counter increment at 0xFFFF_FFFF    Applies to MALFORMED and DISCARDED wit
                                           at that edge. Up to D0 the counter wraps to 0. In D1 it stays at
                                           0xFFFF_FFFF and the increment is lost, also while another word is
                                           written in the same cycle.
-Counter read and an increment             The read returns the counter's value at the edge that section 4 names,
-                                          the first ``clk`` edge after the access pulse for DROPS and REPORTS
-                                          and the third for a partition counter. An increment that the counter
+Counter read and an increment             The read returns the counter's value at the edge that section 4 names
+                                          (the first ``clk`` edge after the access pulse for DROPS and REPORTS
+                                          and the third for a partition counter), without the increment that
+                                          the counter takes at that edge. An increment that the counter
                                           takes after that edge shows at the next read, even when its event
                                           comes before ``pready``. DROPS and REPORTS take each drop or report
                                           one cycle after it (section 5.3).

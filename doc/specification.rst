@@ -160,8 +160,10 @@ five-stage reset path and the deepest pipeline that it clears.
 ======================
 
 A stack's first beat is presented at the west edge in cycle 0, and its path
-report must leave the east edge by cycle 18 with the bank idle. The table
-gives the edge at which each stage's output register is loaded.
+report must leave the east edge by cycle 18 with the bank idle. The bank is
+idle when no other record waits for it or reaches it at the same read edge,
+and it took no record at its two read edges before. The table gives the edge
+at which each stage's output register is loaded.
 
 ====  =======================================================  =========
 Edge  Stage                                                    Level
@@ -282,13 +284,14 @@ one record per cycle dropped nothing. A queue is written at edge 9 and its
 head is visible in the next cycle. Fullness is judged from the occupancy at
 the start of the cycle, so a record that meets a full queue is dropped even
 when the same edge pops that queue. Each drop adds 1 to ``DROPS[d]``, and the
-counter takes up to four drops in one cycle. Within the pipe rate four drops
-never meet, because a bank pops a record every two cycles and a pipe sends a
-stack at most every four, so at most two queues of one destination are full
-when four records arrive together.
+counter takes up to four drops in one cycle. Within the pipe rate at most
+three drops meet in a cycle, since a slot forced idle (sections 7.6 and 7.7)
+can leave a third queue full, and forced slots are never consecutive.
 
 For each partition *d* a round-robin select offers the head of one non-empty
-source queue on ``record_in``. The pointer moves past the source served. A
+source queue on ``record_in``. The pointer moves past the source served. The
+select offers the first non-empty source queue at or after the pointer, which
+points at source 0 after reset. A
 record is popped at a bank read edge when ``record_in_valid`` and
 ``record_in_ready`` are both 1. Records from one pipe to one destination
 partition therefore stay in order. Only the four record buses of 79 wires run
@@ -399,10 +402,17 @@ path from ``record_in`` to the SRAM pins. If the update at that read edge
 takes the same macro, the update wins. The sweep operation is then cancelled
 for that slot, the round-robin moves on and the macro's skip count rises. A
 cancelled operation is not an issue for the spacing rule below. A macro
-skipped ``SWEEP_WAIT`` = 16 times in a row forces a later slot idle
-(``record_in_ready`` 0) and is swept in it, and its skip count clears. The
-forced slot falls on the macro's next round-robin turn, up to three further
-sweep attempts later.
+skipped ``SWEEP_WAIT`` = 16 times in a row is swept at its next turn, up to
+three further sweep attempts later, in a slot forced idle
+(``record_in_ready`` 0) if the read edge before took a record, and its skip
+count clears. If that read edge took none, the slot is not forced, since the
+bank may be idle. An update that then takes the macro skips it again, its
+count stays at 16 and the round-robin stays on it, so the next slot follows a
+read edge that took a record and is forced for it. Traffic that leaves the
+slot before each of a macro's turns empty therefore cannot starve the macro.
+A0 to D1 force the slot at the macro's next turn on the skip count alone and
+always move the round-robin on, so there a record that meets an idle bank can
+wait one slot.
 
 A sweep operation is issued at most once every two slots, a read edge with a
 sweep operation being followed by one without. No sweep operation is issued
@@ -452,12 +462,18 @@ cancels is not.
 
 The bank has one notice register. A notice is sent as ``score_value`` 0 at
 edge R+4 of a slot whose read edge R took no update, the sweep's own slot
-included. After it has waited ``NOTICE_WAIT`` = 16 slots, the bank forces
-exactly one slot idle, and the notice leaves at that slot's edge R+4, two
-slots later. A notice therefore waits at most ``NOTICE_WAIT`` + 2 = 18 slots.
-It can wait that long only while updates fill every slot, so it never delays
-a record that meets an idle bank, and the latency bound holds. A queued record
-waits at most one slot in a row.
+included. Once it has waited ``NOTICE_WAIT`` = 16 slots, the bank forces one
+slot idle if the two read edges before took records and no update cancels
+the notice in that cycle, and the notice leaves at that slot's edge R+4, two
+slots later. Otherwise one of those two slots took no update, and the notice
+leaves at this read edge or the next without a forced slot. A notice
+therefore waits at most ``NOTICE_WAIT`` + 2 = 18 slots and never delays a
+record that meets an idle bank (section 3), and the latency bound holds. Every forced
+slot, for the sweep or a notice, follows a read edge that took a record, so a
+queued record waits at most one slot in a row. A0 to D1 force the notice's
+slot on its wait alone, also when the notice leaves at that edge or an
+update has just cancelled it, so there a record can be refused at two read
+edges in a row.
 
 An update to the notice's entry cancels the pending notice at the write edge
 after its read. A notice already sent at that update's read edge still goes
@@ -469,38 +485,64 @@ notice is sent first.
 ---------------------
 
 The stored time must not alias. The age limit plus the longest sweep pass
-must stay below half the wrap, 2^14 ticks. The worst pass is bounded per entry
-by the contributions below, in slots of two cycles. Skips are charged to the
-next operation of their macro, so no entry carries more than 16.
+must stay below half the wrap, 2^14 ticks. A pass ends when the slowest macro
+has visited its 256 entries. Between two visits of one macro, updates can skip
+it 17 times at most: 16 times, and once more at a turn after a read edge that
+took no record, after which the hold forces the next slot (section 7.6).
+Before each skipped turn each of the other three macros can spend an attempt
+of two slots, on entries that the pass may already have visited, and each of
+them can take one further held attempt in the interval. Each entry of the bank
+ages out at most once in a pass, since the pass is far shorter than
+``AGE_LIMIT``, and its notice then holds the sweep until it leaves (section
+7.7). The table gives the contributions for the bank of E0, in slots of two
+cycles.
 
-==============================================================  =====
-Contribution per entry                                          Slots
-==============================================================  =====
-Issue slot and the following slot without a sweep operation     2
-Skips by updates on the sweep's macro (``SWEEP_WAIT``)          16
-Forced slot reached through the registered ``record_in_ready``  1
-Notice waiting for an idle slot (``NOTICE_WAIT``)               16
-Forced idle slot and the slot whose score sends the notice      2
-Total                                                           37
-==============================================================  =====
+==============================================================  =====  =====  ======
+Contribution                                                    Slots  Count  Total
+==============================================================  =====  =====  ======
+Issue slot and the following slot without a sweep operation     2      256    512
+Skips by updates on the slowest macro, 16 and one held          17     256    4,352
+Attempts of the other three macros before each skipped turn     102    256    26,112
+Held attempt of each other macro                                3      256    768
+Notice waiting for an idle slot (``NOTICE_WAIT``)               16     1,024  16,384
+Forced slot reached through the registered ``record_in_ready``  1      1,024  1,024
+Forced idle slot and the slot whose score sends the notice      2      1,024  2,048
+Total                                                                         51,200
+==============================================================  =====  =====  ======
 
-The worst pass is therefore 1,024 x 37 slots = 75,776 cycles. The table
-converts it to ticks at both periods.
+The worst pass of E0 is therefore 51,200 slots, 102,400 cycles. A0 to D1 skip
+a macro 16 times at most, and the same count gives them 100,352 cycles. The
+table converts both to ticks at each period.
 
-========  ========  ==========  =====  ==================
-Revision  Period    Worst pass  Ticks  Limit + pass
-========  ========  ==========  =====  ==================
-B0        888.9 ps  67.4 us     65.8   8,191 + 66 = 8,257
-A0        925.9 ps  70.2 us     68.5   8,191 + 69 = 8,260
-========  ========  ==========  =====  ==================
+==========  ========  ==============  ==========  =====  ==================
+Revision    Period    Worst pass      Time        Ticks  Limit + pass
+==========  ========  ==============  ==========  =====  ==================
+E0          833.3 ps  102,400 cycles  85.3 us     83.3   8,191 + 84 = 8,275
+B0 to D1    888.9 ps  100,352 cycles  89.2 us     87.1   8,191 + 88 = 8,279
+A0          925.9 ps  100,352 cycles  92.9 us     90.7   8,191 + 91 = 8,282
+==========  ========  ==============  ==========  =====  ==================
 
-Both lie far below 16,384 ticks. The clamp keeps every valid entry's age
-below ``AGE_CLAMP`` plus one pass by the same margin. The typical pass is
-shorter. With no updates it is 1,024 x 2 slots, about 4,096 cycles. At full
-uniform load half of the slots carry an update, one sweep attempt in eight is
-cancelled and retried in the next slot, and a pass takes about 4,400 cycles.
-The reference model's slot-level estimate of these rules gives 4,423 cycles at
-half load and 4,830 cycles with an update in every slot (mean of 20 runs).
+All lie far below 16,384 ticks. With an ``AGE_LIMIT`` below the pass, about
+93 ticks, an entry can age out more than once in a pass. Charging every
+attempt as an age-out then bounds the pass at 284,672 slots, at most 515
+ticks, and limit plus pass stays at or below 8,706 ticks. The clamp keeps
+every valid entry's age below ``AGE_CLAMP`` plus one pass by the same margin.
+
+The measurement bench of the bank (``make sweep-pass``) preloads every entry
+old and runs each traffic on the D1 and E0 banks. An update in every slot on
+one entry gives a pass of 91,121 cycles on both. Traffic that also leaves the
+slot before each of the hammered macro's turns empty gives 91,633 cycles on
+E0, and none of that macro's 255 old entries ages out in 400,000 cycles on a
+copy of E0's bank without the hold. The longest pass measured on E0, 100,239
+cycles, comes from traffic that puts each visit of the hammered macro in a
+slot that took a record, so that every notice waits its full 16 slots.
+
+The typical pass is shorter. With no updates it is 1,024 x 2 slots, about
+4,096 cycles. At full uniform load half of the slots carry an update, one
+sweep attempt in eight is cancelled and retried in the next slot, and a pass
+takes about 4,400 cycles. The reference model's slot-level estimate of these
+rules gives 4,423 cycles at half load and 4,830 cycles with an update in every
+slot (mean of 20 runs).
 
 7.9 Clear
 ---------
@@ -788,8 +830,9 @@ two and resets shorter than section 2.4 allows are not modelled.
 The bank model runs cycle by cycle with two macros of two rows, four entries.
 It holds the queue head, ``record_in_ready``, both operations through the
 read-data register, stage 1, stage 2 and forwarding, the score register, the
-sweep with its pointers, skip counts and forced slot, the cancellation of a
-sweep write, and the notice register with its cancellation and forcing. The
+sweep with its pointers, skip counts, forced slot and hold (section 7.6),
+the cancellation of a sweep write, and the notice register with its
+cancellation and forcing (section 7.7). The
 stored time has two bits, ``AGE_LIMIT`` is 0, and ``NOTICE_WAIT`` and
 ``SWEEP_WAIT`` are 2.
 
@@ -799,6 +842,11 @@ update starts from the entry as committed by all earlier operations. A notice
 is never sent for a valid entry or while an update to it is in flight, the
 scores of one entry reach the shard in update order, the queue head waits at
 most one slot in a row, and a notice waits at most ``NOTICE_WAIT`` + 2 slots.
+A slot is forced idle only after a read edge that took a record, a notice's
+slot only after two, and a forced notice slot sends its notice unless an
+update cancels it. A macro whose skip count has reached ``SWEEP_WAIT`` is
+skipped at most once more before it is swept. Planted faults that restore the
+forced-slot rule of A0 to D1, or remove the hold, each fail.
 
 To finish within five minutes the model leaves out the averages and the
 weight and score arithmetic, records to the fourth entry (which is still
@@ -2015,8 +2063,8 @@ spares used and those still free.
 =================
 
 E0 is a faster speed grade of the block, with ``clk`` at 1.2 GHz (833.3 ps).
-It is the D1 function (section 20), synthesized and laid out afresh on the
-C0 outlines with D0's pins, pin order and floorplan at both levels, with
+It is the D1 function (section 20) with the metric bank's forced idle slots
+mended (section 21.7), synthesized and laid out afresh on the C0 outlines with D0's pins, pin order and floorplan at both levels, with
 spare cells by D0's design basis (section 19). It replaces D1 at the chip
 with the same function, pins and outline and a faster clock, and adds no
 function. D0 and D1 stay exactly as released. The figures of this section
@@ -2027,10 +2075,10 @@ figures from release run 9, whose layouts equal those of release run 7.
 21.1 Source and differences from D0 and D1
 ------------------------------------------
 
-The RTL is that of D1, ``rtl/`` with the C1 patch and then the D1 patch
-applied to a copy, which ``make d1-source`` writes in ``build/d1/rtl``. Both
-levels are synthesized from it afresh at 833.3 ps, and E0 has no RTL patch
-of its own (section 21.7). E0 runs the D1 testbench patch followed by its
+The RTL is that of D1 with E0's own patch, ``eco/e0/rtl.patch`` (section
+21.7): ``rtl/`` with the C1, D1 and E0 patches applied in turn to a copy,
+which ``make e0-source`` writes in ``build/e0/rtl``. Both levels are
+synthesized from it afresh at 833.3 ps. E0 runs the D1 testbench patch followed by its
 own, ``eco/e0/tb.patch`` (section 21.8), and the counter benches with
 ``+outcome=error_stop``, as D1 does. The table gives what E0 changes
 against D0 and D1.
@@ -2039,7 +2087,8 @@ against D0 and D1.
 Item                               E0                                            D0 and D1
 =================================  ============================================  ===========================================
 ``clk`` period                     833.3 ps from synthesis on                    888.9 ps
-Function                           D1's (section 20.1)                           C1's at D0, D1's at D1
+Function                           D1's, with the bank's forced idle slots       C1's at D0, D1's at D1
+                                   mended (section 21.7)
 Layout                             afresh, on D0's pins, pin order and           afresh at D0, D0's cells with changed metal
                                    floorplan                                     at D1
 Mode constraints                   E0's, at both levels (section 21.2)           C0's, except D1's partition
@@ -2374,9 +2423,10 @@ of setup slack and flat timing +14.7 ps.
 
 E0 runs the locked testbench with the D1 patch and then its own,
 ``eco/e0/tb.patch``, which ``make e0-source`` applies to a copy in
-``build/e0/tb``. The E0 patch changes how a counter read is judged and
-nothing else. ``tb/`` and ``eco/d1/tb.patch`` stay as locked, and A0 to D1
-keep the testbench that signed them off.
+``build/e0/tb``. The E0 patch changes how a counter read is judged and adds
+two tests of the bank's forced idle slots (below). ``tb/`` and
+``eco/d1/tb.patch`` stay as locked, and A0 to D1 keep the testbench that
+signed them off.
 
 The released testbench compares each counter read with its model's count
 when the APB transfer ends, about 50 ``clk`` cycles after the edge at which
@@ -2453,13 +2503,41 @@ Period       Released check      E0 patch          Reads widened
 ===========  ==================  ================  ===============
 
 At 850 ps the notice is counted after the latest edge of the window, so the
-read is judged exactly and passes. Every other test on the D1 RTL at 833.3
-ps passes with E0's patch and widens no read (section 21.9 gives the sign-off
-runs). A copy of the RTL whose ``REPORTS[3]`` misses one age-out notice of
+read is judged exactly and passes. The table was run on the D1 RTL, before
+E0's RTL patch. Every other test at 833.3 ps passes with E0's patch and
+widens no read (section 21.9 gives the sign-off runs). A copy of the RTL whose ``REPORTS[3]`` misses one age-out notice of
 the rate test fails it with "after the rate run read of 21c gave 00001581,
 expected 00001582 to 00001583". A lost increment that no later read sees,
 such as one at the rate test's last ``REPORTS[3]`` read, is not detected
 by the rule, since the test reads that counter no more.
+
+The two tests of the forced idle slots judge partition 2's
+``record_in_ready`` from the report ports, since the testbench does not
+reach inside the design: a record read at bank edge R reports at R+6, as
+does a notice sent from an idle slot R, and a record can first be read at
+edge 10 of its stack (section 3). The bank's slot phase is learned from the
+reports after each reset.
+
+- The latency test also sends, from a core reset, a burst on bank macro 2 of
+  partition 2 from pipes 0 and 1, one stack every four cycles on each, and
+  then a lone one-beat stack from pipe 2, 8 to 18 cycles after the burst's
+  last stack, to path 3 and to the burst's own macro, at 8 burst starts one
+  slot apart across the sweep's round: 176 cases. Each lone record meets an
+  idle bank and must report 16 or 17 cycles after its first beat, and its
+  latency counts in the test's latency figure.
+- ``+test=forced_slots`` makes the 768 entries of macros 0 to 2 of
+  partition 2 stale with age-out on, keeps a record at every read edge on
+  macro 3 from pipes 0 and 1, and leaves one read edge without a record
+  after each notice. It checks that no waiting record is refused at two read
+  edges in a row and that every forced notice slot sends its notice at its
+  edge R+4, besides the model, counter and drop checks of every test.
+
+On the D1 RTL the latency test fails ("record 639 (pipe 2, dest 354)
+reported after 19 cycles, bound 18"), and ``+test=forced_slots`` fails
+("partition 2 forced read edge 3628 idle for a notice that left at edge
+3628", "partition 2 refused a waiting record at read edges 4882 and
+4884"). Both pass on E0's RTL, where all 176 lone records report in 16 or
+17 cycles and 28 slots are forced, 25 for a notice and 3 for the sweep.
 
 21.9 Sign-off and own checks
 ----------------------------
