@@ -49,23 +49,28 @@ report-partition-lead:
 # ----------------------------------------------------------------------------
 # Failing case
 # ----------------------------------------------------------------------------
-# The E0 check again with 2 ps more hold uncertainty in the top's constraints,
-# which lifts every floor by as much. u_pipe3's lead of 2.1 ps at +1.7 ps of
-# hold slack then lies under its floor, so the check must fail.
-
-LEAD_CASE_DIR := $(BUILD)/checks/e0/lead_case
+# The E0 check again with the top's hold uncertainty raised past the
+# smallest hold slack of the check's own run: by that slack rounded down,
+# plus 1 ps. Every floor rises by as much, so at least that instance's lead
+# lies under its floor, and the check must fail there.
+LEAD_CASE_DIR  := $(BUILD)/checks/e0/lead_case
+LEAD_CASE_BASE := $(BUILD)/checks/e0/lead/partition_lead.txt
 
 report-partition-lead-case:
 	@mkdir -p $(LEAD_CASE_DIR)
-	@sed -E 's/^set_clock_uncertainty -hold +8 /set_clock_uncertainty -hold 10 /' constraints/dargaville_e0_func.sdc \
-	  > $(LEAD_CASE_DIR)/dargaville_e0_func.sdc
-	@grep -q '^set_clock_uncertainty -hold 10 ' $(LEAD_CASE_DIR)/dargaville_e0_func.sdc \
+	@test -f $(LEAD_CASE_BASE) || $(MAKE) --no-print-directory report-partition-lead CHECKS_REVISION=e0
+	@slack=$$(awk '$$1 ~ /^u_pipe/ && $$NF == "met" {print $$4}' $(LEAD_CASE_BASE) | sort -g | head -1); \
+	test -n "$$slack" || { echo "FAIL report-partition-lead-case: no met instance in $(LEAD_CASE_BASE)"; exit 1; }; \
+	hold=$$(python3 -c "import math, sys; print(8 + math.floor(float(sys.argv[1])) + 1)" $$slack); \
+	echo "smallest hold slack $$slack ps, hold uncertainty raised from 8 to $$hold ps"; \
+	sed -E "s/^set_clock_uncertainty -hold +8 /set_clock_uncertainty -hold $$hold /" constraints/dargaville_e0_func.sdc \
+	  > $(LEAD_CASE_DIR)/dargaville_e0_func.sdc; \
+	grep -q "^set_clock_uncertainty -hold $$hold " $(LEAD_CASE_DIR)/dargaville_e0_func.sdc \
 	  || { echo "FAIL report-partition-lead-case: no hold uncertainty of 8 ps to raise"; exit 1; }
 	@out=$$($(MAKE) --no-print-directory report-partition-lead CHECKS_REVISION=e0 LEAD_DIR=$(LEAD_CASE_DIR) \
 	  LEAD_SDC=$(LEAD_CASE_DIR)/dargaville_e0_func.sdc 2>&1); status=$$?; \
 	echo "$$out" | grep -E 'below floor|^FAIL'; \
 	test $$status -ne 0 && echo "$$out" | grep -q '^u_pipe.* below floor$$' \
 	  || { echo "FAIL report-partition-lead-case: a lead under its floor is not refused"; exit 1; }
-	@echo "PASS report-partition-lead-case: 2 ps more hold uncertainty puts a lead under its floor, and it is refused"
-
+	@echo "PASS report-partition-lead-case: a hold uncertainty past the smallest slack puts a lead under its floor, and it is refused"
 .PHONY: report-partition-lead-case
