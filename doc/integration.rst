@@ -773,9 +773,9 @@ no record waits two slots in a row at a bank. The core clock is faster, and the 
 trees, placement, scan chains, spares and timing views are E0's own. The
 project's pin comparison holds the pins, pin order and die area of both
 levels to D0's (``make check-pins``: 864 pins of the partition and 2,583
-of the top, with D0's dies, in release runs 7 and 9).
+of the top, with D0's dies, in release runs 7, 9 and 11).
 
-E0 is signed off at both levels in release run 9. Its testbench is the
+E0 is signed off at both levels in release run 11. Its testbench is the
 released one with D1's patch and then E0's own, which judges each counter
 read at the ``clk`` edges at which the core may sample it. The released
 check compared a read with the model's count at the end of the APB
@@ -863,21 +863,22 @@ Partition port        E0 (ps)       D0 (ps)
 A chip register that exchanges data with the macro is balanced against the
 macro's port registers, not its clock pin (section 3). E0's clock tree is
 its own, so its insertion differs from D0's. The table gives the ``clk``
-insertion at the top's port registers of E0 in release run 7, which the
+insertion at the top's port registers of E0 in release run 11, which the
 timing views carry as their clock tree path, beside D0's.
 
 ========  ============================================  ========================================
 Corner    E0                                            D0
 ========  ============================================  ========================================
-slow      416.7 to 434.1 ps (flow)                      441.3 to 450.9 ps (flow, release run 6)
-fast      248.1 to 262.5 ps (flow)                      266.5 to 272.0 ps (flow, release run 6)
+slow      422.0 to 442.5 ps (flow)                      441.3 to 450.9 ps (flow, release run 6)
+fast      248.2 to 259.7 ps (flow)                      266.5 to 272.0 ps (flow, release run 6)
 ========  ============================================  ========================================
 
 The E0 top feeds each partition's clock pin so that the partition's
 registers lead the top's register mean at the fast corner, with a target of
-2 ps in its clock tree stage, which gave leads of 2.1 to 21.2 ps in flat
-timing, each at or above the floor that the top's hold at that instance's
-pipe inputs sets, 0.5 to 1.7 ps (specification, section 21.3). This is
+2 ps in its clock tree stage, which gave leads of 0.0 to 12.2 ps in flat
+timing in release run 11, each at or above the floor that the top's hold at
+that instance's pipe inputs sets, -4.3 to -2.9 ps (specification, section
+21.3). This is
 internal to the macro, as at D0 (section 13.4).
 
 15.4 Scan chains
@@ -886,7 +887,7 @@ internal to the macro, as at D0 (section 13.4).
 E0 keeps the 21 chains and their port bits (section 5). Its spare flops
 change the chain lengths against D0's, so a chip's scan patterns for E0 must
 take the lengths and inversions that the scan check traces on the E0
-netlists. The table gives the lengths of release run 7 beside those of D0,
+netlists. The table gives the lengths of release run 11 beside those of D0,
 which D1 keeps (release runs 5 and 6).
 
 ==============================  ======  ======================  ======================
@@ -894,8 +895,8 @@ Chains                          Clock   E0                      D0 and D1
 ==============================  ======  ======================  ======================
 ``[4p+3:4p]`` of partition *p*  clk     1,145 to 1,146 a chain  1,144 to 1,145 a chain
 ``[19:16]``, top                clk     1,567 to 1,568 a chain  1,566 to 1,567 a chain
-``[20]``, top                   pclk    136                     135
-All 21 chains                           24,739 flops            24,709 flops
+``[20]``, top                   pclk    134                     135
+All 21 chains                           24,737 flops            24,709 flops
 ==============================  ======  ======================  ======================
 
 15.5 Spare cells
@@ -904,8 +905,8 @@ All 21 chains                           24,739 flops            24,709 flops
 E0 carries spare cells by D0's design basis, on grids laid out for a routed
 reach of 15 um (specification, section 21.6). The chip sees them as section
 13.1 describes, and every spare is free. The partition holds
-697, so the four instances hold 2,788, and the top holds 818 in its east
-region. The spare check writes one map a
+697, so the four instances hold 2,788, and the top holds 816 in its east
+region (release run 11). The spare check writes one map a
 level with the fields of section 13.2, and the partition instances stand at
 the origins given there.
 
@@ -924,21 +925,21 @@ constraints.
 15.7 Figures
 ------------
 
-The table gives E0's sign-off figures of release run 7 beside D1's of
+The table gives E0's sign-off figures of release run 11 beside D1's of
 release run 6. Setup is at each revision's own period and the slow corner,
 hold at the slow and fast corners.
 
 =====================================  ====================  ====================================
 Figure                                 D1 (888.9 ps)         E0 (833.3 ps)
 =====================================  ====================  ====================================
-Setup slack, partition                 +36.5 ps              +13.7 ps
-Setup slack, top                       +36.8 ps              +26.8 ps
-Hold slack, partition                  +9.8 ps               +6.3 ps
-Hold slack, top                        +5.6 ps               +6.4 ps
-Flat timing, setup and hold            +31.3 and +5.5 ps     +14.7 and +1.7 ps
-Power on the workload, TT, top         116.9 mW              122.8 mW
-Static IR drop, worst rail, partition  0.50%                 0.54%
+Setup slack, partition                 +36.5 ps              +9.7 ps
+Setup slack, top                       +36.8 ps              +13.6 ps
+Hold slack, partition                  +9.8 ps               +8.3 ps
+Hold slack, top                        +5.6 ps               +6.1 ps
+Flat timing, setup and hold            +31.3 and +5.5 ps     +18.8 and +4.3 ps
+Power on the workload, TT, top         116.9 mW              123.0 mW
+Static IR drop, worst rail, partition  0.50%                 0.53%
 Static IR drop, worst rail, top        1.61%                 1.69%
-SLVT share, partition and top          5.58% and 7.95%       9.45% and 12.21%
-Sign-off verdict, both levels          PASS                  OPEN on the rate test, 24 passed
+SLVT share, partition and top          5.58% and 7.95%       10.94% and 13.86%
+Sign-off verdict, both levels          PASS                  PASS, 28 and 29 passed
 =====================================  ====================  ====================================

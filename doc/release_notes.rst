@@ -8,7 +8,71 @@
 Dargaville-INT Release Notes
 ==============================
 
-1 Release 1.6
+1 Release 1.7
+=============
+
+Release 1.7 lays E0 out again with the metric bank's forced idle slots
+mended. E0's RTL patch, ``eco/e0/rtl.patch``, applied after D1's, forces a
+sweep slot idle only after a read edge that took a record and a notice's
+slot only after two, and holds the sweep's round-robin on a macro that an
+update skips at its wait (specification, sections 7.6, 7.7 and 21.7). A
+record that meets an idle bank is never delayed, and no record is refused
+at two read edges in a row. A0 to D1 keep the released bank and both faults
+(README, gap 21). The run that signed release 1.7 off is release run 11
+(``runs/release-11.rst``): the four parts of ``make signoff`` from clean
+checkouts of commit 5be6c83, side by side. Release run 10, from commit
+9396a01, stopped on E0's partition, whose floorplan check refused a spare
+flop on a full scan enable net (``runs/release-10.rst``).
+
+The table gives the fourteen verdicts of release run 11 and ``signoff run
+--release`` on the D1 and E0 configurations of the same build. A0 to D0
+keep the ``--release`` results of the release runs whose layouts they
+equal.
+
+========================  ==========  ==================================  ====================
+Configuration             Period      Verdict                             --release
+========================  ==========  ==================================  ====================
+``telemetry_pipe``        925.9 ps    SIGNOFF PASS, 28 passed             release run 2
+``dargaville``            925.9 ps    SIGNOFF PASS, 29 passed             release run 2
+``telemetry_pipe_b0``     888.9 ps    SIGNOFF PASS, 29 passed             release run 2
+``dargaville_b0``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   release run 2
+``telemetry_pipe_c0``     888.9 ps    SIGNOFF PASS, 28 passed             release run 3
+``dargaville_c0``         888.9 ps    SIGNOFF PASS, 29 passed             release run 3
+``telemetry_pipe_c1``     888.9 ps    SIGNOFF PASS, 29 passed             release run 4
+``dargaville_c1``         888.9 ps    SIGNOFF PASS, 30 passed (round 2)   release run 4
+``telemetry_pipe_d0``     888.9 ps    SIGNOFF PASS, 28 passed             release run 5
+``dargaville_d0``         888.9 ps    SIGNOFF PASS, 29 passed             release run 5
+``telemetry_pipe_d1``     888.9 ps    SIGNOFF PASS, 29 passed             PASS, 30 passed
+``dargaville_d1``         888.9 ps    SIGNOFF PASS, 30 passed             PASS, 31 passed  
+``telemetry_pipe_e0``     833.3 ps    SIGNOFF PASS, 28 passed             PASS, 29 passed
+``dargaville_e0``         833.3 ps    SIGNOFF PASS, 29 passed             PASS, 30 passed  
+========================  ==========  ==================================  ====================
+
+Changes in release 1.7:
+
+- E0's RTL patch (``eco/e0/rtl.patch``), which ``make e0-source`` applies
+  after D1's to a copy in ``build/e0/rtl``, and both E0 levels laid out
+  afresh with it. ``rtl/`` and the C1 and D1 patches are unchanged.
+- E0's testbench patch adds the idle-bank case of the latency test (176
+  lone records after a burst, each within 16 or 17 cycles) and
+  ``+test=forced_slots``. Both fail on the D1 RTL.
+- A spare flop joins a scan enable net below the placement's fanout bound
+  of 24 where the revision asks for it, as both E0 levels do. D0 is
+  unchanged.
+- The bank's protocol model takes E0's rule, with checks of refusals,
+  forced slots, notice slots and the sweep's late skips, and planted faults
+  of the released rule. ``make sweep-pass`` measures the sweep pass under
+  six traffics, and the sweep-row proof takes E0's bank.
+- The sweep's worst pass is derived again: 102,400 cycles on E0 and
+  100,352 on A0 to D1, far below the wrap with the age limit. Two false
+  statements of the documents and six gaps of the interface are corrected
+  (specification, sections 3, 6, 7.6 to 7.8; interface, sections 3, 4, 6 to
+  8; integration notes, section 4).
+- The lead check's failing case raises the hold uncertainty past the
+  smallest slack of the check's run, since a fixed 2 ps no longer reached a
+  floor on the new layouts.
+
+2 Release 1.6
 =============
 
 Release 1.6 signs E0 off. A0 to E0 are the layouts of release 1.5,
@@ -67,7 +131,7 @@ Changes in release 1.6:
   own period: B0 to D1 at 888.9 ps, where they ran at 925.9 ps.
 - No layout, constraint or RTL changes.
 
-2 Release 1.5
+3 Release 1.5
 =============
 
 Release 1.5 adds E0, a speed grade of the D-series at 1.2 GHz: the D1
@@ -130,7 +194,7 @@ Changes in release 1.5:
   against its netlist on sign-off's wires).
 - CI runs E0's sources and benches and E0's partition through placement.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Release 1.4 adds D1, the first change made in metal and vias alone: on
@@ -190,7 +254,7 @@ Changes in release 1.4:
   hold repair by endpoint.
 - CI runs D1's sources and benches.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 adds D0, an all-layer spin of the C-series: the C1 function
@@ -247,7 +311,7 @@ Changes in release 1.3:
 - CI runs D0's partition through placement with its spares and its
   floorplan check.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 adds C1, a functional ECO of C0: a counter write that meets an
@@ -299,7 +363,7 @@ Changes in release 1.2:
   clock offsets against the top's registers
   (``runs/dargaville_c0-trials.rst``, section 6).
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 adds C0, a die-shrink derivative of the same frozen RTL,
@@ -342,7 +406,7 @@ Changes in release 1.1:
   pipe input delay (``make report-census``, ``report-congestion``,
   ``report-pipe-budget``).
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit 353a875, whose code and scripts are those of commit

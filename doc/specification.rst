@@ -2069,8 +2069,10 @@ spare cells by D0's design basis (section 19). It replaces D1 at the chip
 with the same function, pins and outline and a faster clock, and adds no
 function. D0 and D1 stay exactly as released. The figures of this section
 are planned or derived unless a run is named. Figures of the development
-build come from its E0 trials ('E0, development runs'), and the measured
-figures from release run 9, whose layouts equal those of release run 7.
+build come from its E0 trials ('E0, development runs'). Figures of release
+runs 7 and 9 are of the E0 layout of releases 1.5 and 1.6, which set the
+plan's budgets and grids. Release run 11 laid E0 out again with the bank's
+mend (section 21.7), and sections 21.9 and 21.10 give its figures.
 
 21.1 Source and differences from D0 and D1
 ------------------------------------------
@@ -2233,9 +2235,9 @@ since such a cell's delay would be counted as margin. ``make
 report-partition-lead`` derives the floor per instance for E0, counts the
 top's hold cells between its registers and each instance's pipe pins, and
 fails on an instance whose lead lies below its floor or that has hold cells
-there. ``make report-partition-lead-case`` runs the same check with 2 ps
-more hold uncertainty in the top's constraints and must see it fail at
-``u_pipe3``.
+there. ``make report-partition-lead-case`` runs the same check with the
+top's hold uncertainty raised past the smallest hold slack of the check's
+own run and must see it fail.
 
 The plan first set a floor of 12 ps at every instance, on the ground that
 C0's top had no hold cell on its pipe inputs at a lead of 7.0 ps. C0's top
@@ -2406,17 +2408,27 @@ with no violation, so the strips take their modules.
 21.7 RTL
 --------
 
-E0 has no RTL patch of its own. The plan allowed a retiming patch, applied
-after D1's, for a path that layout could not close at its cause, and the one
-register that section 3 reserves in the crossbar flight within the bound of
-18 cycles, if the top's crossbar paths could not close otherwise. Neither
-was needed, since every path closed in layout. The top's worst path family
-is D0's, from ``u_pipe0`` to ``u_crossbar.drop_count``, which D0's sign-off
-put at about -13.9 ps when scaled to 833.3 ps. The first E0 top met it with
-+35.8 ps of setup slack at its development sign-off (E0 trials). The
-pipeline of section 3 is unchanged, and the latency on both E0 netlists is
-17 cycles, as on the RTL. In release run 7 the top's sign-off reads +26.8 ps
-of setup slack and flat timing +14.7 ps.
+E0's RTL patch, ``eco/e0/rtl.patch``, changes the metric bank alone and
+mends its forced idle slots (sections 7.6 and 7.7). The sweep's forced slot
+also needs a record at the read edge before (``op0_update_valid``), and the
+notice's a record at the two read edges before (``op0_update_valid`` and
+``s1_update_valid``), a wait of at least 16, since the wait stops at 17, and
+no cancellation of the notice in that cycle. ``sweep_macro`` stays on a
+macro whose skip count is at 16 when an update takes it again. The terms
+feed the ``record_in_ready`` and ``sweep_macro`` registers, add a few gates
+on paths that already end there and no register, and leave the pipeline of
+section 3 unchanged. An assertion in the bank checks that no slot is forced
+after a read edge that took no record. A0 to D1 keep the released bank.
+
+The plan also allowed a retiming patch for a path that layout could not
+close at its cause, and the one register that section 3 reserves in the
+crossbar flight within the bound of 18 cycles, if the top's crossbar paths
+could not close otherwise. Neither was needed, since every path closed in
+layout. The top's worst path family is D0's, from ``u_pipe0`` to
+``u_crossbar.drop_count``, which D0's sign-off put at about -13.9 ps when
+scaled to 833.3 ps. The latency on both E0 netlists is 17 cycles, as on the
+RTL. In release run 11 the top's sign-off reads +13.6 ps of setup slack and
+the partition's +9.7 ps.
 
 21.8 Testbench
 --------------
@@ -2546,21 +2558,23 @@ Each level of E0 has its own sign-off configuration,
 ``signoff/telemetry_pipe_e0.toml`` and ``signoff/dargaville_e0.toml``. Each
 includes the E0 locked limits (``clk`` at 0.8333 ns in ``func`` mode, the C0
 die areas, the top's port delays by mode and its throughput and latency
-goals), takes the D1 RTL with E0's synthesis of it as the reference, runs
+goals), takes E0's RTL (section 21.1) with E0's synthesis of it as the
+reference, runs
 E0's testbench (section 21.8) and the counter benches with
 ``+outcome=error_stop`` at 833.3 ps, and has no frozen table. Each E0
-netlist is proved equal to the D1 RTL, every compare point decided (``make
+netlist is proved equal to E0's RTL, every compare point decided (``make
 equiv-final-pipe-e0`` and ``equiv-final-top-e0``). ``make signoff-e0`` lays
 out D0 and both E0 levels, signs E0 off, and runs its ``--release`` runs,
-the project's checks, both proofs and the hand-off (``make handoff-e0``).
-No E0 item stands in ``signoff/pending``.
+the project's checks, the sweep pass bench (section 7.8), both proofs and
+the hand-off (``make handoff-e0``). No E0 item stands in
+``signoff/pending``.
 
 ``make checks-e0`` runs the project's own checks on E0's final layouts at
-833.3 ps with E0's constraints. The table gives what each holds on E0 and
-its result in release run 9.
+833.3 ps with E0's constraints. The table gives what each holds on E0, and
+the sweep pass bench beside them, with the results of release run 11.
 
 ================================  ====================================================  ==============
-Check                             Holds on E0                                           Release run 9
+Check                             Holds on E0                                           Release run 11
 ================================  ====================================================  ==============
 ``check-scan``                    every chain traced and shifted through, every flop    pass
                                   on a chain
@@ -2569,62 +2583,71 @@ Check                             Holds on E0                                   
                                   utilization 53.0% to 57.5%, channels at most 12 um
 ``check-flat-timing``             setup and hold in both modes at both corners, at      pass
                                   833.3 ps
-``check-netlist-workload``        the workload on both E0 netlists at 833.3 ps          pass
+``check-netlist-workload``        the workload and latency tests on both E0 netlists    pass
+                                  at 833.3 ps
 ``check-counter-netlists``        the counter benches on both E0 netlists at 833.3 ps,  pass
                                   ``error_stop``
 ``check-spares``                  spares by kind, ties, clocks and scan enables, and a  pass
                                   routed reach of 15 um
 ``check-pins``                    pins, pin order and die area of both levels against   pass
                                   D0's
-``report-pipe-budget``            a margin of at least 0 at every instance              pass, +11.7 ps
+``report-pipe-budget``            a margin of at least 0 at every instance              pass, +21.4 ps
 ``report-partition-lead``         each instance's flat lead at or above its derived     pass, margin
-                                  floor, with no hold cell of the top on its pipe       1.7 ps
+                                  floor, with no hold cell of the top on its pipe       4.3 ps
                                   inputs (section 21.3)
-``report-partition-lead-case``    the lead check fails with 2 ps more hold              pass
-                                  uncertainty
+``report-partition-lead-case``    the lead check fails with the hold uncertainty        fail, then
+                                  raised past the smallest hold slack                   pass
+``sweep-pass``                    every traffic's pass within section 7.8's bound, and  pass
+                                  the copy without the hold starved
 ================================  ====================================================  ==============
 
-``check-pins`` was seen to fail on a DEF with ``pipe_data[1]`` moved along
-its edge and on a DEF that does not exist (``make check-pins-case``), and
-the lead check on 2 ps more hold uncertainty (``make
-report-partition-lead-case``). The netlist workload and counter benches run
-at each revision's own period: A0 at 925.9 ps, B0 to D1 at 888.9 ps and E0
-at 833.3 ps. Up to release 1.5 those of B0 to D1 ran at the benches'
-default of 925.9 ps.
+In release run 11 the lead check's failing case still raised the hold
+uncertainty by a fixed 2 ps, which no lead fell under, since the smallest
+hold slack is +4.3 ps, so the case failed. It now raises the uncertainty
+past that slack, and on the same layouts it refuses ``u_pipe0`` and
+``u_pipe3``. ``check-pins`` was seen to fail on a DEF with ``pipe_data[1]``
+moved along its edge and on a DEF that does not exist (``make
+check-pins-case``). The netlist workload and counter benches run at each
+revision's own period: A0 at 925.9 ps, B0 to D1 at 888.9 ps and E0 at 833.3
+ps.
 
 21.10 Planned and measured figures
 ----------------------------------
 
 The table compares D0 and D1 as release run 6 built them with the E0 plan
-and with E0 as release run 9 built it (commit 3e783fe), equal to release
-run 7.
+and with E0 as release run 11 built it (commit 5be6c83), with the bank's
+mend.
 
 ======================================  ============================  ======================  ======================
 Figure                                  D0 and D1                     E0 planned              E0 measured
 ======================================  ============================  ======================  ======================
 ``clk`` period                          888.9 ps                      833.3 ps                833.3 ps
-Setup slack, partition                  +36.5 ps                      0 ps or more            +13.7 ps
-Setup slack, top                        +41.7 ps (D0), +36.8 ps (D1)  0 ps or more            +26.8 ps
-Hold slack, partition and top           +9.8 and +5.6 ps              0 ps or more            +6.3 and +6.4 ps
-Flat timing, setup and hold             +31.3 and +5.6 ps (D0)        0 ps or more            +14.7 and +1.7 ps
+Setup slack, partition                  +36.5 ps                      0 ps or more            +9.7 ps
+Setup slack, top                        +41.7 ps (D0), +36.8 ps (D1)  0 ps or more            +13.6 ps
+Hold slack, partition and top           +9.8 and +5.6 ps              0 ps or more            +8.3 and +6.1 ps
+Flat timing, setup and hold             +31.3 and +5.6 ps (D0)        0 ps or more            +18.8 and +4.3 ps
 Input delay of ``pipe_*``               547 ps (D0), 551 ps (D1)      550 ps                  550 ps
-Worst pipe budget margin                n/a                           0 ps or more            +11.7 ps
-Partition clock lead, flat timing       13.2 to 25.4 ps (D0)          its floor or more       2.1 to 21.2 ps
+Worst pipe budget margin                n/a                           0 ps or more            +21.4 ps
+Partition clock lead, flat timing       13.2 to 25.4 ps (D0)          its floor or more       0.0 to 12.2 ps
 Hold cells on pipe inputs, top          0 (D0)                        0                       0
-Hold cells, partition                   2,785 (D0)                    fewer than D0's         1,703
-SLVT share, partition and top           5.58% and 7.95%               20% at most             9.45% and 12.21%
-Partition utilization                   55.24%                        53.0% to 57.5%          54.91%
-Routed cells, partition and top         26,720 and 25,438             n/a                     25,680 and 25,995
-Spare cells, partition and top          595 and 732                   section 21.6            697 and 818
-Spare reach, partition and top          16.16 and 16.42 um            15 um at most           14.86 and 14.59 um
+Hold cells, partition                   2,785 (D0)                    fewer than D0's         1,634
+SLVT share, partition and top           5.58% and 7.95%               20% at most             10.94% and 13.86%
+Partition utilization                   55.24%                        53.0% to 57.5%          55.39%
+Routed cells, partition and top         26,720 and 25,438             n/a                     26,151 and 25,378
+Spare cells, partition and top          595 and 732                   section 21.6            697 and 816
+Spare reach, partition and top          16.16 and 16.42 um            15 um at most           14.86 and 14.68 um
 Records per cycle, workload             1.00                          0.99 or more            1.00
 Dropped records, workload               0                             0                       0
 Latency, first beat to report           17 cycles                     18 cycles at most       17 cycles
-Power on the workload, TT, top          116.9 mW                      about 7% more           122.8 mW (+5.1%)
-Static IR drop, partition and top       0.50% and 1.61%               1.0% and 2.0%           0.54% and 1.69%
+Power on the workload, TT, top          116.9 mW                      about 7% more           123.0 mW (+5.2%)
+Static IR drop, partition and top       0.50% and 1.61%               1.0% and 2.0%           0.53% and 1.69%
 Sign-off verdict, both levels           PASS                          PASS                    PASS, 28 and 29 passed
 ======================================  ============================  ======================  ======================
 
-E0's floors of the partition clock lead are 0.5 to 1.7 ps (section 21.3).
-Up to release run 7 E0's verdict was open on the rate test of the locked
-testbench, which E0's testbench patch closes (section 21.8).
+E0's floors of the partition clock lead are -4.3 to -2.9 ps in release run
+11, since every instance's hold slack at its pipe inputs exceeds its lead
+(section 21.3). The latency figure includes the 176 lone records of the
+latency test's idle-bank case (section 21.8). The top holds 816 spare cells
+against the 818 of release run 7, since a grid module takes a ``pclk`` flop
+only where a ``pclk`` register lies within its reach, and on the new layout
+two modules do so where release run 7 had four.

@@ -100,10 +100,14 @@ pipe E0         3      routed         +10.2      0      +10.0      0         0  
 pipe E0         4      routed         +10.7      0      +10.1      0         0     12,735 um2  e0-trials (section 2)
 pipe E0         5      global route   n/a        n/a    n/a        1         n/a   12,735 um2  e0-trials (section 2)
 pipe E0         6      sign-off PASS  +13.7 (s)  0      +6.3 (s)   0         0     12,735 um2  e0-trials (sections 2, 4), release-9
+pipe E0         7      sign-off FAIL  +25.1 (s)  0      +8.3 (s)   0         0     12,735 um2  release-10: scan_en fanout 25
+pipe E0         8      sign-off PASS  +9.7 (s)   0      +8.3 (s)   0         0     12,735 um2  release-11
 top E0          1      sign-off FAIL  +35.8 (s)  0      +5.7 (s)   n/a       0     74,901 um2  e0-trials (sections 1, 3, 4)
 top E0          2-4    routed         n/a        n/a    n/a        n/a       0     74,901 um2  e0-trials (section 3): lead trials
 top E0          5-6    routed         n/a        n/a    n/a        n/a       0     74,901 um2  e0-trials (section 3): lead targets
 top E0          7      sign-off PASS  +26.8 (s)  0      +6.4 (s)   n/a       0     74,901 um2  e0-trials (section 3), release-9
+top E0          8      routed         n/a        n/a    n/a        n/a       0     74,901 um2  release-10: stopped at sign-off
+top E0          9      sign-off PASS  +13.6 (s)  0      +6.1 (s)   n/a       0     74,901 um2  release-11
 ==============  =====  =============  =========  =====  =========  ========  ====  ==========  ====================================
 
 The rows from partition run 6 and top run 25 on were made at these commits.
@@ -152,7 +156,11 @@ release run 7 the rate test's items stood in ``signoff/pending``, so runs 6
 and 7 read OPEN. Release run 9 rebuilt both from commit 3e783fe with equal
 layouts and E0's own testbench patch, and signed them off
 (``release-9.rst``); release run 8, from the same commit, stopped on a full
-disk (``release-8.rst``).
+disk (``release-8.rst``). Partition run 7 and top run 8 are E0 laid out
+with the metric bank's mend in release run 10 from commit 9396a01, whose
+partition the floorplan check refused (``release-10.rst``). Partition run 8
+and top run 9 are release run 11 from commit 5be6c83, which signed both off
+(``release-11.rst``).
 
 The C1 rows are the ECO rounds at 888.9 ps on the C0 databases of release
 run 3. Partition tries 1a and 1b, which the round's later rules replaced,

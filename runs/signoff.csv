@@ -86,6 +86,41 @@ dargaville_d0,setup_slack_ns,0.041651
 dargaville_d0,synth_cells,15164
 dargaville_d0,timed_endpoints,32187
 dargaville_d0,wire_length_um,346948
+dargaville_d1,bench_cycles,16505
+dargaville_d1,bench_dropped_records,0
+dargaville_d1,bench_latency_cycles,17
+dargaville_d1,bench_records_per_cycle,1
+dargaville_d1,cell_area_um2,4180.83
+dargaville_d1,core_area_um2,74900.5
+dargaville_d1,die_area_um2,74900.5
+dargaville_d1,eco_changed_cells_pct,0
+dargaville_d1,excepted_endpoints,324
+dargaville_d1,exceptions,16
+dargaville_d1,hold_slack_ns,0.005565
+dargaville_d1,max_delays_ns,0.8889
+dargaville_d1,period_ns,0.8889
+dargaville_d1,power_mw,116.945
+dargaville_d1,setup_slack_ns,0.036837
+dargaville_d1,synth_cells,15153
+dargaville_d1,timed_endpoints,32187
+dargaville_d1,wire_length_um,346963
+dargaville_e0,bench_cycles,16774
+dargaville_e0,bench_dropped_records,0
+dargaville_e0,bench_latency_cycles,17
+dargaville_e0,bench_records_per_cycle,1
+dargaville_e0,cell_area_um2,4204.35
+dargaville_e0,core_area_um2,74900.5
+dargaville_e0,die_area_um2,74900.5
+dargaville_e0,excepted_endpoints,324
+dargaville_e0,exceptions,16
+dargaville_e0,hold_slack_ns,0.006093
+dargaville_e0,max_delays_ns,0.8333
+dargaville_e0,period_ns,0.8333
+dargaville_e0,power_mw,122.968
+dargaville_e0,setup_slack_ns,0.013648
+dargaville_e0,synth_cells,15295
+dargaville_e0,timed_endpoints,32195
+dargaville_e0,wire_length_um,356106
 telemetry_pipe,bench_cycles,16342
 telemetry_pipe,bench_dropped_records,0
 telemetry_pipe,bench_latency_cycles,17
@@ -168,24 +203,6 @@ telemetry_pipe_d0,setup_slack_ns,0.036486
 telemetry_pipe_d0,synth_cells,21340
 telemetry_pipe_d0,timed_endpoints,19172
 telemetry_pipe_d0,wire_length_um,189015
-dargaville_d1,bench_cycles,16505
-dargaville_d1,bench_dropped_records,0
-dargaville_d1,bench_latency_cycles,17
-dargaville_d1,bench_records_per_cycle,1
-dargaville_d1,cell_area_um2,4180.83
-dargaville_d1,core_area_um2,74900.5
-dargaville_d1,die_area_um2,74900.5
-dargaville_d1,eco_changed_cells_pct,0
-dargaville_d1,excepted_endpoints,324
-dargaville_d1,exceptions,16
-dargaville_d1,hold_slack_ns,0.005565
-dargaville_d1,max_delays_ns,0.8889
-dargaville_d1,period_ns,0.8889
-dargaville_d1,power_mw,116.945
-dargaville_d1,setup_slack_ns,0.036837
-dargaville_d1,synth_cells,15153
-dargaville_d1,timed_endpoints,32187
-dargaville_d1,wire_length_um,346963
 telemetry_pipe_d1,bench_cycles,16505
 telemetry_pipe_d1,bench_dropped_records,0
 telemetry_pipe_d1,bench_latency_cycles,17
@@ -203,36 +220,19 @@ telemetry_pipe_d1,setup_slack_ns,0.036489
 telemetry_pipe_d1,synth_cells,21328
 telemetry_pipe_d1,timed_endpoints,19172
 telemetry_pipe_d1,wire_length_um,190200
-dargaville_e0,bench_cycles,16774
-dargaville_e0,bench_dropped_records,0
-dargaville_e0,bench_latency_cycles,17
-dargaville_e0,bench_records_per_cycle,1
-dargaville_e0,cell_area_um2,4259.53
-dargaville_e0,core_area_um2,74900.5
-dargaville_e0,die_area_um2,74900.5
-dargaville_e0,excepted_endpoints,324
-dargaville_e0,exceptions,16
-dargaville_e0,hold_slack_ns,0.00641
-dargaville_e0,max_delays_ns,0.8333
-dargaville_e0,period_ns,0.8333
-dargaville_e0,power_mw,122.826
-dargaville_e0,setup_slack_ns,0.026806
-dargaville_e0,synth_cells,15564
-dargaville_e0,timed_endpoints,32199
-dargaville_e0,wire_length_um,352823
 telemetry_pipe_e0,bench_cycles,16774
 telemetry_pipe_e0,bench_dropped_records,0
 telemetry_pipe_e0,bench_latency_cycles,17
 telemetry_pipe_e0,bench_records_per_cycle,1
-telemetry_pipe_e0,cell_area_um2,3860.68
+telemetry_pipe_e0,cell_area_um2,3919.41
 telemetry_pipe_e0,core_area_um2,12251.9
 telemetry_pipe_e0,die_area_um2,12734.8
 telemetry_pipe_e0,excepted_endpoints,0
 telemetry_pipe_e0,exceptions,4
-telemetry_pipe_e0,hold_slack_ns,0.006295
+telemetry_pipe_e0,hold_slack_ns,0.008303
 telemetry_pipe_e0,period_ns,0.8333
-telemetry_pipe_e0,power_mw,25.2809
-telemetry_pipe_e0,setup_slack_ns,0.013717
-telemetry_pipe_e0,synth_cells,21320
+telemetry_pipe_e0,power_mw,25.2738
+telemetry_pipe_e0,setup_slack_ns,0.00967
+telemetry_pipe_e0,synth_cells,21283
 telemetry_pipe_e0,timed_endpoints,19184
-telemetry_pipe_e0,wire_length_um,189116
+telemetry_pipe_e0,wire_length_um,194350
