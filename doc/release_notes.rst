@@ -43,9 +43,9 @@ Configuration             Period      Verdict                             --rele
 ``telemetry_pipe_d0``     888.9 ps    SIGNOFF PASS, 28 passed             release run 5
 ``dargaville_d0``         888.9 ps    SIGNOFF PASS, 29 passed             release run 5
 ``telemetry_pipe_d1``     888.9 ps    SIGNOFF PASS, 29 passed             PASS, 30 passed
-``dargaville_d1``         888.9 ps    SIGNOFF PASS, 30 passed             PASS, 31 passed  
+``dargaville_d1``         888.9 ps    SIGNOFF PASS, 30 passed             PASS, 31 passed
 ``telemetry_pipe_e0``     833.3 ps    SIGNOFF PASS, 28 passed             PASS, 29 passed
-``dargaville_e0``         833.3 ps    SIGNOFF PASS, 29 passed             PASS, 30 passed  
+``dargaville_e0``         833.3 ps    SIGNOFF PASS, 29 passed             PASS, 30 passed
 ========================  ==========  ==================================  ====================
 
 Changes in release 1.7:

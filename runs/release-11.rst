@@ -44,9 +44,9 @@ Configuration               Part        Verdict                                 
 ``telemetry_pipe_d0``       spares      SIGNOFF PASS, 28 passed                   not run
 ``dargaville_d0``           spares      SIGNOFF PASS, 29 passed                   not run
 ``telemetry_pipe_d1``       spares      SIGNOFF PASS, 29 passed                   PASS, 30 passed
-``dargaville_d1``           spares      SIGNOFF PASS, 30 passed                   PASS, 31 passed  
+``dargaville_d1``           spares      SIGNOFF PASS, 30 passed                   PASS, 31 passed
 ``telemetry_pipe_e0``       e0          SIGNOFF PASS, 28 passed                   PASS, 29 passed
-``dargaville_e0``           e0          SIGNOFF PASS, 29 passed                   PASS, 30 passed  
+``dargaville_e0``           e0          SIGNOFF PASS, 29 passed                   PASS, 30 passed
 ==========================  ==========  ========================================  ======================
 
 All fourteen configurations are signed off, and the ``--release`` runs of
